@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+// clock_gate.v : latch-based clock gate on the kit cell
+// ----------------------------------------------------------------------------
+
+module clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE (enable),
+    .SCE  (test_enable),
+    .CLK  (clk),
+    .GCLK (gated_clk)
+  );
+
+endmodule
