@@ -1,0 +1,535 @@
+=========================
+Cocoon-RTS Specification
+=========================
+
+Cocoon-RTS is a radar target and clutter echo synthesizer built as one flat
+chip in IHP SG13G2 with its own pad ring. It goes into radar test sets, one
+chip for each simulated receive channel. Four deserializer lanes bring in
+12-bit I/Q samples at 10.9375 MS/s. Each sample is delayed by a programmed
+range delay, convolved over 40 range bins with a fading profile, rotated for
+Doppler and sent out on a three-pin transmit lane. The core clock is
+87.5 MHz, so one sample arrives and one echo sample leaves every 8 core
+cycles.
+
+The RTL top ``cocoon_rts`` holds the pad cells and one instance ``u_core`` of
+``cocoon_core``. The design is laid out flat. Everything seen at the pins and
+in the registers is given in the Cocoon-RTS Interface document, which this
+specification does not repeat.
+
+
+1 Operation
+===========
+
+In normal operation the lanes train on the source's training pattern, the
+link locks at the release offset R, and the datapath runs with CONTROL.RUN
+set. Every 8 core cycles the link hands one rebuilt sample to the capture
+delay line, which stores it and returns the sample written RANGE_DELAY
+samples earlier. The delayed sample enters a 40-bin tap line shared by five
+convolution engines. Each engine multiplies its 8 bins by the coefficients of
+the current profile from its own bank, and the five partial sums are added,
+shifted, rotated by the Doppler phase and sent out as 8 words of 3 bits.
+
+A trigger pulse steps the fading profile, and all banks change profile on
+the same output sample. Registers and coefficients are written over the
+register ring from the host. A lane can be retrained alone, and the pad-to-pad
+delay is the same after every retrain because the release cycle is tied to
+the frame counter and not to the lanes' arrival.
+
+
+2 Clocks and modes
+==================
+
+Every clock enters through an input pad. The clocks are listed below with
+their periods at the pins and their setup uncertainty, which is 3% of each
+period. Hold uncertainty is 0.05 ns for every clock.
+
+=========  ===========  ==========================  =========  ===========
+Clock      Port         Functional period           Scan       Setup unc.
+=========  ===========  ==========================  =========  ===========
+CORE_CLK   core_clk     11.4286 ns (87.5 MHz)       50 ns      0.3429 ns
+TXCLK      tx_clk       CORE_CLK forwarded, ÷1      50 ns      0.3429 ns
+RXCLK0..3  rxN_clk      91.4286 ns (10.9375 MHz)    50 ns      2.7429 ns
+RCLK       ring_clk     40 ns (25 MHz)              50 ns      1.2 ns
+=========  ===========  ==========================  =========  ===========
+
+In the functional mode ``func`` the lane clocks and RCLK are asynchronous to
+CORE_CLK and to each other, and ``test_mode`` and ``scan_en`` are held at 0.
+In the scan shift mode ``scan`` the tester drives all six clock pads from one
+20 MHz source, so the six clocks are timed as one synchronous group with
+1.5 ns setup uncertainty. ``scan`` holds ``test_mode`` = 1, ``scan_en`` = 1
+and ``rst_n`` = 1. There are no divided clocks. Logic at the sample rate runs
+on CORE_CLK with enables.
+
+Timing is signed off at the slow corner (1.08 V, 125 C) for setup and hold
+and at the fast corner (1.32 V, -40 C) for hold, with 5% OCV derates and
+extracted parasitics. The PDK's SRAM views exist only at 1.32 V and -55 C,
+so the fast corner pairs -40 C cells and pads with -55 C macros. Every
+fast-corner figure in these documents carries that mix.
+
+Every input pad sees a 1.0 ns transition from the board. With it, an input
+pad passes a rising edge in about 0.15 ns and a falling edge in about 1.1 ns
+at the slow corner, which matters for the lane clocks (section 7).
+
+
+3 Port budgets
+==============
+
+The pin timing of every interface is given in the Cocoon-RTS Interface,
+section 1.2. The constraints apply it as the budgets below, each counted from
+the clock edge at its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 28 32
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget (func)
+   * - ``rxN_data[2:0]``
+     - north
+     - RXCLKN, both edges
+     - input 3.0 ns min, 20.5 ns max
+   * - ``tx_data[2:0]``, ``tx_frame``
+     - east
+     - TXCLK rising
+     - output -0.8 ns min, 5.1 ns max
+   * - ``ring_in``, ``ring_load``
+     - south
+     - RCLK rising
+     - input 0 ns min, 18.0 ns max
+   * - ``ring_out``
+     - south
+     - RCLK rising
+     - output 0 ns min, 20.0 ns max
+   * - every port in ``scan``
+     -
+     - its scan clock
+     - input and output 0 ns min, 15.0 ns max
+
+Every output drives 10 pF in both modes. The transmit pads are
+``sg13g2_IOPadOut30mA`` and the other outputs ``sg13g2_IOPadOut16mA``. A
+4 mA pad would take about 8.6 ns with a 14 ns edge into 10 pF at the slow
+corner, which no budget here can carry. The output pads' own capacitance
+limits lie below 10 pF, so their pad pins are listed as macro pins in the
+sign-off configuration. ``scan_out`` is forced low outside ``test_mode`` and
+is constant in ``func``. ``trigger`` and ``rst_n`` are asynchronous and are
+bounded by a maximum delay of 8.0 ns with the hold check cut.
+
+3.1 Transmit window
+-------------------
+
+At the pins every ``tx_data`` and ``tx_frame`` transition must land inside a
+window after the TXCLK rising edge. The earliest time is the board's hold and
+the hold uncertainty, 0.8 + 0.05 = 0.85 ns. The latest is the period less the
+board's setup and the setup uncertainty, 11.4286 - 5.1 - 0.3429 = 5.99 ns.
+
+TXCLK is taken from the CORE_CLK tree at a branch beside the east pads and
+leaves through the same pad type and load as the data. The data are launched
+on the rising edge by flops beside the pads. Into 10 pF a data pad falls
+about 0.4 ns faster than the clock pad rises at the fast corner, so without
+help the data would change about 0.4 ns before the clock edge at the pins,
+1.25 ns short of the window. The data paths therefore carry a fixed chain of
+delay cells of about 1.3 ns at the fast corner, which is about 2.9 ns at the
+slow corner and leaves about 2 ns of setup margin there.
+
+The chain is placed by a flow script beside the pads, sized from timing at
+one corner at a time, and kept out of timing repair. Repair with both corners
+loaded would mix the forwarded clock's latency of about 6.8 ns at the slow
+corner with about 3.1 ns at the fast one.
+
+3.2 Lane inputs
+---------------
+
+The lane pins are edge-aligned, so a half-word launched after one edge of
+the lane clock is captured by the opposite edge, half a period (45.71 ns)
+later. Setup then has 45.71 - 20.5 - 2.74 = 22.5 ns, less the lane clock's
+insertion delay. Hold has the 3.0 ns minimum input delay less the lane
+clock's delay beyond its pad, because the data and clock pads cancel, so
+each lane's tree is kept small and inside its lane's band.
+
+
+4 Units and pipeline
+====================
+
+Data flow from the north edge to the east edge through the units below.
+Each unit is one or more RTL modules, one module per file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Unit (modules)
+     - Clock
+     - Function
+   * - ``lane_rx`` (x4)
+     - RXCLKN
+     - DDR capture of three pins into one 6-bit word per lane clock cycle,
+       half-word alignment and marker search, write side of the elastic
+       buffer with a 4-bit Gray write pointer
+   * - ``ebuf_read`` (x4)
+     - CORE_CLK
+     - Synchronized write pointer, Gray read pointer, read multiplexer
+       qualified by the write pointer, buffer error detection
+   * - ``deskew``
+     - CORE_CLK
+     - Frame counter, marker positions, window check, hold and release at R,
+       lock checks, sample rebuild every 8 cycles
+   * - ``retrain_control``
+     - CORE_CLK
+     - Handshake that resets both sides of one lane's buffer
+   * - ``capture_line``, ``capture_memory``
+     - CORE_CLK
+     - Two samples per 64-bit word in the 2048x64 macro, one write and one
+       delayed read per sample
+   * - ``tap_segment``, ``conv_engine`` (x5)
+     - CORE_CLK
+     - 8 bins of the tap line per engine, one complex 12x12 multiply per
+       cycle, shift by the coefficient's exponent, 8-product accumulate in a
+       one-cycle loop
+   * - ``coef_bank``, ``coef_memory`` (x5)
+     - CORE_CLK
+     - One 512x32 macro per engine, 64 profiles of 8 bins, read once per
+       cycle at {profile, bin}
+   * - ``profile_seq``
+     - CORE_CLK
+     - Trigger synchronizer, profile step and write, one profile for all banks
+       per output sample
+   * - ``echo_sum``
+     - CORE_CLK
+     - Sum over the engines, output shift with rounding, saturation to
+       12 bits and a guard bit
+   * - ``doppler``, ``sine_table``
+     - CORE_CLK
+     - 32-bit phase accumulator in a one-cycle loop, quarter-wave table,
+       complex rotator, rounding and saturation to 12 bits
+   * - ``tx_lane``
+     - CORE_CLK
+     - 8 words of 3 bits per sample, ``tx_frame`` on word 0
+   * - ``ring_if``
+     - RCLK
+     - 48-bit shift register, holding register, posted responses, request
+       toggle
+   * - ``reg_file``
+     - CORE_CLK
+     - Registers, ring request and acknowledge toggles, memory access and
+       refusal
+
+The link units sit in ``link`` and the datapath units in ``echo_path``. The
+wrappers ``synchronizer``, ``reset_sync`` and ``clock_gate`` hold every
+crossing flop, reset synchronizer and clock gate.
+
+A bank's read data leave only about 4 ns of the period after the macro's
+6.5 ns clock-to-output, so each bank's output is registered by flops at its
+pins with no logic between. The capture macro's 9.1 ns clock-to-output
+leaves almost nothing, so its read data are captured on the second edge after
+the read as a two-cycle path. The capture line issues no access in the cycle
+after a read, and an assertion in ``capture_line`` checks this.
+
+4.1 Latency budget
+------------------
+
+The pipeline is budgeted against the specification's limit of 40 core
+cycles from capture-memory read to the transmit pads. The count runs from
+the edge that issues the capture read of the newest sample of an output
+sample to the last transmit word at the pads, the output pad included. The
+planned stages are listed below.
+
+====================================================  ===========
+Stage                                                 Core cycles
+====================================================  ===========
+Capture read and data register (two-cycle read)       2
+Unpack and tap line entry                             2
+Tap multiplexer, multiply, shift, 8-cycle accumulate  12
+Sum over the engines and output rounding              3
+Doppler rotator, rounding and saturation              5
+Word alignment, 8 words and the output pad            10
+Total                                                 34
+====================================================  ===========
+
+The output pad takes about 4 ns, which fits in the last cycle. The 6 cycles
+between the plan and the limit are the margin for stages added in timing
+closure.
+
+
+5 Memories
+==========
+
+All six macros are the PDK's single-port SRAMs behind RTL wrappers, with
+``A_DLY`` tied to 1 and the BIST inputs held inactive. Their slow-corner
+figures are listed below.
+
+====================  ==================================  ================  ==========
+Instance              Macro                               Size (um)         Clock to Q
+====================  ==================================  ================  ==========
+capture memory        RM_IHPSG13_1P_2048x64_c2_bm_bist    784.48 x 626.70   9.1 ns
+bank 0 .. 4           RM_IHPSG13_1P_512x32_c2_bm_bist     416.64 x 191.34   6.5 ns
+====================  ==================================  ================  ==========
+
+The capture memory holds 4,096 samples of 24 bits, two to a word, which sets
+the longest range delay of 4,095 samples. A bank holds 64 profiles of 8
+coefficients of 32 bits.
+
+
+6 Floorplan
+===========
+
+6.1 Core size
+-------------
+
+The core width is set by the north macro row, which holds the capture memory
+and banks 0 and 1 side by side with 40 um between macros and at least 20 um
+to the core edge:
+
+   784.48 + 2 x 416.64 + 2 x 40 + 2 x 20 = 1,737.8 um
+
+so the core is 1,740 um wide. The south row holds banks 4, 3 and 2 in
+3 x 416.64 + 2 x 40 = 1,330 um and fits. Six engines would need a fourth
+bank in the south row, 4 x 416.64 + 3 x 40 + 2 x 20 = 1,827 um, and a core
+about 1,830 um wide.
+
+The core area is set for 52% starting utilization, counting standard cells
+after scan replacement and the macros over the core area. The macros take
+
+   784.48 x 626.70 + 5 x 416.64 x 191.34 = 0.890 mm²
+
+The plan estimate for the cells is 0.56 mm², which gives a core of
+(0.890 + 0.56) / 0.52 = 2.79 mm² and a height of about 1,600 um, an aspect
+of 1.09. The final height is set from the first synthesis with scan flops,
+and must keep the aspect at 1.2:1 or less. See runs/ for the figures of each
+run.
+
+6.2 Regions
+-----------
+
+The core is divided into the regions below, following the data flow from
+the lane pads in the north to the transmit pads in the east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - north band, about 170 um
+     - ``lane_rx`` 0 to 3 under their own pads, both sides of each elastic
+       buffer with its synchronizers, ``deskew`` at the centre
+   * - north macro row
+     - capture memory (west), bank 0, bank 1 (east), all R0 with pins
+       facing south
+   * - centre
+     - capture controller under the capture memory, engines 0 and 1 under
+       banks 0 and 1, engines 2 to 4 over banks 2 to 4
+   * - south macro row
+     - bank 4 (west), bank 3, bank 2 (east), all MX with pins facing north
+   * - south-east
+     - ``echo_sum``, ``doppler`` and ``tx_lane`` beside the transmit pads
+   * - south band, about 150 um, and south-west
+     - ``ring_if``, ``reg_file``, ``profile_seq``, reset synchronizers and
+       the CORE_CLK entry
+
+Every macro is placed in R0 or MX, because its pins all lie on its bottom
+edge in R0, so the pins face the logic that uses them. Macros are 40 um
+apart and at least 20 um from the core edge, and each keeps a halo free of
+standard cells.
+
+The tap line runs from the capture controller through engines 0, 1, 2, 3
+and 4, a U from the north row down to the south row. Each engine holds its
+own 8 bins, so only one 24-bit bus passes between neighbouring engines.
+
+6.3 Pad ring
+------------
+
+Each signal port has its own pad, and every side carries one core supply
+pair (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``) and one I/O supply pair
+(``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``). The pads of each edge are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 10 10 10
+
+   * - Edge
+     - Signal pads, in order
+     - Signal
+     - Supply
+     - Length (um)
+   * - north
+     - lanes 0, 1, 2, 3 from west to east, each as ``rxN_data`` pads with
+       ``rxN_clk`` between them
+     - 16
+     - 4
+     - 1,600
+   * - east
+     - ``tx_data[2:0]`` and ``tx_frame`` with ``tx_clk`` between the data
+       pads, and an I/O supply pair beside them
+     - 5
+     - 4
+     - 720
+   * - south
+     - ``ring_clk``, ``ring_in``, ``ring_load``, ``ring_out``, ``trigger``,
+       ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``,
+       ``scan_out[3:0]``
+     - 16
+     - 4
+     - 1,600
+   * - west
+     - ``core_clk`` in the southernmost slot
+     - 1
+     - 4
+     - 400
+
+A pad is 80 um wide and 180 um deep, and a corner cell 180 um square. The
+longest edges need 20 x 80 = 1,600 um, less than the 1,740 um core, so the
+die is set by the core and not by the pads. The gaps between pads are filled
+with the PDK's I/O fillers. The die is
+
+   die side = core side + 2 x (g + 180 + 70 + 70)
+
+where g is the gap between the core and the pads, which holds the core
+power ring and the wires to the pads, 180 um is the pad depth, and the bond
+pads and the seal ring offset take 70 um each. The reference clock enters at
+the south-west corner because the board comes from the previous part.
+
+
+7 Clock trees
+=============
+
+The CORE_CLK pad sits at the south-west corner, and its tree must reach the
+north-east lane band. A trunk of large buffers carries the clock from the
+pad to the core centre, and a tree with a skew bound starts there. The macro
+clock pins hang on the register tree, and clock gates are tree cells. The
+insertion budget is about 0.4 ns in the pad, 0.9 ns in the trunk and 1.6 ns
+in the distribution, 2.9 ns against the 3.5 ns target. The read sides of the
+elastic buffers are the farthest sinks. TXCLK leaves from a branch beside
+the east pads.
+
+Each lane clock tree stays inside its lane's part of the north band, and the
+RCLK tree stays in the south band. The targets at the slow corner are listed
+below.
+
+==========  ======================  =============
+Tree        Insertion from the pad  Skew
+==========  ======================  =============
+CORE_CLK    3.5 ns or less          0.6 ns or less
+RXCLKN      3.5 ns or less          0.5 ns or less
+RCLK        no target               0.8 ns or less
+==========  ======================  =============
+
+Insertion and skew are measured for each clock edge on the registers of that
+edge. The lane trees clock the DDR capture flops on both edges, and the
+falling edge reaches its flops about 0.9 ns after the rising edge reaches
+its own, because of the input pad. This offset is not skew between registers
+of one edge.
+
+
+8 Crossings
+===========
+
+Each crossing ends in a ``synchronizer`` instance or is qualified by one,
+and is bounded by a maximum delay of 8.0 ns without clock latency, with the
+hold check cut. The crossings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Crossing
+     - Scheme
+   * - Write pointer, RXCLKN to CORE_CLK, and read pointer, CORE_CLK to
+       RXCLKN (8 Gray buses of 4 bits)
+     - Two-flop synchronizer per bus, both ends in the lane's band
+   * - Elastic buffer entries to the core read multiplexer
+     - Qualified by the synchronized write pointer
+   * - Lane aligned status and lane overflow flag, RXCLKN to CORE_CLK
+     - Synchronizer
+   * - Retrain request, CORE_CLK to RXCLKN, and its acknowledge back
+     - Synchronizer
+   * - Ring request toggle and frame, RCLK to CORE_CLK, and acknowledge
+       toggle and response back
+     - Synchronizer for the toggles, qualified for the held frame and
+       response
+   * - ``trigger``
+     - Synchronizer
+   * - ``rst_n``
+     - One reset synchronizer per domain
+
+Every Gray bus must keep its bit-to-bit skew at 1.5 ns or less, and each bit
+within 8.0 ns from launch to capture.
+
+
+9 Reset and test
+================
+
+``rst_n`` resets every clock domain through its own reset synchronizer:
+core, each lane and the ring. Assertion is asynchronous and release follows
+two flops of the domain's clock. The lane retrain and the datapath reset are
+synchronous and internal. What each reset covers is given in the Cocoon-RTS
+Interface, section 9. Registers that only carry data have no reset.
+
+Full scan uses mux-D scan flops, which replace every flop after the
+floorplan. Four chains are stitched by location after global placement,
+balanced to 1,250 flops or fewer each. The rules for the chains are:
+
+* A lockup latch is inserted at every change of clock domain along a chain,
+  so the lane and RCLK flops can join core chains.
+* The two stages of a synchronizer stay consecutive in a chain, and no chain
+  ends on a synchronizer stage.
+* ``scan_out[i]`` is the end of chain i ANDed with ``test_mode``, so it is
+  low outside test mode.
+* Clock gates are the PDK's gate with a test enable, tied to ``scan_en``.
+* In ``test_mode`` the reset synchronizers are bypassed, so the tester
+  controls every reset from ``rst_n``.
+
+
+10 Power
+========
+
+The grid uses Metal1 rails under the cell rows, Metal5 straps over the
+macros, whose supply pins run vertically on Metal4, vertical TopMetal1 and
+horizontal TopMetal2 stripes, and a core ring on TopMetal1 and TopMetal2 fed
+by the core supply pads on all four sides. Signals route on Metal1 to
+Metal5.
+
+Static IR drop must be 3% or less on each rail, 36 mV of the 1.2 V supply,
+with the supply pads as the only sources. The currents must stay within the
+DC current density limits of the technology LEF.
+
+
+11 Targets and measurement
+==========================
+
+Each target and the check that measures it are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Measured by
+   * - Setup and hold in both modes, slow and fast corner, with OCV
+     - Sign-off timing on the routed layout
+   * - Port budgets, slew, capacitance and fanout
+     - Sign-off timing and electrical checks
+   * - CORE_CLK and RXCLKN insertion and skew, RCLK skew
+     - Clock report script on the routed layout, each edge alone
+   * - Gray bus skew of 1.5 ns, 8.0 ns per bit
+     - Gray bus report script, at both corners
+   * - Capture read to transmit pads, 40 core cycles or fewer
+     - Latency probe in simulation
+   * - One echo sample every 8 core cycles
+     - Sign-off goal on the workload run's ``cycles_per_sample``
+   * - Pad-to-pad delay identical across retrains
+     - Sign-off goal on the retrain run's ``latency_spread_cycles``, 0
+   * - Static IR drop of 3% per rail
+     - Sign-off IR check
+   * - DC electromigration
+     - Script on the current files of the sign-off IR check
+   * - 52% starting utilization, aspect of 1.2:1 or less, keep-outs, pin
+       sides, macro orientations, scan chains
+     - Floorplan check in CI on the placed layout
+   * - DRC and LVS with no waiver
+     - Sign-off DRC and LVS on the final GDS
+
+Fast-corner timing rests on the SRAMs' -55 C views (section 2). Figures that
+rest on a typical-only or abstract model are marked as estimates in runs/.
