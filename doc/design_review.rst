@@ -1,0 +1,160 @@
+========================
+Cocoon-RTS Design Review
+========================
+
+The plan was reviewed against the specification before design work, by
+working concrete cases through it and recomputing its budgets. Each fault
+found is listed below with the case that shows it, its severity, the fix now
+in the specification and the run or script that covers it. A run marked
+pending does not exist yet or has not passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The frame counter starts at reset, unrelated to the source's
+       multiframe. With R = 40 and a marker seen at cycle 100, the marker
+       must wait 196 cycles, 24.5 words in an 8-entry buffer, so it is
+       overwritten and the lanes leave on different samples. A retrain that
+       moves every lane 4 cycles later also shortens the delay from the RX
+       pads by 4 cycles.
+     - blocker
+     - The frame counter is never restarted by a retrain or the datapath
+       reset. Latency counts from the source's launch of a sample. Markers
+       must fall in a window before R. Marker positions and a late-marker
+       bit are readable.
+     - ``+test=retrain`` (latency spread 0) and ``+test=late_marker``,
+       pending
+   * - R2
+     - Reset and test pins belong on the south edge. Ring, trigger, reset,
+       test and 12 scan pads make 20 signal pads, and with 4 supply pads
+       the 24 slots of 80 um need 1,920 um against a 1,740 um core.
+     - blocker
+     - Four scan chains (8 scan pads), all test pins on the south edge,
+       ``core_clk`` in the southernmost west slot, die sized from a pad
+       table for each edge.
+     - Floorplan check of pin sides, pending. Pad table in the
+       specification, section 6.3.
+   * - R3
+     - After a load the ring request crosses to the core, the access runs
+       and the acknowledge returns 2 to 5 RCLK edges later. A host that
+       shifts from the next edge loses response bits, and a late load
+       corrupts the next frame.
+     - serious
+     - A holding register takes the frame at ``ring_load``. Responses are
+       posted and leave after the next load. RCLK runs freely, and loads
+       are at least 49 RCLK cycles apart.
+     - ``+test=ring`` (minimum spacing, random RCLK phase) and ``+test=rst``
+       (first frame after reset), pending
+   * - R4
+     - A lane reset moves the write pointer from Gray 0101 to 0000 while the
+       read side keeps pointer 6. The reader sees 1 or 11 words and releases
+       about ten stale words. The datapath reset did the same to the read
+       side.
+     - serious
+     - A lane reset resets both sides of the buffer in a handshake. The
+       datapath reset leaves the link running.
+     - ``+test=lane_reset``, ``+test=dp_reset`` and the protocol model of
+       the buffer and handshake (``make model``), pending
+   * - R5
+     - Buffer entries carried 6 data bits only. With lane 3 three words
+       behind lane 0, the deskew paired word k + 3 of lane 0 with word k of
+       lane 3.
+     - serious
+     - 7-bit entries with a multiframe-start flag, and each lane's aligned
+       status synchronized into the core.
+     - ``+test=retrain`` at the full three-word skew, compared with the
+       model, pending
+   * - R6
+     - With the bin sum saturated at I = 2047, Q = -2048, rotation by 45
+       degrees gives I = 2895.6, which wraps to -1200 in 12 bits.
+     - serious
+     - A guard bit out of the bin sum, and rounding and saturation after
+       the rotator.
+     - ``+test=limits`` (full scale at 45, 135, 225 and 315 degrees) and
+       ``+test=vectors``, pending
+   * - R7
+     - Into 10 pF a data pad falls about 0.4 ns faster than the clock pad
+       rises at the fast corner, against a 0.85 ns minimum. Repair with both
+       corners loaded mixes TXCLK latencies of 6.8 ns and 3.1 ns.
+     - serious
+     - A fixed delay chain on the transmit data, placed by script, sized at
+       one corner at a time and kept out of repair. 30 mA transmit pads.
+     - Sign-off timing of the transmit ports at both corners and the
+       single-corner window report, pending
+   * - R8
+     - Reading two samples per capture access uses the second one 8 cycles
+       late, so the count reaches 40 cycles before the output pad.
+     - minor
+     - One capture read per output sample. The budget is 34 cycles with
+       the pad.
+     - Latency probe in simulation, 40 cycles or fewer, pending
+   * - R9
+     - ``scan_out`` had budgets only in scan mode, so the functional mode
+       had unconstrained endpoints. Stitching by location could end a chain
+       on a synchronizer's first stage.
+     - minor
+     - ``scan_out`` is forced low outside ``test_mode``. Synchronizer stages
+       stay consecutive and never end a chain.
+     - Sign-off constrained and crossings checks and the scan chain check,
+       pending
+   * - R10
+     - With a 1.0 ns input transition the pad passes a falling edge in
+       about 1.1 ns and a rising edge in 0.15 ns, so the DDR fall-edge flops
+       look 0.9 ns skewed from the rise-edge flops.
+     - minor
+     - Insertion and skew are measured for each edge on its own registers.
+     - Clock report script, each edge alone, pending
+   * - R11
+     - A trigger pulse shorter than about one core period and a setup time
+       can be missed by the synchronizer.
+     - minor
+     - ``trigger`` stays high and low for at least 25 ns each.
+     - ``+test=profile`` with a minimum-width trigger, pending
+   * - R12
+     - The north row takes 1,698 of 1,740 um and leaves no 40 um halo at the
+       core edge. Six engines need a fourth south bank, 1,787 um of macros
+       and gaps.
+     - minor
+     - 40 um between macros, at least 20 um to the core edge, and a wider
+       core for six engines.
+     - Floorplan check of keep-outs, pending
+   * - R13
+     - The PDK ships SRAM timing only at 1.32 V and -55 C, so the fast corner
+       mixes temperatures.
+     - minor
+     - Stated wherever fast-corner figures are given.
+     - Specification, section 2, and the timing run records
+   * - C1
+     - If reset starts the frame counter at an unknown phase of the source's
+       multiframe, the markers can land anywhere in the 256 cycles and no
+       release offset R can be set in advance.
+     - blocker
+     - The board releases ``rst_n`` at a stated phase of the source's
+       multiframe, so a zero-delay marker is seen at a known F = E0, and the
+       default R is E0 + 38.
+     - ``+test=retrain`` with the default R, and ``+test=rst``, pending
+   * - C2
+     - With an upper window limit of 48 cycles, a marker is held six words
+       while the writer goes on. The read pointer reaches the lane side up to
+       three lane cycles late through its synchronizer, so the writer sees a
+       full buffer and flags an overflow that never happened.
+     - serious
+     - The window's upper limit is 42 cycles after the marker is seen.
+     - Link unit bench with R at both ends of the window at every lane
+       phase, and ``+test=late_marker``, pending
+   * - C3
+     - The sample stream during a retrain was not defined, so the stored
+       samples and the model could drift apart and samples written before
+       the retrain could leave late.
+     - serious
+     - One sample every 8 cycles at all times, zero while any lane is masked
+       or unlocked. The capture line writes every sample, so stored samples
+       leave exactly RANGE_DELAY samples later.
+     - ``+test=lane_reset`` and ``+test=retrain``, pending
