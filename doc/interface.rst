@@ -175,9 +175,13 @@ Training word TRAIN            ``6'b101100``
 Marker word MARK               ``6'b010011``
 Multiframe                     32 words, 256 core cycles
 Release window                 d = 3 to 42 core cycles
+``rst_n`` window               set by the link RTL, not yet fixed
 E0                             set by the link RTL, not yet fixed
 Default release offset R       E0 + 38
 =============================  ======================================
+
+The ``rst_n`` window is counted at the pins from the core clock edge
+at which the source launches a multiframe.
 
 3.2 Lane receiver
 -----------------
@@ -249,8 +253,10 @@ lower limit covers the read path. The upper limit keeps the held marker and
 the words behind it inside the buffer while the read pointer reaches the
 lane side late through its synchronizer.
 
-A marker out of the window sets STATUS.LATE_MARKER of its lane. It is read
-and discarded and takes no part in the release.
+While the link is not locked, a marker that reaches the head of its buffer
+out of the window sets STATUS.LATE_MARKER of its lane. It is read and
+discarded and takes no part in the release. A held marker whose release
+cycle has passed without a lock is discarded without an error.
 
 3.6 Lock and loss of lock
 -------------------------
@@ -268,7 +274,8 @@ cycles (F = R, R + 8, R + 16, and so on). Each read is checked:
 * No lane may have a buffer error.
 
 A failed check sets STATUS.LOSS_OF_LOCK, ends the lock, and all lanes hunt
-for markers again. STATUS.LINK_LOCKED is 1 while the link is locked.
+for markers again. A lane retrain also ends the lock, but it does not set
+LOSS_OF_LOCK. STATUS.LINK_LOCKED is 1 while the link is locked.
 
 3.7 Sample stream
 -----------------
@@ -306,8 +313,8 @@ and stay aligned.
 
 The delay from the source to the transmit pins is the same after every
 retrain, to the core cycle, whatever the lane phases and lane skew. This
-rests on one board rule: ``rst_n`` is released at the pin in a stated window
-after the core clock edge at which the source launches a multiframe. The
+rests on one board rule: ``rst_n`` is released at the pin inside the ``rst_n``
+window of section 3.1. The
 source launches its multiframes at a fixed phase of the board reference.
 
 The lane delay d\ :sub:`N` is the time from that launch to the rising edge of
@@ -490,7 +497,8 @@ coefficient addresses of banks 5 to 7, returns BAD_ADDRESS.
      - DELAY
      - RW
      - 4
-     - Range delay in samples. Values below 4 act as 4.
+     - Range delay in samples. Values below 4 act as 4 and read back as
+       written.
    * - 0x0009
      - OUTPUT_SHIFT
      - 4:0
@@ -797,7 +805,7 @@ that the order is free, is given below.
        output zero from there and clears φ. Writing 1 starts the echo with
        φ = 0.
    * - Write of DP_RESET = 1 while running
-     - The datapath enters reset at once. The output sample in flight is
+     - The datapath enters reset in the next core cycle. The output sample in flight is
        lost and ``tx_data`` and ``tx_frame`` go to 0.
    * - Write of RELEASE_OFFSET while locked
      - The new R is used at once. A different value fails a locked check

@@ -343,53 +343,65 @@ own 8 bins, so only one 24-bit bus passes between neighbouring engines.
 Each signal port has its own pad, and every side carries one core supply
 pair (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``) and one I/O supply pair
 (``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``). The pads of each edge are
-listed below.
+listed below in order, north and south from west to east, east and west from
+south to north. The lane pads are named by bit, so ``rx0_data_2`` is
+``rx0_data[2]``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 10 10 10
+   :widths: 9 61 10 10 10
 
    * - Edge
-     - Signal pads, in order
+     - Pads, in order
      - Signal
      - Supply
      - Length (um)
    * - north
-     - lanes 0, 1, 2, 3 from west to east, each as ``rxN_data`` pads with
-       ``rxN_clk`` between them
+     - ``rx0_data_2 rx0_data_1 rx0_clk rx0_data_0``, ``vdd``,
+       ``rx1_data_2 rx1_data_1 rx1_clk rx1_data_0``, ``iovdd iovss``,
+       ``rx2_data_2 rx2_data_1 rx2_clk rx2_data_0``, ``vss``,
+       ``rx3_data_2 rx3_data_1 rx3_clk rx3_data_0``
      - 16
      - 4
      - 1,600
    * - east
-     - ``tx_data[2:0]`` and ``tx_frame`` with ``tx_clk`` between the data
-       pads, and an I/O supply pair beside them
+     - ``tx_frame tx_data_2 tx_clk tx_data_1 tx_data_0``,
+       ``iovdd iovss``, ``vdd``, ``vss``
      - 5
      - 4
      - 720
    * - south
-     - ``ring_clk``, ``ring_in``, ``ring_load``, ``ring_out``, ``trigger``,
-       ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``,
-       ``scan_out[3:0]``
+     - ``rst_n trigger``, ``ring_clk ring_in ring_load ring_out``, ``vdd``,
+       ``test_mode scan_en scan_in_0 .. scan_in_3``, ``vss``,
+       ``scan_out_0 .. scan_out_3``, ``iovdd iovss``
      - 16
      - 4
      - 1,600
    * - west
-     - ``core_clk`` in the southernmost slot
+     - ``core_clk`` in the southernmost slot, ``vdd``, ``iovdd iovss``,
+       ``vss``
      - 1
      - 4
      - 400
 
-A pad is 80 um wide and 180 um deep, and a corner cell 180 um square. The
-longest edges need 20 x 80 = 1,600 um, less than the 1,740 um core, so the
+Each lane's clock pad sits between its data pads, and ``tx_clk`` between the
+transmit data pads, so a clock and its data see the same pad and nearly the
+same wire. The I/O supply pair of the east edge sits beside the transmit
+pads, which switch 30 mA into 10 pF.
+
+A pad is 80 um wide and 180 um deep, and a corner cell is 180 um square. The
+bond pads and the seal ring take 140 um outside the pads, and the gap g
+between the pads and the core is 50 um, which holds the core power ring and
+the wires to the pads. The die side is therefore
+
+   die side = core side + 2 x (50 + 180 + 140) = core side + 740 um
+
+so the die is 2,480 um wide for the 1,740 um core, and its height follows
+the core height. The longest edges need 20 x 80 = 1,600 um of pads, and an
+edge row between the corners is core side + 2 x 50 = 1,840 um long, so the
 die is set by the core and not by the pads. The gaps between pads are filled
-with the PDK's I/O fillers. The die is
-
-   die side = core side + 2 x (g + 180 + 70 + 70)
-
-where g is the gap between the core and the pads, which holds the core
-power ring and the wires to the pads, 180 um is the pad depth, and the bond
-pads and the seal ring offset take 70 um each. The reference clock enters at
-the south-west corner because the board comes from the previous part.
+with the PDK's I/O fillers. The reference clock enters at the south-west
+corner because the board comes from the previous part.
 
 
 7 Clock trees
