@@ -313,9 +313,9 @@ and stay aligned.
 
 The delay from the source to the transmit pins is the same after every
 retrain, to the core cycle, whatever the lane phases and lane skew. This
-rests on one board rule: ``rst_n`` is released at the pin inside the ``rst_n``
-window of section 3.1. The
-source launches its multiframes at a fixed phase of the board reference.
+rests on one board rule: ``rst_n`` is released at the pin inside the
+``rst_n`` window of section 3.1. The source launches its multiframes at a
+fixed phase of the board reference, so F keeps a known phase to them.
 
 The lane delay d\ :sub:`N` is the time from that launch to the rising edge of
 the lane clock that carries the first half of word 0 of lane N. It may take
@@ -568,7 +568,9 @@ mantissas, the shift ``s = c[27:24]`` unsigned, and 4 spare bits
 A capture word packs two samples: bits [23:0] hold location 2w and bits
 [47:24] location 2w + 1. Sample n of the stream is stored at location
 n mod 4096, counted from the last reset of the datapath (section 9). Bits
-[63:48] are not used by the delay line.
+[63:48] are not used by the delay line. They are written as 0 whenever the
+capture line stores location 2w + 1, and hold a ring-written value until
+then.
 
 Neither memory is cleared by any reset. The coefficient banks must be
 written after power-up before the echo is run.
@@ -770,9 +772,8 @@ that the order is free, is given below.
    * - Ring access to a coefficient bank while RUN = 1
      - REFUSED. The bank and the echo are unchanged.
    * - Ring read of the capture memory while RUN = 1
-     - Served in a spare cycle. If the capture line writes the same word in
-       that slot, the order is free. Each 24-bit field then holds either
-       the old or the new sample.
+     - Served in the spare cycle of a slot, after that slot's sample write,
+       so the word read holds every sample stored up to that slot.
    * - Ring write of the capture memory while RUN = 1
      - REFUSED, nothing changes.
    * - Coefficient access in the frame after a write of RUN = 0
