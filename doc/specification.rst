@@ -469,6 +469,25 @@ hold check cut. The crossings are listed below.
 Every Gray bus must keep its bit-to-bit skew at 1.5 ns or less, and each bit
 within 8.0 ns from launch to capture.
 
+8.1 Protocol model
+------------------
+
+The elastic buffer and the lane retrain handshake are model-checked with a
+small Murphi model of one lane, run by ``make model``. Each rule of the model
+is one edge of one clock, so the two clocks interleave freely, and a
+synchronizer's first flop may resolve every bit that changed since its last
+edge to the old or the new value. The model checks that the reader never
+takes an entry that was not written since the last retrain, never sees a
+pointer distance above 8, receives the words in order, and that the
+handshake cannot deadlock. Two broken variants, a lane-side reset without
+the read side and a read pointer cleared together with the request, must
+fail.
+
+The model leaves out the word contents (an entry carries only the write
+pointer it was written at), lane alignment, the deskew and the release
+offset, and the core-side error events. The chip reset is only its start
+state. Its results are recorded in runs/.
+
 
 9 Reset and test
 ================
