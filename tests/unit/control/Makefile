@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile : unit tests of the ring interface and register file
+# Makefile : unit tests of the wrappers, ring interface and register file
 # ==============================================================================
 
 ROOT  := $(abspath ../../..)
@@ -7,21 +7,33 @@ BUILD := $(ROOT)/build/r3
 
 include $(ROOT)/tools/tools.mk
 
-SEEDS := 1 2 3 4 5 6 7 8
+SEEDS    := 1 2 3 4 5 6 7 8
+CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-SOURCES := control_tb.sv \
-           $(ROOT)/rtl/ring_if.v \
-           $(ROOT)/rtl/reg_file.v \
-           $(ROOT)/rtl/synchronizer.v \
-           $(ROOT)/rtl/reset_sync.v
+CONTROL  := control_tb.sv \
+            $(ROOT)/rtl/ring_if.v \
+            $(ROOT)/rtl/reg_file.v \
+            $(ROOT)/rtl/synchronizer.v \
+            $(ROOT)/rtl/reset_sync.v
+
+WRAPPERS := wrappers_tb.sv \
+            $(ROOT)/rtl/synchronizer.v \
+            $(ROOT)/rtl/reset_sync.v \
+            $(ROOT)/rtl/clock_gate.v
+
+LOGS     := $(BUILD)/wrappers.log $(addprefix $(BUILD)/control_seed,$(addsuffix .log,$(SEEDS)))
 
 .PHONY: test
-test: $(addprefix $(BUILD)/control_seed,$(addsuffix .log,$(SEEDS)))
-	@cat $^ | grep -c "BENCH PASS" | grep -qx $(words $(SEEDS)) || { grep -H "ERROR\|BENCH" $^; exit 1; }
-	@echo "control: $(words $(SEEDS)) seeds passed"
+test: $(LOGS)
+	@echo "control: $(words $(LOGS)) runs passed"
 
 # A run passes only on its last line, so a crash or a missing tool fails.
-$(BUILD)/control_seed%.log: $(SOURCES)
+$(BUILD)/control_seed%.log: $(CONTROL)
 	@mkdir -p $(BUILD)
-	$(SIM) $(SOURCES) --top control_tb --seed $* +seed=$* --threads $(SIM_THREADS) > $@.tmp 2>&1 || true
+	$(SIM) $(CONTROL) --top control_tb +seed=$* --threads $(SIM_THREADS) > $@.tmp 2>&1 || true
+	@tail -1 $@.tmp | grep -qx "BENCH PASS" && mv $@.tmp $@ || { tail -20 $@.tmp; exit 1; }
+
+$(BUILD)/wrappers.log: $(WRAPPERS)
+	@mkdir -p $(BUILD)
+	$(SIM) $(WRAPPERS) $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v --top wrappers_tb --threads $(SIM_THREADS) > $@.tmp 2>&1 || true
 	@tail -1 $@.tmp | grep -qx "BENCH PASS" && mv $@.tmp $@ || { tail -20 $@.tmp; exit 1; }
