@@ -1,0 +1,155 @@
+# ==============================================================================
+# Makefile : build, layout and check targets for cocoon_rts
+# ==============================================================================
+
+SHELL := /bin/bash
+.ONESHELL:
+.SHELLFLAGS := -eo pipefail -c
+
+include tools/tools.mk
+include flow/kit.mk
+
+BUILD := build
+
+export TOP RTL_FILES TECH_LEF STD_LEF IO_LEF SRAM_LEFS
+export STD_LIB_SLOW IO_LIB_SLOW SRAM_LIBS_SLOW STD_LIB_FAST IO_LIB_FAST SRAM_LIBS_FAST
+export SYNTH_DONT_USE SDC_HELPER_DIR KIT_SETUP_RC
+export SYNTH_SDC := $(SDC_FILES)
+export BUILD
+
+.PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
+all: place
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stage runs again only when the hash of its inputs changes. Each stamp is
+# rewritten with the same date unless its content differs.
+define stamp
+	@mkdir -p $(@D)
+	{ echo "$(2)"; sha256sum $(1) ; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+SYNTH_INPUTS  := $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/kit.mk
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_DONT_USE) $(STD_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW))
+
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
+	test -n "$(TOP)" || { echo "synth: no top in $(DESIGN_JSON)"; exit 1; }
+	rm -rf $(BUILD)/synth/stages
+	start=$$(date +%s)
+	$(call synth_run,$(BUILD)/synth)
+	echo "synth: $$(( $$(date +%s) - start )) s"
+
+synth: $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+# Every stage reads the database of the one before and saves its own under
+# build/<stage>/. The scripts take their inputs from the environment.
+export SYNTH_NETLIST
+export FLOW_SDC := $(SDC_FILES)
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/kit.mk tools/tools.mk $(SDC_FILES)
+
+floorplan_INPUTS    := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl
+scan_INPUTS         := $(BUILD)/floorplan/floorplan.odb flow/scan.tcl $(wildcard flow/scan_replace.tcl)
+pdn_INPUTS          := $(BUILD)/scan/scan.odb flow/pdn.tcl
+global_place_INPUTS := $(BUILD)/pdn/pdn.odb flow/global_place.tcl $(wildcard flow/scan_stitch.tcl)
+detail_place_INPUTS := $(BUILD)/global_place/global_place.odb flow/detail_place.tcl
+
+STAGES := floorplan scan pdn global_place detail_place
+
+define stage_rules
+$(BUILD)/$(1)/inputs.sha: $$(filter $(BUILD)/%,$$($(1)_INPUTS)) FORCE
+	$$(call stamp,$$($(1)_INPUTS) $(FLOW_COMMON),$(TOP))
+
+$(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha
+	mkdir -p $(BUILD)/$(1)
+	start=$$$$(date +%s)
+	$$(call pnr_run,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log)
+	grep -E '^($(1)|floorplan|macros|scan|pdn):' $(BUILD)/$(1)/$(1).log || true
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(BUILD)/$(1)/runtime.txt
+
+$(1): $(BUILD)/$(1)/$(1).odb
+endef
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+place: detail_place
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+OPENROAD ?= openroad
+PICTURE  := $(BUILD)/picture/placed.png
+
+$(PICTURE): $(BUILD)/detail_place/detail_place.odb flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/detail_place/detail_place.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	test -s $@
+	echo "picture: $@"
+
+picture: $(PICTURE)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+FLOORPLAN_DEF ?= $(BUILD)/detail_place/detail_place.def
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	--lef $(TECH_LEF) --lef $(STD_LEF) --lef $(IO_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+
+check-floorplan: detail_place
+	$(FLOORPLAN_CHECK) $(FLOORPLAN_DEF)
+
+# Each bad case must be refused by the check.
+check-floorplan-cases:
+	for case in tests/cases/floorplan_*.def; do
+	  if $(FLOORPLAN_CHECK) $$case > $(BUILD)/floorplan_case.log 2>&1; then
+	    echo "floorplan check passed the bad case $$case"; exit 1
+	  fi
+	  echo "floorplan check refuses $$case: $$(grep -m1 FAIL $(BUILD)/floorplan_case.log)"
+	done
+
+# Equivalence of the last placed netlist with the RTL
+EQUIV_NETLIST  ?= $(BUILD)/global_place/$(TOP).v
+export CLOCK_PORTS    := core_clk rx0_clk rx1_clk rx2_clk rx3_clk ring_clk
+export HOLD_LOW_PORTS := scan_en
+
+equiv: global_place
+	$(call equiv_run,$(EQUIV_NETLIST),$(BUILD)/equiv)
+
+# Early sign-off on the placed DEF
+early: detail_place
+	signoff run signoff/cocoon_rts.toml --early $(BUILD)/detail_place/detail_place.def
+
+# ------------------------------------------------------------------------------
+# Model, tests and CI
+# ------------------------------------------------------------------------------
+model:
+	bash model/murphi/run.sh
+
+test: check-floorplan-cases
+	python3 model/test_model.py
+	bash tests/run_bench.sh
+	$(MAKE) check-floorplan
+
+# What CI runs: the sign-off checks that need only sources, the flow through
+# placement, equivalence of the placed netlist, early sign-off and the
+# floorplan check.
+ci:
+	signoff run signoff/cocoon_rts.toml --only lock,design,bench --out $(BUILD)/ci/signoff
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan-cases check-floorplan
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) picture equiv ci)

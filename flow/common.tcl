@@ -1,0 +1,46 @@
+# ==============================================================================
+# common.tcl : kit views, stage databases and reports
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set build_dir $::env(BUILD)
+
+proc read_timing_views {} {
+  read_liberty $::env(STD_LIB_SLOW)
+  read_liberty $::env(IO_LIB_SLOW)
+  foreach lib $::env(SRAM_LIBS_SLOW) {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {} {
+  foreach sdc $::env(FLOW_SDC) {
+    read_sdc $sdc
+  }
+  source $::env(KIT_SETUP_RC)
+}
+
+# open_stage: the database of an earlier stage, with timing views
+proc open_stage {stage} {
+  read_timing_views
+  read_db $::build_dir/$stage/$stage.odb
+  read_constraints
+}
+
+# save_stage: database, DEF and a short timing summary
+proc save_stage {stage} {
+  file mkdir $::build_dir/$stage
+  write_db $::build_dir/$stage/$stage.odb
+  write_def $::build_dir/$stage/$stage.def
+}
+
+proc report_stage {stage} {
+  set report $::build_dir/$stage/timing.rpt
+  report_worst_slack -max -digits 3 > $report
+  report_tns -digits 3 >> $report
+  report_checks -path_delay max -group_path_count 5 -format end >> $report
+  report_checks -path_delay max -digits 3 >> $report
+  report_design_area >> $report
+  puts "$stage: worst setup slack [format %.3f [worst_slack -max]] ns, tns [format %.3f [total_negative_slack -max]] ns"
+}

@@ -1,0 +1,40 @@
+# ==============================================================================
+# kit.mk : kit views and design facts for every stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Kit views
+# ------------------------------------------------------------------------------
+PDK_ROOT       ?= /opt/pdk
+KIT            := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+TECH_LEF       := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+STD_LEF        := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+IO_LEF         := $(KIT)/sg13g2_io/lef/sg13g2_io.lef
+
+SRAM_MACROS    := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+SRAM_LEFS      := $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+
+STD_LIB_SLOW   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IO_LIB_SLOW    := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SRAM_LIBS_SLOW := $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+STD_LIB_FAST   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+IO_LIB_FAST    := $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+SRAM_LIBS_FAST := $(foreach m,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+
+KIT_SETUP_RC   := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Pads are instantiated in the RTL and must never be picked as buffers.
+SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# ------------------------------------------------------------------------------
+# Design facts
+# ------------------------------------------------------------------------------
+DESIGN_JSON    ?= design.json
+JSON_FIELD      = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); v=eval("d"+sys.argv[2]); print(" ".join(v) if isinstance(v,list) else v)' $(DESIGN_JSON) '$(1)' 2>/dev/null)
+
+TOP            := $(call JSON_FIELD,["top"])
+RTL_FILES      := $(call JSON_FIELD,["files"])
+SDC_FILES      := $(call JSON_FIELD,["flow"]["sdc"])
+SDC_HELPER_DIR ?= /opt/signoff

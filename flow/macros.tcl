@@ -1,0 +1,72 @@
+# ==============================================================================
+# macros.tcl : SRAM rows along the data flow
+# ==============================================================================
+# Sourced by floorplan.tcl once the die exists. The north row faces its pins
+# south and the south row north, so every macro faces the engines between them.
+
+# ------------------------------------------------------------------------------
+# Macros by query
+# ------------------------------------------------------------------------------
+set macro_by_slot [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $capture_master} {
+    if {[dict exists $macro_by_slot capture]} {
+      error "macros: more than one $capture_master"
+    }
+    dict set macro_by_slot capture $inst
+  } elseif {$master eq $bank_master} {
+    if {![regexp $bank_index_regexp [$inst getName] -> index]} {
+      error "macros: no bank index in [$inst getName]"
+    }
+    dict set macro_by_slot $index $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    error "macros: [$inst getName] of $master has no place in the plan"
+  }
+}
+foreach slot [concat $north_row $south_row] {
+  if {![dict exists $macro_by_slot $slot]} {
+    error "macros: nothing found for slot $slot"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Rows
+# ------------------------------------------------------------------------------
+# place_row: macros side by side, the row centred on the core. Edge is the
+# y of the row's top (north) or bottom (south) edge. Each macro snaps east to
+# the site grid, so no gap falls below the spacing.
+proc place_row {slots orientation edge side} {
+  global macro_by_slot macro_spacing core_llx core_width site_width row_height
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+  set row_width [expr {-$macro_spacing}]
+  foreach slot $slots {
+    set master [[dict get $macro_by_slot $slot] getMaster]
+    set row_width [expr {$row_width + [$master getWidth] / double($dbu) + $macro_spacing}]
+  }
+
+  set x [expr {$core_llx + ($core_width - $row_width) / 2}]
+  foreach slot $slots {
+    set inst   [dict get $macro_by_slot $slot]
+    set width  [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set y [expr {$side eq "north" ? $edge - $height : $edge}]
+    set x_grid [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+    set y_grid [expr {round($y / $row_height) * $row_height}]
+    place_macro -macro_name [$inst getName] -location [list $x_grid $y_grid] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts [format "macros: %-8s %-40s %s at %.2f %.2f" $slot [$inst getName] $orientation $x_grid $y_grid]
+    set x [expr {$x_grid + $width + $macro_spacing}]
+  }
+}
+
+place_row $north_row $north_orientation [expr {$core_ury - $north_band}] north
+place_row $south_row $south_orientation [expr {$core_lly + $south_band}] south
+
+# ------------------------------------------------------------------------------
+# Halos
+# ------------------------------------------------------------------------------
+# The rows are cut around each macro. A halo of half the macro spacing leaves
+# the channels between macros free of cells for the routes into them.
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y

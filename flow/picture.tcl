@@ -1,0 +1,23 @@
+# ==============================================================================
+# picture.tcl : picture of a placed layout
+# ==============================================================================
+# Run in OpenROAD with its window offscreen. PICTURE_DEF names the layout and
+# PICTURE_PNG the image.
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(STD_LEF)
+read_lef $::env(IO_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The window draws only inside gui::show, which closes again after the image.
+set draw {
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::fit
+  save_image -width 1600 $::env(PICTURE_PNG)
+}
+gui::show $draw false

@@ -1,0 +1,77 @@
+# ==============================================================================
+# settings.tcl : layout settings by stage
+# ==============================================================================
+# One value per line as "set name value", so that the floorplan check can read
+# this file without a Tcl interpreter.
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set target_utilization      0.52
+set utilization_min         0.50
+set utilization_max         0.55
+set max_aspect              1.2
+set core_min_width          1740.0
+set macro_spacing           40.0
+set macro_edge_margin       20.0
+set north_band              170.0
+set south_band              150.0
+set centre_min_height       300.0
+
+# Pad ring, from the die edge inwards: seal ring and bond pads, then the pads
+set io_offset               140.0
+set pad_depth               180.0
+set pad_min_gap             10.0
+set core_ring_space         50.0
+
+# ------------------------------------------------------------------------------
+# Pads
+# ------------------------------------------------------------------------------
+# Instance u_pad_<name> for each name, north and south listed west to east,
+# east and west listed south to north. Names in a run sit at the least pitch,
+# and each "*" takes an equal share of what is left of the edge.
+set pads_north {* rx0_data_2 rx0_data_1 rx0_clk rx0_data_0 * vdd_north * rx1_data_2 rx1_data_1 rx1_clk rx1_data_0 * iovdd_north * iovss_north * rx2_data_2 rx2_data_1 rx2_clk rx2_data_0 * vss_north * rx3_data_2 rx3_data_1 rx3_clk rx3_data_0 *}
+set pads_east  {tx_frame tx_data_2 tx_clk tx_data_1 tx_data_0 iovdd_east iovss_east * vdd_east * vss_east *}
+set pads_south {* rst_n trigger * ring_clk ring_in ring_load ring_out * vdd_south * test_mode scan_en scan_in_0 scan_in_1 scan_in_2 scan_in_3 * vss_south * scan_out_0 scan_out_1 scan_out_2 scan_out_3 * iovdd_south iovss_south *}
+set pads_west  {core_clk * vdd_west * iovdd_west iovss_west * vss_west *}
+set pad_corner              sg13g2_Corner
+set pad_fillers             {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+set capture_master          RM_IHPSG13_1P_2048x64_c2_bm_bist
+set bank_master             RM_IHPSG13_1P_512x32_c2_bm_bist
+set bank_index_regexp       {(\d+)\D*$}
+set north_row               {capture 0 1}
+set south_row               {4 3 2}
+set north_orientation       R0
+set south_orientation       MX
+set macro_halo_x            20.0
+set macro_halo_y            10.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set ring_width              10.0
+set ring_spacing            4.0
+set ring_offset             6.0
+set rail_width              0.44
+set top1_width              4.0
+set top1_pitch              75.6
+set top1_offset             13.6
+set top2_width              4.0
+set top2_pitch              75.6
+set top2_offset             13.6
+set macro_strap_width       2.2
+set macro_strap_pitch       20.0
+set macro_strap_offset      5.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set min_signal_layer        Metal2
+set max_signal_layer        Metal5
+set place_density           0.60
+set place_seed              1
+set timing_driven           1
