@@ -163,6 +163,7 @@ module control_tb;
   reg  [31:0] coef_memory    [0:4095];
   reg  [31:0] capture_memory [0:4095];
   integer     memory_latency_max = 20;
+  integer     memory_seed        = 1;
   integer     latency_queue      [$];
   integer     retrain_hold       = 40;
   integer     errors             = 0;
@@ -203,7 +204,7 @@ module control_tb;
   end
 
   task automatic serve_memory(input bit coef, input bit write, input [11:0] address, input [31:0] data);
-    int latency = (latency_queue.size() > 0) ? latency_queue.pop_front() : 1 + ($urandom % memory_latency_max);
+    int latency = (latency_queue.size() > 0) ? latency_queue.pop_front() : 1 + ({$random(memory_seed)} % memory_latency_max);
     memory_busy = 1'b1;
     repeat (latency) @(posedge core_clk);
     #1;
@@ -716,6 +717,9 @@ module control_tb;
   end
 
   initial begin
+    if (!$value$plusargs("seed=%d", memory_seed))
+      memory_seed = 1;
+    void'($urandom(memory_seed + 1000));
     apply_reset();
     test_reset_values();
     test_read_write();
