@@ -1,0 +1,121 @@
+// ----------------------------------------------------------------------------
+// doppler.v : phase accumulator and complex rotator
+// ----------------------------------------------------------------------------
+
+module doppler (
+  input  wire        clk,
+  input  wire        reset,
+  input  wire        boundary,
+  input  wire        run,
+  input  wire [31:0] step,
+  input  wire        output_run,
+  input  wire [12:0] total_i,
+  input  wire [12:0] total_q,
+  output reg  [23:0] echo
+);
+
+  reg  [31:0] phase;
+  reg  [9:0]  angle_delayed;
+  reg  [9:0]  angle;
+  wire [9:0]  angle_cos = angle + 10'd256;
+  wire [8:0]  index_sin = angle[8]     ? 9'd256 - {1'b0, angle[7:0]}     : {1'b0, angle[7:0]};
+  wire [8:0]  index_cos = angle_cos[8] ? 9'd256 - {1'b0, angle_cos[7:0]} : {1'b0, angle_cos[7:0]};
+  wire [10:0] table_sin;
+  wire [10:0] table_cos;
+
+  reg  [10:0] magnitude_sin;
+  reg  [10:0] magnitude_cos;
+  reg         negative_sin;
+  reg         negative_cos;
+  reg  signed [11:0] sine;
+  reg  signed [11:0] cosine;
+
+  wire signed [12:0] value_i = total_i;
+  wire signed [12:0] value_q = total_q;
+  reg  signed [24:0] product_ic;
+  reg  signed [24:0] product_qs;
+  reg  signed [24:0] product_is;
+  reg  signed [24:0] product_qc;
+  wire signed [25:0] rotated_i = product_ic - product_qs + 26'sd1024;
+  wire signed [25:0] rotated_q = product_is + product_qc + 26'sd1024;
+  wire signed [14:0] scaled_i  = rotated_i[25:11];
+  wire signed [14:0] scaled_q  = rotated_q[25:11];
+  reg         [11:0] echo_i;
+  reg         [11:0] echo_q;
+
+  // ==========================================================================
+  // Phase accumulator
+  // ==========================================================================
+  // One step per output sample, after the sample that used the phase. The
+  // angle waits two samples for its data to arrive from the engines.
+  always @(posedge clk) begin
+    if (reset) begin
+      phase         <= 32'd0;
+      angle_delayed <= 10'd0;
+      angle         <= 10'd0;
+    end else if (boundary) begin
+      phase         <= run ? phase + step : 32'd0;
+      angle_delayed <= phase[31:22];
+      angle         <= angle_delayed;
+    end
+  end
+
+  // ==========================================================================
+  // Sine and cosine
+  // ==========================================================================
+  sine_table u_table_sin (
+    .index     (index_sin),
+    .magnitude (table_sin)
+  );
+
+  sine_table u_table_cos (
+    .index     (index_cos),
+    .magnitude (table_cos)
+  );
+
+  always @(posedge clk) begin
+    magnitude_sin <= table_sin;
+    magnitude_cos <= table_cos;
+    negative_sin  <= angle[9];
+    negative_cos  <= angle_cos[9];
+  end
+
+  always @(posedge clk) begin
+    sine   <= negative_sin ? -{1'b0, magnitude_sin} : {1'b0, magnitude_sin};
+    cosine <= negative_cos ? -{1'b0, magnitude_cos} : {1'b0, magnitude_cos};
+  end
+
+  // ==========================================================================
+  // Rotator
+  // ==========================================================================
+  always @(posedge clk) begin
+    product_ic <= value_i * cosine;
+    product_qs <= value_q * sine;
+    product_is <= value_i * sine;
+    product_qc <= value_q * cosine;
+  end
+
+  // ==========================================================================
+  // Round, saturate to 12 bits and gate by RUN
+  // ==========================================================================
+  always @(*) begin
+    if (scaled_i > 15'sd2047)
+      echo_i = 12'h7ff;
+    else if (scaled_i < -15'sd2048)
+      echo_i = 12'h800;
+    else
+      echo_i = scaled_i[11:0];
+
+    if (scaled_q > 15'sd2047)
+      echo_q = 12'h7ff;
+    else if (scaled_q < -15'sd2048)
+      echo_q = 12'h800;
+    else
+      echo_q = scaled_q[11:0];
+  end
+
+  always @(posedge clk) begin
+    echo <= output_run ? {echo_i, echo_q} : 24'd0;
+  end
+
+endmodule

@@ -1,0 +1,73 @@
+// ----------------------------------------------------------------------------
+// profile_seq.v : trigger counting and profile stepping
+// ----------------------------------------------------------------------------
+
+module profile_seq (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        trigger,
+  input  wire        boundary,
+  input  wire [5:0]  profile_first,
+  input  wire [5:0]  profile_last,
+  input  wire        profile_write,
+  input  wire [5:0]  profile_value,
+  output reg  [5:0]  profile,
+  output reg  [15:0] trigger_count
+);
+
+  wire       trigger_sync;
+  reg        trigger_last;
+  wire       trigger_rise = trigger_sync & ~trigger_last;
+  reg        step_pending;
+  reg        written;
+  reg  [5:0] written_value;
+  wire [5:0] next_profile = (profile == profile_last) ? profile_first : profile + 6'd1;
+
+  synchronizer u_sync_trigger (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (trigger),
+    .sync_out (trigger_sync)
+  );
+
+  // ==========================================================================
+  // Trigger edges
+  // ==========================================================================
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trigger_last  <= 1'b0;
+      trigger_count <= 16'd0;
+    end else begin
+      trigger_last  <= trigger_sync;
+      trigger_count <= trigger_count + {15'd0, trigger_rise};
+    end
+  end
+
+  // ==========================================================================
+  // Profile at the boundary
+  // ==========================================================================
+  // A request in the boundary cycle itself counts for the next interval.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      profile       <= 6'd0;
+      step_pending  <= 1'b0;
+      written       <= 1'b0;
+      written_value <= 6'd0;
+    end else begin
+      if (boundary) begin
+        if (written)
+          profile <= written_value;
+        else if (step_pending)
+          profile <= next_profile;
+        step_pending <= trigger_rise;
+        written      <= profile_write;
+      end else begin
+        step_pending <= step_pending | trigger_rise;
+        written      <= written | profile_write;
+      end
+      if (profile_write)
+        written_value <= profile_value;
+    end
+  end
+
+endmodule
