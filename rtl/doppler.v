@@ -18,8 +18,10 @@ module doppler (
   reg  [9:0]  angle_delayed;
   reg  [9:0]  angle;
   wire [9:0]  angle_cos = angle + 10'd256;
-  wire [8:0]  index_sin = angle[8]     ? 9'd256 - {1'b0, angle[7:0]}     : {1'b0, angle[7:0]};
-  wire [8:0]  index_cos = angle_cos[8] ? 9'd256 - {1'b0, angle_cos[7:0]} : {1'b0, angle_cos[7:0]};
+  reg  [8:0]  index_sin;
+  reg  [8:0]  index_cos;
+  reg         quadrant_sin;
+  reg         quadrant_cos;
   wire [10:0] table_sin;
   wire [10:0] table_cos;
 
@@ -63,6 +65,15 @@ module doppler (
   // ==========================================================================
   // Sine and cosine
   // ==========================================================================
+  // The angle holds for a whole slot, so the table lookup takes three
+  // register stages.
+  always @(posedge clk) begin
+    index_sin    <= angle[8]     ? 9'd256 - {1'b0, angle[7:0]}     : {1'b0, angle[7:0]};
+    index_cos    <= angle_cos[8] ? 9'd256 - {1'b0, angle_cos[7:0]} : {1'b0, angle_cos[7:0]};
+    quadrant_sin <= angle[9];
+    quadrant_cos <= angle_cos[9];
+  end
+
   sine_table u_table_sin (
     .index     (index_sin),
     .magnitude (table_sin)
@@ -76,8 +87,8 @@ module doppler (
   always @(posedge clk) begin
     magnitude_sin <= table_sin;
     magnitude_cos <= table_cos;
-    negative_sin  <= angle[9];
-    negative_cos  <= angle_cos[9];
+    negative_sin  <= quadrant_sin;
+    negative_cos  <= quadrant_cos;
   end
 
   always @(posedge clk) begin

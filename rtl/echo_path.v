@@ -231,11 +231,13 @@ module echo_path #(
     .echo       (echo)
   );
 
+  // The echo is ready one edge after the boundary phase, on the slot phase
+  // of the delayed read.
   tx_lane u_tx_lane (
     .clk      (clk),
     .rst_n    (rst_n),
     .reset    (datapath_reset),
-    .load     (boundary),
+    .load     (read_strobe),
     .echo     (echo),
     .tx_data  (tx_data),
     .tx_frame (tx_frame)

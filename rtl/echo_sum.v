@@ -14,10 +14,14 @@ module echo_sum #(
   localparam PAIRS = (NUM_ENGINES + 1) / 2;
 
   reg signed [28:0] pair_sum [0:PAIRS-1];
-  reg signed [31:0] rounded;
-  reg signed [31:0] rounded_next;
-  reg signed [31:0] round_bit;
-  wire signed [31:0] shifted = rounded >>> shift;
+  reg signed [30:0] total_sum;
+  reg signed [30:0] total_next;
+  wire signed [31:0] doubled = {total_sum, 1'b0};
+  wire signed [31:0] scaled  = doubled >>> shift;
+  reg        [13:0] scaled_low;
+  reg               above_range;
+  reg               below_range;
+  wire       [13:0] rounded = scaled_low + 14'd1;
   integer pair;
 
   wire signed [27:0] engine_value [0:2*PAIRS-1];
@@ -42,29 +46,40 @@ module echo_sum #(
   end
 
   // ==========================================================================
-  // Total with the rounding bit
+  // Total
   // ==========================================================================
   always @(*) begin
-    round_bit    = (shift == 5'd0) ? 32'sd0 : (32'sd1 <<< (shift - 5'd1));
-    rounded_next = round_bit;
+    total_next = 31'sd0;
     for (pair = 0; pair < PAIRS; pair = pair + 1)
-      rounded_next = rounded_next + pair_sum[pair];
+      total_next = total_next + pair_sum[pair];
   end
 
   always @(posedge clk) begin
-    rounded <= rounded_next;
+    total_sum <= total_next;
   end
 
   // ==========================================================================
-  // Shift and saturate to 13 bits
+  // Output shift
+  // ==========================================================================
+  // The total is shifted one place less than the output shift, so rounding
+  // is an increment and a final halving, (2S >>> k + 1) >>> 1. This equals
+  // (S + 2^(k-1)) >>> k for k > 0 and S for k = 0.
+  always @(posedge clk) begin
+    scaled_low  <= scaled[13:0];
+    above_range <= (scaled > 32'sd8190);
+    below_range <= (scaled < -32'sd8193);
+  end
+
+  // ==========================================================================
+  // Round and saturate to 13 bits
   // ==========================================================================
   always @(posedge clk) begin
-    if (shifted > 32'sd4095)
+    if (above_range)
       total <= 13'h0fff;
-    else if (shifted < -32'sd4096)
+    else if (below_range)
       total <= 13'h1000;
     else
-      total <= shifted[12:0];
+      total <= rounded[13:1];
   end
 
 endmodule

@@ -8,7 +8,7 @@ module echo_path_tb;
 
   parameter  NUM_ENGINES = 5;
   localparam BINS        = 8 * NUM_ENGINES;
-  localparam LATENCY     = 25;
+  localparam LATENCY     = 26;
   localparam real CORE_PERIOD = 11.428;
 
   // ==========================================================================
@@ -270,6 +270,7 @@ module echo_path_tb;
   int         cap_reads_checked;
 
   longint     last_frame_cycle;
+  longint     frame_phase;
   int         frame_word;
   bit  [23:0] frame_value;
   longint     frame_start_cycle;
@@ -326,6 +327,9 @@ module echo_path_tb;
     if (tx_frame === 1'b1) begin
       if (last_frame_cycle > 64 && cycle - last_frame_cycle != 8)
         fail($sformatf("frame spacing %0d", cycle - last_frame_cycle));
+      if (cycle > 64 && cycle % 8 != frame_phase)
+        fail($sformatf("frame phase %0d, earlier %0d", cycle % 8, frame_phase));
+      frame_phase       = cycle % 8;
       last_frame_cycle  = cycle;
       frame_start_cycle = cycle;
       frame_word        = 0;
@@ -627,6 +631,7 @@ module echo_path_tb;
           want_dp_reset = 1;
           wait_samples(3);
           want_dp_reset = 0;
+          cap_access(0, $urandom % 4096, 0);
           wait_samples(1);
         end
         3: begin
@@ -638,6 +643,16 @@ module echo_path_tb;
         default: ;
       endcase
     end
+    // Full-scale sum stepped through every table angle
+    if (samples >= 2000) begin
+      sample_kind = 1;
+      want_shift  = 0;
+      want_step   = 32'h0040_0000;
+      want_delay  = 4;
+      want_run    = 1;
+      wait_samples(1100);
+    end
+
     want_run = 0;
     wait_samples(6);
 
