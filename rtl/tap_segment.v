@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tap_segment.v : eight bins of the shared tap line
+// tap_segment.v : eight bins of the tap line
 // ----------------------------------------------------------------------------
 
 module tap_segment (
