@@ -632,7 +632,7 @@ is, when sample n - D has not been written since the last reset.
 -------------
 
 The tap line holds tap[k] = x\ :sub:`d`\ [n - k] for k = 0 .. 39 and is
-cleared to zero by every reset. Bin b = 8e + j is served by engine e with
+cleared to zero by the chip reset and the datapath reset. Bin b = 8e + j is served by engine e with
 the coefficient c = bank\ :sub:`e`\ [{p, j}], where p is the profile in use
 for this output sample. With x = tap[b] split into xI and xQ,
 
@@ -663,7 +663,7 @@ saturated to 13 bits, [-4096, 4095].
 
 A 32-bit phase accumulator φ gives the phase of each output sample. The
 output sample uses φ, and then φ = (φ + DOPPLER_STEP) mod 2\ :sup:`32`. φ is
-0 while RUN = 0 and after every reset, so the first output sample after RUN
+0 while RUN = 0 and after the chip reset or the datapath reset, so the first output sample after RUN
 rises uses φ = 0.
 
 The table angle is a = φ[31:22], 10 bits for one turn. The quarter table is
@@ -711,8 +711,9 @@ boundary the profile for the next output sample is chosen as follows:
    equals LAST, and profile + 1 modulo 64 otherwise.
 3. Else the profile is unchanged.
 
-Several requests within one interval give one step. A profile outside
-FIRST .. LAST steps up by one, wrapping from 63 to 0, until it reaches LAST.
+Several requests within one interval give one step. A step compares the
+profile with LAST only, so a profile outside FIRST .. LAST steps up by one,
+wrapping from 63 to 0, until it reaches LAST.
 All five banks change to the new profile on the same output sample and keep
 it for the whole sample.
 
