@@ -172,7 +172,19 @@ def read_verilog(path):
                 raise Unreadable(f"{path}: cannot read the pins of {inst}")
             pin = tokens[position + 1]
             position += 3
-            if tokens[position] != ")":
+            if tokens[position] == "{":
+                bits = []
+                position += 1
+                while tokens[position] != "}":
+                    if tokens[position] == ",":
+                        position += 1
+                        continue
+                    net, position = name_at(position)
+                    bits.append(net)
+                for index, net in enumerate(reversed(bits)):
+                    design.connect(inst, f"{pin}[{index}]", net)
+                position += 1
+            elif tokens[position] != ")":
                 net, position = name_at(position)
                 design.connect(inst, pin, net)
             position += 1

@@ -10,6 +10,11 @@ synth = "build/synth/cocoon_rts.v"
 def   = "build/final/cocoon_rts.def"
 gds   = "build/final/cocoon_rts.gds"
 
+# The kit's cell views, with the pad ring's LEF added, which a DEF needs.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
@@ -89,23 +94,13 @@ from   = ["u_core.u_ring_if.hold_reg*", "u_core.u_reg_file.response_*", "u_core.
           "u_core.u_reg_file.frame_address*"]
 reason = "held ring frame and response fields, sampled only after the synchronized toggle"
 
+# The scan mode only shifts the chains through lockup latches, with the reset
+# pin held inactive, so the reset scheme is judged in the functional mode.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "an outside pin, released through one reset synchronizer per clock domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["scan"]
-reason = "test mode bypasses the reset synchronizers, and the pin is held inactive while the chains shift"
-
-[[crossing]]
-scheme = "other"
-from   = ["scan_lockup_*"]
-modes  = ["scan"]
-reason = "shift bits pass between clock domains through lockup latches, while one tester clock drives every clock pad"
 
 # ------------------------------------------------------------------------------
 # Scan
