@@ -72,6 +72,7 @@
     ],
     "inc": [],
     "data": [
+      "tests/cases/bench",
       "tests/cases/vectors"
     ],
     "plusargs": [
