@@ -14,7 +14,7 @@ BUILD := build
 export TOP RTL_FILES TECH_LEF STD_LEF IO_LEF SRAM_LEFS
 export STD_LIB_SLOW IO_LIB_SLOW SRAM_LIBS_SLOW STD_LIB_FAST IO_LIB_FAST SRAM_LIBS_FAST
 export SYNTH_DONT_USE SDC_HELPER_DIR KIT_SETUP_RC
-export SYNTH_SDC := $(SDC_FILES)
+export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
@@ -55,7 +55,7 @@ synth: $(SYNTH_NETLIST)
 # Every stage reads the database of the one before and saves its own under
 # build/<stage>/. The scripts take their inputs from the environment.
 export SYNTH_NETLIST
-export FLOW_SDC := $(SDC_FILES)
+export FLOW_SDC := $(FLOW_SDC_FILE)
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/kit.mk tools/tools.mk $(SDC_FILES)
 
@@ -109,13 +109,17 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tc
 check-floorplan: detail_place
 	$(FLOORPLAN_CHECK) $(FLOORPLAN_DEF)
 
-# Each bad case must be refused by the check.
+# Each bad case floorplan_<rule>.def must fail on its rule, and a missing
+# layout on reading.
 check-floorplan-cases:
-	for case in tests/cases/floorplan_*.def; do
+	mkdir -p $(BUILD)
+	for case in tests/cases/floorplan_*.def $(BUILD)/no_such_layout.def; do
+	  rule=$$(basename $$case .def | sed 's/^floorplan_//; s/^no_such_layout$$/read/')
 	  if $(FLOORPLAN_CHECK) $$case > $(BUILD)/floorplan_case.log 2>&1; then
-	    echo "floorplan check passed the bad case $$case"; exit 1
+	    echo "FAIL floorplan case $$case: the check passed it"; exit 1
 	  fi
-	  echo "floorplan check refuses $$case: $$(grep -m1 FAIL $(BUILD)/floorplan_case.log)"
+	  grep -q "^FAIL $$rule:" $(BUILD)/floorplan_case.log || { echo "FAIL floorplan case $$case: no FAIL on $$rule"; exit 1; }
+	  echo "PASS floorplan case $$case: $$(grep -m1 "^FAIL $$rule:" $(BUILD)/floorplan_case.log)"
 	done
 
 # Equivalence of the last placed netlist with the RTL

@@ -43,4 +43,11 @@ proc report_stage {stage} {
   report_checks -path_delay max -digits 3 >> $report
   report_design_area >> $report
   puts "$stage: worst setup slack [format %.3f [worst_slack -max]] ns, tns [format %.3f [total_negative_slack -max]] ns"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set path [find_timing_paths -path_group $name -path_delay max -group_path_count 1 -sort_by_slack]
+    if {[llength $path]} {
+      puts [format "%s: %-8s worst setup slack %.3f ns" $stage $name [get_property [lindex $path 0] slack]]
+    }
+  }
 }

@@ -22,6 +22,10 @@ global_placement {*}$place_options
 set stitch_script [file join [file dirname [info script]] scan_stitch.tcl]
 if {[file exists $stitch_script]} {
   source $stitch_script
+
+  # The chains are new connections that the timer has not seen under the
+  # mode's case analysis, so the constraints are read again.
+  read_constraints
   global_placement {*}$place_options -incremental
 } else {
   puts "global_place: no scan_stitch.tcl, chains stay unstitched"
