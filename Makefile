@@ -147,13 +147,15 @@ test: check-floorplan-cases
 
 # What CI runs: the sign-off checks that need only sources, the flow through
 # placement, equivalence of the placed netlist, early sign-off and the
-# floorplan check.
+# floorplan check. Every part runs, and any failure fails the whole.
 ci:
-	signoff run signoff/cocoon_rts.toml --only lock,design,bench --out $(BUILD)/ci/signoff
-	$(MAKE) place
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check-floorplan-cases check-floorplan
+	status=0
+	signoff run signoff/cocoon_rts.toml --only lock,design,bench --out $(BUILD)/ci/signoff || status=1
+	$(MAKE) place || status=1
+	$(MAKE) equiv || status=1
+	$(MAKE) early || status=1
+	$(MAKE) check-floorplan-cases check-floorplan || status=1
+	exit $$status
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) picture equiv ci)

@@ -28,13 +28,14 @@ proc open_stage {stage} {
   read_constraints
 }
 
-# save_stage: database, DEF and a short timing summary
+# save_stage: database and DEF
 proc save_stage {stage} {
   file mkdir $::build_dir/$stage
   write_db $::build_dir/$stage/$stage.odb
   write_def $::build_dir/$stage/$stage.def
 }
 
+# report_stage: timing after placement, overall and for each clock
 proc report_stage {stage} {
   set report $::build_dir/$stage/timing.rpt
   report_worst_slack -max -digits 3 > $report

@@ -146,4 +146,3 @@ source [file join [file dirname [info script]] macros.tcl]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 save_stage floorplan
-report_stage floorplan

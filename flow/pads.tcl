@@ -65,16 +65,19 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Corners, fillers and supply connections
+# Corners, fillers and supply nets
 # ------------------------------------------------------------------------------
 place_corners $pad_corner
 foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
   place_io_fill -row $row {*}$pad_fillers
 }
-connect_by_abutment
-remove_io_rows
 
+# The pad supply pins join the chip's nets before the ring is joined by
+# abutment, so that the ring carries VDD and VSS and not nets of its own.
 add_global_connection -net VDD   -pin_pattern {^vdd$}   -power
 add_global_connection -net VSS   -pin_pattern {^vss$}   -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+connect_by_abutment
+remove_io_rows

@@ -51,4 +51,3 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 save_stage pdn
-report_stage pdn

@@ -28,4 +28,3 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "scan: [llength [[ord::get_db_block] getInsts]] cells, $scan_flops scan flops, $flops plain flops"
 
 save_stage scan
-report_stage scan
