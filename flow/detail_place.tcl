@@ -11,6 +11,24 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+# Cells added by the repairs join the supply nets here, and a supply pin left
+# open fails the stage.
+global_connect
+set open_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[llength $open_pins]} {
+  error "detail_place: [llength $open_pins] supply pins are open, such as [lrange $open_pins 0 4]"
+}
+
 estimate_parasitics -placement
 
 save_stage detail_place

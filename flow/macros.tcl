@@ -69,4 +69,34 @@ place_row $south_row $south_orientation [expr {$core_lly + $south_band}] south
 # ------------------------------------------------------------------------------
 # The rows are cut around each macro. A halo of half the macro spacing leaves
 # the channels between macros free of cells for the routes into them.
-cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+# Slivers of row left between a halo and the core edge are dropped as well.
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $row_min_width
+
+# ------------------------------------------------------------------------------
+# Legality
+# ------------------------------------------------------------------------------
+# Every macro must lie inside the core, on the manufacturing grid and clear of
+# the others, or the stage fails here rather than in a later check.
+set core_box [$block getCoreArea]
+set grid [$tech getManufacturingGrid]
+set placed {}
+foreach slot [dict keys $macro_by_slot] {
+  set inst [dict get $macro_by_slot $slot]
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] ||
+      [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+    error "macros: [$inst getName] leaves the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid || $y % $grid} {
+    error "macros: [$inst getName] is off the manufacturing grid"
+  }
+  foreach other $placed {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macros: [$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend placed $inst
+}

@@ -49,6 +49,7 @@ set north_orientation       R0
 set south_orientation       MX
 set macro_halo_x            20.0
 set macro_halo_y            10.0
+set row_min_width           10.0
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -75,3 +76,4 @@ set max_signal_layer        Metal5
 set place_density           0.60
 set place_seed              1
 set timing_driven           1
+
