@@ -9,7 +9,7 @@ module ebuf_read (
   input  wire        read,
   input  wire [3:0]  write_pointer_gray,
   input  wire [55:0] storage_flat,
-  input  wire        lane_overflow,
+  input  wire        overflow_toggle,
   input  wire        lane_aligned,
   output reg  [3:0]  read_pointer_gray,
   output reg         head_valid,
@@ -36,7 +36,7 @@ module ebuf_read (
   synchronizer #(.WIDTH(1)) u_sync_overflow (
     .clk      (clk),
     .rst_n    (rst_n),
-    .async_in (lane_overflow),
+    .async_in (overflow_toggle),
     .sync_out (overflow_sync)
   );
 
@@ -121,7 +121,7 @@ module ebuf_read (
         occupancy_error_seen <= occupancy_error;
         buffer_error         <= (occupancy_error && !occupancy_error_seen) ||
                                 empty_read ||
-                                (overflow_sync && !overflow_seen);
+                                (overflow_sync != overflow_seen);
       end
     end
   end

@@ -10,7 +10,7 @@ module lane_rx (
   input  wire [3:0]  read_pointer_gray,
   output reg         retrain_ack,
   output reg         aligned,
-  output reg         overflow,
+  output reg         overflow_toggle,
   output reg  [3:0]  write_pointer_gray,
   output wire [55:0] storage_flat
 );
@@ -111,7 +111,7 @@ module lane_rx (
       word_count         <= 5'd0;
       write_pointer      <= 4'd0;
       write_pointer_gray <= 4'd0;
-      overflow           <= 1'b0;
+      overflow_toggle    <= 1'b0;
     end else if (lane_reset) begin
       state              <= SEARCH;
       aligned            <= 1'b0;
@@ -121,7 +121,7 @@ module lane_rx (
       word_count         <= 5'd0;
       write_pointer      <= 4'd0;
       write_pointer_gray <= 4'd0;
-      overflow           <= 1'b0;
+      overflow_toggle    <= 1'b0;
     end else begin
 
       // search both alignments for four TRAIN words in a row
@@ -162,12 +162,13 @@ module lane_rx (
       if (write)
         word_count <= frame_start ? 5'd1 : word_count + 5'd1;
 
-      // write pointer and overflow
+      // The overflow crosses as a toggle, one change for every write into a
+      // full buffer, so that a second overflow is reported as well.
       if (write) begin
         write_pointer      <= write_pointer_next;
         write_pointer_gray <= write_pointer_next ^ {1'b0, write_pointer_next[3:1]};
         if (fill == 4'd8)
-          overflow <= 1'b1;
+          overflow_toggle <= !overflow_toggle;
       end
     end
   end

@@ -31,7 +31,7 @@ module link (
   wire [3:0]  lane_request;
   wire [3:0]  lane_ack;
   wire [3:0]  lane_state_aligned;
-  wire [3:0]  lane_overflow;
+  wire [3:0]  overflow_toggle;
   wire [15:0] write_pointer_gray;
   wire [15:0] read_pointer_gray;
   wire [223:0] storage_flat;
@@ -57,7 +57,7 @@ module link (
         .read_pointer_gray  (read_pointer_gray[4*lane +: 4]),
         .retrain_ack        (lane_ack[lane]),
         .aligned            (lane_state_aligned[lane]),
-        .overflow           (lane_overflow[lane]),
+        .overflow_toggle    (overflow_toggle[lane]),
         .write_pointer_gray (write_pointer_gray[4*lane +: 4]),
         .storage_flat       (storage_flat[56*lane +: 56])
       );
@@ -82,7 +82,7 @@ module link (
         .read               (lane_read[lane]),
         .write_pointer_gray (write_pointer_gray[4*lane +: 4]),
         .storage_flat       (storage_flat[56*lane +: 56]),
-        .lane_overflow      (lane_overflow[lane]),
+        .overflow_toggle    (overflow_toggle[lane]),
         .lane_aligned       (lane_state_aligned[lane]),
         .read_pointer_gray  (read_pointer_gray[4*lane +: 4]),
         .head_valid         (head_valid[lane]),

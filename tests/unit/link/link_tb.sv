@@ -550,6 +550,7 @@ module link_tb;
     int latest;
     int frame;
     int slack;
+    int errors_before;
     for (int lane = 0; lane < 4; lane++)
       allow_late[lane] = 1'b1;
     measure_positions(earliest, latest);
@@ -572,11 +573,23 @@ module link_tb;
     step_delay(0, 8.0);
     frame = frame_now();
     wait_frame(frame + 3, 0);
+    if (!link_locked)
+      fail("no relock after lane 0 returned");
+
+    // three words earlier: a second overflow is reported as well
+    errors_before = buffer_events[0];
+    step_delay(0, -24.0);
+    wait_cycles(600);
+    if ((buffer_events[0] == errors_before) || link_locked)
+      fail("no second buffer error after lane 0 moved 24 cycles earlier");
+    step_delay(0, 24.0);
+    frame = frame_now();
+    wait_frame(frame + 3, 0);
     allow_loss = 1'b0;
     allow_buffer[0] = 1'b0;
     allow_late[0] = 1'b0;
     if (!link_locked)
-      fail("no relock after lane 0 returned");
+      fail("no relock after lane 0 returned again");
 
     // lane 1 later by less than its slack: the buffer absorbs it
     slack = int'(release_offset) - position(1);
@@ -677,9 +690,9 @@ module link_tb;
                              $floor(phase_step + 0.25 * lane);
     end
     if (scenario == "loss") begin
-      delay_target[0] = random_real(8.0, 12.0);
+      delay_target[0] = random_real(24.0, 26.0);
       for (int lane = 1; lane < 4; lane++)
-        delay_target[lane] = random_real(delay_target[0] + 0.5, 20.0);
+        delay_target[lane] = random_real(delay_target[0] + 0.5, 31.0);
     end
     if (scenario == "latency") begin
       for (int lane = 0; lane < 4; lane++)
