@@ -16,6 +16,8 @@ read_def $::env(PICTURE_DEF)
 set draw {
   gui::set_display_controls "Nets/Signal" visible false
   gui::set_display_controls "Nets/Clock" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::fit
   save_image -width 1600 $::env(PICTURE_PNG)
