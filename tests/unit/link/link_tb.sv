@@ -379,17 +379,18 @@ module link_tb;
     offset_changed = edge_index;
   endtask
 
-  // Retrain lanes while the source sends training for the next two
-  // multiframes, then check the handshake and the relock point.
   function automatic bit [3:0] lane_ack();
     return {dut.g_lane[3].u_lane_rx.retrain_ack, dut.g_lane[2].u_lane_rx.retrain_ack,
             dut.g_lane[1].u_lane_rx.retrain_ack, dut.g_lane[0].u_lane_rx.retrain_ack};
   endfunction
 
-  task automatic retrain(int lanes, bit expect_relock);
+  // Retrain lanes while the source sends training for the next two
+  // multiframes, then check the handshake and the relock point. With twice
+  // set, the second retrain starts in the first cycle after the first ends.
+  task automatic retrain(int lanes, bit expect_relock, bit twice = 1'b0);
     int frame = frame_now();
     int start_cycle;
-    bit [3:0] acknowledged = 4'd0;
+    bit [3:0] acknowledged;
     bit [3:0] retrain_busy_before;
     for (int lane = 0; lane < 4; lane++) begin
       if (lanes[lane]) begin
@@ -398,33 +399,40 @@ module link_tb;
       end
     end
     @(negedge clk);
-    retrain_start = 4'(lanes);
-    start_cycle = edge_index;
-    @(negedge clk);
-    retrain_start = 4'd0;
-    if ((retrain_busy & 4'(lanes)) != 4'(lanes))
-      fail("retrain_busy not set the cycle after the start");
-    retrain_busy_before = retrain_busy;
-    @(negedge clk);
-    if (link_locked)
-      fail("still locked during a retrain");
-    while ((retrain_busy & 4'(lanes)) != 4'd0) begin
+    for (int round = 0; round < (twice ? 2 : 1); round++) begin
+      acknowledged = 4'd0;
+      retrain_start = 4'(lanes);
+      start_cycle = edge_index;
+      if (verbose)
+        $display("cycle %0d: retrain lanes %b, busy %b", edge_index, 4'(lanes), retrain_busy);
       @(negedge clk);
-      acknowledged = acknowledged | (lane_ack() & 4'(lanes));
-      if (((retrain_busy_before & ~retrain_busy) & lane_ack()) != 4'd0)
-        fail("retrain_busy fell while the lane acknowledge was high");
+      retrain_start = 4'd0;
+      if ((retrain_busy & 4'(lanes)) != 4'(lanes))
+        fail("retrain_busy not set the cycle after the start");
       retrain_busy_before = retrain_busy;
-      if (edge_index - start_cycle > 200)
-        break;
+      @(negedge clk);
+      if (link_locked)
+        fail("still locked during a retrain");
+      while ((retrain_busy & 4'(lanes)) != 4'd0) begin
+        @(negedge clk);
+        acknowledged = acknowledged | (lane_ack() & 4'(lanes));
+        if (((retrain_busy_before & ~retrain_busy) & lane_ack()) != 4'd0)
+          fail("retrain_busy fell while the lane acknowledge was high");
+        retrain_busy_before = retrain_busy;
+        if (edge_index - start_cycle > 200)
+          break;
+      end
+      if (acknowledged != 4'(lanes))
+        fail("retrain ended without a lane acknowledge");
+      if ((retrain_busy & 4'(lanes)) != 4'd0)
+        fail("retrain handshake did not end");
+      if ((lane_aligned & 4'(lanes)) != 4'd0)
+        fail("retrained lane still aligned after the handshake");
+      if ((lane_aligned | 4'(lanes)) != 4'hF)
+        fail("another lane lost alignment during a retrain");
     end
-    if (acknowledged != 4'(lanes))
-      fail("retrain ended without a lane acknowledge");
-    if ((retrain_busy & 4'(lanes)) != 4'd0)
-      fail("retrain handshake did not end");
-    if ((lane_aligned & 4'(lanes)) != 4'd0)
-      fail("retrained lane still aligned after the handshake");
-    if ((lane_aligned | 4'(lanes)) != 4'hF)
-      fail("another lane lost alignment during a retrain");
+    if (twice && (frame_now() != frame))
+      fail("retrain handshakes ran into the next multiframe");
     if (expect_relock) begin
       wait_frame(frame + 2, int'(release_offset) + 4);
       if (!link_locked)
@@ -463,8 +471,11 @@ module link_tb;
 
   task automatic scenario_latency();
     int lanes;
-    set_offset(DEFAULT_OFFSET);
-    wait_frame(2, DEFAULT_OFFSET + 4);
+    int offset;
+    if (!$value$plusargs("offset=%d", offset))
+      offset = DEFAULT_OFFSET;
+    set_offset(offset);
+    wait_frame(2, offset + 4);
     if (!link_locked)
       fail("no lock after training");
 
@@ -474,7 +485,13 @@ module link_tb;
     for (int count = 0; count < 8; count++) begin
       wait_cycles(random_int(200, 700));
       lanes = (random_int(0, 3) == 0) ? random_int(1, 15) : (1 << random_int(0, 3));
-      retrain(lanes, 1'b1);
+      if (count == 4) begin
+        while ((edge_index - LAUNCH_EDGE) % 256 > 60)
+          @(posedge clk);
+        retrain(lanes, 1'b1, 1'b1);
+      end else begin
+        retrain(lanes, 1'b1);
+      end
     end
     wait_cycles(2000);
   endtask
