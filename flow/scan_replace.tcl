@@ -11,13 +11,15 @@ set scan_db    [ord::get_db]
 # Scan enable net
 # ------------------------------------------------------------------------------
 # The port feeds its input pad, and the pad's core pin is the scan enable.
+# The bond pad on the same port net is passed over.
 set scan_enable_net ""
 set scan_port [$scan_block findBTerm scan_en]
 if {$scan_port eq "NULL"} {
   error "scan_replace: the design has no scan_en port"
 }
 foreach iterm [[$scan_port getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "pad"} {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* $master]} {
     set scan_enable_net [[[$iterm getInst] findITerm p2c] getNet]
   }
 }

@@ -20,7 +20,8 @@ proc stitch_pad_core_net {port_name core_pin} {
     error "scan_stitch: the design has no port $port_name"
   }
   foreach iterm [[$port getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad"} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* $master]} {
       return [[$iterm getInst] findITerm $core_pin]
     }
   }
@@ -176,10 +177,12 @@ foreach domain [concat $falling_domains $rising_domains] {
 # ------------------------------------------------------------------------------
 # Cut into chains
 # ------------------------------------------------------------------------------
+# Chains over the length limit are still stitched, so that the layout goes
+# on, and the chain check fails on them.
 set total [llength $stitch_flops]
 set target [expr {($total + $stitch_chains - 1) / $stitch_chains}]
 if {$target > $stitch_max_length} {
-  error "scan_stitch: $total flops do not fit $stitch_chains chains of $stitch_max_length"
+  puts "scan_stitch: $total flops need chains of $target, over the limit of $stitch_max_length"
 }
 set chains {}
 set chain {}

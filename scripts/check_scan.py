@@ -217,7 +217,7 @@ class Chains:
     def pad_pin(self, port, core_pin):
         net = self.design.ports.get(port)
         for inst, pin in self.design.loads.get(net, []) if net else []:
-            if pin == "pad":
+            if pin == "pad" and self.design.masters.get(inst, "").startswith("sg13g2_IOPad"):
                 return inst, core_pin
         return None
 
