@@ -9,7 +9,10 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 detailed_placement
 optimize_mirroring
+improve_placement -random_seed $place_seed
 check_placement -verbose
+place_bondpad -bond $bond_pad -offset [list $bond_pad_inset [expr {-$bond_pad_size}]] u_pad_*
+set_dont_touch $port_nets
 
 # ------------------------------------------------------------------------------
 # Supplies
