@@ -11,8 +11,6 @@ detailed_placement
 optimize_mirroring
 improve_placement -random_seed $place_seed
 check_placement -verbose
-place_bondpad -bond $bond_pad -offset [list $bond_pad_inset [expr {-$bond_pad_size}]] u_pad_*
-set_dont_touch $port_nets
 
 # ------------------------------------------------------------------------------
 # Supplies
