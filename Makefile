@@ -11,7 +11,7 @@ include flow/kit.mk
 
 BUILD := build
 
-export TOP RTL_FILES TECH_LEF STD_LEF IO_LEF SRAM_LEFS
+export TOP RTL_FILES TECH_LEF STD_LEF IO_LEF BOND_LEF SRAM_LEFS
 export STD_LIB_SLOW IO_LIB_SLOW SRAM_LIBS_SLOW STD_LIB_FAST IO_LIB_FAST SRAM_LIBS_FAST
 export SYNTH_DONT_USE SDC_HELPER_DIR KIT_SETUP_RC
 export SYNTH_SDC := $(FLOW_SDC_FILE)
@@ -104,7 +104,7 @@ picture: $(PICTURE)
 # ------------------------------------------------------------------------------
 FLOORPLAN_DEF ?= $(BUILD)/detail_place/detail_place.def
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-	--lef $(TECH_LEF) --lef $(STD_LEF) --lef $(IO_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+	--lef $(TECH_LEF) --lef $(STD_LEF) --lef $(IO_LEF) --lef $(BOND_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 check-floorplan: detail_place
 	$(FLOORPLAN_CHECK) $(FLOORPLAN_DEF)

@@ -16,6 +16,7 @@ KIT            := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF       := $(PLATFORM)/lef/sg13g2_tech.lef
 STD_LEF        := $(PLATFORM)/lef/sg13g2_stdcell.lef
 IO_LEF         := $(PLATFORM)/lef/sg13g2_io.lef
+BOND_LEF       := $(PLATFORM)/lef/bondpad_70x70.lef
 
 SRAM_MACROS    := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 kit_view        = $(firstword $(wildcard $(PLATFORM)/$(1)) $(KIT)/sg13g2_sram/$(1))
