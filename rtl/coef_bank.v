@@ -25,13 +25,10 @@ module coef_bank (
   wire        busy = (start ? run_local : reading) & ~reset;
 
   reg         pending;
-  reg         pending_write;
-  reg  [8:0]  pending_address;
 
   reg         memory_select;
   reg         memory_write;
   reg  [8:0]  memory_address;
-  reg  [31:0] memory_data;
   wire [31:0] read_data;
 
   reg         access_issued;
@@ -61,7 +58,9 @@ module coef_bank (
   // Ring access
   // ==========================================================================
   // A ring access waits for a cycle in which the engine does not read, which
-  // comes at the latest one output sample after RUN = 0 is applied.
+  // comes at the latest one output sample after RUN = 0 is applied. The
+  // register file holds the access fields until access_done, so they are
+  // used here without a copy.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       pending <= 1'b0;
@@ -69,14 +68,6 @@ module coef_bank (
       pending <= 1'b1;
     else if (!busy)
       pending <= 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (access_request) begin
-      pending_write   <= access_write;
-      pending_address <= access_address;
-      memory_data     <= access_data;
-    end
   end
 
   // ==========================================================================
@@ -89,7 +80,7 @@ module coef_bank (
       access_issued <= 1'b0;
     end else begin
       memory_select <= busy | pending;
-      memory_write  <= ~busy & pending & pending_write;
+      memory_write  <= ~busy & pending & access_write;
       access_issued <= ~busy & pending;
     end
   end
@@ -98,7 +89,7 @@ module coef_bank (
     if (busy)
       memory_address <= {start ? profile_local : memory_address[8:3], bin};
     else if (pending)
-      memory_address <= pending_address;
+      memory_address <= access_address;
   end
 
   coef_memory u_coef_memory (
@@ -106,7 +97,7 @@ module coef_bank (
     .select     (memory_select),
     .write      (memory_write),
     .address    (memory_address),
-    .write_data (memory_data),
+    .write_data (access_data),
     .read_data  (read_data)
   );
 
