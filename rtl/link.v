@@ -22,10 +22,11 @@ module link (
   output wire [23:0] sample_data
 );
 
-  // With rst_n released at the pin 4 ns to 8 ns after the core clock edge
-  // that launches a multiframe, a marker sent with zero lane delay is first
-  // covered by the synchronized write pointer at F = 16 (E0). The register
-  // file therefore resets RELEASE_OFFSET to E0 + 38 = 54.
+  // With rst_n released at the pin 5 ns to 9 ns after the core clock edge
+  // that launches a multiframe, that edge is F = 254 and a marker sent with
+  // zero lane delay is first covered by the synchronized write pointer at
+  // F = 16 (E0). The register file therefore resets RELEASE_OFFSET to
+  // E0 + 38 = 54.
 
   wire [3:0]  lane_hold;
   wire [3:0]  lane_request;

@@ -124,7 +124,7 @@ module link_tb;
     end
   end
 
-  // rst_n rises 4 ns to 8 ns after the edge that launches multiframe 0
+  // rst_n rises 5 ns to 9 ns after the edge that launches multiframe 0
   real reset_release;
 
   task automatic board_reset();
@@ -680,7 +680,7 @@ module link_tb;
     random_state = random_state ^ (64'(seed) * 64'h9E3779B97F4A7C15);
     void'(next_random());
 
-    reset_release = random_real(4.0, 8.0);
+    reset_release = random_real(5.0, 9.0);
     low  = 0.0;
     high = 31.0;
     if (scenario == "loss")
