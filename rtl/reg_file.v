@@ -4,7 +4,7 @@
 
 module reg_file #(
   parameter       NUM_ENGINES            = 5,
-  parameter [7:0] RELEASE_OFFSET_DEFAULT = 8'd40
+  parameter [7:0] RELEASE_OFFSET_DEFAULT = 8'd54
 ) (
   input  wire        clk,
   input  wire        rst_n,
