@@ -175,13 +175,14 @@ Training word TRAIN            ``6'b101100``
 Marker word MARK               ``6'b010011``
 Multiframe                     32 words, 256 core cycles
 Release window                 d = 3 to 42 core cycles
-``rst_n`` window               set by the link RTL, not yet fixed
-E0                             set by the link RTL, not yet fixed
-Default release offset R       E0 + 38
+``rst_n`` window               5 ns to 9 ns
+E0                             16
+Default release offset R       E0 + 38 = 54
 =============================  ======================================
 
-The ``rst_n`` window is counted at the pins from the core clock edge
-at which the source launches a multiframe.
+The ``rst_n`` window is counted at the pins from the core clock edge at
+which the source launches a multiframe. Every later multiframe launch then
+falls on the core clock edge that starts the cycle with F = 254.
 
 3.2 Lane receiver
 -----------------
@@ -475,7 +476,7 @@ coefficient addresses of banks 5 to 7, returns BAD_ADDRESS.
      - 7:0
      - R
      - RW
-     - E0 + 38
+     - 54
      - Release offset (section 3.5)
    * - 0x0005
      - MARKER_POSITION
