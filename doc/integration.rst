@@ -120,9 +120,9 @@ delay is the same as before.
 5 Hand-off views
 ================
 
-The views handed over are listed below. The Makefile builds every one of
-them from a clean checkout, under ``build/``, and none is kept in the
-repository.
+The views handed over are listed below. The Makefile builds them from a
+clean checkout under ``build/``, the layout with ``make gds`` and the views
+made from it with ``make views``. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
