@@ -185,7 +185,7 @@ set_multicycle_path -hold 1 -from $capture_macro
 # repairs hold on the shift paths. The scan inputs and the lockup latches
 # between clock domains exist only once the chains are stitched.
 set scan_inputs [get_ports scan_in*]
-set lockups     [get_cells -quiet scan_lockup_*]
+set lockups     [get_cells -quiet -filter "ref_name =~ sg13g2_dl*" scan_lockup_*]
 
 # A scan input pin is not used in this mode. It gets the same bound as an
 # asynchronous pin, and no hold check.

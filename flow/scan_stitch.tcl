@@ -256,7 +256,7 @@ for {set index 0} {$index < $stitch_chains} {incr index} {
     lappend old_drivers $old_net
   }
   set gate [odb::dbInst_create $stitch_block $gate_master scan_out_gate_$index]
-  set gate_net [odb::dbNet_create $stitch_block scan_out_$index]
+  set gate_net [odb::dbNet_create $stitch_block scan_out_gate_${index}_x]
   [$gate findITerm A] connect $shift_net
   [$gate findITerm B] connect $test_mode_net
   [$gate findITerm X] connect $gate_net
