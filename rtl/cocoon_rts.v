@@ -51,12 +51,9 @@ module cocoon_rts (
   // West edge
   // ============================================================================
 
-  // Pad supply pins are left open here, because the floorplan connects them.
+  // Pad supply pins are not named here, because the floorplan connects them
+  // and the pads' timing views have no supply pins.
   sg13g2_IOPadIn u_pad_core_clk (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (core_clk),
     .p2c   (core_clk_core)
   );
@@ -66,145 +63,81 @@ module cocoon_rts (
   // ============================================================================
 
   sg13g2_IOPadIn u_pad_rx0_clk (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx0_clk),
     .p2c   (rx_clk_core[0])
   );
 
   sg13g2_IOPadIn u_pad_rx0_data_2 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx0_data[2]),
     .p2c   (rx_data_core[2])
   );
 
   sg13g2_IOPadIn u_pad_rx0_data_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx0_data[1]),
     .p2c   (rx_data_core[1])
   );
 
   sg13g2_IOPadIn u_pad_rx0_data_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx0_data[0]),
     .p2c   (rx_data_core[0])
   );
 
   sg13g2_IOPadIn u_pad_rx1_clk (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx1_clk),
     .p2c   (rx_clk_core[1])
   );
 
   sg13g2_IOPadIn u_pad_rx1_data_2 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx1_data[2]),
     .p2c   (rx_data_core[5])
   );
 
   sg13g2_IOPadIn u_pad_rx1_data_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx1_data[1]),
     .p2c   (rx_data_core[4])
   );
 
   sg13g2_IOPadIn u_pad_rx1_data_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx1_data[0]),
     .p2c   (rx_data_core[3])
   );
 
   sg13g2_IOPadIn u_pad_rx2_clk (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx2_clk),
     .p2c   (rx_clk_core[2])
   );
 
   sg13g2_IOPadIn u_pad_rx2_data_2 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx2_data[2]),
     .p2c   (rx_data_core[8])
   );
 
   sg13g2_IOPadIn u_pad_rx2_data_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx2_data[1]),
     .p2c   (rx_data_core[7])
   );
 
   sg13g2_IOPadIn u_pad_rx2_data_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx2_data[0]),
     .p2c   (rx_data_core[6])
   );
 
   sg13g2_IOPadIn u_pad_rx3_clk (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx3_clk),
     .p2c   (rx_clk_core[3])
   );
 
   sg13g2_IOPadIn u_pad_rx3_data_2 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx3_data[2]),
     .p2c   (rx_data_core[11])
   );
 
   sg13g2_IOPadIn u_pad_rx3_data_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx3_data[1]),
     .p2c   (rx_data_core[10])
   );
 
   sg13g2_IOPadIn u_pad_rx3_data_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rx3_data[0]),
     .p2c   (rx_data_core[9])
   );
@@ -215,46 +148,26 @@ module cocoon_rts (
 
   // The forwarded clock leaves from the core clock net behind its input pad.
   sg13g2_IOPadOut30mA u_pad_tx_clk (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (tx_clk),
     .c2p   (core_clk_core)
   );
 
   sg13g2_IOPadOut30mA u_pad_tx_data_2 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (tx_data[2]),
     .c2p   (tx_data_core[2])
   );
 
   sg13g2_IOPadOut30mA u_pad_tx_data_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (tx_data[1]),
     .c2p   (tx_data_core[1])
   );
 
   sg13g2_IOPadOut30mA u_pad_tx_data_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (tx_data[0]),
     .c2p   (tx_data_core[0])
   );
 
   sg13g2_IOPadOut30mA u_pad_tx_frame (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (tx_frame),
     .c2p   (tx_frame_core)
   );
@@ -264,146 +177,82 @@ module cocoon_rts (
   // ============================================================================
 
   sg13g2_IOPadIn u_pad_ring_clk (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (ring_clk),
     .p2c   (ring_clk_core)
   );
 
   sg13g2_IOPadIn u_pad_ring_in (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (ring_in),
     .p2c   (ring_in_core)
   );
 
   sg13g2_IOPadIn u_pad_ring_load (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (ring_load),
     .p2c   (ring_load_core)
   );
 
   sg13g2_IOPadOut16mA u_pad_ring_out (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (ring_out),
     .c2p   (ring_out_core)
   );
 
   sg13g2_IOPadIn u_pad_trigger (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (trigger),
     .p2c   (trigger_core)
   );
 
   sg13g2_IOPadIn u_pad_rst_n (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (rst_n),
     .p2c   (rst_n_core)
   );
 
   sg13g2_IOPadIn u_pad_test_mode (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (test_mode),
     .p2c   (test_mode_core)
   );
 
   sg13g2_IOPadIn u_pad_scan_en (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (scan_en),
     .p2c   (scan_en_core)
   );
 
   // scan_in has no load until the chains are stitched, so its pads are kept.
   (* keep *) sg13g2_IOPadIn u_pad_scan_in_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (scan_in[0]),
     .p2c   (scan_in_core[0])
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_scan_in_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (scan_in[1]),
     .p2c   (scan_in_core[1])
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_scan_in_2 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (scan_in[2]),
     .p2c   (scan_in_core[2])
   );
 
   (* keep *) sg13g2_IOPadIn u_pad_scan_in_3 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (scan_in[3]),
     .p2c   (scan_in_core[3])
   );
 
   sg13g2_IOPadOut16mA u_pad_scan_out_0 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (scan_out[0]),
     .c2p   (scan_out_core[0])
   );
 
   sg13g2_IOPadOut16mA u_pad_scan_out_1 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (scan_out[1]),
     .c2p   (scan_out_core[1])
   );
 
   sg13g2_IOPadOut16mA u_pad_scan_out_2 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (scan_out[2]),
     .c2p   (scan_out_core[2])
   );
 
   sg13g2_IOPadOut16mA u_pad_scan_out_3 (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (scan_out[3]),
     .c2p   (scan_out_core[3])
   );
@@ -412,25 +261,25 @@ module cocoon_rts (
   // Supply pads
   // ============================================================================
 
-  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_north   (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_vss_north   (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_north (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_north (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_north   ();
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_north   ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_north ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_north ();
 
-  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_east    (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_vss_east    (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_east  (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_east  (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_east    ();
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_east    ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_east  ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_east  ();
 
-  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_south   (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_vss_south   (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_south   ();
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_south   ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south ();
 
-  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_west    (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_vss_west    (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_west  (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_west  (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_west    ();
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_west    ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_west  ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_west  ();
 
   // ============================================================================
   // Core

@@ -24,7 +24,14 @@ module reset_sync (
   end
 
   // The pin drives the reset net directly in test mode so that scan
-  // patterns control every flop's reset.
-  assign rst_n_out = test_mode ? rst_n_in : stage_sync;
+  // patterns control every flop's reset. The bypass is a kit multiplexer,
+  // because synthesis would otherwise merge the pin into the functional
+  // reset with an AND gate and leave an unsynchronized path in every mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage_sync),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

@@ -14,7 +14,9 @@ CONTROL  := control_tb.sv \
             $(ROOT)/rtl/ring_if.v \
             $(ROOT)/rtl/reg_file.v \
             $(ROOT)/rtl/synchronizer.v \
-            $(ROOT)/rtl/reset_sync.v
+            $(ROOT)/rtl/reset_sync.v \
+            $(CELLS)/sg13g2_stdcell.v \
+            $(CELLS)/sg13g2_udp.v
 
 WRAPPERS := wrappers_tb.sv \
             $(ROOT)/rtl/synchronizer.v \
