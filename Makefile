@@ -62,7 +62,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/kit.mk tools/tools.mk $(SD
 floorplan_INPUTS    := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl
 scan_INPUTS         := $(BUILD)/floorplan/floorplan.odb flow/scan.tcl $(wildcard flow/scan_replace.tcl)
 pdn_INPUTS          := $(BUILD)/scan/scan.odb flow/pdn.tcl
-global_place_INPUTS := $(BUILD)/pdn/pdn.odb flow/global_place.tcl $(wildcard flow/scan_stitch.tcl)
+global_place_INPUTS := $(BUILD)/pdn/pdn.odb flow/global_place.tcl flow/regions.tcl $(wildcard flow/scan_stitch.tcl)
 detail_place_INPUTS := $(BUILD)/global_place/global_place.odb flow/detail_place.tcl
 
 STAGES := floorplan scan pdn global_place detail_place

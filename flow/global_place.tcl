@@ -7,6 +7,8 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage pdn
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
+source [file join [file dirname [info script]] regions.tcl]
+
 # The nets from the top ports to the pads stay as they are.
 set_dont_touch [get_nets -of_objects [get_ports *]]
 
