@@ -5,7 +5,8 @@
 module ebuf_read (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        read_reset,
+  input  wire        read_hold,
+  input  wire        read_clear,
   input  wire        read,
   input  wire [3:0]  write_pointer_gray,
   input  wire [55:0] storage_flat,
@@ -106,9 +107,12 @@ module ebuf_read (
       write_seen    <= write_sync;
       overflow_seen <= overflow_sync;
 
-      if (read_reset) begin
-        read_pointer         <= 4'd0;
-        read_pointer_gray    <= 4'd0;
+      // reads stop at once, the pointer moves to 0 only at the clear
+      if (read_hold) begin
+        if (read_clear) begin
+          read_pointer       <= 4'd0;
+          read_pointer_gray  <= 4'd0;
+        end
         head_valid           <= 1'b0;
         marker_visible       <= 1'b0;
         occupancy_error_seen <= 1'b0;

@@ -68,12 +68,18 @@ module lane_rx (
     .sync_out (read_sync_gray)
   );
 
+  // The core clears its read pointer in the same edge as it drops the
+  // request, so the synchronizer can hold a half-taken jump in the first
+  // cycle after the lane reset. The pointer is read as 0 while the
+  // acknowledge is high, which covers that cycle, as if the synchronizer
+  // had been cleared with the lane.
+  wire [3:0] read_gray = retrain_ack ? 4'd0 : read_sync_gray;
   wire [3:0] read_sync;
 
-  assign read_sync[3] = read_sync_gray[3];
-  assign read_sync[2] = read_sync[3] ^ read_sync_gray[2];
-  assign read_sync[1] = read_sync[2] ^ read_sync_gray[1];
-  assign read_sync[0] = read_sync[1] ^ read_sync_gray[0];
+  assign read_sync[3] = read_gray[3];
+  assign read_sync[2] = read_sync[3] ^ read_gray[2];
+  assign read_sync[1] = read_sync[2] ^ read_gray[1];
+  assign read_sync[0] = read_sync[1] ^ read_gray[0];
 
   always @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n)
@@ -121,7 +127,6 @@ module lane_rx (
       word_count         <= 5'd0;
       write_pointer      <= 4'd0;
       write_pointer_gray <= 4'd0;
-      overflow_toggle    <= 1'b0;
     end else begin
 
       // search both alignments for four TRAIN words in a row
@@ -163,7 +168,8 @@ module lane_rx (
         word_count <= frame_start ? 5'd1 : word_count + 5'd1;
 
       // The overflow crosses as a toggle, one change for every write into a
-      // full buffer, so that a second overflow is reported as well.
+      // full buffer, so that a second overflow is reported as well. A lane
+      // reset leaves it alone, so a retrain never changes it.
       if (write) begin
         write_pointer      <= write_pointer_next;
         write_pointer_gray <= write_pointer_next ^ {1'b0, write_pointer_next[3:1]};

@@ -29,6 +29,7 @@ module link (
   // E0 + 38 = 54.
 
   wire [3:0]  lane_hold;
+  wire [3:0]  lane_clear;
   wire [3:0]  lane_request;
   wire [3:0]  lane_ack;
   wire [3:0]  lane_state_aligned;
@@ -73,13 +74,15 @@ module link (
         .start    (retrain_start[lane]),
         .lane_ack (lane_ack[lane]),
         .request  (lane_request[lane]),
-        .hold     (lane_hold[lane])
+        .hold     (lane_hold[lane]),
+        .clear    (lane_clear[lane])
       );
 
       ebuf_read u_ebuf_read (
         .clk                (clk),
         .rst_n              (rst_n),
-        .read_reset         (lane_hold[lane]),
+        .read_hold          (lane_hold[lane]),
+        .read_clear         (lane_clear[lane]),
         .read               (lane_read[lane]),
         .write_pointer_gray (write_pointer_gray[4*lane +: 4]),
         .storage_flat       (storage_flat[56*lane +: 56]),

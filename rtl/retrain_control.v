@@ -8,7 +8,8 @@ module retrain_control (
   input  wire start,
   input  wire lane_ack,
   output reg  request,
-  output reg  hold
+  output reg  hold,
+  output wire clear
 );
 
   wire ack_sync;
@@ -20,8 +21,12 @@ module retrain_control (
     .sync_out (ack_sync)
   );
 
-  // hold masks the lane in the deskew and keeps its read side at pointer 0
-  // from the start until the acknowledge has fallen again
+  // The read pointer is cleared only once the acknowledge shows that the lane
+  // is in reset, because a lane that still writes could see the pointer jump
+  // back and flag a false overflow. hold stops the reads and masks the lane
+  // in the deskew from the start until the acknowledge has fallen again.
+  assign clear = hold && request && ack_sync;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= 1'b0;

@@ -11,10 +11,12 @@ include $(ROOT)/tools/tools.mk
 BUILD   := $(ROOT)/build/r2
 BENCH   := $(BUILD)/bench/link_tb
 RTL     := link lane_rx ebuf_read deskew retrain_control synchronizer reset_sync
-SOURCES := $(HERE)/link_tb.sv $(foreach name,$(RTL),$(ROOT)/rtl/$(name).v)
+CELLS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SOURCES := $(HERE)/link_tb.sv $(foreach name,$(RTL),$(ROOT)/rtl/$(name).v) \
+           $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v
 
 # a few runs again in four states, for unknown values after reset
-FOUR_STATE_RUNS := latency loss search
+FOUR_STATE_RUNS := latency loss search retrain
 
 .PHONY: test four-state clean
 

@@ -352,6 +352,64 @@ module link_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Retrain hazards
+  // --------------------------------------------------------------------------
+
+  // A lane overflow while that lane's retrain runs is an error, even where
+  // the read side hides it from buffer_error_event. A pointer may move other
+  // than one Gray step forward only while the far side ignores it: the read
+  // pointer while the lane acknowledges its reset, the write pointer while
+  // the core holds the lane.
+  int  retrain_overflows [4] = '{0, 0, 0, 0};
+  int  pointer_jumps [4] = '{0, 0, 0, 0};
+
+  function automatic bit gray_step(logic [3:0] old_code, logic [3:0] new_code);
+    logic [3:0] binary_old;
+    logic [3:0] binary_new;
+    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+      binary_old[bit_index] = ^(old_code >> bit_index);
+      binary_new[bit_index]  = ^(new_code >> bit_index);
+    end
+    return binary_new == binary_old + 4'd1;
+  endfunction
+
+  generate
+    for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1) begin : g_hazard
+      wire [3:0]  read_gray  = dut.read_pointer_gray[4*lane_index +: 4];
+      wire [3:0]  write_gray = dut.write_pointer_gray[4*lane_index +: 4];
+      logic [3:0] read_before = 4'd0;
+      logic [3:0] write_before = 4'd0;
+
+      always @(dut.g_lane[lane_index].u_lane_rx.overflow_toggle) begin
+        if (retrain_busy[lane_index] === 1'b1) begin
+          retrain_overflows[lane_index] = retrain_overflows[lane_index] + 1;
+          fail($sformatf("lane %0d overflow during its retrain", lane_index));
+        end
+      end
+
+      always @(read_gray) begin
+        if ((rst_n === 1'b1) && !gray_step(read_before, read_gray) &&
+            (dut.g_lane[lane_index].u_lane_rx.retrain_ack !== 1'b1)) begin
+          pointer_jumps[lane_index] = pointer_jumps[lane_index] + 1;
+          fail($sformatf("lane %0d read pointer jumped from %b to %b while the lane was out of reset",
+                         lane_index, read_before, read_gray));
+        end
+        read_before = read_gray;
+      end
+
+      always @(write_gray) begin
+        if ((rx_rst_n[lane_index] === 1'b1) && !gray_step(write_before, write_gray) &&
+            (retrain_busy[lane_index] !== 1'b1)) begin
+          pointer_jumps[lane_index] = pointer_jumps[lane_index] + 1;
+          fail($sformatf("lane %0d write pointer jumped from %b to %b while the core read it",
+                         lane_index, write_before, write_gray));
+        end
+        write_before = write_gray;
+      end
+    end
+  endgenerate
+
+  // --------------------------------------------------------------------------
   // Stimulus helpers
   // --------------------------------------------------------------------------
 
@@ -386,8 +444,8 @@ module link_tb;
 
   // Retrain lanes while the source sends training for the next two
   // multiframes, then check the handshake and the relock point. With twice
-  // set, the second retrain starts in the first cycle after the first ends.
-  task automatic retrain(int lanes, bit expect_relock, bit twice = 1'b0);
+  // set, the second retrain starts gap cycles after the first ends.
+  task automatic retrain(int lanes, bit expect_relock, bit twice = 1'b0, int gap = 0);
     int frame = frame_now();
     int start_cycle;
     bit [3:0] acknowledged;
@@ -400,6 +458,8 @@ module link_tb;
     end
     @(negedge clk);
     for (int round = 0; round < (twice ? 2 : 1); round++) begin
+      if (round > 0)
+        repeat (gap) @(negedge clk);
       acknowledged = 4'd0;
       retrain_start = 4'(lanes);
       start_cycle = edge_index;
@@ -515,6 +575,70 @@ module link_tb;
     wait_frame(frames_run, 0);
     if (!link_locked)
       fail("lock lost at the window edge");
+  endtask
+
+  // Retrains with the buffer of the target lane nearly full (d = 42), nearly
+  // empty (d = 3), or empty (retrained again while it still searches). The
+  // start cycle is random, and so is the lane phase through the seed.
+  task automatic scenario_retrain();
+    string fill;
+    int    earliest;
+    int    latest;
+    int    offset;
+    int    target;
+    int    lanes;
+    int    retrains;
+    if (!$value$plusargs("fill=%s", fill))
+      fill = "high";
+    if (!$value$plusargs("retrains=%d", retrains))
+      retrains = 12;
+    for (int lane = 0; lane < 4; lane++)
+      allow_late[lane] = 1'b1;
+    measure_positions(earliest, latest);
+
+    target = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if ((fill == "high") && (position(lane) == earliest))
+        target = lane;
+      if ((fill == "low") && (position(lane) == latest))
+        target = lane;
+    end
+    case (fill)
+      "high":  offset = earliest + 42;
+      "low":   offset = latest + 3;
+      "empty": offset = DEFAULT_OFFSET;
+      default: begin
+        fail({"unknown fill ", fill});
+        offset = DEFAULT_OFFSET;
+      end
+    endcase
+    set_offset(offset);
+    wait_frame(1, 250);
+    for (int lane = 0; lane < 4; lane++)
+      allow_late[lane] = 1'b0;
+    $display("release offset %0d, target lane %0d", offset, target);
+    wait_frame(2, offset + 4);
+    if (!link_locked)
+      fail("no lock before the retrains");
+
+    wait_frame(DATA_START + 1, 0);
+    for (int count = 0; count < retrains; count++) begin
+      lanes = (1 << target);
+      if (random_int(0, 1) == 1)
+        lanes = lanes | random_int(0, 15);
+      if (fill == "empty") begin
+        wait_frame(frame_now() + 1, random_int(0, 60));
+        retrain(lanes, 1'b1, 1'b1, random_int(0, 100));
+      end else begin
+        wait_frame(frame_now() + 1, random_int(0, 200));
+        retrain(lanes, 1'b1);
+      end
+    end
+    wait_cycles(1000);
+
+    $display("%0d retrains, %0d locks, overflows in retrains %0d %0d %0d %0d, pointer jumps %0d %0d %0d %0d",
+             retrains, locks, retrain_overflows[0], retrain_overflows[1], retrain_overflows[2],
+             retrain_overflows[3], pointer_jumps[0], pointer_jumps[1], pointer_jumps[2], pointer_jumps[3]);
   endtask
 
   // two multiframes: a late marker in each, on exactly the lanes out of window
@@ -745,6 +869,7 @@ module link_tb;
       "late":         scenario_late();
       "loss":         scenario_loss();
       "search":       scenario_search();
+      "retrain":      scenario_retrain();
       default:        fail({"unknown scenario ", scenario});
     endcase
 
