@@ -1,0 +1,260 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# run_checks.sh : the project's own checks on what exists
+# ==============================================================================
+# Usage: run_checks.sh [--layout] [--placed] [--selftest]
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+checks=$build/checks
+reports=$build/reports
+signoff_out=${SIGNOFF_OUT:-$build/signoff/cocoon_rts}
+placed_odb=$build/detail_place/detail_place.odb
+mkdir -p "$checks" "$reports"
+
+need_layout=0
+placed=0
+selftest=0
+for option in "$@"; do
+  case $option in
+    --layout)   need_layout=1 ;;   # missing layout files fail
+    --placed)   placed=1 ;;        # clock and Gray checks on the placed database too
+    --selftest) selftest=1 ;;      # bad cases only, each must fail
+    *) echo "FAIL run_checks: unknown option $option"; exit 1 ;;
+  esac
+done
+
+# ------------------------------------------------------------------------------
+# Tools and kit
+# ------------------------------------------------------------------------------
+make_var() {
+  printf 'print-%%:\n\t@echo $($*)\n' |
+    make -s --no-print-directory -f tools/tools.mk -f flow/kit.mk -f - "print-$1"
+}
+
+# A timing script runs in the router through the flow's own recipe, with
+# the kit views of flow/kit.mk in its environment. The time limit goes into
+# the command, so that it stops the router itself.
+pnr_script() {
+  local script=$1 log=$2
+  rm -f "$log"
+  printf '%s\n' 'export TOP TECH_LEF STD_LEF IO_LEF SRAM_LEFS KIT_SETUP_RC' \
+    'export STD_LIB_SLOW IO_LIB_SLOW SRAM_LIBS_SLOW STD_LIB_FAST IO_LIB_FAST SRAM_LIBS_FAST' \
+    'check:' "	\$(call pnr_run,$script,$log)" |
+    make -s --no-print-directory -f tools/tools.mk -f flow/kit.mk -f - check \
+      PNR="timeout 1800 $pnr" PNR_THREADS=4 > /dev/null 2>&1
+}
+
+# Sign-off's configuration names the layout views and the corners.
+toml_value() {
+  python3 - "$1" <<'EOF'
+import os, sys, tomllib
+config = tomllib.load(open("signoff/cocoon_rts.toml", "rb"))
+if sys.argv[1] == "lef":
+    print(" ".join(os.path.expandvars(path) for path in config["platform"]["lef"]))
+else:
+    print(" ".join(corner["name"] for corner in config["corner"] if corner["role"] == sys.argv[1]))
+EOF
+}
+
+pnr=$(make_var PNR)
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+tech_limits=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+results=()
+failed=0
+
+record() {
+  local state=$1 name=$2 text=$3
+  results+=("$(printf '%-8s %-26s %s' "$state" "$name" "$text")")
+  case $state in
+    FAIL) failed=1 ;;
+    "NOT RUN") [ $need_layout -eq 0 ] || failed=1 ;;
+  esac
+}
+
+# The verdict of a check is its last PASS or FAIL line.
+verdict() {
+  local name=$1 log=$2
+  local line
+  line=$(grep -E "^(PASS|FAIL) " "$log" 2>/dev/null | tail -1)
+  if [ -z "$line" ]; then
+    record FAIL "$name" "no verdict (a crash or a time-out), see $log"
+  else
+    record "${line%% *}" "$name" "${line#* }"
+  fi
+}
+
+# ------------------------------------------------------------------------------
+# Simulation checks
+# ------------------------------------------------------------------------------
+simulation_checks() {
+  echo "== reset from an all-X start"
+  scripts/reset_x_check.sh | tee "$checks/reset_x.txt"
+  verdict reset_x_check "$checks/reset_x.txt"
+
+  echo "== capture read to transmit pads"
+  scripts/latency_probe.sh | tee "$checks/latency.txt"
+  verdict latency_probe "$checks/latency.txt"
+}
+
+# ------------------------------------------------------------------------------
+# Layout checks
+# ------------------------------------------------------------------------------
+# timing_checks LABEL CORNER: the clock and Gray scripts on the layout that the
+# CHECK_ variables name.
+timing_checks() {
+  local label=$1 corner=$2
+  for script in clock_report gray_skew; do
+    local log=$checks/${script}_${label}_$corner.log
+    local report=$reports/${script}_$corner.rpt
+    [ "$label" = routed ] || report=$reports/${script}_${label}_$corner.rpt
+    echo "== $script, $label layout, $corner corner"
+    CHECK_CORNER=$corner CHECK_REPORT=$report pnr_script "scripts/$script.tcl" "$log"
+    sed -n '/^\(Clock insertion\|Summary,\)/,$p' "$log" 2>/dev/null | grep -v -E '^\[(INFO|WARNING)' > "$log.txt"
+    [ -s "$log.txt" ] || grep -E "^FAIL " "$log" > "$log.txt" 2>/dev/null
+    cat "$log.txt"
+    [ "$script" = gray_skew ] || cp "$log.txt" "$report"
+    verdict "$script $label $corner" "$log"
+  done
+}
+
+placed_checks() {
+  if [ ! -r "$placed_odb" ]; then
+    record "NOT RUN" "placed timing" "no placed database $placed_odb"
+    return
+  fi
+  for corner in slow fast; do
+    CHECK_ODB=$placed_odb timing_checks placed $corner
+  done
+}
+
+routed_checks() {
+  local def=$signoff_out/layout/final.def
+  local lefs
+  lefs="$(toml_value lef) $(make_var SRAM_LEFS)"
+  if [ ! -r "$def" ]; then
+    record "NOT RUN" "routed timing" "no sign-off layout $def"
+  else
+    for corner in slow fast; do
+      local spef
+      spef=$signoff_out/parasitics/$(toml_value $corner).spef
+      if [ ! -r "$spef" ]; then
+        record "NOT RUN" "routed timing $corner" "no sign-off parasitics $spef"
+        continue
+      fi
+      CHECK_DEF=$def CHECK_SPEF=$spef CHECK_LEFS=$lefs timing_checks routed $corner
+    done
+  fi
+
+  local currents=("$signoff_out"/ir/*.current.csv)
+  if [ ! -r "$def" ] || [ ! -r "${currents[0]}" ]; then
+    record "NOT RUN" check_em "no sign-off current files $signoff_out/ir/*.current.csv"
+    return
+  fi
+  echo "== current density of the supply grid"
+  local lef_options=()
+  for lef in $lefs; do
+    lef_options+=(--lef "$lef")
+  done
+  python3 scripts/check_em.py --def "$def" --tech-lef "$tech_limits" "${lef_options[@]}" "${currents[@]}" |
+    tee "$checks/em.txt" "$reports/em.rpt"
+  verdict check_em "$checks/em.txt"
+}
+
+# ------------------------------------------------------------------------------
+# Self-test
+# ------------------------------------------------------------------------------
+# expect_fail NAME PATTERN COMMAND...: the command must exit non-zero and print
+# a line that matches PATTERN.
+expect_fail() {
+  local name=$1 pattern=$2
+  shift 2
+  local log=$checks/selftest/$name.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  local line
+  line=$(grep -m1 -E "$pattern" "$log")
+  if [ $status -ne 0 ] && [ -n "$line" ]; then
+    record PASS "case $name" "failed as it must: $line"
+  else
+    record FAIL "case $name" "exit $status, no line matching '$pattern', see $log"
+  fi
+}
+
+expect_pass() {
+  local name=$1
+  shift
+  local log=$checks/selftest/$name.log
+  if "$@" > "$log" 2>&1; then
+    record PASS "case $name" "$(grep -E '^PASS ' "$log" | tail -1)"
+  else
+    record FAIL "case $name" "a good case failed, see $log"
+  fi
+}
+
+timing_case() {
+  local script=$1
+  local log=$checks/selftest/${script}_case_run.log
+  CHECK_CORNER=slow CHECK_DEF=tests/cases/checks_timing.def CHECK_SDC=tests/cases/checks_timing.sdc \
+    CHECK_REPORT=$checks/selftest/${script}_case.rpt pnr_script "scripts/$script.tcl" "$log"
+  local status=$?
+  cat "$log" 2>/dev/null
+  return $status
+}
+
+missing_layout() {
+  local log=$checks/selftest/missing_layout_run.log
+  CHECK_CORNER=slow CHECK_DEF=$build/no_such_layout.def pnr_script scripts/clock_report.tcl "$log"
+  local status=$?
+  cat "$log" 2>/dev/null
+  return $status
+}
+
+em_case() {
+  python3 scripts/check_em.py --def tests/cases/checks_em.def --tech-lef "$tech_limits" "$@"
+}
+
+self_test() {
+  mkdir -p "$checks/selftest"
+  echo "== self-test on the bad cases"
+  expect_fail clock_skew "^FAIL clock_report slow: .*CORE_CLK rise" timing_case clock_report
+  expect_fail gray_skew "^FAIL gray_skew slow: .*lane0 write pointer skew" timing_case gray_skew
+  expect_fail clock_no_layout "^FAIL clock_report: missing file" missing_layout
+  expect_pass em_good em_case tests/cases/checks_em_good/VDD.current.csv
+  expect_fail em_over "^FAIL check_em: VDD has 2 items over the limit" em_case tests/cases/checks_em_over/VDD.current.csv
+  expect_fail em_stray "^FAIL check_em: VDD has 1 segments on no shape" em_case tests/cases/checks_em_stray/VDD.current.csv
+  expect_fail em_header "^FAIL check_em: .*the header is not" em_case tests/cases/checks_em_header/VDD.current.csv
+  expect_fail em_missing "^FAIL check_em: missing file" em_case tests/cases/checks_em_missing/VDD.current.csv
+  expect_fail reset_never_asserted "^FAIL reset_x_check: [0-9]+ samples with an unknown output" \
+    scripts/reset_x_check.sh --out "$checks/selftest/xcheck" --swap rtl/reset_sync.v=tests/cases/checks_xcheck_reset_sync.v
+  expect_fail slow_transmit_lane "^FAIL latency_probe: capture_to_tx_cycles [0-9]+ > 40" \
+    scripts/latency_probe.sh --out "$checks/selftest/latency" --swap rtl/tx_lane.v=tests/cases/checks_latency_tx_lane.v
+  expect_fail no_simulator "^FAIL latency_probe: no figure" \
+    env SIM=false scripts/latency_probe.sh --out "$checks/selftest/no_simulator"
+}
+
+# ------------------------------------------------------------------------------
+# Run
+# ------------------------------------------------------------------------------
+if [ $selftest -eq 1 ]; then
+  self_test
+else
+  simulation_checks
+  [ $placed -eq 0 ] || placed_checks
+  routed_checks
+fi
+
+echo
+echo "== summary"
+printf '%s\n' "${results[@]}" | tee "$checks/summary.txt"
+if [ $failed -ne 0 ]; then
+  echo "FAIL run_checks: see $checks/summary.txt"
+  exit 1
+fi
+echo "PASS run_checks"
