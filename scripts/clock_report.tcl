@@ -242,6 +242,7 @@ proc main {} {
 
   set misses {}
   set figures {}
+  set extremes {}
   foreach {name insertion_limit skew_limit} $::clock_limits {
     set clock [get_clocks -quiet $name]
     if {[llength $clock] != 1} {
@@ -274,6 +275,8 @@ proc main {} {
       }
       puts [format "%-9s %-5s %6d %10.3f %10.3f %8.3f %10s %8.1f  %s" $name $edge $count \
         $late_max $early_min $skew [expr {$insertion_limit eq "" ? "-" : $insertion_limit}] $skew_limit $result]
+      lappend extremes [format "%-9s %-5s earliest %.3f ns at %s" $name $edge [lindex $late 0 0] [lindex $late 0 1]]
+      lappend extremes [format "%-9s %-5s latest   %.3f ns at %s" $name $edge $late_max [lindex $late end 1]]
       lappend figures [format "FIGURE clock_%s_%s_%s_insertion_ns %.3f" $corner $name $edge $late_max]
       lappend figures [format "FIGURE clock_%s_%s_%s_skew_ns %.3f" $corner $name $edge $skew]
     }
@@ -285,6 +288,11 @@ proc main {} {
 
   set latches [llength [all_registers -level_sensitive -clock_pins]]
   puts "Latches left out: $latches"
+  puts ""
+  puts "Earliest and latest late arrivals:"
+  foreach line $extremes {
+    puts "  $line"
+  }
   puts ""
   foreach figure $figures {
     puts $figure

@@ -11,6 +11,8 @@ checks=$build/checks
 reports=$build/reports
 signoff_out=${SIGNOFF_OUT:-$build/signoff/cocoon_rts}
 placed_odb=$build/detail_place/detail_place.odb
+final_odb=$build/final/cocoon_rts.odb
+final_spef=$build/final/cocoon_rts.spef
 mkdir -p "$checks" "$reports"
 
 need_layout=0
@@ -134,13 +136,13 @@ placed_checks() {
   done
 }
 
+# The routed layout is judged with sign-off's parasitics for each corner, or
+# failing those with the flow's one extraction for both corners.
 routed_checks() {
   local def=$signoff_out/layout/final.def
   local lefs
   lefs="$(toml_value lef) $(make_var SRAM_LEFS)"
-  if [ ! -r "$def" ]; then
-    record "NOT RUN" "routed timing" "no sign-off layout $def"
-  else
+  if [ -r "$def" ]; then
     for corner in slow fast; do
       local spef
       spef=$signoff_out/parasitics/$(toml_value $corner).spef
@@ -150,6 +152,13 @@ routed_checks() {
       fi
       CHECK_DEF=$def CHECK_SPEF=$spef CHECK_LEFS=$lefs timing_checks routed $corner
     done
+  elif [ -r "$final_odb" ] && [ -r "$final_spef" ]; then
+    echo "== no sign-off layout, so the flow's final database and its one extraction are used"
+    for corner in slow fast; do
+      CHECK_ODB=$final_odb CHECK_SPEF=$final_spef timing_checks routed $corner
+    done
+  else
+    record "NOT RUN" "routed timing" "no sign-off layout $def, and no $final_odb with $final_spef"
   fi
 
   local currents=("$signoff_out"/ir/*.current.csv)
