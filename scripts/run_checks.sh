@@ -152,6 +152,8 @@ routed_checks() {
       fi
       CHECK_DEF=$def CHECK_SPEF=$spef CHECK_LEFS=$lefs timing_checks routed $corner
     done
+  elif [ -r "$final_odb" ] && [ -r "$final_spef" ] && [ ! "$final_spef" -nt "$final_odb" ]; then
+    record "NOT RUN" "routed timing" "$final_spef is older than $final_odb"
   elif [ -r "$final_odb" ] && [ -r "$final_spef" ]; then
     echo "== no sign-off layout, so the flow's final database and its one extraction are used"
     for corner in slow fast; do
