@@ -18,14 +18,77 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design $::env(TOP)
 read_constraints
 
-# Every tied pin gets its own tie cell, so the repair does not buffer a shared
-# one out to a thousand flop resets.
-repair_tie_fanout -separation 0 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 0 sg13g2_tielo/L_LO
-
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$tech getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Shared tie cells
+# ------------------------------------------------------------------------------
+# Synthesis leaves one tie cell of each kind for the whole chip. Its loads are
+# split into groups of at most tie_max_fanout, taken in order of register bit
+# or macro pin position, so that each group lies close together, and a group
+# never spans two modules or two macros. The tie cells stay out of the
+# placement regions and settle at the middle of their loads.
+proc tie_sort_key {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [[$iterm getMTerm] getBBox]
+    return [format "%s %d %d" [$inst getName] [$box xMin] [$box yMin]]
+  }
+  return "[$inst getName] [[$iterm getMTerm] getName]"
+}
+
+proc tie_module {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return "[$inst getName]."
+  }
+  return [string range [$inst getName] 0 [string last . [$inst getName]]]
+}
+
+set tie_count 0
+set tied_pins 0
+foreach {tie_master tie_pin tie_kind} {sg13g2_tiehi L_HI high sg13g2_tielo L_LO low} {
+  set master [[ord::get_db] findMaster $tie_master]
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    set net [[$inst findITerm $tie_pin] getNet]
+    if {$net ne "NULL"} {
+      if {[$net getBTermCount] > 0} {
+        error "floorplan: tie net [$net getName] reaches a port"
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend loads [list [tie_module $iterm] [tie_sort_key $iterm] $iterm]
+          $iterm disconnect
+        }
+      }
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+  }
+
+  set group_module ""
+  set group_size $tie_max_fanout
+  foreach load [lsort -index 0 [lsort -dictionary -index 1 $loads]] {
+    lassign $load module key iterm
+    if {$module ne $group_module || $group_size == $tie_max_fanout} {
+      set name [format "tie_%s_%d" $tie_kind $tie_count]
+      set tie_inst [odb::dbInst_create $block $master $name]
+      set tie_net  [odb::dbNet_create $block $name]
+      [$tie_inst findITerm $tie_pin] connect $tie_net
+      set group_module $module
+      set group_size 0
+      incr tie_count
+    }
+    $iterm connect $tie_net
+    incr group_size
+    incr tied_pins
+  }
+}
+puts "floorplan: $tie_count tie cells for $tied_pins tied pins, at most $tie_max_fanout each"
 
 # ------------------------------------------------------------------------------
 # Area after scan replacement
@@ -53,8 +116,9 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Core size
 # ------------------------------------------------------------------------------
-# The width starts from the north macro row with its margins, the height from
-# the target utilization, and the aspect ratio then bounds both.
+# The width starts from the longer macro row with its margins, the height from
+# the target utilization, and the aspect ratio then bounds both. The north row
+# holds the capture memory and two banks, the south row the other banks.
 foreach lib [[ord::get_db] getLibs] {
   if {[set site [$lib findSite CoreSite]] ne "NULL"} break
 }
@@ -68,11 +132,29 @@ set capture_height [expr {[$capture getHeight] / double($dbu)}]
 set bank_width     [expr {[$bank getWidth] / double($dbu)}]
 set bank_height    [expr {[$bank getHeight] / double($dbu)}]
 
-set north_row_width [expr {$capture_width + 2 * $bank_width + 2 * $macro_spacing}]
+set bank_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bank_master} {
+    incr bank_count
+  }
+}
+
+# Widths and gaps are counted on the site grid, as the rows are placed, and
+# one site more allows for centring the row on the grid.
+proc on_grid {length} {
+  global site_width
+  expr {ceil($length / $site_width - 1e-6) * $site_width}
+}
+set north_banks     [expr {[llength $north_row] - 1}]
+set south_banks     [expr {$bank_count - $north_banks}]
+set gap             [on_grid $macro_spacing]
+set north_row_width [expr {[on_grid $capture_width] + $north_banks * ([on_grid $bank_width] + $gap)}]
+set south_row_width [expr {$south_banks * [on_grid $bank_width] + ($south_banks - 1) * $gap}]
+set row_width       [expr {max($north_row_width, $south_row_width) + $site_width}]
 set stack_height    [expr {$north_band + $capture_height + $centre_min_height + $bank_height + $south_band}]
 
 set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width  [expr {max($core_min_width, $north_row_width + 2 * $macro_edge_margin)}]
+set core_width  [expr {max($core_min_width, $row_width + 2 * $macro_edge_margin)}]
 set core_height [expr {max($core_area / $core_width, $stack_height)}]
 if {$core_height > $max_aspect * $core_width} {
   set core_width  [expr {sqrt($core_area / $max_aspect)}]

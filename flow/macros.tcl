@@ -3,6 +3,7 @@
 # ==============================================================================
 # Sourced by floorplan.tcl once the die exists. The north row faces its pins
 # south and the south row north, so every macro faces the engines between them.
+# The north row is fixed, and the south row takes the banks that are left.
 
 # ------------------------------------------------------------------------------
 # Macros by query
@@ -24,6 +25,18 @@ foreach inst [$block getInsts] {
     error "macros: [$inst getName] of $master has no place in the plan"
   }
 }
+
+# The banks that the north row leaves go south, highest index to the west
+set bank_count [expr {[dict size $macro_by_slot] - [dict exists $macro_by_slot capture]}]
+if {$bank_count < $bank_count_min || $bank_count > $bank_count_max} {
+  error "macros: $bank_count banks, the rows hold $bank_count_min to $bank_count_max"
+}
+set south_row {}
+for {set index [expr {$bank_count - 1}]} {$index >= 0} {incr index -1} {
+  if {$index ni $north_row} {
+    lappend south_row $index
+  }
+}
 foreach slot [concat $north_row $south_row] {
   if {![dict exists $macro_by_slot $slot]} {
     error "macros: nothing found for slot $slot"
@@ -34,30 +47,31 @@ foreach slot [concat $north_row $south_row] {
 # Rows
 # ------------------------------------------------------------------------------
 # place_row: macros side by side, the row centred on the core. Edge is the
-# y of the row's top (north) or bottom (south) edge. Each macro snaps east to
-# the site grid, so no gap falls below the spacing.
+# y of the row's top (north) or bottom (south) edge. Widths and gaps are
+# rounded up to the site grid, so no gap falls below the spacing.
 proc place_row {slots orientation edge side} {
   global macro_by_slot macro_spacing core_llx core_width site_width row_height
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set gap [expr {ceil($macro_spacing / $site_width - 1e-6) * $site_width}]
 
-  set row_width [expr {-$macro_spacing}]
+  set row_width [expr {-$gap}]
   foreach slot $slots {
     set master [[dict get $macro_by_slot $slot] getMaster]
-    set row_width [expr {$row_width + [$master getWidth] / double($dbu) + $macro_spacing}]
+    set row_width [expr {$row_width + ceil([$master getWidth] / double($dbu) / $site_width - 1e-6) * $site_width + $gap}]
   }
 
-  set x [expr {$core_llx + ($core_width - $row_width) / 2}]
+  set x [expr {$core_llx + floor(($core_width - $row_width) / 2 / $site_width) * $site_width}]
   foreach slot $slots {
     set inst   [dict get $macro_by_slot $slot]
-    set width  [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    set width  [expr {ceil([[$inst getMaster] getWidth] / double($dbu) / $site_width - 1e-6) * $site_width}]
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
     set y [expr {$side eq "north" ? $edge - $height : $edge}]
-    set x_grid [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+    set x [expr {round($x / $site_width) * $site_width}]
     set y_grid [expr {round($y / $row_height) * $row_height}]
-    place_macro -macro_name [$inst getName] -location [list $x_grid $y_grid] -orientation $orientation -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y_grid] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    puts [format "macros: %-8s %-40s %s at %.2f %.2f" $slot [$inst getName] $orientation $x_grid $y_grid]
-    set x [expr {$x_grid + $width + $macro_spacing}]
+    puts [format "macros: %-8s %-40s %s at %.2f %.2f" $slot [$inst getName] $orientation $x $y_grid]
+    set x [expr {$x + $width + $gap}]
   }
 }
 

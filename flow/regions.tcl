@@ -91,8 +91,11 @@ region deskew [list [list [lindex $lane_edges 3] $band_bottom [lindex $lane_edge
 # ------------------------------------------------------------------------------
 # South band and south-east corner
 # ------------------------------------------------------------------------------
+# The output units take the column east of the south row. Where the row
+# reaches further east than the column allows, the column overlaps the last
+# bank and its units sit below and above that bank.
 set south_band_top   [expr {$core_lly + $south_band - $macro_halo_y}]
-set east_column_left [expr {$south_row_east + $macro_halo_x}]
+set east_column_left [expr {min($south_row_east + $macro_halo_x, $core_urx - $output_region_min_width)}]
 region control [list [list $core_llx $core_lly $east_column_left $south_band_top]] \
   [list u_core.u_ring_if. u_core.u_reg_file. u_core.u_echo_path.u_profile_seq. u_core.u_reset_sync_core. u_core.u_reset_sync_ring.]
 region output [list [list $east_column_left $core_lly $core_urx [expr {$south_row_top + $output_region_rise}]]] \

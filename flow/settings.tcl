@@ -17,6 +17,7 @@ set macro_edge_margin       20.0
 set north_band              170.0
 set south_band              150.0
 set centre_min_height       300.0
+set tie_max_fanout          8
 
 # Pad ring, from the die edge inwards: seal ring and bond pads, then the pads
 set io_offset               140.0
@@ -44,7 +45,8 @@ set capture_master          RM_IHPSG13_1P_2048x64_c2_bm_bist
 set bank_master             RM_IHPSG13_1P_512x32_c2_bm_bist
 set bank_index_regexp       {(\d+)\D*$}
 set north_row               {capture 0 1}
-set south_row               {4 3 2}
+set bank_count_min          4
+set bank_count_max          6
 set north_orientation       R0
 set south_orientation       MX
 set macro_halo_x            20.0
@@ -56,6 +58,7 @@ set row_min_width           10.0
 # ------------------------------------------------------------------------------
 set lane_region_margin      40.0
 set output_region_rise      300.0
+set output_region_min_width 180.0
 
 # ------------------------------------------------------------------------------
 # Power grid

@@ -295,18 +295,26 @@ def check_macro_rows(layout, settings, boxes, report):
         elif master == settings["bank_master"]:
             match = pattern.search(name)
             slots.setdefault(match.group(1) if match else "?", []).append(name)
-    wanted = settings["north_row"] + settings["south_row"]
+    # The south row holds every bank that the north row does not, highest
+    # index to the west.
+    bank_count = sum(len(names) for slot, names in slots.items() if slot != "capture")
+    low, high = int(settings["bank_count_min"]), int(settings["bank_count_max"])
+    north_row = settings["north_row"]
+    south_row = [str(index) for index in range(bank_count - 1, -1, -1) if str(index) not in north_row]
+    wanted = north_row + south_row
     missing = [slot for slot in wanted if len(slots.get(slot, [])) != 1]
     extra = sorted(set(slots) - set(wanted))
-    report.check("macro_slots", not missing and not extra,
-                 "one macro for each slot %s" % " ".join(wanted) if not missing and not extra
-                 else "slots without exactly one macro: %s" % " ".join(missing + extra))
+    report.check("macro_slots", low <= bank_count <= high and not missing and not extra,
+                 "%d banks, %d to %d allowed, slots without exactly one macro: %s"
+                 % (bank_count, low, high, " ".join(missing + extra) or "none")
+                 if missing or extra or not low <= bank_count <= high
+                 else "one macro for each slot %s" % " ".join(wanted))
     if missing or extra:
         return
 
     orientation = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
     problems = []
-    for row, side in ((settings["north_row"], "north"), (settings["south_row"], "south")):
+    for row, side in ((north_row, "north"), (south_row, "south")):
         wanted_orientation = orientation[settings["%s_orientation" % side]]
         names = [slots[slot][0] for slot in row]
         for slot, name in zip(row, names):
@@ -315,13 +323,13 @@ def check_macro_rows(layout, settings, boxes, report):
         lefts = [boxes[name][0] for name in names]
         if lefts != sorted(lefts):
             problems.append("the %s row is not %s west to east" % (side, " ".join(row)))
-    north_bottom = min(boxes[slots[slot][0]][1] for slot in settings["north_row"])
-    south_top = max(boxes[slots[slot][0]][3] for slot in settings["south_row"])
+    north_bottom = min(boxes[slots[slot][0]][1] for slot in north_row)
+    south_top = max(boxes[slots[slot][0]][3] for slot in south_row)
     if north_bottom <= south_top:
         problems.append("the north row does not lie above the south row")
     report.check("macro_rows", not problems,
-                 "north row %s in %s, south row %s in %s" % (" ".join(settings["north_row"]), settings["north_orientation"],
-                 " ".join(settings["south_row"]), settings["south_orientation"]) if not problems else "; ".join(problems))
+                 "north row %s in %s, south row %s in %s" % (" ".join(north_row), settings["north_orientation"],
+                 " ".join(south_row), settings["south_orientation"]) if not problems else "; ".join(problems))
 
 
 def check_pads(layout, masters, settings, report):
