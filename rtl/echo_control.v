@@ -25,6 +25,7 @@ module echo_control (
 );
 
   reg [2:0] slot_phase;
+  reg       slot_aligned;
   reg       run_delayed;
   reg [4:0] shift_sample;
   reg [4:0] shift_delayed;
@@ -46,6 +47,15 @@ module echo_control (
   // ==========================================================================
   // The slot follows sample_valid and free-runs between samples. It is not
   // covered by the datapath reset, so tx_frame keeps its phase through one.
+  // No strobe leaves before the first sample_valid after the chip reset, so
+  // the first slot is never a short one.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      slot_aligned <= 1'b0;
+    else if (sample_valid)
+      slot_aligned <= 1'b1;
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_phase   <= 3'd0;
@@ -56,11 +66,11 @@ module echo_control (
       engine_start <= 1'b0;
     end else begin
       slot_phase   <= sample_valid ? 3'd1 : slot_phase + 3'd1;
-      boundary     <= (slot_phase == 3'd7);
-      read_strobe  <= (slot_phase == 3'd0);
-      ring_strobe  <= (slot_phase == 3'd2);
-      bank_start   <= (slot_phase == 3'd3);
-      engine_start <= (slot_phase == 3'd5);
+      boundary     <= slot_aligned & (slot_phase == 3'd7);
+      read_strobe  <= slot_aligned & (slot_phase == 3'd0);
+      ring_strobe  <= slot_aligned & (slot_phase == 3'd2);
+      bank_start   <= slot_aligned & (slot_phase == 3'd3);
+      engine_start <= slot_aligned & (slot_phase == 3'd5);
     end
   end
 
