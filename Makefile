@@ -159,3 +159,121 @@ ci:
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) picture equiv ci)
+
+# ==============================================================================
+# Back end: clock trees, routing, GDS and hand-off views
+# ==============================================================================
+# Each stage reads the database of the one before, as the layout stages do.
+# The transmit delay chain runs in sessions of one corner each.
+export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
+
+cts_INPUTS          := $(BUILD)/detail_place/detail_place.odb flow/cts.tcl
+repair_INPUTS       := $(BUILD)/tx_delay/tx_delay.odb flow/repair.tcl
+global_route_INPUTS := $(BUILD)/repair/repair.odb flow/global_route.tcl
+detail_route_INPUTS := $(BUILD)/global_route/global_route.odb flow/detail_route.tcl
+
+BACK_STAGES := cts repair global_route detail_route
+$(foreach stage,$(BACK_STAGES),$(eval $(call stage_rules,$(stage))))
+
+# ------------------------------------------------------------------------------
+# Transmit delay chain
+# ------------------------------------------------------------------------------
+TX_DELAY_STEPS := probe:slow probe:fast build:slow check:slow check:fast
+
+$(BUILD)/tx_delay/inputs.sha: $(BUILD)/cts/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts/cts.odb flow/tx_delay.tcl $(FLOW_COMMON),$(TOP))
+
+$(BUILD)/tx_delay/tx_delay.odb: $(BUILD)/tx_delay/inputs.sha
+	mkdir -p $(@D)
+	start=$$(date +%s)
+	trap 'rm -f $@' ERR
+	for step in $(TX_DELAY_STEPS); do
+	  export TX_DELAY_STEP=$${step%:*} TX_DELAY_CORNER=$${step#*:}
+	  $(call pnr_run,flow/tx_delay.tcl,$(@D)/$${step/:/_}.log)
+	  grep '^tx_delay:' $(@D)/$${step/:/_}.log || true
+	done
+	echo "tx_delay: $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+
+tx_delay: $(BUILD)/tx_delay/tx_delay.odb
+
+# ------------------------------------------------------------------------------
+# Final database and extracted timing
+# ------------------------------------------------------------------------------
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
+
+$(BUILD)/final/inputs.sha: $(BUILD)/detail_route/detail_route.odb FORCE
+	$(call stamp,$(BUILD)/detail_route/detail_route.odb flow/final.tcl $(FLOW_COMMON),$(TOP))
+
+$(FINAL_DEF): $(BUILD)/final/inputs.sha
+	mkdir -p $(@D)
+	start=$$(date +%s)
+	trap 'rm -f $@' ERR
+	$(call pnr_run,flow/final.tcl,$(@D)/final.log)
+	grep '^final:' $(@D)/final.log || true
+	echo "final: $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+
+final: $(FINAL_DEF)
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# KLayout merges the cells' layouts into the routed DEF and adds the seal
+# ring and the fill that the density rules ask for.
+KLAYOUT  ?= klayout
+GDS_LEFS := $(TECH_LEF) $(STD_LEF) $(IO_LEF) $(BOND_LEF) $(SRAM_LEFS)
+GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds \
+	$(PLATFORM)/gds/bondpad_70x70.gds $(foreach m,$(SRAM_MACROS),$(call kit_view,gds/$(m).gds))
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py flow/settings.tcl
+	start=$$(date +%s)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	  $(KLAYOUT) -n sg13g2 -zz -r flow/gds.py \
+	  -rd layout_def=$(FINAL_DEF) -rd layout_gds=$@ -rd settings=flow/settings.tcl \
+	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
+	grep '^gds:' $(@D)/gds.log || true
+	echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/runtime.txt
+
+gds: $(FINAL_GDS)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# One session for each corner's Liberty, so that no view mixes corners.
+VIEWS := $(BUILD)/views
+export STD_LIB_TYP   := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export IO_LIB_TYP    := $(PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+export SRAM_LIBS_TYP := $(foreach m,$(SRAM_MACROS),$(call kit_view,lib/$(m)_typ_1p20V_25C.lib))
+export MODE_SDC_FILES := $(SDC_FILES)
+
+$(VIEWS)/$(TOP).lef: $(FINAL_DEF) flow/views.tcl
+	mkdir -p $(@D)
+	for view in abstract:all sdc:func sdc:scan lib:slow lib:typ lib:fast; do
+	  export VIEW=$${view%:*} VIEW_OF=$${view#*:}
+	  $(call pnr_run,flow/views.tcl,$(@D)/$${view/:/_}.log)
+	done
+	grep -h '^views:' $(@D)/*.log || true
+
+views: $(VIEWS)/$(TOP).lef
+
+# ------------------------------------------------------------------------------
+# Routed picture
+# ------------------------------------------------------------------------------
+ROUTED_PICTURE := $(BUILD)/picture/routed.png
+
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(@D)/routed.log 2>&1 || { tail -20 $(@D)/routed.log; exit 1; }
+	test -s $@
+	echo "picture: $@"
+
+routed-picture: $(ROUTED_PICTURE)
+
+route: final
+layout: gds routed-picture
+
+.PHONY: $(BACK_STAGES) tx_delay final gds views routed-picture route layout clean-back
+clean-back:
+	rm -rf $(addprefix $(BUILD)/,$(BACK_STAGES) tx_delay final views picture/routed.png)

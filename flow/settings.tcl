@@ -85,3 +85,59 @@ set max_signal_layer        Metal5
 set place_density           0.60
 set place_seed              1
 set timing_driven           1
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+set trunk_buffer            sg13g2_buf_16
+set trunk_step              350.0
+set trunk_strip_inset       50.0
+set cts_buffers             {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_max_skew            0.25
+set cts_cluster_size        8
+set tx_flop_inset           80.0
+set tx_branch_buffer        sg13g2_buf_8
+
+# ------------------------------------------------------------------------------
+# Transmit delay chains
+# ------------------------------------------------------------------------------
+set tx_chain_cell           sg13g2_dlygate4sd3_1
+set tx_trim_cell            sg13g2_dlygate4sd1_1
+set tx_probe_cells          4
+set tx_max_cells            16
+set tx_pad_driver           sg13g2_buf_8
+set tx_min_margin           0.3
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+set repair_setup_margin     0.1
+set repair_hold_margin      0.1
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode           sg13g2_antennanp
+set antenna_ratio_margin    10
+set route_end_iteration     64
+set filler_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ------------------------------------------------------------------------------
+# GDS, seal ring and fill
+# ------------------------------------------------------------------------------
+set gds_allow_empty         {RM_IHPSG13_1P_BITKIT_16x2_.*}
+set fill_seal_inset         45.0
+set fill_metal_size         3.0
+set fill_metal_space        1.2
+set fill_metal_clearance    1.0
+set fill_small_size         1.0
+set fill_small_space        0.5
+set fill_small_clearance    0.5
+set fill_top_size           6.0
+set fill_top_space          3.2
+set fill_top_clearance      3.2
+set fill_active_size        3.4
+set fill_active_space       1.6
+set fill_active_clearance   2.0
+set fill_poly_width         1.4

@@ -1,0 +1,174 @@
+# ==============================================================================
+# cts.tcl : clock trunk, clock trees and repair behind them
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage detail_place
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc pad_net {pad pin} {
+  set iterm [[ord::get_db_block] findITerm $pad/$pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "cts: $pad/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+# ------------------------------------------------------------------------------
+# Transmit flops
+# ------------------------------------------------------------------------------
+# Each flop that drives a transmit pad is moved beside that pad, so that the
+# forwarded clock can leave from a branch next to the flops that launch its data.
+set tx_pads {u_pad_tx_data_0 u_pad_tx_data_1 u_pad_tx_data_2 u_pad_tx_frame}
+set tx_flops {}
+foreach pad $tx_pads {
+  set driver [$block findITerm $pad/c2p]
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set flop [$iterm getInst]
+    }
+  }
+  if {![[$flop getMaster] isSequential]} {
+    error "cts: $pad is not driven by a flop"
+  }
+  lassign [pin_centre $driver] pad_x pad_y
+  set x [expr {[$core xMax] / double($dbu) - $tx_flop_inset}]
+  $flop setLocation [expr {round($x * $dbu)}] [expr {round($pad_y * $dbu)}]
+  lappend tx_flops $flop
+  puts [format "cts: %-50s beside %s" [$flop getName] $pad]
+}
+
+# The transmit nets wait for their delay chains, so repair keeps off them.
+set_dont_touch [get_nets -of_objects [get_pins [lmap pad $tx_pads {string cat $pad /c2p}]]]
+
+# The transmit clock pad leaves the pad net until the tree stands.
+set tx_clock_pin [$block findITerm u_pad_tx_clk/c2p]
+$tx_clock_pin disconnect
+
+# ------------------------------------------------------------------------------
+# CORE_CLK trunk
+# ------------------------------------------------------------------------------
+# The trunk runs from the pad east to the west strip of the core, north past
+# the south macro row and east to the core centre, on buffers placed at even
+# steps along that path. The tree's root buffer stands at the pad pin.
+set pad_pin [$block findITerm u_pad_core_clk/p2c]
+lassign [pin_centre $pad_pin] start_x start_y
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set strip_x  [expr {[$core xMin] / double($dbu) + $trunk_strip_inset}]
+set path [list $start_x $start_y $strip_x $start_y $strip_x $centre_y $centre_x $centre_y]
+
+proc path_point {path distance} {
+  foreach {x0 y0} [lrange $path 0 1] break
+  foreach {x1 y1} [lrange $path 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length} {
+      set share [expr {$length > 0 ? $distance / $length : 0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+    }
+    set distance [expr {$distance - $length}]
+    set x0 $x1
+    set y0 $y1
+  }
+  return [list $x0 $y0]
+}
+
+set path_length 0.0
+for {set i 2} {$i < [llength $path]} {incr i 2} {
+  set path_length [expr {$path_length + abs([lindex $path $i] - [lindex $path $i-2]) + abs([lindex $path $i+1] - [lindex $path $i-1])}]
+}
+
+set distances {}
+for {set d $trunk_step} {$d < $path_length - $trunk_step / 2} {set d [expr {$d + $trunk_step}]} {
+  lappend distances $d
+}
+lappend distances $path_length
+
+# Buffers go in from the far end, each right behind the pad, so every new one
+# drives the ones placed before it.
+set trunk_cells {}
+set index [llength $distances]
+foreach distance [lreverse $distances] {
+  incr index -1
+  lassign [path_point $path $distance] x y
+  set buffer [insert_buffer -buffer_cell $trunk_buffer -net [[$pad_pin getNet] getName] \
+    -location [list $x $y] -buffer_name clock_trunk_$index -net_name clock_trunk_net_$index]
+  lappend trunk_cells [get_name $buffer]
+  puts [format "cts: trunk buffer %d at %.1f %.1f" $index $x $y]
+}
+set_dont_touch [get_cells $trunk_cells]
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+# Every clock is built from its pad. The trunk is dont_touch, so the CORE_CLK
+# tree starts at its end and balances the gated branches against the rest.
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -root_buf $trunk_buffer \
+  -buf_list $cts_buffers \
+  -max_skew $cts_max_skew \
+  -sink_clustering_size $cts_cluster_size
+
+# ------------------------------------------------------------------------------
+# Forwarded clock branch
+# ------------------------------------------------------------------------------
+# The transmit flops move onto a buffer of their own beside the pads, which
+# also drives the transmit clock pad. It hangs on the net one level above
+# their leaf, so that the pad and the flops see the same edge.
+set leaf_net [[[lindex $tx_flops 0] findITerm CLK] getNet]
+foreach iterm [$leaf_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set leaf_driver [$iterm getInst]
+  }
+}
+set parent_net [[$leaf_driver findITerm A] getNet]
+
+lassign [pin_centre $tx_clock_pin] pad_x pad_y
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster $tx_branch_buffer] tx_clock_branch]
+$branch setLocation [expr {round(([$core xMax] / double($dbu) - $tx_flop_inset) * $dbu)}] [expr {round($pad_y * $dbu)}]
+$branch setPlacementStatus PLACED
+set branch_net [odb::dbNet_create $block tx_clock_branch_net]
+$branch_net setSigType CLOCK
+[$branch findITerm A] connect $parent_net
+[$branch findITerm X] connect $branch_net
+foreach flop $tx_flops {
+  set clock_pin [$flop findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $branch_net
+}
+$tx_clock_pin connect $branch_net
+set_dont_touch [get_cells tx_clock_branch]
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Repair behind the tree
+# ------------------------------------------------------------------------------
+# Port budgets and clock latencies follow the tree only once the constraints
+# are read again with the tree marked as built. Hold waits for the repair
+# stage, which loads both corners.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+save_stage cts
+report_stage cts
+report_clock_latency > $build_dir/cts/clock_latency.rpt
+puts [format "cts: worst hold slack %.3f ns, tns %.3f ns" [worst_slack -min] [total_negative_slack -min]]

@@ -1,0 +1,57 @@
+# ==============================================================================
+# final.tcl : final database, DEF, netlist and extracted timing
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+define_corners slow fast
+foreach lib [concat $::env(STD_LIB_SLOW) $::env(IO_LIB_SLOW) $::env(SRAM_LIBS_SLOW)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(STD_LIB_FAST) $::env(IO_LIB_FAST) $::env(SRAM_LIBS_FAST)] {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/detail_route/detail_route.odb
+set ::clock_tree_built 1
+read_constraints
+
+# ------------------------------------------------------------------------------
+# Hand-off files
+# ------------------------------------------------------------------------------
+# Written ahead of the extraction, which drops the router's patches.
+set final_dir $build_dir/final
+file mkdir $final_dir
+check_placement -verbose
+write_db $final_dir/$::env(TOP).odb
+write_def $final_dir/$::env(TOP).def
+write_verilog $final_dir/$::env(TOP).v
+write_verilog -include_pwr_gnd $final_dir/$::env(TOP)_power.v
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+# The port nets have no wires of their own, which the extraction of some
+# tools counts as opens. Their options for it come from the environment.
+set extract_options [expr {[info exists ::env(PNR_EXTRACT_OPTIONS)] ? $::env(PNR_EXTRACT_OPTIONS) : ""}]
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_options
+write_spef $final_dir/$::env(TOP).spef
+read_spef $final_dir/$::env(TOP).spef
+
+set report $final_dir/timing.rpt
+report_checks -path_delay max -group_path_count 5 -format end > $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_checks -path_delay max -digits 3 >> $report
+report_checks -path_delay min -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_latency >> $report
+report_design_area >> $report
+
+foreach corner {slow fast} {
+  puts [format "final: %s setup %.3f ns, tns %.3f ns, hold %.3f ns, tns %.3f ns" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+puts "final: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout violations"

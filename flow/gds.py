@@ -1,0 +1,208 @@
+# ==============================================================================
+# gds.py : chip GDS with cell layouts, seal ring and fill
+# ==============================================================================
+# Run in KLayout with the kit's technology loaded (klayout -n sg13g2 -zz -r).
+# Arguments come as -rd layout_def, layout_gds, lef_files, cell_gds, layer_map and
+# settings.
+
+import re
+import sys
+import time
+
+import pya
+
+start = time.time()
+
+
+def log(text):
+    print(f"gds: {text}", flush=True)
+
+
+def fail(text):
+    print(f"gds: FAIL {text}", flush=True)
+    sys.exit(1)
+
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+config = {}
+for line in open(settings):
+    found = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+    if found:
+        config[found.group(1)] = found.group(2).strip("{}")
+
+
+def number(name):
+    return float(config[name])
+
+
+# ------------------------------------------------------------------------------
+# Cell layouts
+# ------------------------------------------------------------------------------
+# The DEF reader takes every macro from these layouts, never from LEF
+# geometry, so a cell without a layout shows up as an empty cell.
+cell_layouts = []
+for path in cell_gds.split():
+    layout = pya.Layout()
+    layout.read(path)
+    cell_layouts.append(layout)
+
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.dbu = 0.001
+lefdef.lef_files = lef_files.split()
+lefdef.read_lef_with_def = False
+lefdef.map_file = layer_map
+lefdef.macro_resolution_mode = 2
+lefdef.macro_layouts = cell_layouts
+lefdef.produce_cell_outlines = False
+lefdef.produce_placement_blockages = False
+lefdef.produce_regions = False
+lefdef.produce_obstructions = False
+lefdef.produce_blockages = False
+
+chip = pya.Layout()
+chip.read(layout_def, options)
+top = chip.top_cell()
+log(f"read {layout_def} as {top.name} in {time.time() - start:.0f} s")
+
+# The SRAM layouts hold a few empty leaf cells of their own, which the
+# settings name.
+allowed_empty = re.compile(config["gds_allow_empty"])
+empty = [cell.name for cell in chip.each_cell()
+         if cell.cell_index() != top.cell_index() and cell.is_empty()
+         and not cell.name.startswith("VIA") and not allowed_empty.match(cell.name)]
+if empty:
+    fail(f"cells without a layout: {' '.join(sorted(empty)[:20])}")
+
+die = top.bbox()
+die_area = pya.Region(die)
+
+
+def layer(number, datatype):
+    return chip.layer(number, datatype)
+
+
+def shapes(number, datatype):
+    return pya.Region(top.begin_shapes_rec(layer(number, datatype)))
+
+
+# ------------------------------------------------------------------------------
+# Seal ring
+# ------------------------------------------------------------------------------
+# The kit's ring spans its w parameter along y and l along x, inside an edge
+# box on every side.
+library = pya.Library.library_by_name("SG13_dev")
+if library is None:
+    fail("the kit's SG13_dev library is not loaded")
+declaration = library.layout().pcell_declaration("sealring")
+edge_box = float(re.sub("[a-zA-Z]+", "", declaration.params_as_hash(declaration.get_parameters())["edgeBox"].default))
+seal_cell = chip.add_pcell_variant(library, declaration.id(), {
+    "w": f"{die.height() * chip.dbu - 2 * edge_box}u",
+    "l": f"{die.width() * chip.dbu - 2 * edge_box}u",
+})
+top.insert(pya.CellInstArray(seal_cell, pya.Trans(die.left, die.bottom)))
+seal_box = chip.cell(seal_cell).bbox().moved(die.left, die.bottom)
+if seal_box != die:
+    fail(f"seal ring {seal_box} does not match the die {die}")
+log(f"seal ring over the die {die.width() * chip.dbu:.1f} x {die.height() * chip.dbu:.1f} um")
+
+seal_inset = round(number("fill_seal_inset") / chip.dbu)
+inside_seal = pya.Region(die.enlarged(-seal_inset, -seal_inset))
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+# Fill squares sit on a regular grid in the free parts of the die, large ones
+# first and small ones in what is left between the wires. Metal fill keeps its
+# clearance to the same layer and stays off macros and pads, whose own
+# layouts set their density. Activ and GatPoly fill stay outside every cell,
+# because no device layer may lie over a cell, and the clearance to the cell
+# outlines covers the wells and implants that reach past them.
+outlines = pya.Region()
+block_outlines = pya.Region()
+std_cell = re.compile(r"sg13g2_(?!IOPad|Filler|Corner)")
+skipped = {seal_cell}
+for cell in chip.each_cell():
+    if cell.name.startswith("VIA"):
+        skipped.add(cell.cell_index())
+for instance in top.each_inst():
+    if instance.cell_index in skipped:
+        continue
+    outlines.insert(instance.bbox())
+    if not std_cell.match(instance.cell.name):
+        block_outlines.insert(instance.bbox())
+outlines.merge()
+block_outlines.merge()
+log(f"cell outlines in {time.time() - start:.0f} s")
+
+
+def um(value):
+    return round(value / chip.dbu)
+
+
+def fill_cell(name, boxes):
+    cell = chip.create_cell(name)
+    for number_datatype, box in boxes:
+        cell.shapes(layer(*number_datatype)).insert(box)
+    return cell
+
+
+# The squares go in as plain shapes of the top cell, so that the GDS holds no
+# cell that the database lacks.
+def grid_fill(region, name, squares, size, space, extra=()):
+    pitch = um(size + space)
+    margin = um(space / 2)
+    square = pya.Box(margin, margin, margin + um(size), margin + um(size))
+    cell = fill_cell(f"{name}_fill", [(layer_datatype, square) for layer_datatype in squares] + list(extra))
+    holder = chip.create_cell(f"{name}_fill_holder")
+    holder.fill_region(region, cell.cell_index(), pya.Box(0, 0, pitch, pitch),
+                       pya.Vector(pitch, 0), pya.Vector(0, pitch), die.p1, None, pya.Vector(0, 0))
+    holder.flatten(True)
+    placed = pya.Region(holder.shapes(layer(*squares[0])))
+    top.copy_shapes(holder)
+    chip.delete_cell(holder.cell_index())
+    log(f"{name} fill: {placed.count()} squares of {size:.1f} um in {time.time() - start:.0f} s")
+    return placed
+
+
+trans_keepout = shapes(26, 0)
+small_size = number("fill_small_size")
+small_space = number("fill_small_space")
+for name, gds_layer in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]:
+    if name == "Metal1":
+        drawn = pya.Region(top.shapes(layer(gds_layer, 0))) + outlines
+    else:
+        drawn = shapes(gds_layer, 0)
+    keepout = block_outlines + trans_keepout.sized(um(1.0))
+    free = inside_seal - keepout.sized(um(number("fill_metal_clearance"))) \
+        - drawn.sized(um(number("fill_metal_clearance")))
+    large = grid_fill(free, name, [(gds_layer, 22)], number("fill_metal_size"), number("fill_metal_space"))
+    free = inside_seal - keepout.sized(um(number("fill_metal_clearance"))) \
+        - drawn.sized(um(number("fill_small_clearance"))) - large.sized(um(small_space))
+    grid_fill(free, f"{name}_small", [(gds_layer, 22)], small_size, small_space)
+
+for name, gds_layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
+    clearance = um(number("fill_top_clearance"))
+    keepout = shapes(gds_layer, 0).sized(clearance) + block_outlines.sized(clearance) + trans_keepout.sized(um(4.9))
+    grid_fill(inside_seal - keepout, name, [(gds_layer, 22)], number("fill_top_size"), number("fill_top_space"))
+
+# Each Activ square carries a GatPoly bar across it, which ends 0.2 um
+# beyond the square on both sides.
+active_size = number("fill_active_size")
+active_space = number("fill_active_space")
+margin = um(active_space / 2)
+bar = um(number("fill_poly_width"))
+middle = margin + um(active_size) // 2
+poly_bar = pya.Box(margin - um(0.2), middle - bar // 2, margin + um(active_size) + um(0.2), middle + bar // 2)
+active_keepout = outlines.sized(um(number("fill_active_clearance"))) + trans_keepout.sized(um(1.1))
+grid_fill(inside_seal - active_keepout, "Activ", [(1, 22)], active_size, active_space, [((5, 22), poly_bar)])
+
+# ------------------------------------------------------------------------------
+# Output
+# ------------------------------------------------------------------------------
+save = pya.SaveLayoutOptions()
+save.write_context_info = False
+chip.write(layout_gds, save)
+log(f"wrote {layout_gds} in {time.time() - start:.0f} s")

@@ -1,0 +1,70 @@
+# ==============================================================================
+# global_route.tcl : global routing, repair on routes and antenna repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+define_corners slow fast
+foreach lib [concat $::env(STD_LIB_SLOW) $::env(IO_LIB_SLOW) $::env(SRAM_LIBS_SLOW)] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(STD_LIB_FAST) $::env(IO_LIB_FAST) $::env(SRAM_LIBS_FAST)] {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/repair/repair.odb
+set ::clock_tree_built 1
+read_constraints
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# Metal2 carries most pin access, so it keeps the most room in hand. The
+# route must end without overflow, or the stage stops here.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# Each port meets its pad, or the bond pad in front of it, where their pins
+# touch, so the port nets are left out of routing.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    $net setSpecial
+  }
+}
+
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build_dir/global_route/congestion.rpt -verbose
+
+# ------------------------------------------------------------------------------
+# Repair on routes
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+puts "global_route: [check_antennas] antenna violations left for the detailed route"
+
+estimate_parasitics -global_routing
+save_stage global_route
+report_stage global_route
+foreach corner {slow fast} {
+  puts [format "global_route: %s setup %.3f ns, tns %.3f ns, hold %.3f ns, tns %.3f ns" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
