@@ -164,6 +164,10 @@ proc load_design {corner} {
     read_sdc [need_file $sdc]
   }
 
+  # The limits hold with 5% on-chip variation, whatever the constraints set.
+  set_timing_derate -early 0.95
+  set_timing_derate -late  1.05
+
   if {$spef ne ""} {
     read_spef_names [need_file $spef]
     return "from [file tail $spef]"
@@ -228,7 +232,7 @@ proc main {} {
   puts ""
   puts "Clock insertion and skew, $corner corner, parasitics $parasitics"
   puts "Insertion runs from the clock port to the register clock pins, late (max)"
-  puts "and early (min) with the constraints' derates. Skew is the spread of the"
+  puts "and early (min) with derates of 5%. Skew is the spread of the"
   puts "arrivals over the registers of one edge at one derate."
   if {!$judged} {
     puts "Limits are judged at the $::judged_corner corner only."

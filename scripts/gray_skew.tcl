@@ -162,6 +162,10 @@ proc load_design {corner} {
     read_sdc [need_file $sdc]
   }
 
+  # The limits hold with 5% on-chip variation, whatever the constraints set.
+  set_timing_derate -early 0.95
+  set_timing_derate -late  1.05
+
   if {$spef ne ""} {
     read_spef_names [need_file $spef]
     return "from [file tail $spef]"
