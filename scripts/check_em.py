@@ -25,6 +25,7 @@ class Unreadable(Exception):
 
 BIN_UM = 20.0
 TOLERANCE_UM = 0.002
+VIA_REACH_UM = 5.0
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
@@ -227,6 +228,20 @@ class Shapes:
             if inside(entry[1], x, y):
                 return entry
         return None
+
+    def array_near(self, layer, x, y, radius):
+        """The cut array closest to a point, within radius."""
+        best = None
+        reach = int(math.ceil(radius / BIN_UM))
+        home_x, home_y = int(x // BIN_UM), int(y // BIN_UM)
+        for bin_x in range(home_x - reach, home_x + reach + 1):
+            for bin_y in range(home_y - reach, home_y + reach + 1):
+                for entry in self.arrays[layer].get((bin_x, bin_y), []):
+                    bounds = entry[1]
+                    distance = math.hypot(max(bounds[0] - x, 0, x - bounds[2]), max(bounds[1] - y, 0, y - bounds[3]))
+                    if distance <= radius and (best is None or distance < best[0]):
+                        best = (distance, entry)
+        return best
 
     def place_via(self, library, vias, name, x, y):
         if name not in vias:
@@ -477,9 +492,10 @@ def wire_width(shapes, layer, x1, y1, x2, y2):
 
     Shapes that run the whole segment count first, then shapes that run
     along it past the middle, and only then any shape at the middle, so
-    that a crossing stripe does not widen a rail."""
+    that a crossing stripe does not widen a rail. A slanted segment, which
+    joins two nodes of one wide shape, is taken along its longer side."""
     x, y = (x1 + x2) / 2, (y1 + y2) / 2
-    along_x = abs(y2 - y1) <= TOLERANCE_UM
+    along_x = abs(x2 - x1) >= abs(y2 - y1)
     start, end = (min(x1, x2), max(x1, x2)) if along_x else (min(y1, y2), max(y1, y2))
     whole, lengthwise, crossing = [], [], []
     for rect in shapes.rects_at(layer, x, y):
@@ -507,6 +523,7 @@ def judge_currents(path, library, shapes):
     unmatched = []
     array_current = collections.defaultdict(float)
     arrays = {}
+    nearby = set()
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
         header = next(reader, None)
@@ -528,8 +545,6 @@ def judge_currents(path, library, shapes):
             if layer1 == layer2:
                 if layer1 not in library.kind:
                     raise Unreadable("%s: layer %s is not in the technology LEF" % (where, layer1))
-                if abs(x1 - x2) > TOLERANCE_UM and abs(y1 - y2) > TOLERANCE_UM:
-                    raise Unreadable("%s: the segment runs along neither x nor y" % where)
                 width = wire_width(shapes, layer1, x1, y1, x2, y2)
                 if width <= 0:
                     unmatched.append("%s: %s wire (%.3f, %.3f) to (%.3f, %.3f) on no shape of the net"
@@ -544,13 +559,18 @@ def judge_currents(path, library, shapes):
             cut = cut_between(library, layer1, layer2)
             if cut is None:
                 raise Unreadable("%s: %s and %s are not adjacent layers" % (where, layer1, layer2))
-            # The solver splits a cut array into several nodes, which may lie
-            # a little apart on the two layers. Their currents add up over
-            # the array's cuts.
+            # The solver splits a cut array into several nodes, and may put
+            # them on the nearest node of each layer, a few um off the array.
+            # Their currents add up over the array's cuts.
             entry = shapes.array_at(cut, x1, y1) or shapes.array_at(cut, x2, y2)
             if entry is None:
-                unmatched.append("%s: %s at (%.3f, %.3f) in no via of the net" % (where, cut, x1, y1))
-                continue
+                near = [found for found in (shapes.array_near(cut, x1, y1, VIA_REACH_UM),
+                                            shapes.array_near(cut, x2, y2, VIA_REACH_UM)) if found]
+                if not near:
+                    unmatched.append("%s: %s at (%.3f, %.3f) in no via of the net" % (where, cut, x1, y1))
+                    continue
+                entry = min(near, key=lambda found: found[0])[1]
+                nearby.add(entry[0])
             array_current[entry[0]] += amperes
             arrays[entry[0]] = (cut, entry)
 
@@ -560,7 +580,7 @@ def judge_currents(path, library, shapes):
         per_cut = 1e3 * amperes / cuts
         judged.append((per_cut / limit, "%s %s: %.4f mA over %d cuts, %.4f mA per cut, limit %g"
                        % (cut, label, 1e3 * amperes, cuts, per_cut, limit)))
-    return judged, len(arrays), unmatched
+    return judged, len(arrays), len(nearby), unmatched
 
 
 # ------------------------------------------------------------------------------
@@ -601,14 +621,14 @@ def main():
             shapes = Shapes()
             connections = read_wiring(nets[net], units, library, vias, shapes)
             pins = add_pin_shapes(connections, components, library, shapes)
-            judged, array_count, unmatched = judge_currents(path, library, shapes)
+            judged, array_count, nearby, unmatched = judge_currents(path, library, shapes)
             if not judged:
                 raise Unreadable("%s: no segment could be judged" % path)
             judged.sort(key=lambda item: item[0], reverse=True)
             over = [text for ratio, text in judged if ratio > 1.0]
 
-            print("%s: %d wire segments and %d vias judged, %d macro and pad pin shapes"
-                  % (net, len(judged) - array_count, array_count, pins))
+            print("%s: %d wire segments and %d vias judged (%d of them by their nearest node), %d pin shapes"
+                  % (net, len(judged) - array_count, array_count, nearby, pins))
             for ratio, text in judged[:options.show]:
                 print("  %6.1f%%  %s" % (100 * ratio, text))
             for text in unmatched[:options.show]:
