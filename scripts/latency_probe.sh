@@ -69,7 +69,7 @@ timeout 1200 $SIM +define+FUNCTIONAL -f "$build/files.f" --top latency_tb --thre
 status=$?
 [ $status -ne 124 ] || fail "time-out after 1200 s, see $log"
 
-grep -E "^(ERROR|impulse)" "$log" | head -20
+grep -E "^(ERROR|impulse|from)" "$log" | head -20
 figure=$(grep -m1 "^FIGURE capture_to_tx_cycles" "$log" | awk '{print $3}')
 if [ -z "$figure" ]; then
   tail -5 "$log"

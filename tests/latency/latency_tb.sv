@@ -142,11 +142,12 @@ module latency_tb;
   always @(posedge core_clk)
     cycle <= cycle + 1;
 
-  // The memory takes the read at the next rising edge.
+  // The count starts at the edge that issues the read, which loads the
+  // memory's select and address. The memory reads at the next edge.
   always @(negedge core_clk) begin
     if (impulse_stored && read_cycle < 0 && read_strobe === 1'b1 && stream_read === 1'b1 &&
         read_address === impulse_location[11:1] && read_half === impulse_location[0])
-      read_cycle = cycle + 1;
+      read_cycle = cycle;
   end
 
   always @(negedge core_clk) begin
@@ -175,8 +176,9 @@ module latency_tb;
   task automatic report(input longint last_cycle);
     longint pad_cycles = longint'($ceil(PAD_DELAY / CORE_PERIOD));
     longint count = last_cycle + pad_cycles - read_cycle;
-    $display("impulse at location %0d, read edge %0d, last word edge %0d, output sample %06h",
+    $display("impulse at location %0d, read issued at edge %0d, last word at edge %0d, output sample %06h",
              impulse_location, read_cycle, last_cycle, output_sample);
+    $display("from the memory's own read edge: %0d cycles", count - 1);
     if (read_cycle < 0) begin
       $display("ERROR an output sample came out before the impulse was read");
       failures++;
@@ -232,7 +234,8 @@ module latency_tb;
       repeat (400) @(negedge core_clk);
     join_any
     if (!measured) begin
-      $display("ERROR no output sample other than zero within 400 cycles of the impulse (read edge %0d)", read_cycle);
+      $display("ERROR no output sample other than zero within 400 cycles of the impulse (read issued at edge %0d)",
+               read_cycle);
       failures++;
     end
     if (failures == 0)
