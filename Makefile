@@ -168,9 +168,9 @@ clean:
 export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
 cts_INPUTS          := $(BUILD)/detail_place/detail_place.odb flow/cts.tcl
-repair_INPUTS       := $(BUILD)/tx_delay/tx_delay.odb flow/repair.tcl
-global_route_INPUTS := $(BUILD)/repair/repair.odb flow/global_route.tcl
-detail_route_INPUTS := $(BUILD)/global_route/global_route.odb flow/detail_route.tcl
+repair_INPUTS       := $(BUILD)/tx_delay/tx_delay.odb flow/repair.tcl flow/cts_scenes.tcl
+global_route_INPUTS := $(BUILD)/repair/repair.odb flow/global_route.tcl flow/cts_scenes.tcl
+detail_route_INPUTS := $(BUILD)/global_route/global_route.odb flow/detail_route.tcl flow/cts_scenes.tcl
 
 BACK_STAGES := cts repair global_route detail_route
 $(foreach stage,$(BACK_STAGES),$(eval $(call stage_rules,$(stage))))
@@ -203,7 +203,7 @@ FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
 $(BUILD)/final/inputs.sha: $(BUILD)/detail_route/detail_route.odb FORCE
-	$(call stamp,$(BUILD)/detail_route/detail_route.odb flow/final.tcl $(FLOW_COMMON),$(TOP))
+	$(call stamp,$(BUILD)/detail_route/detail_route.odb flow/final.tcl flow/cts_scenes.tcl $(FLOW_COMMON),$(TOP))
 
 $(FINAL_DEF): $(BUILD)/final/inputs.sha
 	mkdir -p $(@D)

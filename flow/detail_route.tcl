@@ -3,20 +3,9 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] cts_scenes.tcl]
 
-# ------------------------------------------------------------------------------
-# Corners
-# ------------------------------------------------------------------------------
-define_corners slow fast
-foreach lib [concat $::env(STD_LIB_SLOW) $::env(IO_LIB_SLOW) $::env(SRAM_LIBS_SLOW)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(STD_LIB_FAST) $::env(IO_LIB_FAST) $::env(SRAM_LIBS_FAST)] {
-  read_liberty -corner fast $lib
-}
-read_db $build_dir/global_route/global_route.odb
-set ::clock_tree_built 1
-read_constraints
+open_scenes global_route
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # ------------------------------------------------------------------------------

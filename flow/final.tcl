@@ -3,20 +3,9 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] cts_scenes.tcl]
 
-# ------------------------------------------------------------------------------
-# Corners
-# ------------------------------------------------------------------------------
-define_corners slow fast
-foreach lib [concat $::env(STD_LIB_SLOW) $::env(IO_LIB_SLOW) $::env(SRAM_LIBS_SLOW)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(STD_LIB_FAST) $::env(IO_LIB_FAST) $::env(SRAM_LIBS_FAST)] {
-  read_liberty -corner fast $lib
-}
-read_db $build_dir/detail_route/detail_route.odb
-set ::clock_tree_built 1
-read_constraints
+open_scenes detail_route
 
 # ------------------------------------------------------------------------------
 # Hand-off files
@@ -49,9 +38,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_clock_latency >> $report
 report_design_area >> $report
 
-foreach corner {slow fast} {
-  puts [format "final: %s setup %.3f ns, tns %.3f ns, hold %.3f ns, tns %.3f ns" $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-}
+report_scenes final
 puts "final: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance, [sta::max_fanout_violation_count] fanout violations"

@@ -151,42 +151,64 @@ def fill_cell(name, boxes):
 
 # The squares go in as plain shapes of the top cell, so that the GDS holds no
 # cell that the database lacks.
-def grid_fill(region, name, squares, size, space, extra=()):
-    pitch = um(size + space)
+def grid_fill(region, name, squares, width, height, space, extra=()):
+    pitch_x = um(width + space)
+    pitch_y = um(height + space)
     margin = um(space / 2)
-    square = pya.Box(margin, margin, margin + um(size), margin + um(size))
+    square = pya.Box(margin, margin, margin + um(width), margin + um(height))
     cell = fill_cell(f"{name}_fill", [(layer_datatype, square) for layer_datatype in squares] + list(extra))
     holder = chip.create_cell(f"{name}_fill_holder")
-    holder.fill_region(region, cell.cell_index(), pya.Box(0, 0, pitch, pitch),
-                       pya.Vector(pitch, 0), pya.Vector(0, pitch), die.p1, None, pya.Vector(0, 0))
+    # A second pass aligns the grid to each piece of what the first left.
+    for origin in (die.p1, None):
+        remaining = pya.Region()
+        holder.fill_region(region, cell.cell_index(), pya.Box(0, 0, pitch_x, pitch_y),
+                           pya.Vector(pitch_x, 0), pya.Vector(0, pitch_y), origin, remaining, pya.Vector(0, 0))
+        region = remaining
     holder.flatten(True)
     placed = pya.Region(holder.shapes(layer(*squares[0])))
     top.copy_shapes(holder)
     chip.delete_cell(holder.cell_index())
-    log(f"{name} fill: {placed.count()} squares of {size:.1f} um in {time.time() - start:.0f} s")
+    log(f"{name} fill: {placed.count()} shapes of {width:.1f} x {height:.1f} um in {time.time() - start:.0f} s")
     return placed
 
 
+# Each free region is shrunk by the clearance less half the fill spacing,
+# because every fill shape keeps half the spacing inside its own footprint.
+def free_of(drawn, clearance, space):
+    return drawn.sized(um(clearance - space / 2))
+
+
 trans_keepout = shapes(26, 0)
+macro_outlines = pya.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith("RM_"):
+        macro_outlines.insert(instance.bbox())
+ring_layers = config["fill_pad_ring_layers"].split()
+large_size = number("fill_metal_size")
+large_space = number("fill_metal_space")
 small_size = number("fill_small_size")
+small_length = number("fill_small_length")
 small_space = number("fill_small_space")
-for name, gds_layer in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]:
+for name, gds_layer, direction in [("Metal1", 8, "x"), ("Metal2", 10, "y"), ("Metal3", 30, "x"),
+                                   ("Metal4", 50, "y"), ("Metal5", 67, "x")]:
     if name == "Metal1":
         drawn = pya.Region(top.shapes(layer(gds_layer, 0))) + outlines
     else:
         drawn = shapes(gds_layer, 0)
-    keepout = block_outlines + trans_keepout.sized(um(1.0))
-    free = inside_seal - keepout.sized(um(number("fill_metal_clearance"))) \
-        - drawn.sized(um(number("fill_metal_clearance")))
-    large = grid_fill(free, name, [(gds_layer, 22)], number("fill_metal_size"), number("fill_metal_space"))
-    free = inside_seal - keepout.sized(um(number("fill_metal_clearance"))) \
-        - drawn.sized(um(number("fill_small_clearance"))) - large.sized(um(small_space))
-    grid_fill(free, f"{name}_small", [(gds_layer, 22)], small_size, small_space)
+    keepout = macro_outlines if name in ring_layers else block_outlines
+    base = inside_seal - (keepout + trans_keepout).sized(um(number("fill_metal_clearance"))) \
+        - shapes(gds_layer, 23) - shapes(gds_layer, 24) - shapes(160, 0)
+    free = base - free_of(drawn, number("fill_metal_clearance"), large_space)
+    large = grid_fill(free, name, [(gds_layer, 22)], large_size, large_size, large_space)
+    free = base - free_of(drawn, number("fill_small_clearance"), small_space) - large.sized(um(small_space / 2))
+    width, height = (small_length, small_size) if direction == "x" else (small_size, small_length)
+    grid_fill(free, f"{name}_small", [(gds_layer, 22)], width, height, small_space)
 
 for name, gds_layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
-    clearance = um(number("fill_top_clearance"))
-    keepout = shapes(gds_layer, 0).sized(clearance) + block_outlines.sized(clearance) + trans_keepout.sized(um(4.9))
-    grid_fill(inside_seal - keepout, name, [(gds_layer, 22)], number("fill_top_size"), number("fill_top_space"))
+    clearance = number("fill_top_clearance")
+    space = number("fill_top_space")
+    keepout = free_of(shapes(gds_layer, 0) + block_outlines, clearance, space) + trans_keepout.sized(um(4.9))
+    grid_fill(inside_seal - keepout, name, [(gds_layer, 22)], number("fill_top_size"), number("fill_top_size"), space)
 
 # Each Activ square carries a GatPoly bar across it, which ends 0.2 um
 # beyond the square on both sides.
@@ -197,7 +219,7 @@ bar = um(number("fill_poly_width"))
 middle = margin + um(active_size) // 2
 poly_bar = pya.Box(margin - um(0.2), middle - bar // 2, margin + um(active_size) + um(0.2), middle + bar // 2)
 active_keepout = outlines.sized(um(number("fill_active_clearance"))) + trans_keepout.sized(um(1.1))
-grid_fill(inside_seal - active_keepout, "Activ", [(1, 22)], active_size, active_space, [((5, 22), poly_bar)])
+grid_fill(inside_seal - active_keepout, "Activ", [(1, 22)], active_size, active_size, active_space, [((5, 22), poly_bar)])
 
 # ------------------------------------------------------------------------------
 # Output

@@ -3,20 +3,9 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] cts_scenes.tcl]
 
-# ------------------------------------------------------------------------------
-# Corners
-# ------------------------------------------------------------------------------
-define_corners slow fast
-foreach lib [concat $::env(STD_LIB_SLOW) $::env(IO_LIB_SLOW) $::env(SRAM_LIBS_SLOW)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(STD_LIB_FAST) $::env(IO_LIB_FAST) $::env(SRAM_LIBS_FAST)] {
-  read_liberty -corner fast $lib
-}
-read_db $build_dir/repair/repair.odb
-set ::clock_tree_built 1
-read_constraints
+open_scenes repair
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -63,8 +52,4 @@ puts "global_route: [check_antennas] antenna violations left for the detailed ro
 estimate_parasitics -global_routing
 save_stage global_route
 report_stage global_route
-foreach corner {slow fast} {
-  puts [format "global_route: %s setup %.3f ns, tns %.3f ns, hold %.3f ns, tns %.3f ns" $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-}
+report_scenes global_route

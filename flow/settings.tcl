@@ -132,8 +132,10 @@ set fill_metal_size         3.0
 set fill_metal_space        1.2
 set fill_metal_clearance    1.0
 set fill_small_size         1.0
-set fill_small_space        0.5
-set fill_small_clearance    0.5
+set fill_small_length       2.0
+set fill_small_space        0.45
+set fill_small_clearance    0.45
+set fill_pad_ring_layers    {Metal2}
 set fill_top_size           6.0
 set fill_top_space          3.2
 set fill_top_clearance      3.2
