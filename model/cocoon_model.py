@@ -4,7 +4,7 @@
 
 import math
 
-NUM_ENGINES    = 5
+NUM_ENGINES    = 4
 BINS           = 8
 CAPTURE_DEPTH  = 4096
 MIN_DELAY      = 4

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module cocoon_core #(
-  parameter NUM_ENGINES = 5
+  parameter NUM_ENGINES = 4
 ) (
   input  wire        core_clk,
   input  wire [3:0]  rx_clk,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module echo_path #(
-  parameter NUM_ENGINES = 5
+  parameter NUM_ENGINES = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module echo_sum #(
-  parameter NUM_ENGINES = 5
+  parameter NUM_ENGINES = 4
 ) (
   input  wire                      clk,
   input  wire [28*NUM_ENGINES-1:0] engine_results,

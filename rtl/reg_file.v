@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module reg_file #(
-  parameter       NUM_ENGINES            = 5,
+  parameter       NUM_ENGINES            = 4,
   parameter [7:0] RELEASE_OFFSET_DEFAULT = 8'd54
 ) (
   input  wire        clk,
