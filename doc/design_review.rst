@@ -3,10 +3,13 @@ Cocoon-RTS Design Review
 ========================
 
 The plan was reviewed against the specification before design work, by
-working concrete cases through it and recomputing its budgets. Each fault
-found is listed below with the case that shows it, its severity, the fix now
-in the specification and the run or script that covers it. A run marked
-pending does not exist yet or has not passed yet.
+working concrete cases through it and recomputing its budgets. Rows R and C
+come from that review, and row M was found later by the protocol model of
+the lane buffer. Each fault is listed below with the case that shows it, its
+severity, the fix now in the design and the runs or scripts that cover it.
+Bench runs are named as ``+test=NAME``, and the link and echo unit benches
+are those under ``tests/unit/``. A check marked pending does not run yet,
+because the flow has no routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +32,10 @@ pending does not exist yet or has not passed yet.
        reset. Latency counts from the source's launch of a sample. Markers
        must fall in a window before R. Marker positions and a late-marker
        bit are readable.
-     - ``+test=retrain`` (latency spread 0) and ``+test=late_marker``,
-       pending
+     - ``+test=retrain`` (pad-to-pad spread 0 over seven retrains, marker
+       positions within a cycle of E0 plus the lane delay),
+       ``+test=late_marker``, and the link unit bench's latency and late
+       runs
    * - R2
      - Reset and test pins belong on the south edge. Ring, trigger, reset,
        test and 12 scan pads make 20 signal pads, and with 4 supply pads
@@ -39,8 +44,9 @@ pending does not exist yet or has not passed yet.
      - Four scan chains (8 scan pads), all test pins on the south edge,
        ``core_clk`` in the southernmost west slot, die sized from a pad
        table for each edge.
-     - Floorplan check of pin sides, pending. Pad table in the
-       specification, section 6.3.
+     - ``scripts/check_floorplan.py`` (pad sides and order) on the placed
+       layout, with a bad case. Pad table in the specification, section
+       6.3.
    * - R3
      - After a load the ring request crosses to the core, the access runs
        and the acknowledge returns 2 to 5 RCLK edges later. A host that
@@ -50,8 +56,8 @@ pending does not exist yet or has not passed yet.
      - A holding register takes the frame at ``ring_load``. Responses are
        posted and leave after the next load. RCLK runs freely, and loads
        are at least 49 RCLK cycles apart.
-     - ``+test=ring`` (minimum spacing, random RCLK phase) and ``+test=rst``
-       (first frame after reset), pending
+     - ``+test=ring`` (minimum spacing, random RCLK phase), ``+test=rst``
+       (first frame after reset) and the control unit bench
    * - R4
      - A lane reset moves the write pointer from Gray 0101 to 0000 while the
        read side keeps pointer 6. The reader sees 1 or 11 words and releases
@@ -60,8 +66,8 @@ pending does not exist yet or has not passed yet.
      - serious
      - A lane reset resets both sides of the buffer in a handshake. The
        datapath reset leaves the link running.
-     - ``+test=lane_reset``, ``+test=dp_reset`` and the protocol model of
-       the buffer and handshake (``make model``), pending
+     - ``+test=lane_reset``, ``+test=dp_reset``, the protocol model
+       (``make model``) and the link unit bench's retrain runs
    * - R5
      - Buffer entries carried 6 data bits only. With lane 3 three words
        behind lane 0, the deskew paired word k + 3 of lane 0 with word k of
@@ -69,16 +75,17 @@ pending does not exist yet or has not passed yet.
      - serious
      - 7-bit entries with a multiframe-start flag, and each lane's aligned
        status synchronized into the core.
-     - ``+test=retrain`` at the full three-word skew, compared with the
-       model, pending
+     - ``+test=retrain`` with lane delays of 0 to 31 cycles and inverted
+       lane clocks, ``+test=vectors``, and the link unit bench's latency
+       runs at lane delays of 0 and 31
    * - R6
      - With the bin sum saturated at I = 2047, Q = -2048, rotation by 45
        degrees gives I = 2895.6, which wraps to -1200 in 12 bits.
      - serious
      - A guard bit out of the bin sum, and rounding and saturation after
        the rotator.
-     - ``+test=limits`` (full scale at 45, 135, 225 and 315 degrees) and
-       ``+test=vectors``, pending
+     - ``+test=limits`` (full scale at 45, 135, 225 and 315 degrees),
+       ``+test=vectors`` and the echo unit bench
    * - R7
      - Into 10 pF a data pad falls about 0.4 ns faster than the clock pad
        rises at the fast corner, against a 0.85 ns minimum. Repair with both
@@ -86,15 +93,14 @@ pending does not exist yet or has not passed yet.
      - serious
      - A fixed delay chain on the transmit data, placed by script, sized at
        one corner at a time and kept out of repair. 30 mA transmit pads.
-     - Sign-off timing of the transmit ports at both corners and the
-       single-corner window report, pending
+     - Sign-off ``slack`` of the transmit ports at both corners, pending
    * - R8
      - Reading two samples per capture access uses the second one 8 cycles
        late, so the count reaches 40 cycles before the output pad.
      - minor
      - One capture read per output sample. The budget is 34 cycles with
        the pad.
-     - Latency probe in simulation, 40 cycles or fewer, pending
+     - ``scripts/latency_probe.sh``, 32 cycles against the limit of 40
    * - R9
      - ``scan_out`` had budgets only in scan mode, so the functional mode
        had unconstrained endpoints. Stitching by location could end a chain
@@ -102,21 +108,23 @@ pending does not exist yet or has not passed yet.
      - minor
      - ``scan_out`` is forced low outside ``test_mode``. Synchronizer stages
        stay consecutive and never end a chain.
-     - Sign-off constrained and crossings checks and the scan chain check,
-       pending
+     - ``scripts/check_scan.py`` on the placed layout and sign-off
+       ``constrained`` on the placed layout. Sign-off ``crossings`` on the
+       final netlist, pending.
    * - R10
      - With a 1.0 ns input transition the pad passes a falling edge in
        about 1.1 ns and a rising edge in 0.15 ns, so the DDR fall-edge flops
        look 0.9 ns skewed from the rise-edge flops.
      - minor
      - Insertion and skew are measured for each edge on its own registers.
-     - Clock report script, each edge alone, pending
+     - ``scripts/clock_report.tcl``, each edge alone. The routed layout,
+       against which it is judged, is pending.
    * - R11
      - A trigger pulse shorter than about one core period and a setup time
        can be missed by the synchronizer.
      - minor
      - ``trigger`` stays high and low for at least 25 ns each.
-     - ``+test=profile`` with a minimum-width trigger, pending
+     - ``+test=profile`` with minimum-width triggers
    * - R12
      - The north row takes 1,698 of 1,740 um and leaves no 40 um halo at the
        core edge. Six engines need a fourth south bank, 1,787 um of macros
@@ -124,7 +132,8 @@ pending does not exist yet or has not passed yet.
      - minor
      - 40 um between macros, at least 20 um to the core edge, and a wider
        core for six engines.
-     - Floorplan check of keep-outs, pending
+     - ``scripts/check_floorplan.py`` (macro spacing, edge margin and
+       rows) on the placed layout, with bad cases
    * - R13
      - The PDK ships SRAM timing only at 1.32 V and -55 C, so the fast corner
        mixes temperatures.
@@ -139,7 +148,7 @@ pending does not exist yet or has not passed yet.
      - The board releases ``rst_n`` at a stated phase of the source's
        multiframe, so a zero-delay marker is seen at a known F = E0, and the
        default R is E0 + 38.
-     - ``+test=retrain`` with the default R, and ``+test=rst``, pending
+     - ``+test=retrain`` with the default R, and ``+test=rst``
    * - C2
      - With an upper window limit of 48 cycles, a marker is held six words
        while the writer goes on. The read pointer reaches the lane side up to
@@ -147,8 +156,8 @@ pending does not exist yet or has not passed yet.
        full buffer and flags an overflow that never happened.
      - serious
      - The window's upper limit is 42 cycles after the marker is seen.
-     - Link unit bench with R at both ends of the window at every lane
-       phase, and ``+test=late_marker``, pending
+     - The link unit bench's window runs, with R at both ends of the window
+       at 16 lane phases, and ``+test=late_marker``
    * - C3
      - The sample stream during a retrain was not defined, so the stored
        samples and the model could drift apart and samples written before
@@ -157,4 +166,15 @@ pending does not exist yet or has not passed yet.
      - One sample every 8 cycles at all times, zero while any lane is masked
        or unlocked. The capture line writes every sample, so stored samples
        leave exactly RANGE_DELAY samples later.
-     - ``+test=lane_reset`` and ``+test=retrain``, pending
+     - ``+test=lane_reset`` and ``+test=retrain``
+   * - M1
+     - The core cleared the read pointer in the cycle that raised the
+       retrain request. A lane that had not yet seen the request kept
+       writing, could see the read pointer fall back to 0, and flagged an
+       overflow that never happened.
+     - serious
+     - The core clears the read pointer only when it sees the acknowledge,
+       and drops the request on the same edge. The lane takes the read
+       pointer as 0 while it acknowledges.
+     - The protocol model (the handshake passes, and the old order is kept
+       as a variant that must fail) and the link unit bench's retrain runs

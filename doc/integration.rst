@@ -52,7 +52,9 @@ section 1.2.
        3.1). Low for at least 200 ns with every clock running.
    * - Lane delay
      - 0 to 31 core cycles from the source's multiframe launch to the lane
-       clock edge that carries word 0, for every lane.
+       clock edge that carries word 0, for every lane, with 4 cycles added
+       for a lane received in the other half-word alignment (Interface,
+       section 3.9).
    * - ``trigger``
      - High for at least 25 ns and low for at least 25 ns.
    * - Ring frames
@@ -114,7 +116,8 @@ The coefficient banks are not cleared by any reset and hold unknown values
 after power-up, so step 4 must cover every bin of every profile in use. A
 lane can later be retrained alone through LANE_CONTROL. The source must then
 send training on that lane until STATUS shows it aligned again, and the echo
-delay is the same as before.
+delay is the same as before. A lane that reports BUFFER_ERROR must be
+retrained in this way before the link is used again.
 
 
 5 Hand-off views

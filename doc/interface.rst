@@ -5,10 +5,10 @@ Cocoon-RTS Interface
 Cocoon-RTS synthesizes radar target and clutter echoes. It receives a stream
 of 12-bit I/Q samples at 10.9375 MS/s over four deserializer lanes, delays
 each sample by a programmed range delay, convolves the delayed stream over
-40 range bins with a fading profile, rotates the result for Doppler and sends
+32 range bins with a fading profile, rotates the result for Doppler and sends
 one echo sample every 8 core cycles on a three-pin transmit lane. Registers
 and coefficients are loaded over a serial register ring. The parameter
-``NUM_ENGINES`` is 5, so the convolver has 40 bins and five coefficient
+``NUM_ENGINES`` is 4, so the convolver has 32 bins and four coefficient
 banks.
 
 
@@ -155,6 +155,10 @@ output sample starts every 8 core cycles, so ``tx_frame`` is 1 in exactly one
 cycle of every 8 while the datapath is out of reset, also while the echo is
 stopped (the words are then zero).
 
+After the chip reset ``tx_frame`` stays low until the link has handed over
+its first sample (section 3.7), and the first frame follows that sample by
+the fixed pipeline. The first output slot is therefore a full 8 cycles.
+
 
 3 Link
 ======
@@ -231,6 +235,10 @@ Errors are detected on both sides:
   pointer), or a read from an empty buffer, is also a BUFFER_ERROR, and ends
   the lock if the link is locked.
 
+A lane whose buffer has overflowed must be retrained (section 3.8) before
+the link is locked and used again. Without the retrain the link gives no
+assurance that a new lock carries correct samples.
+
 3.4 Frame counter and marker positions
 --------------------------------------
 
@@ -257,7 +265,9 @@ lane side late through its synchronizer.
 While the link is not locked, a marker that reaches the head of its buffer
 out of the window sets STATUS.LATE_MARKER of its lane. It is read and
 discarded and takes no part in the release. A held marker whose release
-cycle has passed without a lock is discarded without an error.
+cycle has passed without a lock is discarded without an error. While the
+link is locked, markers are judged only by the locked checks of section 3.6,
+and LATE_MARKER is never set.
 
 3.6 Lock and loss of lock
 -------------------------
@@ -296,18 +306,23 @@ samples stored before a retrain still leave exactly RANGE_DELAY samples later
 
 Writing 1 to LANE_CONTROL.RETRAIN[N] retrains lane N alone. The steps are:
 
-1. The core masks lane N in the deskew, which ends the lock, and holds lane
-   N's read side in reset with the read pointer at 0.
-2. The core raises a reset request to the lane. While the request is high
-   the lane side holds its write pointer at 0, returns to SEARCH and clears
-   its copy of the read pointer, and it returns an acknowledge.
-3. The core drops the request, waits for the acknowledge to fall, and
-   releases the read side at pointer 0.
+1. The core masks lane N in the deskew, which ends the lock, stops reading
+   lane N and raises a reset request to the lane. The read pointer keeps
+   its value.
+2. While the synchronized request is high, the lane side holds its write
+   pointer at 0 and its receiver in SEARCH, and returns an acknowledge.
+   While the acknowledge is high the lane side takes the read pointer as 0.
+3. When the core sees the acknowledge, it clears the read pointer to 0 and
+   drops the request on the same clock edge.
+4. The lane side leaves reset and drops the acknowledge. When the core sees
+   the acknowledge low, it releases the read side at pointer 0.
 
-LANE_CONTROL.RETRAIN[N] reads 1 from the write until step 3 ends. The lane
-then aligns on the training pattern, and the link locks again at the next
-F = R at which all markers are in the window. The other lanes keep running
-and stay aligned.
+The read pointer is cleared only after the acknowledge, because a lane that
+is still writing could otherwise see the pointer move backwards and flag an
+overflow that never happened. LANE_CONTROL.RETRAIN[N] reads 1 from the write
+until step 4 ends. The lane then aligns on the training pattern, and the
+link locks again at the next F = R at which all markers are in the window.
+The other lanes keep running and stay aligned.
 
 3.9 Deterministic latency
 -------------------------
@@ -321,6 +336,10 @@ fixed phase of the board reference, so F keeps a known phase to them.
 The lane delay d\ :sub:`N` is the time from that launch to the rising edge of
 the lane clock that carries the first half of word 0 of lane N. It may take
 any value from 0 to 31 core cycles, and need not be a whole number of cycles.
+A lane whose first half-word is launched after the falling edge (an inverted
+lane clock) is received in the other half-word alignment and delivers its
+words 4 core cycles later. Those 4 cycles count as lane delay, so such a lane
+must keep d\ :sub:`N` + 4 at 31 core cycles or less.
 With zero lane delay the marker becomes visible at F = E0, so every marker
 lies at P = E0 .. E0 + 31, with one cycle of synchronizer uncertainty either
 side. Every marker is then in the window for R = E0 + 35 to E0 + 41. The
@@ -333,7 +352,9 @@ word 0 of the output sample holding its echo. For a single-bin profile at
 bin b and a delay D (section 7.1), the echo of input sample s leaves in
 output sample s + D + b plus a fixed pipeline. The pad-to-pad delay grows by
 one core cycle for every cycle added to R, and by 8 core cycles for every
-sample added to D or b. It does not depend on the lane delays.
+sample added to D or b. It does not depend on the lane delays. With the
+reset values of RELEASE_OFFSET and RANGE_DELAY and a one-bin profile at
+bin 0, it is 115 core cycles.
 
 
 4 Register ring
@@ -394,8 +415,9 @@ error and ignored.
 ===========
 
 Registers are 32-bit words at the addresses below. Unused bits read 0, and
-writes to them are ignored. Every address that is not listed, including
-coefficient addresses of banks 5 to 7, returns BAD_ADDRESS.
+writes to them are ignored. Every address that is not listed returns
+BAD_ADDRESS. This includes 0x1800 to 0x1FFF, the coefficient addresses of
+banks 4 to 7, which do not exist.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +435,7 @@ coefficient addresses of banks 5 to 7, returns BAD_ADDRESS.
      - 31:0
      - ID
      - RO
-     - 0xC0C00501
+     - 0xC0C00401
      - ``{16'hC0C0, NUM_ENGINES[7:0], 8'h01}``
    * - 0x0001
      - CONTROL
@@ -548,7 +570,7 @@ coefficient addresses of banks 5 to 7, returns BAD_ADDRESS.
      - see below
      - RW
      - none
-     - Coefficient of bank e (0 .. 4), profile p (0 .. 63), bin j (0 .. 7)
+     - Coefficient of bank e (0 .. 3), profile p (0 .. 63), bin j (0 .. 7)
    * - 0x2000 + 2w + h
      - CAPTURE w, h
      - 31:0
@@ -564,7 +586,7 @@ write to a lane whose RETRAIN bit already reads 1 is ignored.
 A coefficient word holds ``hI = c[11:0]`` and ``hQ = c[23:12]`` as signed
 mantissas, the shift ``s = c[27:24]`` unsigned, and 4 spare bits
 ``c[31:28]``, which are stored and read back. Bank e serves bins 8e to
-8e + 7.
+8e + 7, and the four banks take addresses 0x1000 to 0x17FF.
 
 A capture word packs two samples: bits [23:0] hold location 2w and bits
 [47:24] location 2w + 1. Sample n of the stream is stored at location
@@ -632,7 +654,7 @@ is, when sample n - D has not been written since the last reset.
 7.2 Convolver
 -------------
 
-The tap line holds tap[k] = x\ :sub:`d`\ [n - k] for k = 0 .. 39 and is
+The tap line holds tap[k] = x\ :sub:`d`\ [n - k] for k = 0 .. 31 and is
 cleared to zero by the chip reset and the datapath reset. Bin b = 8e + j is served by engine e with
 the coefficient c = bank\ :sub:`e`\ [{p, j}], where p is the profile in use
 for this output sample. With x = tap[b] split into xI and xQ,
@@ -715,7 +737,7 @@ boundary the profile for the next output sample is chosen as follows:
 Several requests within one interval give one step. A step compares the
 profile with LAST only, so a profile outside FIRST .. LAST steps up by one,
 wrapping from 63 to 0, until it reaches LAST.
-All five banks change to the new profile on the same output sample and keep
+All four banks change to the new profile on the same output sample and keep
 it for the whole sample.
 
 

@@ -6,7 +6,7 @@ Cocoon-RTS is a radar target and clutter echo synthesizer built as one flat
 chip in IHP SG13G2 with its own pad ring. It goes into radar test sets, one
 chip for each simulated receive channel. Four deserializer lanes bring in
 12-bit I/Q samples at 10.9375 MS/s. Each sample is delayed by a programmed
-range delay, convolved over 40 range bins with a fading profile, rotated for
+range delay, convolved over 32 range bins with a fading profile, rotated for
 Doppler and sent out on a three-pin transmit lane. The core clock is
 87.5 MHz, so one sample arrives and one echo sample leaves every 8 core
 cycles.
@@ -16,6 +16,17 @@ The RTL top ``cocoon_rts`` holds the pad cells and one instance ``u_core`` of
 in the registers is given in the Cocoon-RTS Interface document, which this
 specification does not repeat.
 
+The Cocoon-RTS Block Implementation Specification plans five convolution
+engines, which is where its figures of 40 bins and six SRAM macros come
+from, and lets trial synthesis set four to six engines (section Function).
+Four engines are built (``NUM_ENGINES`` = 4), because they bring the placed
+design nearest the planned size of about 32,000 cells (section 6.1). With
+four engines the convolver spans 32 bins, the chip holds five SRAM
+macros (the capture memory and four coefficient banks), the coefficient
+addresses end at 0x17FF, and the ID register reads 0xC0C00401. The
+five-engine figures of the plan remain below only as the alternative that
+was set aside.
+
 
 1 Operation
 ===========
@@ -24,9 +35,9 @@ In normal operation the lanes train on the source's training pattern, the
 link locks at the release offset R, and the datapath runs with CONTROL.RUN
 set. Every 8 core cycles the link hands one rebuilt sample to the capture
 delay line, which stores it and returns the sample written RANGE_DELAY
-samples earlier. The delayed sample enters a 40-bin tap line shared by five
+samples earlier. The delayed sample enters a 32-bin tap line shared by four
 convolution engines. Each engine multiplies its 8 bins by the coefficients of
-the current profile from its own bank, and the five partial sums are added,
+the current profile from its own bank, and the four partial sums are added,
 shifted, rotated by the Doppler phase and sent out as 8 words of 3 bits.
 
 A trigger pulse steps the fading profile, and all banks change profile on
@@ -182,12 +193,12 @@ Each unit is one or more RTL modules, one module per file.
      - CORE_CLK
      - Two samples per 64-bit word in the 2048x64 macro, one write and one
        delayed read per sample
-   * - ``tap_segment``, ``conv_engine`` (x5)
+   * - ``tap_segment``, ``conv_engine`` (x4)
      - CORE_CLK
      - 8 bins of the tap line per engine, one complex 12x12 multiply per
        cycle, shift by the coefficient's exponent, 8-product accumulate in a
        one-cycle loop
-   * - ``coef_bank``, ``coef_memory`` (x5)
+   * - ``coef_bank``, ``coef_memory`` (x4)
      - CORE_CLK
      - One 512x32 macro per engine, 64 profiles of 8 bins, read once per
        cycle at {profile, bin}
@@ -229,8 +240,9 @@ after a read, and an assertion in ``capture_line`` checks this.
 4.1 Latency budget
 ------------------
 
-The pipeline is budgeted against the specification's limit of 40 core
-cycles from capture-memory read to the transmit pads. The count runs from
+The pipeline is budgeted against the Block Implementation Specification's
+limit of 40 core cycles from capture-memory read to the transmit pads
+(section Interfaces and floorplan). The count runs from
 the edge that issues the capture read of the newest sample of an output
 sample to the last transmit word at the pads, the output pad included. The
 planned stages are listed below.
@@ -251,11 +263,15 @@ The output pad takes about 4 ns, which fits in the last cycle. The 6 cycles
 between the plan and the limit are the margin for stages added in timing
 closure.
 
+The RTL as built takes 32 core cycles in simulation, 2 fewer than the plan
+and 8 within the limit. Counted from the capture memory's own read edge
+instead of the edge that issues the read, it is 31 cycles.
+
 
 5 Memories
 ==========
 
-All six macros are the PDK's single-port SRAMs behind RTL wrappers, with
+All five macros are the PDK's single-port SRAMs behind RTL wrappers, with
 ``A_DLY`` tied to 1 and the BIST inputs held inactive. Their slow-corner
 figures are listed below.
 
@@ -263,7 +279,7 @@ figures are listed below.
 Instance              Macro                               Size (um)         Clock to Q
 ====================  ==================================  ================  ==========
 capture memory        RM_IHPSG13_1P_2048x64_c2_bm_bist    784.48 x 626.70   9.1 ns
-bank 0 .. 4           RM_IHPSG13_1P_512x32_c2_bm_bist     416.64 x 191.34   6.5 ns
+bank 0 .. 3           RM_IHPSG13_1P_512x32_c2_bm_bist     416.64 x 191.34   6.5 ns
 ====================  ==================================  ================  ==========
 
 The capture memory holds 4,096 samples of 24 bits, two to a word, which sets
@@ -283,21 +299,33 @@ to the core edge:
 
    784.48 + 2 x 416.64 + 2 x 40 + 2 x 20 = 1,737.8 um
 
-so the core is 1,740 um wide. The south row holds banks 4, 3 and 2 in
-3 x 416.64 + 2 x 40 = 1,330 um and fits. Six engines would need a fourth
-bank in the south row, 4 x 416.64 + 3 x 40 + 2 x 20 = 1,827 um, and a core
-about 1,830 um wide.
+so the core is 1,740 um wide. The south row holds bank 3 (west) and bank 2
+(east) in 2 x 416.64 + 40 = 873.3 um. Five engines would put three banks
+there in 1,330 um, which also fits. Six engines would need four,
+4 x 416.64 + 3 x 40 + 2 x 20 = 1,827 um, and a core about 1,830 um wide.
 
-The core area is set for 52% starting utilization, counting standard cells
+The core height is set for 52% starting utilization, counting standard cells
 after scan replacement and the macros over the core area. The macros take
 
-   784.48 x 626.70 + 5 x 416.64 x 191.34 = 0.890 mm²
+   784.48 x 626.70 + 4 x 416.64 x 191.34 = 0.811 mm²
 
-The plan estimate for the cells is 0.56 mm², which gives a core of
-(0.890 + 0.56) / 0.52 = 2.79 mm² and a height of about 1,600 um, an aspect
-of 1.09. The final height is set from the first synthesis with scan flops,
-and must keep the aspect at 1.2:1 or less. See runs/ for the figures of each
-run.
+With the synthesized netlist and its scan flops, 52% gives a height of
+1,451.52 um, 384 rows of 3.78 um. The aspect is then 1,740 / 1,451.52 =
+1.199, just inside the limit of 1.2:1, which alone allows no height below
+1,450 um. After placement the utilization is 52.8%.
+
+The engine count was chosen from the placed design. The two candidates are
+compared below against the planned size of about 32,000 cells.
+
+==============  ====  ===========  ============
+Engines         Bins  SRAM macros  Placed cells
+==============  ====  ===========  ============
+4 (built)       32    5            31,917
+5 (set aside)   40    6            37,162
+==============  ====  ===========  ============
+
+The plan's estimate for five engines, 0.890 mm² of macros and 0.56 mm² of
+cells, gave a core about 1,600 um high.
 
 6.2 Regions
 -----------
@@ -319,9 +347,9 @@ the lane pads in the north to the transmit pads in the east.
        facing south
    * - centre
      - capture controller under the capture memory, engines 0 and 1 under
-       banks 0 and 1, engines 2 to 4 over banks 2 to 4
+       banks 0 and 1, engines 2 and 3 over banks 2 and 3
    * - south macro row
-     - bank 4 (west), bank 3, bank 2 (east), all MX with pins facing north
+     - bank 3 (west), bank 2 (east), both MX with pins facing north
    * - south-east
      - ``echo_sum``, ``doppler`` and ``tx_lane`` beside the transmit pads
    * - south band, about 150 um, and south-west
@@ -333,8 +361,8 @@ edge in R0, so the pins face the logic that uses them. Macros are 40 um
 apart and at least 20 um from the core edge, and each keeps a halo free of
 standard cells.
 
-The tap line runs from the capture controller through engines 0, 1, 2, 3
-and 4, a U from the north row down to the south row. Each engine holds its
+The tap line runs from the capture controller through engines 0, 1, 2 and
+3, a U from the north row down to the south row. Each engine holds its
 own 8 bins, so only one 24-bit bus passes between neighbouring engines.
 
 6.3 Pad ring
@@ -396,8 +424,8 @@ the wires to the pads. The die side is therefore
 
    die side = core side + 2 x (50 + 180 + 140) = core side + 740 um
 
-so the die is 2,480 um wide for the 1,740 um core, and its height follows
-the core height. The longest edges need 20 x 80 = 1,600 um of pads, and an
+so the die is 2,480 um wide for the 1,740 um core and, rounded up to whole
+microns, 2,192 um high for the 1,451.52 um core. The longest edges need 20 x 80 = 1,600 um of pads, and an
 edge row between the corners is core side + 2 x 50 = 1,840 um long, so the
 die is set by the core and not by the pads. The gaps between pads are filled
 with the PDK's I/O fillers. The reference clock enters at the south-west
@@ -477,16 +505,36 @@ small Murphi model of one lane, run by ``make model``. Each rule of the model
 is one edge of one clock, so the two clocks interleave freely, and a
 synchronizer's first flop may resolve every bit that changed since its last
 edge to the old or the new value. The model checks that the reader never
-takes an entry that was not written since the last retrain, never sees a
-pointer distance above 8, receives the words in order, and that the
-handshake cannot deadlock. Two broken variants, a lane-side reset without
-the read side and a read pointer cleared together with the request, must
-fail.
+takes an entry that was not written since the last retrain, receives the
+words in order, and never sees a pointer distance above 8. It also checks
+that neither side ever sees the other's pointer move backwards or past the
+writer, and that the handshake always completes. Two broken variants must
+fail: a lane-side reset without the read side, and a read pointer cleared
+together with the request.
+
+The second variant was the first design of the handshake. The model showed
+that the lane could then see the read pointer move backwards while it was
+still writing, and flag an overflow that never happened. The read pointer
+is now cleared only when the core sees the acknowledge (Interface,
+section 3.8). The results of the model are listed below.
+
+=======================================  ==========================================
+Variant                                  Result
+=======================================  ==========================================
+Handshake as built                       No error in 435,897 states and 3,417,678
+                                         rules fired
+Lane-side reset alone                    Fails as it must: the core sees the write
+                                         pointer move backwards
+Read pointer cleared with the request    Fails as it must: the lane sees the read
+                                         pointer move backwards
+=======================================  ==========================================
 
 The model leaves out the word contents (an entry carries only the write
 pointer it was written at), lane alignment, the deskew and the release
 offset, and the core-side error events. The chip reset is only its start
-state. Its results are recorded in runs/.
+state. Where the lane side clears its read pointer synchronizer in reset,
+the RTL instead takes the synchronized pointer as 0 while the acknowledge is
+high, which the lane sees the same way.
 
 
 9 Reset and test
@@ -530,37 +578,64 @@ DC current density limits of the technology LEF.
 11 Targets and measurement
 ==========================
 
-Each target and the check that measures it are listed below.
+Each target and the check that measures it are listed below. The scripts
+are the project's own and lie in ``scripts/``, and ``scripts/run_checks.sh``
+runs those that apply to what has been built. The sign-off checks are named
+as the sign-off command reports them, and its configuration is in
+``signoff/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 42 58
 
    * - Target
      - Measured by
    * - Setup and hold in both modes, slow and fast corner, with OCV
-     - Sign-off timing on the routed layout
+     - Sign-off ``slack``, ``corners`` and ``parasitics`` on the routed
+       layout
    * - Port budgets, slew, capacitance and fanout
-     - Sign-off timing and electrical checks
+     - Sign-off ``sdc``, ``constrained``, ``exceptions`` and ``electrical``
+   * - Every crossing and asynchronous input on a listed scheme
+     - Sign-off ``crossings``
    * - CORE_CLK and RXCLKN insertion and skew, RCLK skew
-     - Clock report script on the routed layout, each edge alone
+     - ``scripts/clock_report.tcl`` on the routed layout, each edge on its
+       own registers, judged at the slow corner
    * - Gray bus skew of 1.5 ns, 8.0 ns per bit
-     - Gray bus report script, at both corners
+     - ``scripts/gray_skew.tcl``, at both corners
    * - Capture read to transmit pads, 40 core cycles or fewer
-     - Latency probe in simulation
+     - ``scripts/latency_probe.sh``, in simulation of the RTL
+   * - Chip outputs known after ``rst_n`` from any start
+     - ``scripts/reset_x_check.sh``, four-state simulation from an all-X
+       start
+   * - Function, bit-exact to the Interface
+     - Sign-off ``bench`` (the testbench runs), ``coverage``, ``mutants``
+       and ``gatesim``
+   * - Netlists equal to the RTL
+     - Sign-off ``equiv`` and ``rtl``, and equivalence of the placed
+       netlist in CI
    * - One echo sample every 8 core cycles
      - Sign-off goal on the workload run's ``cycles_per_sample``
    * - Pad-to-pad delay identical across retrains
      - Sign-off goal on the retrain run's ``latency_spread_cycles``, 0
+   * - Synthesized netlist within the cell ceiling
+     - Sign-off ``size``, against the cell count in the sign-off limits
    * - Static IR drop of 3% per rail
-     - Sign-off IR check
+     - Sign-off ``power`` and ``ir``
    * - DC electromigration
-     - Script on the current files of the sign-off IR check
+     - ``scripts/check_em.py`` on the current files of the sign-off IR check
    * - 52% starting utilization, aspect of 1.2:1 or less, keep-outs, pin
-       sides, macro orientations, scan chains
-     - Floorplan check in CI on the placed layout
+       sides, macro rows and orientations
+     - ``scripts/check_floorplan.py``, in CI on the placed layout
+   * - Four scan chains of 1,250 flops or fewer, lockup latches,
+       synchronizer stages, gated ``scan_out``
+     - ``scripts/check_scan.py``, called by the floorplan check
+   * - Legal placement, macros, supply grid, routing and antennas
+     - Sign-off ``placement``, ``macros``, ``grid``, ``routing`` and
+       ``antenna``
    * - DRC and LVS with no waiver
-     - Sign-off DRC and LVS on the final GDS
+     - Sign-off ``drc`` and ``lvs`` on the final GDS
 
-Fast-corner timing rests on the SRAMs' -55 C views (section 2). Figures that
-rest on a typical-only or abstract model are marked as estimates in runs/.
+Each script fails when it cannot run, and has bad cases under
+``tests/cases/`` that it must fail. Fast-corner timing rests on the SRAMs'
+-55 C views (section 2). Figures that rest on a typical-only or abstract
+model are marked as estimates in runs/.
