@@ -72,7 +72,6 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/bench",
       "tests/cases/vectors"
     ],
     "plusargs": [
@@ -85,7 +84,9 @@
       "+test=profile",
       "+test=limits",
       "+test=late_marker",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=workload +seed=2",
+      "+test=retrain +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
