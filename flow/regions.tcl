@@ -100,3 +100,89 @@ region control [list [list $core_llx $core_lly $east_column_left $south_band_top
   [list u_core.u_ring_if. u_core.u_reg_file. u_core.u_echo_path.u_profile_seq. u_core.u_reset_sync_core. u_core.u_reset_sync_ring.]
 region output [list [list $east_column_left $core_lly $core_urx [expr {$south_row_top + $output_region_rise}]]] \
   [list u_core.u_echo_path.u_tx_lane. u_core.u_echo_path.u_doppler. u_core.u_echo_path.u_echo_sum_]
+
+# ------------------------------------------------------------------------------
+# Logic fed by one lane alone
+# ------------------------------------------------------------------------------
+# Synthesis leaves combinational cells without their module's name, so only
+# flops join a region by name. A gate whose whole fan-in comes from one
+# lane's flops joins that lane's region, so the lanes' read multiplexers stay
+# in the north band. Without this they land below the macro row and some 450
+# nets cross the row twice. The other regions keep only their flops, because
+# their logic fills more than the region holds.
+proc is_gate {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || ![$master isCore]} {
+    return 0
+  }
+  return [expr {![$master isSequential] && [$inst getGroup] eq "NULL"}]
+}
+
+array set gate_inputs {}
+array set gate_label {}
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} {
+    continue
+  }
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      lappend drivers outside
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [$other getInst]
+      }
+    }
+  }
+  set gate_inputs([$inst getId]) $drivers
+  set gate_label([$inst getId]) {}
+}
+
+proc driver_labels {driver} {
+  global gate_label
+  if {$driver eq "outside"} {
+    return outside
+  }
+  set id [$driver getId]
+  if {[info exists gate_label($id)]} {
+    return $gate_label($id)
+  }
+  set group [$driver getGroup]
+  return [expr {$group eq "NULL" ? "outside" : [$group getName]}]
+}
+
+for {set pass 0} {$pass < 64} {incr pass} {
+  set changed 0
+  foreach id [array names gate_inputs] {
+    set labels $gate_label($id)
+    foreach driver $gate_inputs($id) {
+      set labels [concat $labels [driver_labels $driver]]
+    }
+    set labels [lsort -unique $labels]
+    if {$labels ne $gate_label($id)} {
+      set gate_label($id) $labels
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+set joined 0
+foreach id [array names gate_label] {
+  set labels $gate_label($id)
+  if {[llength $labels] == 1 && [string match lane* $labels]} {
+    [$block findGroup $labels] addInst [$block findInst [[odb::dbInst_getInst $block $id] getName]]
+    incr joined
+  }
+}
+puts "regions: $joined gates joined the lane regions that feed them"
