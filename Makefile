@@ -18,6 +18,7 @@ export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
+.PHONY: checks checks-selftest checks-layout signoff
 all: place
 
 # ------------------------------------------------------------------------------
@@ -145,16 +146,40 @@ test: check-floorplan-cases
 	bash tests/run_bench.sh
 	$(MAKE) check-floorplan
 
-# What CI runs: the sign-off checks that need only sources, the flow through
-# placement, equivalence of the placed netlist, early sign-off and the
-# floorplan check. Every part runs, and any failure fails the whole.
+# What CI runs: the sign-off checks that need only sources (with coverage and
+# mutants), the flow through placement, equivalence of the placed netlist,
+# early sign-off, the floorplan check and the self-tests of the own checks.
+# Every part runs, and any failure fails the whole.
 ci:
 	status=0
-	signoff run signoff/cocoon_rts.toml --only lock,design,bench --out $(BUILD)/ci/signoff || status=1
+	signoff run signoff/cocoon_rts.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/ci/signoff || status=1
 	$(MAKE) place || status=1
 	$(MAKE) equiv || status=1
 	$(MAKE) early || status=1
 	$(MAKE) check-floorplan-cases check-floorplan || status=1
+	$(MAKE) checks-selftest checks || status=1
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Own checks and the whole sign-off
+# ------------------------------------------------------------------------------
+# The own checks cover the targets that sign-off does not measure. Without
+# --layout they run what the sources allow and name what was not run.
+checks:
+	bash scripts/run_checks.sh
+
+checks-selftest:
+	bash scripts/run_checks.sh --selftest
+
+checks-layout: final
+	bash scripts/run_checks.sh --layout
+
+# Rebuilds every stage that changed, then runs sign-off in full and the own
+# checks on its outputs.
+signoff: layout
+	status=0
+	signoff run signoff/cocoon_rts.toml -j 10 || status=1
+	bash scripts/run_checks.sh --layout || status=1
 	exit $$status
 
 clean:
