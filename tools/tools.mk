@@ -25,6 +25,10 @@ export PNR_EXTRACT_OPTIONS ?= -allow_connection_faults
 
 TOOLS_DIR     := $(dir $(lastword $(MAKEFILE_LIST)))
 
+# One simulation run: $(SIM_RUN) TOP SEED THREADS sources and plusargs
+SIM_RUN       ?= bash $(abspath $(TOOLS_DIR))/sim.sh
+export SIM SIM_THREADS SIM_RUN
+
 # ------------------------------------------------------------------------------
 # Recipes
 # ------------------------------------------------------------------------------
