@@ -32,6 +32,8 @@ done
 
 SIM=${SIM:-$(make_var SIM)}
 SIM_THREADS=${SIM_THREADS:-$(make_var SIM_THREADS)}
+SIM_RUN=${SIM_RUN:-$(make_var SIM_RUN)}
+export SIM
 rtl_files=$(make_var RTL_FILES)
 [ -n "$SIM" ] || fail "no simulator command in tools/tools.mk"
 [ -n "$rtl_files" ] || fail "no RTL files in design.json"
@@ -65,7 +67,7 @@ done
 # Run
 # ------------------------------------------------------------------------------
 log=$build/latency.log
-timeout 1200 $SIM +define+FUNCTIONAL -f "$build/files.f" --top latency_tb --threads "$SIM_THREADS" > "$log" 2>&1
+timeout 1200 $SIM_RUN latency_tb 1 "$SIM_THREADS" +define+FUNCTIONAL -f "$build/files.f" > "$log" 2>&1
 status=$?
 [ $status -ne 124 ] || fail "time-out after 1200 s, see $log"
 

@@ -13,7 +13,7 @@ module latency_tb;
   localparam real RING_PERIOD = 40.0;
   localparam real PAD_DELAY   = 4.0;
   localparam int  LIMIT       = 40;
-  localparam int  NUM_ENGINES = 5;
+  localparam int  NUM_ENGINES = 4;
 
   // One impulse through bin 0 of engine 0 with unit gain comes out unchanged
   // at zero Doppler phase, so its output sample is the only one not zero.

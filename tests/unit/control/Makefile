@@ -32,10 +32,10 @@ test: $(LOGS)
 # A run passes only on its last line, so a crash or a missing tool fails.
 $(BUILD)/control_seed%.log: $(CONTROL)
 	@mkdir -p $(BUILD)
-	$(SIM) $(CONTROL) --top control_tb +seed=$* --threads $(SIM_THREADS) > $@.tmp 2>&1 || true
+	$(SIM_RUN) control_tb $* $(SIM_THREADS) $(CONTROL) +seed=$* > $@.tmp 2>&1 || true
 	@tail -1 $@.tmp | grep -qx "BENCH PASS" && mv $@.tmp $@ || { tail -20 $@.tmp; exit 1; }
 
 $(BUILD)/wrappers.log: $(WRAPPERS)
 	@mkdir -p $(BUILD)
-	$(SIM) $(WRAPPERS) $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v --top wrappers_tb --threads $(SIM_THREADS) > $@.tmp 2>&1 || true
+	$(SIM_RUN) wrappers_tb 1 $(SIM_THREADS) $(WRAPPERS) $(CELLS)/sg13g2_stdcell.v $(CELLS)/sg13g2_udp.v > $@.tmp 2>&1 || true
 	@tail -1 $@.tmp | grep -qx "BENCH PASS" && mv $@.tmp $@ || { tail -20 $@.tmp; exit 1; }

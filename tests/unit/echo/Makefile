@@ -31,15 +31,15 @@ test: $(RUNS)
 # A run passes only on its last line, so a crash or a missing tool fails.
 $(BUILD)/echo_e%.log: $(SOURCES)
 	@mkdir -p $(BUILD)
-	$(SIM) +define+FUNCTIONAL $(SOURCES) --top echo_path_tb -G NUM_ENGINES=$(word 1,$(subst _s, ,$*)) \
-	  --seed $(word 2,$(subst _s, ,$*)) +seed=$(word 2,$(subst _s, ,$*)) --threads $(SIM_THREADS) > $@.tmp 2>&1 || true
+	SIM_PARAMS=NUM_ENGINES=$(word 1,$(subst _s, ,$*)) $(SIM_RUN) echo_path_tb $(word 2,$(subst _s, ,$*)) $(SIM_THREADS) \
+	  +define+FUNCTIONAL $(SOURCES) +seed=$(word 2,$(subst _s, ,$*)) > $@.tmp 2>&1 || true
 	@tail -1 $@.tmp | grep -qx "BENCH PASS" && mv $@.tmp $@ || { tail -20 $@.tmp; exit 1; }
 
 # More than 4,096 samples without a reset, so the delay line wraps.
 long: $(SOURCES)
 	@mkdir -p $(BUILD)
-	$(SIM) +define+FUNCTIONAL $(SOURCES) --top echo_path_tb --seed 7 +seed=7 +samples=5000 \
-	  --threads $(SIM_THREADS) > $(BUILD)/echo_long.log 2>&1 || true
+	$(SIM_RUN) echo_path_tb 7 $(SIM_THREADS) +define+FUNCTIONAL $(SOURCES) +seed=7 +samples=5000 \
+	  > $(BUILD)/echo_long.log 2>&1 || true
 	@tail -1 $(BUILD)/echo_long.log | grep -qx "BENCH PASS" || { tail -20 $(BUILD)/echo_long.log; exit 1; }
 	@echo "echo: long run passed"
 

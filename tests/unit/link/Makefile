@@ -41,7 +41,7 @@ $(BENCH): $(SOURCES)
 four-state:
 	@mkdir -p $(BUILD)/four_state
 	@for scenario in $(FOUR_STATE_RUNS); do \
-	  cd $(BUILD)/four_state && $(SIM) $(SOURCES) --top link_tb --seed 1 --threads 1 \
+	  cd $(BUILD)/four_state && $(SIM_RUN) link_tb 1 1 $(SOURCES) \
 	    +scenario=$$scenario +seed=7 > $$scenario.log 2>&1 || { grep -m 5 -E "ERROR|rror" $$scenario.log; exit 1; }; \
 	  grep scenario $$scenario.log; \
 	done
