@@ -77,7 +77,6 @@ if empty:
     fail(f"cells without a layout: {' '.join(sorted(empty)[:20])}")
 
 die = top.bbox()
-die_area = pya.Region(die)
 
 
 def layer(number, datatype):
@@ -115,11 +114,12 @@ inside_seal = pya.Region(die.enlarged(-seal_inset, -seal_inset))
 # Fill
 # ------------------------------------------------------------------------------
 # Fill squares sit on a regular grid in the free parts of the die, large ones
-# first and small ones in what is left between the wires. Metal fill keeps its
-# clearance to the same layer and stays off macros and pads, whose own
-# layouts set their density. Activ and GatPoly fill stay outside every cell,
-# because no device layer may lie over a cell, and the clearance to the cell
-# outlines covers the wells and implants that reach past them.
+# first and small bars in what is left between the wires. Metal fill keeps
+# its clearance to the same layer and stays off the SRAMs, and off the pad
+# ring on all but the layers that the settings name. Activ and GatPoly fill
+# stay outside every cell, because no device layer may lie over a cell, and
+# the clearance to the cell outlines covers the wells and implants that reach
+# past them.
 outlines = pya.Region()
 block_outlines = pya.Region()
 std_cell = re.compile(r"sg13g2_(?!IOPad|Filler|Corner)")
@@ -211,14 +211,20 @@ for name, gds_layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
     grid_fill(inside_seal - keepout, name, [(gds_layer, 22)], number("fill_top_size"), number("fill_top_size"), space)
 
 # Each Activ square carries a GatPoly bar across it, which ends 0.2 um
-# beyond the square on both sides.
+# beyond the square on both sides. The seal ring's corners reach inwards past
+# the inset, so its own device layers are kept out too.
 active_size = number("fill_active_size")
 active_space = number("fill_active_space")
 margin = um(active_space / 2)
 bar = um(number("fill_poly_width"))
 middle = margin + um(active_size) // 2
 poly_bar = pya.Box(margin - um(0.2), middle - bar // 2, margin + um(active_size) + um(0.2), middle + bar // 2)
-active_keepout = outlines.sized(um(number("fill_active_clearance"))) + trans_keepout.sized(um(1.1))
+seal_devices = pya.Region()
+for number_datatype in [(1, 0), (5, 0), (6, 0), (14, 0)]:
+    seal_devices += pya.Region(chip.cell(seal_cell).begin_shapes_rec(layer(*number_datatype)))
+seal_devices.move(die.left, die.bottom)
+active_keepout = outlines.sized(um(number("fill_active_clearance"))) \
+    + (seal_devices + trans_keepout).sized(um(number("fill_active_clearance")))
 grid_fill(inside_seal - active_keepout, "Activ", [(1, 22)], active_size, active_size, active_space, [((5, 22), poly_bar)])
 
 # ------------------------------------------------------------------------------
