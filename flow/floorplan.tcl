@@ -77,7 +77,8 @@ foreach {tie_master tie_pin tie_kind} {sg13g2_tiehi L_HI high sg13g2_tielo L_LO 
     if {$module ne $group_module || $group_size == $tie_max_fanout} {
       set name [format "tie_%s_%d" $tie_kind $tie_count]
       set tie_inst [odb::dbInst_create $block $master $name]
-      set tie_net  [odb::dbNet_create $block $name]
+      # A net may not share its name with an instance in a Verilog netlist.
+      set tie_net  [odb::dbNet_create $block ${name}_net]
       [$tie_inst findITerm $tie_pin] connect $tie_net
       set group_module $module
       set group_size 0
