@@ -192,7 +192,7 @@ clean:
 # The transmit delay chain runs in sessions of one corner each.
 export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
-cts_INPUTS          := $(BUILD)/detail_place/detail_place.odb flow/cts.tcl
+cts_INPUTS          := $(BUILD)/detail_place/detail_place.odb flow/cts.tcl flow/cts_scenes.tcl $(PNR_HOOK)
 repair_INPUTS       := $(BUILD)/tx_delay/tx_delay.odb flow/repair.tcl flow/cts_scenes.tcl
 global_route_INPUTS := $(BUILD)/repair/repair.odb flow/global_route.tcl flow/cts_scenes.tcl
 detail_route_INPUTS := $(BUILD)/global_route/global_route.odb flow/detail_route.tcl flow/cts_scenes.tcl
@@ -206,7 +206,7 @@ $(foreach stage,$(BACK_STAGES),$(eval $(call stage_rules,$(stage))))
 TX_DELAY_STEPS := probe:slow probe:fast build:slow check:slow check:fast
 
 $(BUILD)/tx_delay/inputs.sha: $(BUILD)/cts/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts/cts.odb flow/tx_delay.tcl $(FLOW_COMMON),$(TOP))
+	$(call stamp,$(BUILD)/cts/cts.odb flow/tx_delay.tcl flow/cts_scenes.tcl $(FLOW_COMMON),$(TOP))
 
 $(BUILD)/tx_delay/tx_delay.odb: $(BUILD)/tx_delay/inputs.sha
 	mkdir -p $(@D)

@@ -3,8 +3,10 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] cts_scenes.tcl]
 
 open_stage detail_place
+source_tool_hook
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 set block [ord::get_db_block]

@@ -4,6 +4,14 @@
 # Every mode at the slow and the fast corner. The SRAMs' fast view is the
 # kit's only one, at -55 C.
 
+# Settings that only the place-and-route tool knows come from its hook file,
+# which tools/ names in the environment.
+proc source_tool_hook {} {
+  if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+    uplevel #0 [list source $::env(PNR_HOOK)]
+  }
+}
+
 proc open_scenes {stage} {
   set slow [concat $::env(STD_LIB_SLOW) $::env(IO_LIB_SLOW) $::env(SRAM_LIBS_SLOW)]
   set fast [concat $::env(STD_LIB_FAST) $::env(IO_LIB_FAST) $::env(SRAM_LIBS_FAST)]
@@ -11,6 +19,7 @@ proc open_scenes {stage} {
     read_liberty $lib
   }
   read_db $::build_dir/$stage/$stage.odb
+  source_tool_hook
 
   set ::clock_tree_built 1
   set modes {}

@@ -33,7 +33,8 @@ global_route -congestion_report_file $build_dir/global_route/congestion.rpt -ver
 # ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin
+repair_timing -hold -hold_margin $repair_hold_margin
+repair_timing -setup -setup_margin $repair_setup_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

@@ -16,7 +16,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # chain stage measured.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup_margin $repair_setup_margin -hold_margin $repair_hold_margin
+repair_timing -hold -hold_margin $repair_hold_margin
+repair_timing -setup -setup_margin $repair_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -6,6 +6,7 @@
 # one corner alone.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] cts_scenes.tcl]
 
 set step   $::env(TX_DELAY_STEP)
 set corner $::env(TX_DELAY_CORNER)
@@ -22,6 +23,7 @@ if {$corner eq "fast"} {
   read_timing_views
 }
 read_db [expr {$step eq "check" ? "$stage_dir/tx_delay.odb" : "$build_dir/cts/cts.odb"}]
+source_tool_hook
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
