@@ -110,6 +110,7 @@ foreach distance [lreverse $distances] {
   puts [format "cts: trunk buffer %d at %.1f %.1f" $index $x $y]
 }
 set_dont_touch [get_cells $trunk_cells]
+join_regions
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -122,21 +123,112 @@ clock_tree_synthesis \
   -root_buf $trunk_buffer \
   -buf_list $cts_buffers \
   -max_skew $cts_max_skew \
-  -sink_clustering_size $cts_cluster_size
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter
+
+# ------------------------------------------------------------------------------
+# Clock buffers in regions
+# ------------------------------------------------------------------------------
+# A clock buffer whose loads lie mostly in one placement region moves to the
+# middle of them and joins that region, because the legalizer keeps every
+# cell that is not a member out of it. Parents follow their children.
+set moved 1
+while {$moved} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set groups {}
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend groups [[$iterm getInst] getGroup]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    set counts {}
+    foreach group $groups {
+      if {$group ne "NULL"} {
+        dict incr counts $group
+      }
+    }
+    if {![dict size $counts]} {
+      continue
+    }
+    set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    if {2 * [dict get $counts $best] >= $loads} {
+      $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+      $best addInst $inst
+      set moved 1
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+# The tree reaches the SRAM clock pins ahead of the registers. Each pin that
+# leads the registers' median arrival by more than the tolerance gets a
+# buffer in front of it, up to three.
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  expr {[string is double -strict $arrival] && abs($arrival) < 1e6 ? $arrival : ""}
+}
+
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock CORE_CLK -edge_triggered] -filter "is_clock"] {
+  set sink [$block findInst [get_name [get_cells -of_objects $pin]]]
+  set arrival [clock_arrival $pin]
+  if {![[$sink getMaster] isBlock] && $arrival ne ""} {
+    lappend arrivals $arrival
+  }
+}
+set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
+    set arrival [clock_arrival $pin]
+    for {set count 0} {$arrival ne "" && $arrival < $median - $cts_macro_tolerance && $count < 3} {incr count} {
+      insert_buffer -buffer_cell $cts_macro_buffer -load_pins [list [get_full_name $pin]] \
+        -buffer_name macro_clock_delay -net_name macro_clock_delay_net
+      estimate_parasitics -placement
+      set arrival [clock_arrival $pin]
+    }
+    if {$arrival ne ""} {
+      puts [format "cts: %s clock at %.3f ns after %d buffers, registers' median %.3f ns" [get_full_name $pin] $arrival $count $median]
+    }
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Forwarded clock branch
 # ------------------------------------------------------------------------------
 # The transmit flops move onto a buffer of their own beside the pads, which
-# also drives the transmit clock pad. It hangs on the net one level above
-# their leaf, so that the pad and the flops see the same edge.
-set leaf_net [[[lindex $tx_flops 0] findITerm CLK] getNet]
-foreach iterm [$leaf_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set leaf_driver [$iterm getInst]
+# also drives the transmit clock pad, so that the pad and the flops see the
+# same edge. It hangs some levels above their leaf, because the pad's load
+# slows it down.
+set parent_net [[[lindex $tx_flops 0] findITerm CLK] getNet]
+for {set level 0} {$level < $tx_branch_levels} {incr level} {
+  foreach iterm [$parent_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
   }
+  set parent_net [[$driver findITerm A] getNet]
 }
-set parent_net [[$leaf_driver findITerm A] getNet]
 
 lassign [pin_centre $tx_clock_pin] pad_x pad_y
 set branch [odb::dbInst_create $block [[ord::get_db] findMaster $tx_branch_buffer] tx_clock_branch]
@@ -153,6 +245,7 @@ foreach flop $tx_flops {
 }
 $tx_clock_pin connect $branch_net
 set_dont_touch [get_cells tx_clock_branch]
+join_regions
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -166,6 +259,7 @@ read_constraints
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+join_regions
 detailed_placement
 check_placement -verbose
 

@@ -12,6 +12,39 @@ proc source_tool_hook {} {
   }
 }
 
+# Cells that the tree and the repairs add belong to no placement region, and
+# the legalizer moves every cell that is not a member out of the regions.
+# Each new cell that stands inside a region joins it before legalizing, so
+# that it stays beside the cells it serves.
+proc join_regions {} {
+  set boxes {}
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box group x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}
+
 proc open_scenes {stage} {
   set slow [concat $::env(STD_LIB_SLOW) $::env(IO_LIB_SLOW) $::env(SRAM_LIBS_SLOW)]
   set fast [concat $::env(STD_LIB_FAST) $::env(IO_LIB_FAST) $::env(SRAM_LIBS_FAST)]

@@ -36,6 +36,8 @@ set pads_east  {tx_frame tx_data_2 tx_clk tx_data_1 tx_data_0 iovdd_east iovss_e
 set pads_south {* rst_n trigger * ring_clk ring_in ring_load ring_out * vdd_south * test_mode scan_en scan_in_0 scan_in_1 scan_in_2 scan_in_3 * vss_south * scan_out_0 scan_out_1 scan_out_2 scan_out_3 * iovdd_south iovss_south *}
 set pads_west  {core_clk * vdd_west * iovdd_west iovss_west * vss_west *}
 set pad_corner              sg13g2_Corner
+set bond_pad                bondpad_70x70
+set bond_pad_offset         {5.0 -70.0}
 set pad_fillers             {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
 # ------------------------------------------------------------------------------
@@ -95,8 +97,12 @@ set trunk_strip_inset       50.0
 set cts_buffers             {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew            0.25
 set cts_cluster_size        8
+set cts_cluster_diameter    80.0
 set tx_flop_inset           80.0
 set tx_branch_buffer        sg13g2_buf_8
+set tx_branch_levels        2
+set cts_macro_buffer        sg13g2_buf_2
+set cts_macro_tolerance     0.1
 
 # ------------------------------------------------------------------------------
 # Transmit delay chains
