@@ -35,6 +35,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -hold -hold_margin $repair_hold_margin
 repair_timing -setup -setup_margin $repair_setup_margin
+join_regions
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -44,6 +45,7 @@ global_route -end_incremental
 # Antennas
 # ------------------------------------------------------------------------------
 repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+join_regions
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

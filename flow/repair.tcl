@@ -18,6 +18,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -hold -hold_margin $repair_hold_margin
 repair_timing -setup -setup_margin $repair_setup_margin
+join_regions
 detailed_placement
 check_placement -verbose
 

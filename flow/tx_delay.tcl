@@ -103,6 +103,7 @@ if {$step eq "probe"} {
   foreach pad $pads {
     add_driver $pad
   }
+  join_regions
   detailed_placement
   estimate_parasitics -placement
   foreach port $ports {
@@ -174,6 +175,7 @@ if {$step eq "build"} {
     set chain_cells [concat $chain_cells [add_driver $pad] [add_chain $pad $tx_chain_cell $cells 0] \
       [add_chain $pad $tx_trim_cell $trims $cells]]
   }
+  join_regions
   detailed_placement
   check_placement -verbose
 
