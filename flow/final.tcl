@@ -8,6 +8,34 @@ source [file join [file dirname [info script]] cts_scenes.tcl]
 open_scenes detail_route
 
 # ------------------------------------------------------------------------------
+# Bond pads
+# ------------------------------------------------------------------------------
+# A bond pad sits in front of every pad and carries the port's pin, so each
+# port and each supply gets its terminal on a pad. They abut the pads' own
+# pins and need no routing, so they come after the router.
+set block [ord::get_db_block]
+if {[[ord::get_db] findMaster $bond_pad] eq "NULL"} {
+  read_lef $::env(BOND_LEF)
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
+}
+place_bondpad -bond $bond_pad -offset $bond_pad_offset u_pad_*
+set placed_pins 0
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] > 0} {
+    incr placed_pins
+  }
+}
+if {$placed_pins != [llength [$block getBTerms]]} {
+  error "final: $placed_pins of [llength [$block getBTerms]] terminals have a pin"
+}
+puts "final: $placed_pins terminals on bond pads"
+
+# ------------------------------------------------------------------------------
 # Hand-off files
 # ------------------------------------------------------------------------------
 # Written ahead of the extraction, which drops the router's patches.
