@@ -93,7 +93,7 @@ PICTURE  := $(BUILD)/picture/placed.png
 
 $(PICTURE): $(BUILD)/detail_place/detail_place.odb flow/picture.tcl
 	mkdir -p $(@D)
-	PICTURE_DEF=$(BUILD)/detail_place/detail_place.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(BUILD)/detail_place/detail_place.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	test -s $@
 	echo "picture: $@"
@@ -289,16 +289,25 @@ ROUTED_PICTURE := $(BUILD)/picture/routed.png
 
 $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	mkdir -p $(@D)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(@D)/routed.log 2>&1 || { tail -20 $(@D)/routed.log; exit 1; }
 	test -s $@
 	echo "picture: $@"
 
 routed-picture: $(ROUTED_PICTURE)
 
+# The small picture at the top of the README, committed with the run records.
+MAGICK ?= magick
+
+runs/layout.png: $(ROUTED_PICTURE)
+	$(MAGICK) $< -resize 640x $@
+	test -s $@
+
+readme-picture: runs/layout.png
+
 route: final
 layout: gds routed-picture
 
-.PHONY: $(BACK_STAGES) tx_delay final gds views routed-picture route layout clean-back
+.PHONY: $(BACK_STAGES) tx_delay final gds views routed-picture readme-picture route layout clean-back
 clean-back:
 	rm -rf $(addprefix $(BUILD)/,$(BACK_STAGES) tx_delay final views picture/routed.png)

@@ -1,12 +1,13 @@
 # ==============================================================================
 # picture.tcl : picture of a placed layout
 # ==============================================================================
-# Run in OpenROAD with its window offscreen. PICTURE_DEF names the layout and
-# PICTURE_PNG the image.
+# Run in OpenROAD with its window offscreen. PICTURE_DEF names the layout,
+# PICTURE_PNG the image and PICTURE_WIDTH its width in pixels.
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(STD_LEF)
 read_lef $::env(IO_LEF)
+read_lef $::env(BOND_LEF)
 foreach lef $::env(SRAM_LEFS) {
   read_lef $lef
 }
@@ -20,6 +21,6 @@ set draw {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::fit
-  save_image -width 1600 $::env(PICTURE_PNG)
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 gui::show $draw false
