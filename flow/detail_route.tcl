@@ -31,5 +31,15 @@ global_connect
 check_placement -verbose
 puts "detail_route: [check_antennas -report_file $build_dir/detail_route/antenna.rpt] antenna violations"
 
+# The placement regions served placement only. The routed database drops
+# them, because a placement check reading them from the DEF stops short.
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 save_stage detail_route
 report_stage detail_route

@@ -31,8 +31,9 @@ global_route -congestion_report_file $build_dir/global_route/congestion.rpt -ver
 # ------------------------------------------------------------------------------
 # Repair on routes
 # ------------------------------------------------------------------------------
+# Slew and load keep a margin here for what detailed routing adds.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 join_regions

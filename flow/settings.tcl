@@ -124,6 +124,8 @@ set repair_hold_margin      0.1
 # Routing
 # ------------------------------------------------------------------------------
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_slew_margin       15
+set route_cap_margin        30
 set antenna_diode           sg13g2_antennanp
 set antenna_ratio_margin    10
 set route_end_iteration     64
