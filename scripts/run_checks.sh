@@ -13,6 +13,7 @@ signoff_out=${SIGNOFF_OUT:-$build/signoff/cocoon_rts}
 placed_odb=$build/detail_place/detail_place.odb
 final_odb=$build/final/cocoon_rts.odb
 final_spef=$build/final/cocoon_rts.spef
+final_netlist=$build/final/cocoon_rts.v
 mkdir -p "$checks" "$reports"
 
 need_layout=0
@@ -178,6 +179,16 @@ routed_checks() {
   verdict check_em "$checks/em.txt"
 }
 
+scan_checks() {
+  if [ ! -r "$final_netlist" ]; then
+    record "NOT RUN" scan_shift "no routed netlist $final_netlist"
+    return
+  fi
+  echo "== scan shift through every chain"
+  scripts/scan_shift.sh --netlist "$final_netlist" --out "$checks/scan_shift" | tee "$checks/scan_shift.txt"
+  verdict scan_shift "$checks/scan_shift.txt"
+}
+
 # ------------------------------------------------------------------------------
 # Self-test
 # ------------------------------------------------------------------------------
@@ -248,6 +259,10 @@ self_test() {
     scripts/latency_probe.sh --out "$checks/selftest/latency" --swap rtl/tx_lane.v=tests/cases/checks_latency_tx_lane.v
   expect_fail no_simulator "^FAIL latency_probe: no figure" \
     env SIM=false scripts/latency_probe.sh --out "$checks/selftest/no_simulator"
+  expect_fail scan_enable_low "^FAIL scan_shift: shift lengths 2 -1 3 3 against 2 3 3 3" \
+    scripts/scan_shift.sh --netlist tests/cases/scan_shift_enable_low.v --out "$checks/selftest/scan_shift"
+  expect_fail scan_no_simulator "^FAIL scan_shift: no figure" \
+    env SIM=false scripts/scan_shift.sh --netlist tests/cases/scan_shift_enable_low.v --out "$checks/selftest/scan_no_simulator"
 }
 
 # ------------------------------------------------------------------------------
@@ -259,6 +274,7 @@ else
   simulation_checks
   [ $placed -eq 0 ] || placed_checks
   routed_checks
+  scan_checks
 fi
 
 echo
