@@ -1,0 +1,39 @@
+..  ---------------------------------------------------------------------------
+..  README.rst  Runs of the flow and their records
+..  ---------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a short record in this folder. The
+table lists them with the stage each reached and its main figures. Setup and
+hold slack are the flow's own at the slow corner (setup) and the fast corner
+(hold), in the functional mode, unless the record says otherwise.
+
+======  =====  ===============  ========  ========  =========  ==========  =====  ===============
+Run     NE     Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow    DRC    Area
+======  =====  ===============  ========  ========  =========  ==========  =====  ===============
+R01     5      detailed place   +0.723    0         --         --          --     37,286 cells
+R02     5      detailed place   +0.854    0         --         --          --     37,162 cells
+R02     4      detailed place   +0.498    0         --         --          --     31,917 cells
+R03     4      global route     -0.720    -0.720    +0.026     5,804       --     core 2.53 mm2
+R04     4      filled GDS       -0.284    -0.835    +0.039     finished    0      die 5.44 mm2
+R05     4      sign-off         see R05   see R05   see R05    --          R05    die 5.44 mm2
+======  =====  ===============  ========  ========  =========  ==========  =====  ===============
+
+Records:
+
+* ``r01_first_placement.rst``: flops over the scan chain limit, per-bank
+  copies of the ring fields removed.
+* ``r02_engine_count.rst``: tie sharing, and four engines set for the planned
+  size.
+* ``r03_north_row_congestion.rst``: global routing overflow at the north
+  macro row, lane gates placed in their lane regions.
+* ``r04_first_route.rst``: first routed and filled layout, core clock skew.
+* ``r05_first_signoff.rst``: first whole sign-off run and its open items.
+* ``r06_protocol_model.rst``: the protocol model of the elastic buffer and
+  the retrain handshake.
+
+The layout picture ``layout.png`` is drawn from the last routed layout by
+``make routed-picture``.
