@@ -156,7 +156,7 @@ def read_verilog(path):
             alias[left] = right
             position = tokens.index(";", after) + 1
             continue
-        if not re.match(r"sg13g2_|RM_IHPSG13_", word):
+        if not re.match(r"sg13g2_|RM_IHPSG13_|bondpad_", word):
             raise Unreadable(f"{path}: cannot read '{' '.join(tokens[position:position + 4])}'")
         master = word
         inst, position = name_at(position + 1)
