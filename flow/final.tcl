@@ -24,6 +24,37 @@ foreach bterm [$block getBTerms] {
   }
 }
 place_bondpad -bond $bond_pad -offset $bond_pad_offset u_pad_*
+# A signal port's pin moves from the bond pad, which is TopMetal2, to the
+# pad's own pin on the top signal layer, so that no signal net has a shape
+# above the signal layers. The supplies keep theirs on the bond pads.
+set signal_layer [[ord::get_db_tech] findLayer $max_signal_layer]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set pad_box ""
+  foreach iterm [$net getITerms] {
+    if {[string match u_pad_* [[$iterm getInst] getName]]} {
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        if {[$layer getName] eq $max_signal_layer} {
+          set pad_box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+  }
+  if {$pad_box eq ""} {
+    error "final: no $max_signal_layer pin on the pad of [$bterm getName]"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $signal_layer {*}$pad_box
+  $bpin setPlacementStatus FIRM
+}
+
 set placed_pins 0
 foreach bterm [$block getBTerms] {
   if {[llength [$bterm getBPins]] > 0} {
