@@ -517,10 +517,31 @@ def wire_width(shapes, layer, x1, y1, x2, y2):
     return 0.0
 
 
-def judge_currents(path, library, shapes):
-    """(ratio, text) of every wire and via, and the segments on no shape."""
+def pad_outlines(components, library):
+    """Outlines of the pads and bond pads, whose metal is the kit's own."""
+    outlines = []
+    for component, (master, x, y, orientation) in components.items():
+        if not (master.startswith("sg13g2_IOPad") or master.startswith("bondpad_")):
+            continue
+        if master not in library.macros:
+            raise Unreadable("no LEF for %s of %s" % (master, component))
+        width, height, _ = library.macros[master]
+        a, b, c, d = orient((0.0, 0.0, width, height), orientation, width, height)
+        outlines.append((a + x, b + y, c + x, d + y))
+    return outlines
+
+
+def in_pad(outlines, x1, y1, x2, y2):
+    """Both ends in pads or bond pads, which abut one another."""
+    return (any(inside(outline, x1, y1) for outline in outlines)
+            and any(inside(outline, x2, y2) for outline in outlines))
+
+
+def judge_currents(path, library, shapes, outlines):
+    """(ratio, text) of every wire and via, the segments on no shape, and those inside pads."""
     judged = []
     unmatched = []
+    padded = []
     array_current = collections.defaultdict(float)
     arrays = {}
     nearby = set()
@@ -546,6 +567,9 @@ def judge_currents(path, library, shapes):
                 if layer1 not in library.kind:
                     raise Unreadable("%s: layer %s is not in the technology LEF" % (where, layer1))
                 width = wire_width(shapes, layer1, x1, y1, x2, y2)
+                if width <= 0 and in_pad(outlines, x1, y1, x2, y2):
+                    padded.append(where)
+                    continue
                 if width <= 0:
                     unmatched.append("%s: %s wire (%.3f, %.3f) to (%.3f, %.3f) on no shape of the net"
                                      % (where, layer1, x1, y1, x2, y2))
@@ -566,6 +590,9 @@ def judge_currents(path, library, shapes):
             if entry is None:
                 near = [found for found in (shapes.array_near(cut, x1, y1, VIA_REACH_UM),
                                             shapes.array_near(cut, x2, y2, VIA_REACH_UM)) if found]
+                if not near and in_pad(outlines, x1, y1, x1, y1):
+                    padded.append(where)
+                    continue
                 if not near:
                     unmatched.append("%s: %s at (%.3f, %.3f) in no via of the net" % (where, cut, x1, y1))
                     continue
@@ -580,7 +607,7 @@ def judge_currents(path, library, shapes):
         per_cut = 1e3 * amperes / cuts
         judged.append((per_cut / limit, "%s %s: %.4f mA over %d cuts, %.4f mA per cut, limit %g"
                        % (cut, label, 1e3 * amperes, cuts, per_cut, limit)))
-    return judged, len(arrays), len(nearby), unmatched
+    return judged, len(arrays), len(nearby), unmatched, padded
 
 
 # ------------------------------------------------------------------------------
@@ -621,7 +648,8 @@ def main():
             shapes = Shapes()
             connections = read_wiring(nets[net], units, library, vias, shapes)
             pins = add_pin_shapes(connections, components, library, shapes)
-            judged, array_count, nearby, unmatched = judge_currents(path, library, shapes)
+            judged, array_count, nearby, unmatched, padded = judge_currents(path, library, shapes,
+                                                                            pad_outlines(components, library))
             if not judged:
                 raise Unreadable("%s: no segment could be judged" % path)
             judged.sort(key=lambda item: item[0], reverse=True)
@@ -631,6 +659,11 @@ def main():
                   % (net, len(judged) - array_count, array_count, nearby, pins))
             for ratio, text in judged[:options.show]:
                 print("  %6.1f%%  %s" % (100 * ratio, text))
+            if padded:
+                # The feed points sit on the supply bond pads, so the solver's
+                # first segments run through the pads' own metal, which the
+                # DEF does not draw. The kit rates the pads for their current.
+                print("  %d segments inside pads and bond pads, the kit's own metal, not judged" % len(padded))
             for text in unmatched[:options.show]:
                 print("  not judged: %s" % text)
             print("FIGURE em_%s_worst_pct %.1f" % (net, 100 * judged[0][0]))
