@@ -25,6 +25,9 @@ export PNR_EXTRACT_OPTIONS ?= -allow_connection_faults
 
 TOOLS_DIR     := $(dir $(lastword $(MAKEFILE_LIST)))
 
+# Settings of the router's own, sourced by the layout stages from clock trees on
+export PNR_HOOK ?= $(abspath $(TOOLS_DIR))/pnr_hook.tcl
+
 # One simulation run: $(SIM_RUN) TOP SEED THREADS sources and plusargs
 SIM_RUN       ?= bash $(abspath $(TOOLS_DIR))/sim.sh
 export SIM SIM_THREADS SIM_RUN
