@@ -9,7 +9,8 @@ Runs
 Each run that decided something has a short record in this folder. The
 table lists them with the stage each reached and its main figures. Setup and
 hold slack are the flow's own at the slow corner (setup) and the fast corner
-(hold), in the functional mode, unless the record says otherwise.
+(hold), in the functional mode, for R01 to R04, and sign-off's for R05 and
+R07.
 
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 Run     NE     Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow    DRC    Area
@@ -19,7 +20,8 @@ R02     5      detailed place   +0.854    0         --         --          --   
 R02     4      detailed place   +0.498    0         --         --          --     31,917 cells
 R03     4      global route     -0.720    -0.720    +0.026     5,804       --     core 2.53 mm2
 R04     4      filled GDS       -0.284    -0.835    +0.039     finished    0      die 5.44 mm2
-R05     4      sign-off         see R05   see R05   see R05    --          R05    die 5.44 mm2
+R05     4      sign-off         -1.099    --        +0.051     --          4      33,715 cells
+R07     4      sign-off         -1.252    -4.768    +0.066     --          0      33,582 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -34,6 +36,8 @@ Records:
 * ``r05_first_signoff.rst``: first whole sign-off run and its open items.
 * ``r06_protocol_model.rst``: the protocol model of the elastic buffer and
   the retrain handshake.
+* ``r07_second_signoff.rst``: the whole sign-off run that the README's
+  figures come from, with three open items.
 
 The layout picture ``layout.png`` is drawn from the last routed layout by
 ``make routed-picture``.
