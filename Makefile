@@ -196,8 +196,9 @@ cts_INPUTS          := $(BUILD)/detail_place/detail_place.odb flow/cts.tcl flow/
 repair_INPUTS       := $(BUILD)/tx_delay/tx_delay.odb flow/repair.tcl flow/cts_scenes.tcl
 global_route_INPUTS := $(BUILD)/repair/repair.odb flow/global_route.tcl flow/cts_scenes.tcl
 detail_route_INPUTS := $(BUILD)/global_route/global_route.odb flow/detail_route.tcl flow/cts_scenes.tcl
+eco_INPUTS          := $(BUILD)/detail_route/detail_route.odb flow/eco.tcl flow/cts_scenes.tcl
 
-BACK_STAGES := cts repair global_route detail_route
+BACK_STAGES := cts repair global_route detail_route eco
 $(foreach stage,$(BACK_STAGES),$(eval $(call stage_rules,$(stage))))
 
 # ------------------------------------------------------------------------------
@@ -227,8 +228,8 @@ tx_delay: $(BUILD)/tx_delay/tx_delay.odb
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
-$(BUILD)/final/inputs.sha: $(BUILD)/detail_route/detail_route.odb FORCE
-	$(call stamp,$(BUILD)/detail_route/detail_route.odb flow/final.tcl flow/cts_scenes.tcl $(FLOW_COMMON),$(TOP))
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco/eco.odb flow/final.tcl flow/cts_scenes.tcl $(FLOW_COMMON),$(TOP))
 
 $(FINAL_DEF): $(BUILD)/final/inputs.sha
 	mkdir -p $(@D)

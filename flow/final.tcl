@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] cts_scenes.tcl]
 
-open_scenes detail_route
+open_scenes eco
 
 # ------------------------------------------------------------------------------
 # Bond pads

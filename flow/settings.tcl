@@ -126,6 +126,11 @@ set repair_hold_margin      0.1
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_slew_margin       15
 set route_cap_margin        30
+
+# The repair on the routed database works from the flow's nominal extraction,
+# while sign-off times the slow corner with 12% more wire capacitance.
+set eco_slew_margin         20
+set eco_cap_margin          20
 set antenna_diode           sg13g2_antennanp
 set antenna_ratio_margin    10
 set route_end_iteration     64

@@ -1,0 +1,84 @@
+# ==============================================================================
+# eco.tcl : repair of the routed database
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] cts_scenes.tcl]
+
+open_scenes detail_route
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+file mkdir $build_dir/eco
+
+# ------------------------------------------------------------------------------
+# Parasitics of the routed wires
+# ------------------------------------------------------------------------------
+# The repair before routing worked from estimates, so a few long nets still
+# pass the slew and load limits once the real wires are extracted.
+set extract_options [expr {[info exists ::env(PNR_EXTRACT_OPTIONS)] ? $::env(PNR_EXTRACT_OPTIONS) : ""}]
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_options
+write_spef $build_dir/eco/routed.spef
+foreach scene $scenes {
+  read_spef -corner $scene $build_dir/eco/routed.spef
+}
+puts "eco: before, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+detailed_placement
+check_placement -verbose
+
+# Wires of every net whose cells were added, resized or moved are routed anew.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco: $changed cells added, resized or moved"
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Detailed route and fillers
+# ------------------------------------------------------------------------------
+detailed_route \
+  -output_drc $build_dir/eco/route_drc.rpt \
+  -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer $max_signal_layer \
+  -droute_end_iter $route_end_iteration
+
+set report [open $build_dir/eco/route_drc.rpt]
+puts "eco: [regexp -all {violation type} [read $report]] router violations"
+close $report
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+puts "eco: [check_antennas -report_file $build_dir/eco/antenna.rpt] antenna violations"
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_options
+write_spef $build_dir/eco/repaired.spef
+foreach scene $scenes {
+  read_spef -corner $scene $build_dir/eco/repaired.spef
+}
+puts "eco: after, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+
+save_stage eco
+report_stage eco
