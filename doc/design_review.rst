@@ -93,7 +93,8 @@ because the flow has no routed layout.
      - serious
      - A fixed delay chain on the transmit data, placed by script, sized at
        one corner at a time and kept out of repair. 30 mA transmit pads.
-     - Sign-off ``slack`` of the transmit ports at both corners, pending
+     - Sign-off ``slack`` of the transmit ports at both corners, passed in
+       run R10
    * - R8
      - Reading two samples per capture access uses the second one 8 cycles
        late, so the count reaches 40 cycles before the output pad.
@@ -110,15 +111,15 @@ because the flow has no routed layout.
        stay consecutive and never end a chain.
      - ``scripts/check_scan.py`` on the placed layout and sign-off
        ``constrained`` on the placed layout. Sign-off ``crossings`` on the
-       final netlist, pending.
+       final netlist, passed in run R10.
    * - R10
      - With a 1.0 ns input transition the pad passes a falling edge in
        about 1.1 ns and a rising edge in 0.15 ns, so the DDR fall-edge flops
        look 0.9 ns skewed from the rise-edge flops.
      - minor
      - Insertion and skew are measured for each edge on its own registers.
-     - ``scripts/clock_report.tcl``, each edge alone. The routed layout,
-       against which it is judged, is pending.
+     - ``scripts/clock_report.tcl``, each edge alone, passed on the routed
+       layout of run R10.
    * - R11
      - A trigger pulse shorter than about one core period and a setup time
        can be missed by the synchronizer.

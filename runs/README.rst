@@ -22,6 +22,9 @@ R03     4      global route     -0.720    -0.720    +0.026     5,804       --   
 R04     4      filled GDS       -0.284    -0.835    +0.039     finished    0      die 5.44 mm2
 R05     4      sign-off         -1.099    --        +0.051     --          4      33,715 cells
 R07     4      sign-off         -1.252    -4.768    +0.066     --          0      33,582 cells
+R08     4      sign-off         passes    0         passes     --          --     see R08
+R09     4      routed repair    +0.714    0         +0.053     --          --     22 cells changed
+R10     4      sign-off, PASS   +0.714    0         +0.053     --          0      32,405 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -36,8 +39,13 @@ Records:
 * ``r05_first_signoff.rst``: first whole sign-off run and its open items.
 * ``r06_protocol_model.rst``: the protocol model of the elastic buffer and
   the retrain handshake.
-* ``r07_second_signoff.rst``: the whole sign-off run that the README's
-  figures come from, with three open items.
+* ``r07_second_signoff.rst``: second whole sign-off run, bond pads and
+  clock tree fixed, three items open.
+* ``r08_third_signoff.rst``: third run, the router's crosstalk buffering
+  turned off, setup met, eight pins over electrical limits.
+* ``r09_routed_repair.rst``: the repair stage on the routed database.
+* ``r10_final_signoff.rst``: the whole sign-off run that the README's figures
+  come from.
 
 The layout picture ``layout.png`` is drawn from the last routed layout by
 ``make routed-picture``.
