@@ -41,7 +41,7 @@ read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 link_design $::env(TOP)
 
 foreach sdc $::env(SYNTH_SDC) {
-  read_sdc -read_dir $::env(SDC_HELPER_DIR) $sdc
+  read_sdc $sdc
 }
 
 synthesize -stages $out_dir/stages
