@@ -47,4 +47,3 @@ SDC_FILES      := $(call JSON_FIELD,["flow"]["sdc"])
 
 # Synthesis and layout time the functional mode, whose constraints come first.
 FLOW_SDC_FILE  := $(firstword $(filter %func.sdc,$(SDC_FILES)) $(SDC_FILES))
-SDC_HELPER_DIR ?= /opt/signoff
