@@ -18,7 +18,7 @@ export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
-.PHONY: checks checks-selftest checks-layout signoff
+.PHONY: checks checks-selftest checks-layout signoff retrain-long
 all: place
 
 # ------------------------------------------------------------------------------
@@ -145,6 +145,11 @@ test: check-floorplan-cases
 	python3 model/test_model.py
 	bash tests/run_bench.sh
 	$(MAKE) check-floorplan
+
+# Many more retrains and seeds than the bench entries, outside CI. The
+# settings come from RETRAIN_SEEDS, RETRAIN_FIRST_SEED and RETRAIN_COUNT.
+retrain-long:
+	SIM_VERILATE="$(SIM_VERILATE)" bash tests/retrain_long.sh
 
 # What CI runs: the sign-off checks that need only sources (with coverage and
 # mutants), the flow through placement, equivalence of the placed netlist,
