@@ -178,6 +178,8 @@ fi
 # Build
 # ------------------------------------------------------------------------------
 start=$(date +%s)
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+git diff --quiet HEAD -- tb rtl design.json tests/retrain_long.sh 2>/dev/null || commit="$commit with changes"
 if ! $SIM_VERILATE --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
        --top-module "$top" --Mdir "$build/obj" -o "$top" \
        -f tb/files.f $files > "$build/build.log" 2>&1; then
@@ -219,7 +221,7 @@ wait
 # ------------------------------------------------------------------------------
 seconds=$(( $(date +%s) - start ))
 {
-  echo "commit                $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- tb rtl design.json tests/retrain_long.sh || echo ' with changes')"
+  echo "commit                $commit"
   echo "settings              seeds $first_seed to $((first_seed + seeds - 1)), $retrains retrains each, $jobs at a time"
   echo "run time              $seconds s for the build and the runs"
   summarize "$retrains" "${logs[@]}"
