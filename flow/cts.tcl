@@ -249,6 +249,13 @@ join_regions
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Reset trees
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] reset_tree.tcl]
+join_regions
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Repair behind the tree
 # ------------------------------------------------------------------------------
 # Port budgets and clock latencies follow the tree only once the constraints

@@ -181,8 +181,96 @@ set joined 0
 foreach id [array names gate_label] {
   set labels $gate_label($id)
   if {[llength $labels] == 1 && [string match lane* $labels]} {
-    [$block findGroup $labels] addInst [$block findInst [[odb::dbInst_getInst $block $id] getName]]
+    [$block findGroup $labels] addInst [odb::dbInst_getInst $block $id]
     incr joined
   }
 }
 puts "regions: $joined gates joined the lane regions that feed them"
+
+# ------------------------------------------------------------------------------
+# Logic that feeds the link alone
+# ------------------------------------------------------------------------------
+# The deskew's strobes and the lanes' read controls mix several lanes, so the
+# rule above leaves them free, and the placer pulls them below the north macro
+# row. A gate whose whole fan-out ends at one lane's flops joins that lane, and
+# one whose fan-out ends at several lanes or the deskew joins the deskew.
+array set gate_loads {}
+array set load_label {}
+foreach id [array names gate_label] {
+  set inst [odb::dbInst_getInst $block $id]
+  if {[$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      lappend loads outside
+    }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads [$other getInst]
+      }
+    }
+  }
+  set gate_loads($id) $loads
+  set load_label($id) {}
+}
+
+proc load_labels {load} {
+  global load_label
+  if {$load eq "outside"} {
+    return outside
+  }
+  set id [$load getId]
+  if {[info exists load_label($id)]} {
+    return $load_label($id)
+  }
+  set group [$load getGroup]
+  return [expr {$group eq "NULL" ? "outside" : [$group getName]}]
+}
+
+for {set pass 0} {$pass < 64} {incr pass} {
+  set changed 0
+  foreach id [array names gate_loads] {
+    set labels $load_label($id)
+    foreach load $gate_loads($id) {
+      set labels [concat $labels [load_labels $load]]
+    }
+    set labels [lsort -unique $labels]
+    if {$labels ne $load_label($id)} {
+      set load_label($id) $labels
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+set lane_joined 0
+set deskew_joined 0
+foreach id [array names load_label] {
+  set labels $load_label($id)
+  if {[llength $labels] == 0 || [lsearch -regexp $labels {^(lane\d|deskew)$}] < 0} {
+    continue
+  }
+  if {[llength [lsearch -all -inline -regexp -not $labels {^(lane\d|deskew)$}]] > 0} {
+    continue
+  }
+  set inst [odb::dbInst_getInst $block $id]
+  if {[llength $labels] == 1} {
+    [$block findGroup $labels] addInst $inst
+    incr lane_joined
+  } else {
+    [$block findGroup deskew] addInst $inst
+    incr deskew_joined
+  }
+}
+puts "regions: $lane_joined gates joined the one region that they feed, $deskew_joined the deskew"

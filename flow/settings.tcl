@@ -105,6 +105,20 @@ set cts_macro_buffer        sg13g2_buf_2
 set cts_macro_tolerance     0.1
 
 # ------------------------------------------------------------------------------
+# Reset trees
+# ------------------------------------------------------------------------------
+set reset_leaf_fanout       12
+set reset_branch_fanout     6
+set reset_leaf_buffer       sg13g2_buf_8
+set reset_branch_buffer     sg13g2_buf_8
+set reset_root_buffer       sg13g2_buf_16
+set reset_repeater_buffer   sg13g2_buf_16
+set reset_net_spacing       *2
+set reset_repeater_spacing  *3
+set reset_max_span          200.0
+set reset_max_reach         150.0
+
+# ------------------------------------------------------------------------------
 # Transmit delay chains
 # ------------------------------------------------------------------------------
 set tx_chain_cell           sg13g2_dlygate4sd3_1
