@@ -18,7 +18,7 @@ export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
-.PHONY: checks checks-selftest checks-layout signoff retrain-long
+.PHONY: checks checks-selftest checks-layout signoff gray-report retrain-long
 all: place
 
 # ------------------------------------------------------------------------------
@@ -185,7 +185,18 @@ signoff: layout
 	status=0
 	signoff run signoff/cocoon_rts.toml -j 10 || status=1
 	bash scripts/run_checks.sh --layout || status=1
+	$(MAKE) gray-report || status=1
 	exit $$status
+
+# The hand-off table of the Gray buses, from the own checks' reports of the
+# routed layout at both corners
+GRAY_REPORT := doc/gray_skew_report.rst
+
+gray-report:
+	commit=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+	[ -z "$$(git status --porcelain --untracked-files=no 2>/dev/null | grep -v ' $(GRAY_REPORT)$$')" ] || commit="$$commit with uncommitted changes"
+	python3 scripts/gray_report.py --slow $(BUILD)/reports/gray_skew_slow.rpt --fast $(BUILD)/reports/gray_skew_fast.rpt \
+	  --source "routed layout of commit $$commit" --out $(GRAY_REPORT)
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) picture equiv ci)

@@ -238,6 +238,11 @@ missing_layout() {
   return $status
 }
 
+gray_report_case() {
+  python3 scripts/gray_report.py --slow "$1" --fast tests/cases/gray_report_fast.rpt \
+    --source "a test case" --out "$checks/selftest/gray_report.rst"
+}
+
 em_case() {
   python3 scripts/check_em.py --def tests/cases/checks_em.def --tech-lef "$tech_limits" "$@"
 }
@@ -248,6 +253,11 @@ self_test() {
   expect_fail clock_skew "^FAIL clock_report slow: .*CORE_CLK rise" timing_case clock_report
   expect_fail gray_skew "^FAIL gray_skew slow: .*lane0 write pointer skew" timing_case gray_skew
   expect_fail clock_no_layout "^FAIL clock_report: missing file" missing_layout
+  expect_pass gray_report_good gray_report_case tests/cases/gray_report_slow.rpt
+  expect_fail gray_report_missing_bus "^FAIL gray_report: .* has no lane3 read pointer bus" \
+    gray_report_case tests/cases/gray_report_missing_bus.rpt
+  expect_fail gray_report_over_skew "^FAIL gray_report: over a limit: lane2 write pointer at slow" \
+    gray_report_case tests/cases/gray_report_over_skew.rpt
   expect_pass em_good em_case tests/cases/checks_em_good/VDD.current.csv
   expect_fail em_over "^FAIL check_em: VDD has 2 items over the limit" em_case tests/cases/checks_em_over/VDD.current.csv
   expect_fail em_stray "^FAIL check_em: VDD has 1 segments on no shape" em_case tests/cases/checks_em_stray/VDD.current.csv
