@@ -107,7 +107,7 @@ set cts_macro_tolerance     0.1
 # ------------------------------------------------------------------------------
 # Reset trees
 # ------------------------------------------------------------------------------
-set reset_leaf_fanout       12
+set reset_leaf_fanout       8
 set reset_branch_fanout     6
 set reset_leaf_buffer       sg13g2_buf_8
 set reset_branch_buffer     sg13g2_buf_8
