@@ -233,7 +233,12 @@ Errors are detected on both sides:
   reported as BUFFER_ERROR of that lane.
 * A core-side occupancy of 9 or more (synchronized write pointer minus read
   pointer), or a read from an empty buffer, is also a BUFFER_ERROR, and ends
-  the lock if the link is locked.
+  the lock if the link is locked. The occupancy error is an event of the
+  cycle in which the occupancy reaches 9, once for each excursion. An
+  excursion that is already under way when the link locks is not reported
+  again and does not end that lock. This happens after a read from an empty
+  buffer, when the unlocked link reads on past the write pointer and the
+  next marker is held 8 entries later.
 
 A lane whose buffer has overflowed must be retrained (section 3.8) before
 the link is locked and used again. Without the retrain the link gives no
