@@ -258,6 +258,11 @@ self_test() {
     gray_report_case tests/cases/gray_report_missing_bus.rpt
   expect_fail gray_report_over_skew "^FAIL gray_report: over a limit: lane2 write pointer at slow" \
     gray_report_case tests/cases/gray_report_over_skew.rpt
+  expect_pass antenna_clean python3 scripts/antenna_strict.py judge tests/cases/antenna_strict_clean.lyrdb
+  expect_fail antenna_marker "^FAIL antenna_strict: 1 markers" \
+    python3 scripts/antenna_strict.py judge tests/cases/antenna_strict_marker.lyrdb
+  expect_fail antenna_no_rule "^FAIL antenna_strict: .* lacks the rules Ant.b_Metal1" \
+    python3 scripts/antenna_strict.py judge tests/cases/antenna_strict_no_rule.lyrdb
   expect_pass em_good em_case tests/cases/checks_em_good/VDD.current.csv
   expect_fail em_over "^FAIL check_em: VDD has 2 items over the limit" em_case tests/cases/checks_em_over/VDD.current.csv
   expect_fail em_stray "^FAIL check_em: VDD has 1 segments on no shape" em_case tests/cases/checks_em_stray/VDD.current.csv
