@@ -6,14 +6,11 @@
 R03 Global Routing Overflow at North Row
 =========================================
 
-The first global route at four engines stopped with congestion:
-
-.. code-block:: text
-
-   [INFO GRT-9011] Tightest area (1670.4, 1468.8) (1699.2, 1497.6) um: 266% of what detailed routing can fill
-   [INFO GRT-1286] Routing has little room in the area from (0.0, 0.0) to (2480.0, 1461.6) um:
-                   1158 nets must cross its edge, and at these settings the router counts 1337 tracks across it.
-   [ERROR GRT-0116] Global routing finished with congestion.
+The first global route at four engines stopped with congestion. The
+router's report put the tightest gcell at (1670.4, 1468.8) to (1699.2,
+1497.6) um, at 266% of what detailed routing can fill, and counted 1,158 nets
+that must cross the edge of the area from (0, 0) to (2480, 1461.6) um
+against 1,337 tracks across it.
 
 The tightest gcell lies in the 40 um channel between banks 0 and 1, at the
 foot of the north macro row. Counting the nets with pins on both sides of the
@@ -34,7 +31,7 @@ a worst CORE_CLK slack of -3.73 ns after placement.
 Figure (four engines)                       Before          After
 ==========================================  ==============  ==============
 Nets across the north row's lower edge      1,267           857
-Global route                                GRT-0116        finished
+Global route                                congested       finished
 Congestion total (Metal2 to Metal5)         20,125          5,804
 Tightest gcell                              266%            136%
 Worst setup slack, CORE_CLK, placement      +0.947 ns       +1.101 ns
