@@ -282,20 +282,53 @@ gds: $(FINAL_GDS)
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# One session for each corner's Liberty, so that no view mixes corners.
-VIEWS := $(BUILD)/views
-export STD_LIB_TYP   := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-export IO_LIB_TYP    := $(PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-export SRAM_LIBS_TYP := $(foreach m,$(SRAM_MACROS),$(call kit_view,lib/$(m)_typ_1p20V_25C.lib))
-export MODE_SDC_FILES := $(SDC_FILES)
+# The parasitics and the Liberty rest on sign-off's own extraction of each
+# corner, so make signoff comes first. Its report must name the final DEF of
+# this build, or the parasitics belong to another layout.
+VIEWS          := $(BUILD)/views
+SIGNOFF_DIR    := $(BUILD)/signoff/$(TOP)
+VIEW_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_SPEFS     := $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_DIR)/parasitics/$(corner).spef)
+export VIEW_PARASITICS := $(SIGNOFF_DIR)/parasitics
+export STD_LIB_TYP     := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export IO_LIB_TYP      := $(PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+export SRAM_LIBS_TYP   := $(foreach m,$(SRAM_MACROS),$(call kit_view,lib/$(m)_typ_1p20V_25C.lib))
+export MODE_SDC_FILES  := $(SDC_FILES)
 
-$(VIEWS)/$(TOP).lef: $(FINAL_DEF) flow/views.tcl
-	mkdir -p $(@D)
-	for view in abstract:all sdc:func sdc:scan lib:slow lib:typ lib:fast; do
+SIGNED_DEF = python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
+	$(SIGNOFF_DIR)/report.json $(FINAL_DEF)
+
+$(VIEWS)/inputs.sha: $(FINAL_DEF) FORCE
+	@for spef in $(VIEW_SPEFS); do
+	  test -s $$spef || { echo "views: no sign-off parasitics $$spef, run make signoff first"; exit 1; }
+	done
+	test -s $(SIGNOFF_DIR)/report.json || { echo "views: no sign-off report in $(SIGNOFF_DIR), run make signoff first"; exit 1; }
+	signed=$$($(SIGNED_DEF))
+	if [ "$$signed" != "$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1)" ]; then
+	  echo "views: the sign-off run in $(SIGNOFF_DIR) is of another layout than $(FINAL_DEF), run make signoff again"
+	  exit 1
+	fi
+	$(call stamp,$(FINAL_DEF) $(VIEW_SPEFS) flow/views.tcl $(SDC_FILES),$(TOP) $(VIEW_CORNERS))
+
+$(VIEWS)/$(TOP).lef: $(VIEWS)/inputs.sha
+	find $(@D) -maxdepth 1 -type f ! -name inputs.sha -delete
+	trap 'rm -f $@' ERR
+	for view in abstract:all sdc:func sdc:scan $(addprefix lib:,$(VIEW_CORNERS)); do
 	  export VIEW=$${view%:*} VIEW_OF=$${view#*:}
 	  $(call pnr_run,flow/views.tcl,$(@D)/$${view/:/_}.log)
 	done
 	grep -h '^views:' $(@D)/*.log || true
+	verdict=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_DIR)/report.json)
+	(
+	  echo "Hand-off views of $(TOP), made at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+	  echo "Layout: $(FINAL_DEF), sha256 $$(sha256sum $(FINAL_DEF) | cut -d' ' -f1)"
+	  echo "Parasitics: $(VIEW_PARASITICS), sign-off verdict $$verdict"
+	  echo
+	  cd $(@D) && sha256sum $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_func.sdc $(TOP)_scan.sdc \
+	    $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).lib)
+	) > $(@D)/MANIFEST.new
+	mv $(@D)/MANIFEST.new $(@D)/MANIFEST
+	echo "views: $(@D)/MANIFEST"
 
 views: $(VIEWS)/$(TOP).lef
 

@@ -1,10 +1,9 @@
 # ==============================================================================
 # views.tcl : hand-off views of the routed chip
 # ==============================================================================
-# Run once for each view (VIEW) and its corner or mode (VIEW_OF). Each Liberty
-# view is written in a session with its own corner alone, so that no view
-# mixes the clock latencies of two corners, and each mode's constraints in a
-# session of their own.
+# Run once for each view (VIEW) and its corner or mode (VIEW_OF). A Liberty
+# view is written in a session that holds its own corner's libraries and
+# parasitics alone, so that no view mixes the clock latencies of two corners.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -12,8 +11,10 @@ set view $::env(VIEW)
 set views_dir $build_dir/views
 file mkdir $views_dir
 
+# A corner goes by its sign-off name (slow_1p08V_125C), and its first word
+# picks the kit's views.
 set corner [expr {$view eq "lib" ? $::env(VIEW_OF) : "slow"}]
-set corner_suffix [dict get {slow SLOW typ TYP fast FAST} $corner]
+set corner_suffix [string toupper [lindex [split $corner _] 0]]
 foreach variable {STD_LIB IO_LIB} {
   read_liberty $::env(${variable}_$corner_suffix)
 }
@@ -24,14 +25,13 @@ read_db $build_dir/final/$::env(TOP).odb
 set ::clock_tree_built 1
 
 # ------------------------------------------------------------------------------
-# Abstract, netlist and parasitics
+# Abstract and netlists
 # ------------------------------------------------------------------------------
 if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$::env(TOP).lef
   write_verilog $views_dir/$::env(TOP).v
   write_verilog -include_pwr_gnd $views_dir/$::env(TOP)_power.v
-  file copy -force $build_dir/final/$::env(TOP).spef $views_dir/$::env(TOP).spef
-  puts "views: abstract, netlist and parasitics in $views_dir"
+  puts "views: abstract and netlists in $views_dir"
 }
 
 # ------------------------------------------------------------------------------
@@ -50,11 +50,20 @@ if {$view eq "sdc"} {
 }
 
 # ------------------------------------------------------------------------------
-# Timing model
+# Parasitics and timing model
 # ------------------------------------------------------------------------------
+# The parasitics are sign-off's extraction of this corner, copied unchanged,
+# and the timing model is written from that copy in the functional mode.
 if {$view eq "lib"} {
+  set spef $::env(VIEW_PARASITICS)/$corner.spef
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "views: no sign-off parasitics of the $corner corner in $spef"
+  }
+  set spef_view $views_dir/$::env(TOP)_$corner.spef
+  file copy -force $spef $spef_view
+
   read_constraints
-  read_spef $build_dir/final/$::env(TOP).spef
+  read_spef $spef_view
   write_timing_model -library_name $::env(TOP)_$corner $views_dir/$::env(TOP)_$corner.lib
-  puts "views: timing model at the $corner corner"
+  puts "views: parasitics and timing model at $corner"
 }
