@@ -3,37 +3,239 @@ Cocoon-RTS Integration Notes
 ============================
 
 Cocoon-RTS is a complete chip with its own pad ring, seal ring and fill. It
-takes I/O samples from a quad deserializer on four lanes, returns delayed,
+takes I/Q samples from a quad deserializer on four lanes, returns delayed,
 convolved and Doppler-shifted echo samples on a three-pin transmit lane, and
-is configured over a serial register ring. These notes give what the board
-and the test set must provide. Ports, registers and behaviour are specified
-in the Cocoon-RTS Interface, and sizes, clocks and floorplan in the
-Cocoon-RTS Specification.
+is configured over a serial register ring. These notes give what the board,
+the test set and chip integration need for release 1.0. Ports, registers and
+behaviour are specified in the Cocoon-RTS Interface, and sizes, clocks and
+floorplan in the Cocoon-RTS Specification.
+
+Release 1.0 is the layout of run R11, built at commit e6778f7 and checked by
+a whole sign-off run. The earlier runs, R01 to R10, are described in the run
+records of the repository. Every figure below names the run that gave it,
+and figures marked "own" come from the project's own checks on the same
+layout.
 
 
-1 Supplies and pads
+1 Supplies and Pads
 ===================
+
+1.1 Supplies
+------------
 
 The chip has a core supply and an I/O supply. Their nominal values are
 listed below.
 
-=========  ==========  ====================================================
-Supply     Nominal     Pads
-=========  ==========  ====================================================
-VDD, VSS   1.2 V       ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, one pair
-                       per side
-IOVDD,     3.3 V       ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``, one
-IOVSS                  pair per side
-=========  ==========  ====================================================
+=============  ==========  ================================================
+Supply         Nominal     Pads
+=============  ==========  ================================================
+VDD, VSS       1.2 V       ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, one
+                           pair on each edge
+IOVDD, IOVSS   3.3 V       ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``, one
+                           pair on each edge
+=============  ==========  ================================================
 
 Every supply pad must be bonded, because the IR-drop budget of 3% per rail
-assumes all four sides feed the core ring. Signal inputs use
-``sg13g2_IOPadIn``. The transmit outputs use ``sg13g2_IOPadOut30mA`` and the
-other outputs ``sg13g2_IOPadOut16mA``. The pad order on each edge is given in
-the Specification, section 6.3.
+assumes that all four edges feed the core ring. The four pads of one supply
+join one net inside the chip (VDD, VSS, IOVDD, IOVSS).
+
+1.2 Pad List
+------------
+
+The chip has 54 pads, 38 for signals and 16 for supplies. Each pad has a
+bond pad of 70 um by 70 um in front of it, on the die edge side. The table
+below lists every pad in its edge's order, north and south from west to east,
+east and west from south to north. The coordinates are those of the bond
+pad's centre, with the origin at the lower-left corner of the die, taken from
+the final layout of R11. Input pads are ``sg13g2_IOPadIn``, and the drive is
+given for the output pads.
+
+=====  ===  =====================  ===============  =======================  =====  ======  ======
+Edge   No.  Instance               Port or net      Cell                     Drive  x (um)  y (um)
+=====  ===  =====================  ===============  =======================  =====  ======  ======
+north  1    ``u_pad_rx0_data_2``   ``rx0_data[2]``  ``sg13g2_IOPadIn``              373     2087
+north  2    ``u_pad_rx0_data_1``   ``rx0_data[1]``  ``sg13g2_IOPadIn``              463     2087
+north  3    ``u_pad_rx0_clk``      ``rx0_clk``      ``sg13g2_IOPadIn``              553     2087
+north  4    ``u_pad_rx0_data_0``   ``rx0_data[0]``  ``sg13g2_IOPadIn``              643     2087
+north  5    ``u_pad_vdd_north``    VDD              ``sg13g2_IOPadVdd``             736     2087
+north  6    ``u_pad_rx1_data_2``   ``rx1_data[2]``  ``sg13g2_IOPadIn``              829     2087
+north  7    ``u_pad_rx1_data_1``   ``rx1_data[1]``  ``sg13g2_IOPadIn``              919     2087
+north  8    ``u_pad_rx1_clk``      ``rx1_clk``      ``sg13g2_IOPadIn``              1009    2087
+north  9    ``u_pad_rx1_data_0``   ``rx1_data[0]``  ``sg13g2_IOPadIn``              1099    2087
+north  10   ``u_pad_iovdd_north``  IOVDD            ``sg13g2_IOPadIOVdd``           1192    2087
+north  11   ``u_pad_iovss_north``  IOVSS            ``sg13g2_IOPadIOVss``           1285    2087
+north  12   ``u_pad_rx2_data_2``   ``rx2_data[2]``  ``sg13g2_IOPadIn``              1378    2087
+north  13   ``u_pad_rx2_data_1``   ``rx2_data[1]``  ``sg13g2_IOPadIn``              1468    2087
+north  14   ``u_pad_rx2_clk``      ``rx2_clk``      ``sg13g2_IOPadIn``              1558    2087
+north  15   ``u_pad_rx2_data_0``   ``rx2_data[0]``  ``sg13g2_IOPadIn``              1648    2087
+north  16   ``u_pad_vss_north``    VSS              ``sg13g2_IOPadVss``             1741    2087
+north  17   ``u_pad_rx3_data_2``   ``rx3_data[2]``  ``sg13g2_IOPadIn``              1834    2087
+north  18   ``u_pad_rx3_data_1``   ``rx3_data[1]``  ``sg13g2_IOPadIn``              1924    2087
+north  19   ``u_pad_rx3_clk``      ``rx3_clk``      ``sg13g2_IOPadIn``              2014    2087
+north  20   ``u_pad_rx3_data_0``   ``rx3_data[0]``  ``sg13g2_IOPadIn``              2104    2087
+east   1    ``u_pad_tx_frame``     ``tx_frame``     ``sg13g2_IOPadOut30mA``  30 mA  2375    370
+east   2    ``u_pad_tx_data_2``    ``tx_data[2]``   ``sg13g2_IOPadOut30mA``  30 mA  2375    460
+east   3    ``u_pad_tx_clk``       ``tx_clk``       ``sg13g2_IOPadOut30mA``  30 mA  2375    550
+east   4    ``u_pad_tx_data_1``    ``tx_data[1]``   ``sg13g2_IOPadOut30mA``  30 mA  2375    640
+east   5    ``u_pad_tx_data_0``    ``tx_data[0]``   ``sg13g2_IOPadOut30mA``  30 mA  2375    730
+east   6    ``u_pad_iovdd_east``   IOVDD            ``sg13g2_IOPadIOVdd``           2375    820
+east   7    ``u_pad_iovss_east``   IOVSS            ``sg13g2_IOPadIOVss``           2375    910
+east   8    ``u_pad_vdd_east``     VDD              ``sg13g2_IOPadVdd``             2375    1244
+east   9    ``u_pad_vss_east``     VSS              ``sg13g2_IOPadVss``             2375    1578
+south  1    ``u_pad_rst_n``        ``rst_n``        ``sg13g2_IOPadIn``              374     105
+south  2    ``u_pad_trigger``      ``trigger``      ``sg13g2_IOPadIn``              464     105
+south  3    ``u_pad_ring_clk``     ``ring_clk``     ``sg13g2_IOPadIn``              558     105
+south  4    ``u_pad_ring_in``      ``ring_in``      ``sg13g2_IOPadIn``              648     105
+south  5    ``u_pad_ring_load``    ``ring_load``    ``sg13g2_IOPadIn``              738     105
+south  6    ``u_pad_ring_out``     ``ring_out``     ``sg13g2_IOPadOut16mA``  16 mA  828     105
+south  7    ``u_pad_vdd_south``    VDD              ``sg13g2_IOPadVdd``             922     105
+south  8    ``u_pad_test_mode``    ``test_mode``    ``sg13g2_IOPadIn``              1016    105
+south  9    ``u_pad_scan_en``      ``scan_en``      ``sg13g2_IOPadIn``              1106    105
+south  10   ``u_pad_scan_in_0``    ``scan_in[0]``   ``sg13g2_IOPadIn``              1196    105
+south  11   ``u_pad_scan_in_1``    ``scan_in[1]``   ``sg13g2_IOPadIn``              1286    105
+south  12   ``u_pad_scan_in_2``    ``scan_in[2]``   ``sg13g2_IOPadIn``              1376    105
+south  13   ``u_pad_scan_in_3``    ``scan_in[3]``   ``sg13g2_IOPadIn``              1466    105
+south  14   ``u_pad_vss_south``    VSS              ``sg13g2_IOPadVss``             1560    105
+south  15   ``u_pad_scan_out_0``   ``scan_out[0]``  ``sg13g2_IOPadOut16mA``  16 mA  1654    105
+south  16   ``u_pad_scan_out_1``   ``scan_out[1]``  ``sg13g2_IOPadOut16mA``  16 mA  1744    105
+south  17   ``u_pad_scan_out_2``   ``scan_out[2]``  ``sg13g2_IOPadOut16mA``  16 mA  1834    105
+south  18   ``u_pad_scan_out_3``   ``scan_out[3]``  ``sg13g2_IOPadOut16mA``  16 mA  1924    105
+south  19   ``u_pad_iovdd_south``  IOVDD            ``sg13g2_IOPadIOVdd``           2018    105
+south  20   ``u_pad_iovss_south``  IOVSS            ``sg13g2_IOPadIOVss``           2108    105
+west   1    ``u_pad_core_clk``     ``core_clk``     ``sg13g2_IOPadIn``              105     370
+west   2    ``u_pad_vdd_west``     VDD              ``sg13g2_IOPadVdd``             105     733
+west   3    ``u_pad_iovdd_west``   IOVDD            ``sg13g2_IOPadIOVdd``           105     1096
+west   4    ``u_pad_iovss_west``   IOVSS            ``sg13g2_IOPadIOVss``           105     1186
+west   5    ``u_pad_vss_west``     VSS              ``sg13g2_IOPadVss``             105     1549
+=====  ===  =====================  ===============  =======================  =====  ======  ======
+
+A pad is 80 um wide and 180 um deep, and the bond pads of neighbouring pads
+are at least 90 um apart, centre to centre. Each lane's clock pad sits
+between its data pads, and ``tx_clk`` between the transmit data pads, so a
+clock and its data see the same pad type and nearly the same wire. The I/O
+supply pair of the east edge sits beside the transmit pads, which switch
+30 mA into 10 pF.
 
 
-2 Board rules
+2 Clocks
+========
+
+2.1 Clock Inputs
+----------------
+
+The clocks that the board must supply are listed below. Every clock was
+timed with a 50% duty cycle, and no other duty cycle was timed.
+
+===========  ===============  ===========================================
+Port         Frequency        Source
+===========  ===============  ===========================================
+core_clk     87.5 MHz         Board reference
+rxN_clk      10.9375 MHz      Deserializer, from the same reference, any
+                              phase
+ring_clk     25 MHz or less   Host, free-running, asynchronous
+===========  ===============  ===========================================
+
+The lane clocks have exactly one eighth of the core clock's average
+frequency, because they are derived from the same reference, and they are
+asynchronous to it in phase (Interface, section 1.1). ``ring_clk`` must run
+for the register ring to work, also while no frame is sent, because the
+responses cross back on it. In scan mode the tester drives all six clock
+pads from one 20 MHz source (section 6).
+
+2.2 Lane Clock Phase and Wander
+-------------------------------
+
+The phase of each lane clock is arbitrary and wanders slowly (Interface,
+section 1.1). The Interface sets no limit on the wander itself. The wander
+is part of the lane delay, so every lane must stay inside the lane delay rule
+of section 4 with its wander included, and the default release offset then
+holds every marker in the window (Interface, section 3.9).
+
+The testbench draws the lane clocks as follows (Top-Level Testbench,
+section 1). Each run starts every lane at a random delay of 0.5 to 30.5
+core cycles, not a whole number of cycles, and some runs then set their own.
+On top of it the lane wanders 0.3 core cycles (3.4 ns) either side in a sine
+of 40 us period with a random phase for each lane, or 0.2 core cycles in the
+``late_marker`` run. Each
+half-word changes 3.0 to 20.5 ns after its lane clock edge. The long retrain
+run at commit b9ec660 (section 11) covered lane delays of 0.40 to 30.60 core
+cycles with this wander.
+
+2.3 Forwarded Transmit Clock
+----------------------------
+
+``tx_clk`` is the core clock (TXCLK), taken from a branch of the CORE_CLK
+tree beside the east pads and sent out through a ``sg13g2_IOPadOut30mA``
+pad, the same pad type and load as the transmit data. The receiver captures
+``tx_data`` and ``tx_frame`` on the rising edge of ``tx_clk`` after the
+launch, with 5.1 ns setup and 0.8 ns hold (Interface, section 1.2). At the
+pins every transition of ``tx_data`` and ``tx_frame`` must then land between
+0.85 ns and 5.99 ns after the TXCLK rising edge (Specification, section
+3.1).
+
+Sign-off of R11 puts the transitions inside that window. The setup slack
+of +0.759 ns at the slow corner (``tx_data[1]``) places the latest
+transition 5.23 ns after the edge, and the hold slack of +0.400 ns at the
+fast corner (``tx_data[2]``) places the earliest at 1.25 ns.
+
+Each transmit output carries a fixed chain of delay cells
+(``sg13g2_dlygate4sd3_1``, trimmed with ``sg13g2_dlygate4sd1_1``) between
+its launching flop and the pad driver, because into 10 pF a data pad falls
+faster than the clock pad rises at the fast corner. The flow places and
+sizes the chains after clock tree synthesis, timing one corner at a time.
+The chains of the R11 layout are listed below with their delays as that
+flow step reported them, before routing. The chain was not timed at the
+typical corner.
+
+==============  ======================  ==========  ==========
+Port            Chain and trim cells    Fast        Slow
+==============  ======================  ==========  ==========
+``tx_data[0]``  6 and 2                 1.61 ns     3.96 ns
+``tx_data[1]``  6 and 2                 1.61 ns     3.96 ns
+``tx_data[2]``  6 and 0                 1.48 ns     3.67 ns
+``tx_frame``    6 and 2                 1.60 ns     3.95 ns
+==============  ======================  ==========  ==========
+
+
+3 Reset and Release Window
+==========================
+
+The pad-to-pad delay is fixed from one reset to the next only when ``rst_n``
+is released at the right phase. The source launches its multiframes (32 lane
+words, 256 core cycles) at a fixed phase of the board reference, and the
+release of ``rst_n`` at the pin must fall inside the ``rst_n`` window, which
+is counted from the core clock edge at which the source launches a multiframe
+(Interface, sections 3.1 and 3.9). ``rst_n`` must be low for at least 200 ns
+with every clock running before the release. The link constants that set the
+release are listed below.
+
+==============================  ==========================================
+Constant                        Value
+==============================  ==========================================
+``rst_n`` window                5 ns to 9 ns after the launching core edge
+Multiframe                      32 lane words, 256 core cycles
+E0                              16
+Release window                  d = 3 to 42 core cycles
+Default release offset R        E0 + 38 = 54 (RELEASE_OFFSET reset value)
+==============================  ==========================================
+
+After a release inside the window, every later multiframe launch falls on
+the core clock edge that starts the cycle with F = 254. A lane with zero
+lane delay then shows its marker at P = E0, and lane delays of 0 to 31 core
+cycles put every marker at P = E0 to E0 + 31, with one cycle of
+synchronizer uncertainty either side. Every marker is in the window for R =
+E0 + 35 to E0 + 41, and the reset value of RELEASE_OFFSET is the centre of
+that range (Interface, section 3.9).
+
+The testbench releases ``rst_n`` 5.2 to 8.8 ns after the launching edge in
+its runs. Its ``rst`` run also releases it at 5.0 ns, at 9.0 ns and at one
+random point in each sixth of the window between, and every lock must keep R
+at 54 and the pad-to-pad delay at 115 core cycles (Top-Level Testbench,
+section 3). The run passed in R11 on the RTL and on both netlists. If the release moves against the launch, the marker positions move with
+it and the release offset must be set again.
+
+
+4 Board Rules
 =============
 
 The chip meets its timing and its deterministic latency only when the board
@@ -47,18 +249,22 @@ section 1.2.
    * - Item
      - Rule
    * - ``rst_n`` release
-     - Released at the pin inside the ``rst_n`` window after the core clock
-       edge at which the source launches a multiframe (Interface, section
-       3.1). Low for at least 200 ns with every clock running.
+     - Inside the ``rst_n`` window of section 3, after at least 200 ns low
+       with every clock running.
    * - Lane delay
      - 0 to 31 core cycles from the source's multiframe launch to the lane
        clock edge that carries word 0, for every lane, with 4 cycles added
        for a lane received in the other half-word alignment (Interface,
        section 3.9).
+   * - Lane data
+     - Change 3.0 ns at the earliest and 20.5 ns at the latest after each
+       edge of their lane clock.
    * - ``trigger``
      - High for at least 25 ns and low for at least 25 ns.
    * - Ring frames
-     - ``ring_load`` edges at least 49 RCLK cycles apart.
+     - ``ring_in`` and ``ring_load`` change 0 to 18 ns after a rising edge
+       of ``ring_clk``, and ``ring_load`` edges are at least 49 RCLK cycles
+       apart.
    * - Output load
      - 10 pF or less on every output.
    * - Input transition
@@ -67,41 +273,18 @@ section 1.2.
      - Tied low, or driven low, in functional operation.
 
 The source's multiframe launch must keep a fixed phase to the board reference
-that also drives ``core_clk``. If the release of ``rst_n`` moves against that
-launch, the marker positions move with it and the release offset must be set
-again.
+that also drives ``core_clk``.
 
 
-3 Clock sources
-===============
-
-The clocks the board must supply are listed below.
-
-===========  ===============  ================================================
-Port         Frequency        Source
-===========  ===============  ================================================
-core_clk     87.5 MHz         Board reference
-rxN_clk      10.9375 MHz      Deserializer, from the same reference, any phase
-ring_clk     25 MHz or less   Host, free-running, asynchronous
-===========  ===============  ================================================
-
-``tx_clk`` is the core clock forwarded through an output pad. The receiver
-of the transmit lane captures ``tx_data`` and ``tx_frame`` on its rising
-edge. ``ring_clk`` must run for the register ring to work, also while no
-frame is sent, because the responses cross back on it.
-
-In scan mode the tester drives all six clock pads from one 20 MHz source.
-
-
-4 Bring-up
+5 Bring-Up
 ==========
 
 After power-up the chip is brought into service in the order below. Each
 step is done over the register ring, with the register names of the
 Interface, section 5.
 
-1. Hold ``rst_n`` low with all clocks running, then release it at the phase
-   that the board rule gives. The first ring response is all zeros.
+1. Hold ``rst_n`` low with all clocks running, then release it inside the
+   window of section 3. The first ring response is all zeros.
 2. Let the source send training on all lanes. Wait until STATUS shows
    LANE_ALIGNED = 0xF and LINK_LOCKED = 1. The source may then change to
    data at a multiframe boundary.
@@ -120,63 +303,338 @@ delay is the same as before. A lane that reports BUFFER_ERROR must be
 retrained in this way before the link is used again.
 
 
-5 Hand-off views
-================
+6 Test Mode and Scan
+====================
 
-The views handed over are listed below. The Makefile builds them from a
-clean checkout under ``build/``, the layout with ``make gds`` and the views
-made from it with ``make views``. None of them is kept in the repository.
+The chip has full scan through four chains, from ``scan_in[i]`` to
+``scan_out[i]``. The SRAMs are not in the chains and their BIST is not used.
+The chains of the R11 layout are listed below (own, ``scripts/scan_shift.sh``).
+
+=======  =====  ===================
+Chain    Flops  Shift cycles
+=======  =====  ===================
+0        1,036  1,035
+1        1,036  1,036
+2        1,036  1,036
+3        1,036  1,036
+=======  =====  ===================
+
+Chain 0 starts on falling-edge flops and ends on rising-edge ones, so it
+returns the pattern one shift cycle before its flop count. Eight lockup
+latches (``scan_lockup_*``, ``sg13g2_dllrq_1``) sit where a chain changes
+clock domain. In R11 a functional simulation of the routed netlist without
+delays, shifting at 20 MHz, returned the pattern on all four chains over
+3,200 shift cycles with no error.
+
+A test uses the pins as listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 74
+
+   * - Pin
+     - Use
+   * - ``test_mode``
+     - 1 for the whole test. It bypasses the reset synchronizers, so
+       ``rst_n`` drives every flop's reset directly, and it enables the scan
+       outputs. ``scan_out`` stays low while ``test_mode`` is 0.
+   * - ``scan_en``
+     - 1 shifts the chains, and 0 captures. The clock gates are open while
+       ``scan_en`` is 1.
+   * - ``rst_n``
+     - 1 during shift.
+   * - Clocks
+     - All six clock pads from one source at 20 MHz (50 ns) or less.
+   * - ``scan_in[3:0]``
+     - Change 0 to 15 ns after the rising edge of the scan clock at the pins.
+   * - ``scan_out[3:0]``
+     - Valid from 15 ns before the next rising edge, with 0 ns hold after
+       it.
+
+The scan mode of the constraints times the shift alone, with ``scan_en``,
+``test_mode`` and ``rst_n`` held at 1. R11 signed it off with a setup slack
+of +7.98 ns at the slow corner and a hold slack of +0.052 ns at the fast
+corner. A capture cycle (``scan_en`` = 0 with ``test_mode`` = 1) is not timed
+as such. Its paths are the functional ones, which the functional mode times
+at 87.5 MHz with ``test_mode`` = 0.
+
+
+7 Power and IR Drop
+===================
+
+The power of R11 at the workload is listed below. Sign-off computed it at
+the typical corner (``typ_1p20V_25C``, 1.2 V and 25 C) in the functional
+mode, with the typical views of the cells, pads and SRAMs and the typical
+parasitics. The activity comes from the testbench's ``workload`` run (seed
+1), which sign-off simulated on the final netlist without cell delays and
+counted from 365,371 ns to 609,453 ns, the steady echo between the figures
+``echo_start_ns`` and ``echo_end_ns`` that the run prints. The activity file
+is ``build/signoff/cocoon_rts/activity/activity.tcl``. Glitch power is left
+out, because the simulation has no cell delays.
+
+=============================  ==========
+Part                           Power
+=============================  ==========
+Total                          59.99 mW
+Pads                           21.73 mW
+Sequential cells               14.37 mW
+SRAM macros                    12.03 mW
+Combinational cells            7.41 mW
+Clock tree                     4.46 mW
+Leakage (in the total)         0.009 mW
+=============================  ==========
+
+The static IR drop of R11 is listed below. Sign-off took the workload's
+power of the core, 38.3 mW from VDD at 1.2 V, with ideal supplies at the
+four VDD and the four VSS bond pad pins on TopMetal2. The pads' own current
+is left out, and IOVDD and IOVSS were not analysed, because they feed no
+logic cell or macro. The limit is 3% of 1.2 V, 36 mV, on each rail.
+
+=====  ===============  ===============
+Rail   Worst drop       Mean drop
+=====  ===============  ===============
+VDD    3.90 mV (0.33%)  3.08 mV
+VSS    3.43 mV (0.29%)  2.62 mV
+=====  ===============  ===============
+
+On the currents of the same analysis the supply grid carries at most 33.7%
+(VDD) and 20.8% (VSS) of the DC current density limits of the technology
+LEF (own, ``scripts/check_em.py``, R11). No power figure was made at the
+slow or the fast corner.
+
+
+8 GDS
+=====
+
+The GDS is ``build/final/cocoon_rts.gds``, written by ``make gds`` (part of
+``make layout``). Its one top cell is ``cocoon_rts``, with a database unit
+of 1 nm. The die measures 2,480 um by 2,192 um with its origin at the
+lower-left corner, and the seal ring's boundary lies on the die outline.
+Signals are routed on Metal2 to Metal5, and R11 has no signal wire on
+Metal1, TopMetal1 or TopMetal2. The layers above Metal5 are used as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Layer
+     - Use
+   * - TopMetal1
+     - Vertical power grid stripes, 4 um wide at a pitch of 75.6 um, the
+       vertical sides of the core ring, 10 um wide with 4 um spacing, the
+       bond pads and the seal ring. Fill of 6 um squares, 18,317 in R11.
+   * - TopMetal2
+     - Horizontal power grid stripes, 4 um wide at a pitch of 75.6 um, the
+       horizontal sides of the core ring, the bond pads with the supply
+       terminals and the seal ring. Fill of 6 um squares, 17,650 in R11.
+   * - TopVia1, TopVia2
+     - Power grid, core ring, bond pads and seal ring
+   * - Passiv
+     - Openings over the 54 bond pads, and a ring along the seal ring
+   * - dfpad
+     - The 54 bond pads
+
+The GDS of R11 passed the sign-off checks ``drc`` (the kit's KLayout deck of
+863 rules with density, no marker outside the kit's cells) and ``lvs``
+(119,358 instances, 33,323 nets and 42 ports compared, no open or short).
+Both treat the kit's I/O cells, fillers, corner cells, bond pads and SRAMs
+as black boxes. The 677 DRC markers inside them, where a bond pad meets its
+I/O cell, are not counted.
+
+
+9 Hand-Off Views
+================
+
+``make views``, run after ``make signoff``, writes the views below into
+``build/views/`` together with ``MANIFEST``, which holds the hash of the
+final DEF, the sign-off verdict and a hash of every view. It fails when
+sign-off's parasitics or report are missing, or when the report is of
+another final DEF. The views of release 1.0 were made from the R11 layout.
+None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
 
    * - View
-     - Contents and place
-   * - GDS
-     - Full chip with pad ring, seal ring and fill,
-       ``build/final/cocoon_rts.gds``
-   * - DEF
-     - Final layout, ``build/final/cocoon_rts.def``
-   * - LEF
-     - Abstract of the chip, ``build/views/``
-   * - Liberty
-     - One file per corner (slow, typical, fast), ``build/views/``
-   * - Netlist
-     - Final gate-level Verilog with pads and scan, ``build/views/``
-   * - SPEF
-     - Extracted parasitics of the final layout, ``build/views/``
-   * - SDC
-     - One file per mode (``func``, ``scan``), ``build/views/``. The
-       sources are in ``constraints/``.
+     - Corner or mode
+     - Made from
+   * - ``cocoon_rts.v``
+     - all
+     - The routed netlist without supply pins, with pads, bond pads and
+       scan, written from the final database.
+   * - ``cocoon_rts_power.v``
+     - all
+     - The same netlist with the supply pins (VDD, VSS, IOVDD, IOVSS).
+   * - ``cocoon_rts.lef``
+     - all
+     - Abstract of the die, 2,480 um by 2,192 um, with the 38 signal pins
+       on the pads' Metal5 pins and the four supplies on their bond pads
+       (TopMetal2), written from the final database.
+   * - ``cocoon_rts_func.sdc``
+     - ``func``
+     - The functional constraints as the layout was timed after the clock
+       tree, with propagated clocks.
+   * - ``cocoon_rts_scan.sdc``
+     - ``scan``
+     - The scan shift constraints, written in the same way.
+   * - ``cocoon_rts_<corner>.spef``
+     - each corner
+     - A copy of sign-off's extraction of that corner
+       (``build/signoff/cocoon_rts/parasitics/<corner>.spef``).
+   * - ``cocoon_rts_<corner>.lib``
+     - each corner, ``func``
+     - A timing model written in a session that holds only that corner's
+       Liberty of cells, pads and SRAMs and that corner's SPEF view, with
+       the functional constraints.
+   * - GDS and DEF
+     - all
+     - ``build/final/cocoon_rts.gds`` (section 8) and
+       ``build/final/cocoon_rts.def``.
    * - Gray bus report
-     - Bit-to-bit skew and launch-to-capture delay of every Gray pointer
-       bus at both corners
+     - slow, fast
+     - ``doc/gray_skew_report.rst`` (section 10).
    * - Retrain simulation
-     - The testbench's retrain run, which shows the pad-to-pad delay
-       identical across retrains
+     - RTL, netlists
+     - The testbench's retrain run (section 11).
 
-The fast-corner Liberty and timing pair -40 C cells with the SRAMs' -55 C
-views, which are the only fast views the PDK has.
+The three corners take the kit's views below. The SRAMs have a fast view
+only at 1.32 V and -55 C, so the fast corner pairs -40 C cells and pads with
+-55 C macros (Specification, section 2).
+
+===================  ===================  ========================  ===================
+Corner               Cells                Pads                      SRAMs
+===================  ===================  ========================  ===================
+``slow_1p08V_125C``  ``slow_1p08V_125C``  ``slow_1p08V_3p0V_125C``  ``slow_1p08V_125C``
+``typ_1p20V_25C``    ``typ_1p20V_25C``    ``typ_1p2V_3p3V_25C``     ``typ_1p20V_25C``
+``fast_1p32V_m40C``  ``fast_1p32V_m40C``  ``fast_1p32V_3p6V_m40C``  ``fast_1p32V_m55C``
+===================  ===================  ========================  ===================
+
+Sign-off extracts the layout once with the kit's nominal rules and writes
+each corner's SPEF with its capacitance unit scaled. The slow SPEF states
+``*C_UNIT 1.12 PF``, the typical one ``1 PF`` and the fast one ``0.88 PF``,
+so a reader must apply the unit to see the corner. The 38 signal port nets
+carry no parasitics, because a port joins its pad inside the pad cell.
+
+The timing model leaves out path exceptions given with ``-through`` or
+``-to``, so it can be tighter than sign-off's timing. Its voltage map gives
+IOVDD the core voltage of its corner.
+
+These figures rest on the SRAMs' -55 C fast view: the fast Liberty view, the
+fast-corner slack of R11 (hold +0.052 ns in both modes, and the transmit hold
+slack of +0.400 ns behind the earliest transition of section 2.3), the
+fast-corner delays of the transmit delay chains, and the fast rows of the
+Gray bus report. The SPEF views, the power and the IR drop do not.
 
 
-6 Test mode and scan
-====================
+10 Gray Pointer Bus Report
+==========================
 
-The chip has full scan through four chains of 1,250 flops or fewer, from
-``scan_in[i]`` to ``scan_out[i]``. The SRAMs are not in the chains and their
-BIST is not used. A test uses the pins as follows:
+``doc/gray_skew_report.rst`` is generated by ``make gray-report``, which
+``make signoff`` runs last. It holds one row for each of the 8 Gray pointer
+buses (the write pointer from lane to core and the read pointer from core to
+lane, for each of the four lanes) at each of 2 corners, slow and fast, 16
+rows in all. A row gives the worst bit, which is the latest delay from the
+launching register's clock pin to the D pin of the first synchronizer stage,
+and the skew over the four bits and both transitions, each with its limit
+(8.0 ns and 1.5 ns) and margin. The delays come from the own check
+``scripts/gray_skew.tcl`` on sign-off's SPEF of each corner.
 
-* ``test_mode`` = 1 for the whole test. It bypasses the reset synchronizers,
-  so ``rst_n`` drives every flop's reset directly, and it enables the scan
-  outputs.
-* ``scan_en`` = 1 shifts the chains, and ``scan_en`` = 0 captures. The clock
-  gates are open while ``scan_en`` is 1.
-* ``rst_n`` = 1 during shift.
-* Inputs may change up to 15 ns after a scan clock edge at the pins, and
-  outputs are valid from 15 ns before the next edge, with the clock at
-  20 MHz or less.
+In R11 the worst bit is 0.445 ns and the worst skew 0.117 ns at the slow
+corner, and 0.179 ns and 0.043 ns at the fast corner. The report's source
+line names the checkout at the time it was written, which for R11 was commit
+1d7f5aa with uncommitted changes. The layout is that of commit e6778f7, and
+the changes between the two touch no input of the layout.
 
-``scan_out`` stays low while ``test_mode`` is 0. The chains' exact lengths
-and their order are set when the chains are stitched after placement, and
-each run's figures are in runs/.
+
+11 Retrain Simulation
+=====================
+
+The retrain simulation shows that the pad-to-pad delay stays the same across
+lane retrains. It is the testbench's ``retrain`` run, which
+``tests/run_bench.sh`` runs with every other entry of the bench, on seeds 1
+and 2. A single run is repeated with ``build/tb/obj/cocoon_tb +test=retrain
++seed=N +period_ns=11.4286``, and ``+retrains=N`` sets the number of
+retrains (7 by default). ``make retrain-long`` runs 1,000 retrains on each
+of 16 seeds, 16,000 in all (Top-Level Testbench, section 4.1).
+
+Each retrain takes single lanes, sets of lanes or all four (every third
+retrain, from the first on), after moving their lane delays to new random
+values of 0.40 to 30.60 core cycles. Every second retrain also inverts the
+clocks of the retrained lanes. An inverted clock adds half a lane period (4
+core cycles) to the lane delay, and the drawn values count it. The lanes
+wander as in section 2.2, each with a random wander phase, and each run also
+draws the ring clock's period (39.9 to 40.1 ns) and phase and releases
+``rst_n`` 5.2 to 8.8 ns after the launching edge. An impulse through a
+one-bin profile measures the pad-to-pad delay after the first lock and after
+every retrain, and the run fails on any spread.
+
+The figures of the retrain simulation are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Figure
+     - Bench, R11
+     - Long run at commit b9ec660
+   * - Retrains
+     - 7 on each of 2 seeds
+     - 16,000 over 16 seeds, 8,000 of them inverting
+   * - Locks measured
+     - 16
+     - 16,016
+   * - Pad-to-pad delay
+     - 115 core cycles
+     - 115 core cycles at every lock
+   * - Spread
+     - 0
+     - 0
+   * - Design simulated
+     - RTL, synthesized and final netlists
+     - RTL only, the same as in release 1.0
+
+Sign-off runs every entry of the bench on the RTL (check ``bench``) and on
+the synthesized and the final netlist (check ``gatesim``), each netlist from
+three random starts and from all ones, with cells taken from Liberty without
+delay. The figures of 115 cycles and a spread of 0 are those of the RTL runs.
+On the netlists the runs pass, and a run fails when the spread differs from
+0 (``retrain``) or a lock gives other than 115 cycles (``rst``). In R11 both
+checks passed on every run.
+
+
+12 Known Limits
+===============
+
+The open weaknesses of release 1.0 are listed below. None of them fails a
+check.
+
+* The fast corner pairs -40 C cells and pads with the SRAMs' -55 C views,
+  the only fast views that the kit has (section 9).
+* The transmit delay chains are 1.48 to 1.61 ns at the fast corner and 3.67
+  to 3.96 ns at the slow one (section 2.3), longer than the plan's estimate
+  of about 1.3 ns and 2.9 ns (Specification, section 3.1).
+* Four mutants survive that the testbench notes argue are equivalent at the
+  pins, by reasoning, because the sign-off's proof proved none of them
+  (Top-Level Testbench, section 6). R11 caught 28 of 30 mutants over all
+  modules and 18 of 20 in control logic. The ``ebuf_read.v`` line 111
+  mutant is caught by the ``late_marker`` run.
+
+The points below were not checked, or were checked in part.
+
+* The verdict of R11 is FAIL on its ``record`` check alone, which compares
+  the run's figures with those recorded from R10. Cell area (545,797 um2
+  against 529,065 um2), wire length (2.20 m against 2.70 m) and excepted
+  endpoints (548 against 550) moved by more than 2%. The 29 other checks
+  passed, and four had nothing to judge.
+* DRC and LVS take the kit's I/O cells, SRAMs and bond pads as black boxes,
+  and sign-off's antenna check skips the inputs of the bond pads and the
+  output pads, whose LEF gives no gate area.
+* Power is known at the typical corner only and leaves glitch power out. The
+  IR drop leaves the pads' own current out and does not analyse IOVDD and
+  IOVSS.
+* Only the 50% duty cycle of the clocks was timed, and the scan capture
+  cycle is not timed as such (section 6).
+* The Liberty views leave out exceptions with ``-through`` or ``-to``
+  (section 9).
