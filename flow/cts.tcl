@@ -245,6 +245,27 @@ foreach flop $tx_flops {
 }
 $tx_clock_pin connect $branch_net
 set_dont_touch [get_cells tx_clock_branch]
+
+# The tree's buffers that fed only the transmit flops now drive nothing, and
+# so may their parents.
+set removed_clock_buffers 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed_clock_buffers
+      set found 1
+    }
+  }
+}
+puts "cts: $removed_clock_buffers clock buffers without loads removed"
 join_regions
 detailed_placement
 
