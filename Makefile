@@ -18,7 +18,7 @@ export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
-.PHONY: checks checks-selftest checks-layout signoff gray-report retrain-long
+.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long
 all: place
 
 # ------------------------------------------------------------------------------
@@ -181,12 +181,21 @@ checks-layout: final
 
 # Rebuilds every stage that changed, then runs sign-off in full and the own
 # checks on its outputs.
+# SIGNOFF_FLAGS adds options of the sign-off command, such as --record for a
+# run whose figures are to be kept in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: layout
 	status=0
-	signoff run signoff/cocoon_rts.toml -j 10 || status=1
+	signoff run signoff/cocoon_rts.toml -j 10 $(SIGNOFF_FLAGS) || status=1
 	bash scripts/run_checks.sh --layout || status=1
 	$(MAKE) gray-report || status=1
 	exit $$status
+
+# The stricter antenna deck on the final GDS, outside make signoff because it
+# takes over 20 minutes
+antenna-strict: gds
+	python3 scripts/antenna_strict.py run $(FINAL_GDS) $(TOP) $(BUILD)/antenna_strict
 
 # The hand-off table of the Gray buses, from the own checks' reports of the
 # routed layout at both corners
