@@ -203,7 +203,7 @@ GRAY_REPORT := doc/gray_skew_report.rst
 
 gray-report:
 	commit=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
-	[ -z "$$(git status --porcelain --untracked-files=no 2>/dev/null | grep -v ' $(GRAY_REPORT)$$')" ] || commit="$$commit with uncommitted changes"
+	[ -z "$$(git status --porcelain --untracked-files=no 2>/dev/null | grep -v -e ' $(GRAY_REPORT)$$' -e ' runs/signoff.csv$$')" ] || commit="$$commit with uncommitted changes"
 	python3 scripts/gray_report.py --slow $(BUILD)/reports/gray_skew_slow.rpt --fast $(BUILD)/reports/gray_skew_fast.rpt \
 	  --source "routed layout of commit $$commit" --out $(GRAY_REPORT)
 
