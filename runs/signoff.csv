@@ -4,17 +4,17 @@ cocoon_rts,bench_echo_end_ns,609453
 cocoon_rts,bench_echo_start_ns,365371
 cocoon_rts,bench_latency_spread_cycles,0
 cocoon_rts,bench_pad_to_pad_cycles,115
-cocoon_rts,cell_area_um2,529065
+cocoon_rts,cell_area_um2,543852
 cocoon_rts,core_area_um2,2.52564e+06
 cocoon_rts,die_area_um2,5.43616e+06
-cocoon_rts,excepted_endpoints,550
+cocoon_rts,excepted_endpoints,548
 cocoon_rts,exceptions,36
-cocoon_rts,hold_slack_ns,0.053387
+cocoon_rts,hold_slack_ns,0.074233
 cocoon_rts,max_delays_ns,8
 cocoon_rts,multicycles,3
 cocoon_rts,period_ns,11.4286
-cocoon_rts,power_mw,60.2158
-cocoon_rts,setup_slack_ns,0.714416
+cocoon_rts,power_mw,59.9085
+cocoon_rts,setup_slack_ns,0.741847
 cocoon_rts,synth_cells,28877
-cocoon_rts,timed_endpoints,13786
-cocoon_rts,wire_length_um,2.69557e+06
+cocoon_rts,timed_endpoints,13785
+cocoon_rts,wire_length_um,2.20241e+06
