@@ -10,11 +10,19 @@ the test set and chip integration need for release 1.0. Ports, registers and
 behaviour are specified in the Cocoon-RTS Interface, and sizes, clocks and
 floorplan in the Cocoon-RTS Specification.
 
-Release 1.0 is the layout of run R11, built at commit e6778f7 and checked by
-a whole sign-off run. The earlier runs, R01 to R10, are described in the run
-records of the repository. Every figure below names the run that gave it,
-and figures marked "own" come from the project's own checks on the same
-layout.
+Release 1.0 is the layout of run R12, made at commit ceb8e35 by
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone. R12 ended in
+SIGNOFF PASS with 29 checks passed and five with nothing to judge (frozen,
+rebuilt, levels, faults and record, the last because the run wrote its
+figures to ``runs/signoff.csv``), and every own check passed on its layout.
+The release run R13, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh
+clone of the commit tagged v1.0, which holds the figures recorded by R12,
+rebuilds the same layout unchanged. The earlier runs, R01 to R11, are
+described in the run records of the repository. R11 turned the router's
+crosstalk cures back on, and R12 keeps its fixes and removes six clock
+buffers that drove nothing (commit 624b9a8). Every figure below names the
+run that gave it, and figures marked "own" come from the project's own
+checks on the same layout.
 
 
 1 Supplies and Pads
@@ -47,7 +55,7 @@ bond pad of 70 um by 70 um in front of it, on the die edge side. The table
 below lists every pad in its edge's order, north and south from west to east,
 east and west from south to north. The coordinates are those of the bond
 pad's centre, with the origin at the lower-left corner of the die, taken from
-the final layout of R11. Input pads are ``sg13g2_IOPadIn``, and the drive is
+the final layout of R12. Input pads are ``sg13g2_IOPadIn``, and the drive is
 given for the output pads.
 
 =====  ===  =====================  ===============  =======================  =====  ======  ======
@@ -173,17 +181,17 @@ pins every transition of ``tx_data`` and ``tx_frame`` must then land between
 0.85 ns and 5.99 ns after the TXCLK rising edge (Specification, section
 3.1).
 
-Sign-off of R11 puts the transitions inside that window. The setup slack
-of +0.759 ns at the slow corner (``tx_data[1]``) places the latest
-transition 5.23 ns after the edge, and the hold slack of +0.400 ns at the
-fast corner (``tx_data[2]``) places the earliest at 1.25 ns.
+Sign-off of R12 puts the transitions inside that window. The setup slack
+of +0.742 ns at the slow corner (``tx_data[2]``) places the latest
+transition 5.24 ns after the edge, and the hold slack of +0.423 ns at the
+fast corner (``tx_data[2]``) places the earliest at 1.27 ns.
 
 Each transmit output carries a fixed chain of delay cells
 (``sg13g2_dlygate4sd3_1``, trimmed with ``sg13g2_dlygate4sd1_1``) between
 its launching flop and the pad driver, because into 10 pF a data pad falls
 faster than the clock pad rises at the fast corner. The flow places and
 sizes the chains after clock tree synthesis, timing one corner at a time.
-The chains of the R11 layout are listed below with their delays as that
+The chains of the R12 layout are listed below with their delays as that
 flow step reported them, before routing. The chain was not timed at the
 typical corner.
 
@@ -231,8 +239,9 @@ The testbench releases ``rst_n`` 5.2 to 8.8 ns after the launching edge in
 its runs. Its ``rst`` run also releases it at 5.0 ns, at 9.0 ns and at one
 random point in each sixth of the window between, and every lock must keep R
 at 54 and the pad-to-pad delay at 115 core cycles (Top-Level Testbench,
-section 3). The run passed in R11 on the RTL and on both netlists. If the release moves against the launch, the marker positions move with
-it and the release offset must be set again.
+section 3). The run passed in R12 on the RTL and on both netlists. If the
+release moves against the launch, the marker positions move with it and the
+release offset must be set again.
 
 
 4 Board Rules
@@ -308,7 +317,7 @@ retrained in this way before the link is used again.
 
 The chip has full scan through four chains, from ``scan_in[i]`` to
 ``scan_out[i]``. The SRAMs are not in the chains and their BIST is not used.
-The chains of the R11 layout are listed below (own, ``scripts/scan_shift.sh``).
+The chains of the R12 layout are listed below (own, ``scripts/scan_shift.sh``).
 
 =======  =====  ===================
 Chain    Flops  Shift cycles
@@ -322,7 +331,7 @@ Chain    Flops  Shift cycles
 Chain 0 starts on falling-edge flops and ends on rising-edge ones, so it
 returns the pattern one shift cycle before its flop count. Eight lockup
 latches (``scan_lockup_*``, ``sg13g2_dllrq_1``) sit where a chain changes
-clock domain. In R11 a functional simulation of the routed netlist without
+clock domain. In R12 a functional simulation of the routed netlist without
 delays, shifting at 20 MHz, returned the pattern on all four chains over
 3,200 shift cycles with no error.
 
@@ -352,8 +361,8 @@ A test uses the pins as listed below.
        it.
 
 The scan mode of the constraints times the shift alone, with ``scan_en``,
-``test_mode`` and ``rst_n`` held at 1. R11 signed it off with a setup slack
-of +7.98 ns at the slow corner and a hold slack of +0.052 ns at the fast
+``test_mode`` and ``rst_n`` held at 1. R12 signed it off with a setup slack
+of +7.96 ns at the slow corner and a hold slack of +0.074 ns at the fast
 corner. A capture cycle (``scan_en`` = 0 with ``test_mode`` = 1) is not timed
 as such. Its paths are the functional ones, which the functional mode times
 at 87.5 MHz with ``test_mode`` = 0.
@@ -362,7 +371,7 @@ at 87.5 MHz with ``test_mode`` = 0.
 7 Power and IR Drop
 ===================
 
-The power of R11 at the workload is listed below. Sign-off computed it at
+The power of R12 at the workload is listed below. Sign-off computed it at
 the typical corner (``typ_1p20V_25C``, 1.2 V and 25 C) in the functional
 mode, with the typical views of the cells, pads and SRAMs and the typical
 parasitics. The activity comes from the testbench's ``workload`` run (seed
@@ -375,17 +384,17 @@ out, because the simulation has no cell delays.
 =============================  ==========
 Part                           Power
 =============================  ==========
-Total                          59.99 mW
+Total                          59.91 mW
 Pads                           21.73 mW
-Sequential cells               14.37 mW
+Sequential cells               14.41 mW
 SRAM macros                    12.03 mW
-Combinational cells            7.41 mW
-Clock tree                     4.46 mW
+Combinational cells            7.31 mW
+Clock tree                     4.44 mW
 Leakage (in the total)         0.009 mW
 =============================  ==========
 
-The static IR drop of R11 is listed below. Sign-off took the workload's
-power of the core, 38.3 mW from VDD at 1.2 V, with ideal supplies at the
+The static IR drop of R12 is listed below. Sign-off took the workload's
+power of the core, 38.2 mW from VDD at 1.2 V, with ideal supplies at the
 four VDD and the four VSS bond pad pins on TopMetal2. The pads' own current
 is left out, and IOVDD and IOVSS were not analysed, because they feed no
 logic cell or macro. The limit is 3% of 1.2 V, 36 mV, on each rail.
@@ -393,13 +402,13 @@ logic cell or macro. The limit is 3% of 1.2 V, 36 mV, on each rail.
 =====  ===============  ===============
 Rail   Worst drop       Mean drop
 =====  ===============  ===============
-VDD    3.90 mV (0.33%)  3.08 mV
-VSS    3.43 mV (0.29%)  2.62 mV
+VDD    3.89 mV (0.32%)  3.07 mV
+VSS    3.42 mV (0.28%)  2.61 mV
 =====  ===============  ===============
 
 On the currents of the same analysis the supply grid carries at most 33.7%
 (VDD) and 20.8% (VSS) of the DC current density limits of the technology
-LEF (own, ``scripts/check_em.py``, R11). No power figure was made at the
+LEF (own, ``scripts/check_em.py``, R12). No power figure was made at the
 slow or the fast corner.
 
 
@@ -410,7 +419,7 @@ The GDS is ``build/final/cocoon_rts.gds``, written by ``make gds`` (part of
 ``make layout``). Its one top cell is ``cocoon_rts``, with a database unit
 of 1 nm. The die measures 2,480 um by 2,192 um with its origin at the
 lower-left corner, and the seal ring's boundary lies on the die outline.
-Signals are routed on Metal2 to Metal5, and R11 has no signal wire on
+Signals are routed on Metal2 to Metal5, and R12 has no signal wire on
 Metal1, TopMetal1 or TopMetal2. The layers above Metal5 are used as listed
 below.
 
@@ -423,11 +432,11 @@ below.
    * - TopMetal1
      - Vertical power grid stripes, 4 um wide at a pitch of 75.6 um, the
        vertical sides of the core ring, 10 um wide with 4 um spacing, the
-       bond pads and the seal ring. Fill of 6 um squares, 18,317 in R11.
+       bond pads and the seal ring. Fill of 6 um squares, 18,317 in R12.
    * - TopMetal2
      - Horizontal power grid stripes, 4 um wide at a pitch of 75.6 um, the
        horizontal sides of the core ring, the bond pads with the supply
-       terminals and the seal ring. Fill of 6 um squares, 17,650 in R11.
+       terminals and the seal ring. Fill of 6 um squares, 17,650 in R12.
    * - TopVia1, TopVia2
      - Power grid, core ring, bond pads and seal ring
    * - Passiv
@@ -435,9 +444,10 @@ below.
    * - dfpad
      - The 54 bond pads
 
-The GDS of R11 passed the sign-off checks ``drc`` (the kit's KLayout deck of
-863 rules with density, no marker outside the kit's cells) and ``lvs``
-(119,358 instances, 33,323 nets and 42 ports compared, no open or short).
+The GDS of R12 passed the sign-off checks ``drc`` (3 of 3 items, with the
+kit's KLayout deck of 863 rules with density and no marker outside the
+kit's cells) and ``lvs`` (119,161 instances, 33,039 nets and 42 ports
+compared, no open or short).
 Both treat the kit's I/O cells, fillers, corner cells, bond pads and SRAMs
 as black boxes. The 677 DRC markers inside them, where a bond pad meets its
 I/O cell, are not counted.
@@ -450,7 +460,8 @@ I/O cell, are not counted.
 ``build/views/`` together with ``MANIFEST``, which holds the hash of the
 final DEF, the sign-off verdict and a hash of every view. It fails when
 sign-off's parasitics or report are missing, or when the report is of
-another final DEF. The views of release 1.0 were made from the R11 layout.
+another final DEF. The views of release 1.0 were made from the R12 layout,
+and their ``MANIFEST`` names commit ceb8e35 and the sign-off verdict PASS.
 None of them is kept in the repository.
 
 .. list-table::
@@ -522,8 +533,8 @@ The timing model leaves out path exceptions given with ``-through`` or
 IOVDD the core voltage of its corner.
 
 These figures rest on the SRAMs' -55 C fast view: the fast Liberty view, the
-fast-corner slack of R11 (hold +0.052 ns in both modes, and the transmit hold
-slack of +0.400 ns behind the earliest transition of section 2.3), the
+fast-corner slack of R12 (hold +0.074 ns in both modes, and the transmit hold
+slack of +0.423 ns behind the earliest transition of section 2.3), the
 fast-corner delays of the transmit delay chains, and the fast rows of the
 Gray bus report. The SPEF views, the power and the IR drop do not.
 
@@ -541,11 +552,9 @@ and the skew over the four bits and both transitions, each with its limit
 (8.0 ns and 1.5 ns) and margin. The delays come from the own check
 ``scripts/gray_skew.tcl`` on sign-off's SPEF of each corner.
 
-In R11 the worst bit is 0.445 ns and the worst skew 0.117 ns at the slow
-corner, and 0.179 ns and 0.043 ns at the fast corner. The report's source
-line names the checkout at the time it was written, which for R11 was commit
-1d7f5aa with uncommitted changes. The layout is that of commit e6778f7, and
-the changes between the two touch no input of the layout.
+In R12 the worst bit is 0.455 ns and the worst skew 0.122 ns at the slow
+corner, and 0.183 ns and 0.044 ns at the fast corner. The report's source
+line names the routed layout of commit ceb8e35, which is the R12 layout.
 
 
 11 Retrain Simulation
@@ -577,7 +586,7 @@ The figures of the retrain simulation are listed below.
    :widths: 36 32 32
 
    * - Figure
-     - Bench, R11
+     - Bench, R12
      - Long run at commit b9ec660
    * - Retrains
      - 7 on each of 2 seeds
@@ -600,7 +609,7 @@ the synthesized and the final netlist (check ``gatesim``), each netlist from
 three random starts and from all ones, with cells taken from Liberty without
 delay. The figures of 115 cycles and a spread of 0 are those of the RTL runs.
 On the netlists the runs pass, and a run fails when the spread differs from
-0 (``retrain``) or a lock gives other than 115 cycles (``rst``). In R11 both
+0 (``retrain``) or a lock gives other than 115 cycles (``rst``). In R12 both
 checks passed on every run.
 
 
@@ -610,24 +619,34 @@ checks passed on every run.
 The open weaknesses of release 1.0 are listed below. None of them fails a
 check.
 
+* Two nets of the core reset tree, where a branch crosses a macro row,
+  remain on the router's list of nets ahead of reset pins that switching
+  neighbours could flip, at 0.68 of the supply after the routed repair of
+  R12. No cure of the router reaches them, because the tree is closed to its
+  buffers (``runs/r11_crosstalk_cures.rst``).
+* Four mutants survive that the testbench notes argue are equivalent at the
+  pins, by reasoning alone, because the sign-off's proof proved none of them
+  (Top-Level Testbench, section 6). R12 caught 28 of 30 mutants over all
+  modules and 18 of 20 in control logic. The ``ebuf_read.v`` line 111
+  mutant is caught by the ``late_marker`` run.
 * The fast corner pairs -40 C cells and pads with the SRAMs' -55 C views,
-  the only fast views that the kit has (section 9).
+  the only fast views that the kit has (section 9). In R12, 23 hold
+  endpoints in each mode lie within 0.1 ns of their limit at the fast
+  corner. 18 of them are SRAM inputs, whose timing rests on those views, and
+  5 are scan inputs of flops (``SCD`` pins).
 * The transmit delay chains are 1.48 to 1.61 ns at the fast corner and 3.67
   to 3.96 ns at the slow one (section 2.3), longer than the plan's estimate
   of about 1.3 ns and 2.9 ns (Specification, section 3.1).
-* Four mutants survive that the testbench notes argue are equivalent at the
-  pins, by reasoning, because the sign-off's proof proved none of them
-  (Top-Level Testbench, section 6). R11 caught 28 of 30 mutants over all
-  modules and 18 of 20 in control logic. The ``ebuf_read.v`` line 111
-  mutant is caught by the ``late_marker`` run.
+* The ``late_marker`` run reaches both edges of the release window with lane
+  delays of 1.5 to 40.5 cycles, so its longest lane lies beyond the 31
+  cycles of the board rule (section 4, Top-Level Testbench, section 3).
+* The core-side occupancy error is one event for each excursion, and an
+  excursion already under way when the link locks is not reported again and
+  does not end that lock (Interface, section 3.3). The Interface states it
+  as the design behaves, and the ``late_marker`` run checks it.
 
 The points below were not checked, or were checked in part.
 
-* The verdict of R11 is FAIL on its ``record`` check alone, which compares
-  the run's figures with those recorded from R10. Cell area (545,797 um2
-  against 529,065 um2), wire length (2.20 m against 2.70 m) and excepted
-  endpoints (548 against 550) moved by more than 2%. The 29 other checks
-  passed, and four had nothing to judge.
 * DRC and LVS take the kit's I/O cells, SRAMs and bond pads as black boxes,
   and sign-off's antenna check skips the inputs of the bond pads and the
   output pads, whose LEF gives no gate area.
