@@ -9,8 +9,7 @@ Runs
 Each run that decided something has a short record in this folder. The
 table lists them with the stage each reached and its main figures. Setup and
 hold slack are the flow's own at the slow corner (setup) and the fast corner
-(hold), in the functional mode, for R01 to R04, and sign-off's for R05 and
-R07.
+(hold), in the functional mode, for R01 to R04, and sign-off's from R05 on.
 
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 Run     NE     Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow    DRC    Area
@@ -25,6 +24,8 @@ R07     4      sign-off         -1.252    -4.768    +0.066     --          0    
 R08     4      sign-off         passes    0         passes     --          --     see R08
 R09     4      routed repair    +0.714    0         +0.053     --          --     22 cells changed
 R10     4      sign-off, PASS   +0.714    0         +0.053     --          0      32,405 cells
+R11     4      sign-off         +0.759    0         +0.052     --          0      33,066 cells
+R12     4      sign-off, PASS   +0.742    0         +0.074     --          0      32,783 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -44,8 +45,13 @@ Records:
 * ``r08_third_signoff.rst``: third run, the router's crosstalk buffering
   turned off, setup met, eight pins over electrical limits.
 * ``r09_routed_repair.rst``: the repair stage on the routed database.
-* ``r10_final_signoff.rst``: the whole sign-off run that the README's figures
-  come from.
+* ``r10_final_signoff.rst``: the first whole sign-off run that passed, with
+  the router's crosstalk cures off.
+* ``r11_crosstalk_cures.rst``: the crosstalk cures on again, the link's gates
+  kept in the north band and planned reset trees, with the attempts at global
+  route and a whole sign-off run that failed only on the record of R10.
+* ``r12_closing_signoff.rst``: the closing run from a clean checkout, which
+  recorded ``runs/signoff.csv``, with the worst paths of every clock.
 
 The layout picture ``layout.png`` is drawn from the last routed layout by
 ``make routed-picture``.
