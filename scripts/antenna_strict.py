@@ -97,7 +97,11 @@ def main():
         return
     if len(sys.argv) != 5 or sys.argv[1] != "run":
         fail("usage: antenna_strict.py run GDS TOP OUT_DIR | judge REPORT")
+    # The deck takes a relative path from the GDS's folder, so every path
+    # goes to it whole.
     gds, top, out_dir = sys.argv[2:]
+    gds = os.path.abspath(gds)
+    out_dir = os.path.abspath(out_dir)
     if not os.path.isfile(gds):
         fail(f"missing GDS {gds}")
     os.makedirs(out_dir, exist_ok=True)
