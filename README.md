@@ -11,63 +11,82 @@ ring. The link has deterministic latency across retrains.
 
 <img src="runs/layout.png" width="420" alt="Routed layout of cocoon_rts">
 
-The last whole sign-off run, R10 (flow at commit ebcdb04, RTL freeze at
-d099e23), ended in **SIGNOFF PASS** with nothing on the pending list, and the
-project's own checks on the same layout passed. `runs/` has the record of
-every deciding run, and `runs/signoff.csv` the recorded figures.
+This is release 1.0, tagged `v1.0`. Its figures come from the closing run
+R12: `make signoff` from a fresh clone of commit ceb8e35, which ended in
+**SIGNOFF PASS** with nothing on the pending list and recorded
+`runs/signoff.csv`, and the project's own checks on the same layout, which
+all passed. The release run R13 repeats the whole sign-off on the tagged
+commit against that record. `runs/` has the record of every deciding run.
 
 ## Targets
 
 The table gives each target of the specification with the figure measured on
-the current layout and the run that gave it. Timing is sign-off's, with
-extracted parasitics and 5% on-chip variation. Figures marked "own" come from
-the project's scripts (`scripts/run_checks.sh --layout`) on the same layout.
+the layout of R12. Timing is sign-off's, with extracted parasitics and 5%
+on-chip variation. Figures marked "own" come from the project's scripts
+(`scripts/run_checks.sh --layout`) on the same layout.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), 5% OCV | 87.5 MHz | setup slack +0.714 ns (func), +7.728 ns (scan) | sign-off slack, R10 |
-| Hold at the slow and fast corners | 0 ns or more | +0.053 ns (fast), +0.311 ns (slow) | sign-off slack, R10 |
-| CORE_CLK insertion from the pad | 3.5 ns or less | 2.141 ns | own, `scripts/clock_report.tcl`, R10 |
-| CORE_CLK skew | 0.6 ns or less | 0.291 ns | own, R10 |
-| RXCLK0 to 3 insertion | 3.5 ns or less | 2.242 ns worst (falling-edge flops), 1.095 ns (rising) | own, R10 |
-| RXCLK0 to 3 skew | 0.5 ns or less | 0.170 ns worst | own, R10 |
-| RCLK skew | 0.8 ns or less | 0.118 ns | own, R10 |
-| Gray pointer buses, bit-to-bit skew | 1.5 ns or less | 0.605 ns (slow), 0.144 ns (fast) | own, `scripts/gray_skew.tcl`, R10 |
-| Gray pointer buses, each bit launch to capture | 8.0 ns or less | 1.202 ns (slow), 0.375 ns (fast) | own, R10 |
+| Core clock at the slow corner (1.08 V, 125 C), 5% OCV | 87.5 MHz | setup slack +0.742 ns (func), +7.964 ns (scan) | sign-off slack |
+| Hold at the slow and fast corners | 0 ns or more | +0.074 ns (fast), +0.252 ns (slow) | sign-off slack |
+| CORE_CLK insertion from the pad | 3.5 ns or less | 2.309 ns | own, `scripts/clock_report.tcl` |
+| CORE_CLK skew | 0.6 ns or less | 0.503 ns | own |
+| RXCLK0 to 3 insertion | 3.5 ns or less | 2.198 ns worst (falling-edge flops), 1.083 ns (rising) | own |
+| RXCLK0 to 3 skew | 0.5 ns or less | 0.109 ns worst | own |
+| RCLK skew | 0.8 ns or less | 0.115 ns | own |
+| Gray pointer buses, bit-to-bit skew | 1.5 ns or less | 0.122 ns (slow), 0.044 ns (fast) | own, `doc/gray_skew_report.rst` |
+| Gray pointer buses, each bit launch to capture | 8.0 ns or less | 0.455 ns (slow), 0.183 ns (fast) | own, `doc/gray_skew_report.rst` |
 | Capture-memory read to TX pads | 40 core cycles or fewer | 32 | own, `scripts/latency_probe.sh` |
-| Static IR drop per rail | 3% or less | 0.36% (4.3 mV) | sign-off ir, R10 |
-| DC current density of the grid | technology LEF limits | VDD 45.5%, VSS 22.4% of the limit | own, `scripts/check_em.py`, R10 |
+| Static IR drop per rail | 3% or less | 0.32% (3.9 mV) | sign-off ir |
+| DC current density of the grid | technology LEF limits | VDD 33.7%, VSS 20.8% of the limit | own, `scripts/check_em.py` |
 | One echo sample every 8 core cycles | 8 | 8.0 | sign-off bench, workload run |
-| Pad-to-pad delay across retrains | identical | spread 0 cycles (115 cycles) | sign-off bench, retrain runs |
-| Port budgets, transmit window, crossings | as locked | met | sign-off slack, constrained, R10 |
-| Starting utilization | 52% | 52.0% (53.0% after routing) | flow, R10 |
-| Core aspect | 1.2:1 or less | 1.199 | flow, R10 |
-| Placed cells | about 32,000 | 32,405 | sign-off placement, R10 |
-| DRC and LVS | clean | clean | sign-off drc, lvs, R10 |
-| Scan chains | 4 of 1,250 flops or fewer | 4 of 1,036, shift simulation passes | own, `scripts/scan_shift.sh`, R10 |
+| Pad-to-pad delay across retrains | identical | spread 0 cycles (115 cycles); 16,000 retrains in `make retrain-long` | sign-off bench; `tb/README.rst` |
+| Port budgets, transmit window, crossings | as locked | met | sign-off slack, constrained, crossings |
+| Die outline at RTL freeze | 5,436,160 um2 | 5,436,160 um2 (2,480 x 2,192 um) | sign-off goals |
+| Starting utilization | 52% | 52.0% (53.6% after routing) | flow |
+| Core aspect | 1.2:1 or less | 1.199 | flow |
+| Placed cells | about 32,000 | 32,783 | sign-off placement |
+| DRC and LVS | clean | clean | sign-off drc, lvs |
+| Antennas, also with the stricter deck | no violation | none; stricter deck 0 markers over 31 rules | sign-off antenna; `make antenna-strict` on the R12 GDS |
+| Scan chains | 4 of 1,250 flops or fewer | 4 of 1,036, shift simulation passes | own, `scripts/scan_shift.sh` |
 
 ## Status
 
-RTL freeze starts at commit d099e23 (four engines). Every RTL change after it
-needs a reason from a report, a review finding or a failing test. The die
-outline that the pad table and 52% starting utilization give is 2,480 um by
-2,192 um, an area of 5,436,160 um2, around a core of 1,740 um by 1,451.52 um.
-
 Closed: the specification and interface documents, the reference model, the
-RTL, the testbench (twelve runs, coverage 99.4% of lines and 99.1% of
-branches, mutants 90%), constraints for both modes, the flow from synthesis to
-GDS with seal ring, fill and bond pads, the hand-off views (`make views`),
-and a whole sign-off run that passes.
+RTL (frozen at commit d099e23, four engines), the testbench (twelve runs,
+coverage 99.4% of lines and 99.1% of branches, mutants 93.3%), constraints for
+both modes, the flow from synthesis to GDS with seal ring, fill and bond
+pads, the router's crosstalk cures on reset nets, memory inputs and wires
+over the memories (run R11), the hand-off views, the Gray bus report and the
+closing run R12. The die outline is 2,480 um by 2,192 um (5,436,160 um2), a goal
+of the locked limits that R12 met.
 
-Open, as weaknesses rather than failures: one mutant survivor
-(`ebuf_read.v` line 111) that no sequence at the pins shows, and four more
-that the testbench notes argue are equivalent at the pins; the transmit delay
-chains are about 1.5 ns at the fast corner and 3.7 ns at the slow one, longer
-than the plan's estimate; the kit's fast-corner SRAM views are at -55 C, so the
-fast corner pairs -40 C cells with -55 C macros. The convolver has four
-engines (32 bins, five SRAM macros), set by the sizing rule to come nearest
-the planned 32,000 cells; the five-engine figures of the plan are in
-`runs/r02_engine_count.rst`.
+Open, as weaknesses rather than failures:
+
+* Two nets of the core reset tree, where a branch crosses a macro row, stay
+  on the router's list of nets ahead of reset pins that switching neighbours
+  could flip, at 0.68 of the supply after the routed repair of R12
+  (`runs/r11_crosstalk_cures.rst`). No limit of the specification measures
+  this, and no check of sign-off reads it.
+* The core clock's skew is 0.503 ns against its limit of 0.6 ns, less margin
+  than R10's 0.291 ns. The earliest registers are the transmit flops, which
+  hang on their own branch beside the east pads.
+* Four mutant survivors are argued equivalent at the pins by reasoning alone;
+  sign-off's own proof proved none of them (`tb/README.rst`, section 6).
+* The fast-corner SRAM views are the kit's only ones, at -55 C, so the fast
+  corner pairs -40 C cells with -55 C macros. The worst hold endpoints rest on
+  them: of the 23 endpoints within 0.1 ns of their limit at the fast
+  corner, 18 are SRAM inputs and 5 scan inputs of flops
+  (`runs/r12_closing_signoff.rst`).
+* The transmit delay chains are about 1.5 ns at the fast corner and 3.7 ns at
+  the slow one, longer than the plan's estimate.
+* The `late_marker` run reaches both ends of the release window only with a
+  lane delay of 40.5 cycles, beyond the board rule's 31.
+* The interface now states that the core-side occupancy error is one event
+  for each excursion, as the design behaves; the `late_marker` run checks it.
+* The convolver has four engines (32 bins, five SRAM macros), set by the
+  sizing rule to come nearest the planned 32,000 cells; the five-engine
+  figures of the plan are in `runs/r02_engine_count.rst`.
 
 ## Using the repository
 
@@ -76,9 +95,11 @@ the planned 32,000 cells; the five-engine figures of the plan are in
 | `make ci` | The test command, run by `.ci/run`: sign-off's source checks (lock, design, bench, coverage, mutants), the flow through placement, equivalence of the placed netlist, early sign-off on the placed layout, the floorplan check and the own checks' self-tests |
 | `make test` | Model self-tests, the testbench's twelve runs and the floorplan check |
 | `make place` | Synthesis, floorplan with the pad ring, scan replacement, power grid, placement |
-| `make layout` | Clock trees, transmit delay chains, repair, routing, bond pads, GDS with seal ring and fill |
-| `make views` | Hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC per mode) in `build/views` |
-| `make signoff` | The whole flow, then sign-off in full and the own checks on its outputs |
+| `make layout` | Clock and reset trees, transmit delay chains, repair, routing, bond pads, GDS with seal ring and fill |
+| `make signoff` | The whole flow, then sign-off in full, the own checks on its outputs and the Gray bus report (`doc/gray_skew_report.rst`); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs a release against them |
+| `make views` | Hand-off views in `build/views` (netlist, SDC per mode, SPEF, Liberty and LEF per corner), after `make signoff` |
+| `make antenna-strict` | The stricter antenna deck on the final GDS (over 20 minutes) |
+| `make retrain-long` | 16,000 link retrains over 16 seeds, outside CI (about 4 minutes) |
 | `make model` | The protocol model of the lane buffer and the retrain handshake |
 
 A stage is rebuilt only when the content of its inputs changes. `build/`
@@ -95,7 +116,11 @@ one runs.
 * `doc/specification.rst`: the specification, with floorplan, clocking and
   the derivation of the main sizes.
 * `doc/interface.rst`: ports, registers, ring frame, link and arithmetic.
-* `doc/integration.rst`: notes for chip integration and bring-up.
-* `doc/design_review.rst`: findings against the plan and their fixes.
+* `doc/integration.rst`: notes for chip integration and the board, with the
+  hand-off items.
+* `doc/gray_skew_report.rst`: every Gray pointer bus at both corners,
+  generated from the release layout.
+* `doc/design_review.rst`: findings against the plan, their fixes and the
+  runs that cover them.
 * `tb/README.rst`: the testbench's runs.
 * `runs/README.rst`: the runs and their records.
