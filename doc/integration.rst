@@ -16,8 +16,9 @@ SIGNOFF PASS with 29 checks passed and five with nothing to judge (frozen,
 rebuilt, levels, faults and record, the last because the run wrote its
 figures to ``runs/signoff.csv``), and every own check passed on its layout.
 The release run R13, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh
-clone of the commit tagged v1.0, which holds the figures recorded by R12,
-rebuilds the same layout unchanged. The earlier runs, R01 to R11, are
+clone of commit 2c63a9b, tagged v1.0, which holds the figures recorded by
+R12, rebuilt the same layout (the same final DEF) and ended in SIGNOFF PASS
+with 30 checks passed and nothing open, with the same figures. The earlier runs, R01 to R11, are
 described in the run records of the repository. R11 turned the router's
 crosstalk cures back on, and R12 keeps its fixes and removes six clock
 buffers that drove nothing (commit 624b9a8). Every figure below names the

@@ -26,6 +26,7 @@ R09     4      routed repair    +0.714    0         +0.053     --          --   
 R10     4      sign-off, PASS   +0.714    0         +0.053     --          0      32,405 cells
 R11     4      sign-off         +0.759    0         +0.052     --          0      33,066 cells
 R12     4      sign-off, PASS   +0.742    0         +0.074     --          0      32,783 cells
+R13     4      release, PASS    +0.742    0         +0.074     --          0      32,783 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -52,6 +53,8 @@ Records:
   route and a whole sign-off run that failed only on the record of R10.
 * ``r12_closing_signoff.rst``: the closing run from a clean checkout, which
   recorded ``runs/signoff.csv``, with the worst paths of every clock.
+* ``r13_release.rst``: the release run of release 1.0 on the commit tagged
+  ``v1.0``, which reproduced R12's layout and figures.
 
 The layout picture ``layout.png`` is drawn from the last routed layout by
 ``make routed-picture``.

@@ -11,12 +11,13 @@ ring. The link has deterministic latency across retrains.
 
 <img src="runs/layout.png" width="420" alt="Routed layout of cocoon_rts">
 
-This is release 1.0, tagged `v1.0`. Its figures come from the closing run
-R12: `make signoff` from a fresh clone of commit ceb8e35, which ended in
-**SIGNOFF PASS** with nothing on the pending list and recorded
-`runs/signoff.csv`, and the project's own checks on the same layout, which
-all passed. The release run R13 repeats the whole sign-off on the tagged
-commit against that record. `runs/` has the record of every deciding run.
+This is release 1.0, tag `v1.0` at commit 2c63a9b. The release run R13,
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of that commit,
+ended in **SIGNOFF PASS** with nothing open (30 checks passed), and the
+project's own checks on the same layout all passed. Its figures equal those
+that the closing run R12 recorded at commit ceb8e35 in `runs/signoff.csv`,
+and the layout is the same, so the table below gives R12's figures, which
+also hold for R13. `runs/` has the record of every deciding run.
 
 ## Targets
 
@@ -57,8 +58,8 @@ RTL (frozen at commit d099e23, four engines), the testbench (twelve runs,
 coverage 99.4% of lines and 99.1% of branches, mutants 93.3%), constraints for
 both modes, the flow from synthesis to GDS with seal ring, fill and bond
 pads, the router's crosstalk cures on reset nets, memory inputs and wires
-over the memories (run R11), the hand-off views, the Gray bus report and the
-closing run R12. The die outline is 2,480 um by 2,192 um (5,436,160 um2), a goal
+over the memories (run R11), the hand-off views, the Gray bus report, the
+closing run R12 and the release run R13. The die outline is 2,480 um by 2,192 um (5,436,160 um2), a goal
 of the locked limits that R12 met.
 
 Open, as weaknesses rather than failures:
