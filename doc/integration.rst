@@ -451,7 +451,10 @@ kit's cells) and ``lvs`` (119,161 instances, 33,039 nets and 42 ports
 compared, no open or short).
 Both treat the kit's I/O cells, fillers, corner cells, bond pads and SRAMs
 as black boxes. The 677 DRC markers inside them, where a bond pad meets its
-I/O cell, are not counted.
+I/O cell, are not counted. Sign-off's ``antenna`` check passed, and a
+stricter copy of the kit's antenna deck (``make antenna-strict``), in which a
+diode protects a gate only from the metal layer that joins it, found no
+marker over its 31 rules in the GDS of R12.
 
 
 9 Hand-Off Views
@@ -635,6 +638,9 @@ check.
   endpoints in each mode lie within 0.1 ns of their limit at the fast
   corner. 18 of them are SRAM inputs, whose timing rests on those views, and
   5 are scan inputs of flops (``SCD`` pins).
+* The core clock's skew is 0.503 ns in R12 against its limit of 0.6 ns
+  (own, ``scripts/clock_report.tcl``, slow corner). The earliest registers
+  are the transmit flops on their own branch beside the east pads.
 * The transmit delay chains are 1.48 to 1.61 ns at the fast corner and 3.67
   to 3.96 ns at the slow one (section 2.3), longer than the plan's estimate
   of about 1.3 ns and 2.9 ns (Specification, section 3.1).

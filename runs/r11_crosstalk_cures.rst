@@ -140,7 +140,7 @@ Setup slack, func, slow (TXCLK)            +0.714 ns       +0.759 ns
 Setup slack, scan, slow                    +7.728 ns       +7.980 ns
 Hold slack, fast (both modes)              +0.053 ns       +0.052 ns
 CORE_CLK insertion and skew (own, slow)    2.141, 0.291    2.280, 0.448 ns
-Gray buses, worst bit and skew (own, slow) 1.202, 0.605    0.445, 0.117 ns
+Gray buses, bit and skew (own, slow)       1.202, 0.605    0.445, 0.117 ns
 Static IR drop, worst rail                 0.36%           0.33%
 Current density, VDD and VSS (own)         45.5%, 22.4%    33.7%, 20.8%
 Power at the workload                      60.2 mW         60.0 mW
