@@ -28,6 +28,11 @@ TOOLS_DIR     := $(dir $(lastword $(MAKEFILE_LIST)))
 # Settings of the router's own, sourced by the layout stages from clock trees on
 export PNR_HOOK ?= $(abspath $(TOOLS_DIR))/pnr_hook.tcl
 
+# Router commands of its own for the metal-only ECO, and the session that
+# writes its report of the reset nets that neighbours could flip
+export PNR_ECO_HOOK ?= $(abspath $(TOOLS_DIR))/eco_hook.tcl
+PNR_NOISE_REPORT    ?= $(TOOLS_DIR)noise_report.tcl
+
 # One simulation run: $(SIM_RUN) TOP SEED THREADS sources and plusargs
 SIM_RUN       ?= bash $(abspath $(TOOLS_DIR))/sim.sh
 export SIM SIM_THREADS SIM_RUN
