@@ -180,7 +180,8 @@ checks-layout: final
 	bash scripts/run_checks.sh --layout
 
 # Rebuilds every stage that changed, then runs sign-off in full and the own
-# checks on its outputs.
+# checks on the layout of release 1.0. Its Gray bus table stays in the build
+# folder, since the hand-off table is the ECO's (make eco-signoff).
 # SIGNOFF_FLAGS adds options of the sign-off command, such as --record for a
 # run whose figures are to be kept in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -189,7 +190,7 @@ signoff: layout
 	status=0
 	signoff run signoff/cocoon_rts.toml -j 10 $(SIGNOFF_FLAGS) || status=1
 	bash scripts/run_checks.sh --layout || status=1
-	$(MAKE) gray-report || status=1
+	$(MAKE) gray-report GRAY_REPORT=$(BUILD)/reports/gray_skew_report.rst GRAY_LAYOUT="release 1.0 layout" || status=1
 	exit $$status
 
 # The stricter antenna deck on the final GDS, outside make signoff because it
@@ -199,13 +200,14 @@ antenna-strict: gds
 
 # The hand-off table of the Gray buses, from the own checks' reports of the
 # routed layout at both corners
-GRAY_REPORT := doc/gray_skew_report.rst
+GRAY_REPORT ?= doc/gray_skew_report.rst
+GRAY_LAYOUT ?= routed layout
 
 gray-report:
 	commit=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 	[ -z "$$(git status --porcelain --untracked-files=no 2>/dev/null | grep -v -e ' $(GRAY_REPORT)$$' -e ' runs/signoff.csv$$')" ] || commit="$$commit with uncommitted changes"
 	python3 scripts/gray_report.py --slow $(BUILD)/reports/gray_skew_slow.rpt --fast $(BUILD)/reports/gray_skew_fast.rpt \
-	  --source "routed layout of commit $$commit" --out $(GRAY_REPORT)
+	  --source "$(GRAY_LAYOUT) of commit $$commit" --out $(GRAY_REPORT)
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) picture equiv ci)
@@ -276,15 +278,20 @@ GDS_LEFS := $(TECH_LEF) $(STD_LEF) $(IO_LEF) $(BOND_LEF) $(SRAM_LEFS)
 GDS_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds \
 	$(PLATFORM)/gds/bondpad_70x70.gds $(foreach m,$(SRAM_MACROS),$(call kit_view,gds/$(m).gds))
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py flow/settings.tcl
+# gds_run: $(1) routed DEF, $(2) GDS
+define gds_run
 	start=$$(date +%s)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
 	  $(KLAYOUT) -n sg13g2 -zz -r flow/gds.py \
-	  -rd layout_def=$(FINAL_DEF) -rd layout_gds=$@ -rd settings=flow/settings.tcl \
+	  -rd layout_def=$(1) -rd layout_gds=$(2) -rd settings=flow/settings.tcl \
 	  -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd layer_map=$(PLATFORM)/sg13g2.map \
-	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
-	grep '^gds:' $(@D)/gds.log || true
-	echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/runtime.txt
+	  > $(dir $(2))gds.log 2>&1 || { tail -20 $(dir $(2))gds.log; rm -f $(2); exit 1; }
+	grep '^gds:' $(dir $(2))gds.log || true
+	echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(dir $(2))runtime.txt
+endef
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py flow/settings.tcl
+	$(call gds_run,$(FINAL_DEF),$@)
 
 gds: $(FINAL_GDS)
 
@@ -370,3 +377,76 @@ layout: gds routed-picture
 .PHONY: $(BACK_STAGES) tx_delay final gds views routed-picture readme-picture route layout clean-back
 clean-back:
 	rm -rf $(addprefix $(BUILD)/,$(BACK_STAGES) tx_delay final views picture/routed.png)
+
+# ==============================================================================
+# Metal-only ECO, release 1.1
+# ==============================================================================
+# The ECO starts from the routed and filled database of release 1.0, which the
+# stages above rebuild unchanged, and keeps its own database, GDS, reports and
+# hand-off views in build/eco_metal. Only wires and vias change.
+ECO_DIR      := $(BUILD)/eco_metal
+ECO_DEF      := $(ECO_DIR)/final/$(TOP).def
+ECO_GDS      := $(ECO_DIR)/final/$(TOP).gds
+ECO_SIGNOFF  := $(BUILD)/signoff/$(TOP)-eco
+RELEASE_ODB  := $(BUILD)/final/$(TOP).odb
+export ECO_DIR
+
+# noise_report: $(1) database, $(2) report of the reset nets that switching
+# neighbours could flip, in the router's judgement
+define noise_report
+	mkdir -p $(dir $(2))
+	export NOISE_DB=$(1) NOISE_REPORT=$(2)
+	$(call pnr_run,$(PNR_NOISE_REPORT),$(basename $(2)).log)
+	grep '^noise_report:' $(basename $(2)).log
+endef
+
+$(ECO_DIR)/start/inputs.sha: $(FINAL_DEF) FORCE
+	$(call stamp,$(RELEASE_ODB) $(PNR_NOISE_REPORT) eco/layout.tcl $(FLOW_COMMON),$(TOP))
+
+$(ECO_DIR)/start/noise.rpt: $(ECO_DIR)/start/inputs.sha
+	$(call noise_report,$(RELEASE_ODB),$@)
+
+$(ECO_DIR)/inputs.sha: $(ECO_DIR)/start/noise.rpt FORCE
+	$(call stamp,$(RELEASE_ODB) $(ECO_DIR)/start/noise.rpt eco/reset_reroute.tcl eco/layout.tcl $(PNR_ECO_HOOK) $(FLOW_COMMON),$(TOP))
+
+$(ECO_DEF): $(ECO_DIR)/inputs.sha
+	mkdir -p $(@D)
+	start=$$(date +%s)
+	trap 'rm -f $@' ERR
+	export ECO_START_DB=$(RELEASE_ODB) ECO_START_REPORT=$(ECO_DIR)/start/noise.rpt
+	$(call pnr_run,eco/reset_reroute.tcl,$(ECO_DIR)/eco.log)
+	grep '^eco' $(ECO_DIR)/eco.log || true
+	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+
+$(ECO_DIR)/noise.rpt: $(ECO_DEF) $(PNR_NOISE_REPORT) eco/layout.tcl
+	$(call noise_report,$(ECO_DIR)/final/$(TOP).odb,$@)
+
+$(ECO_GDS): $(ECO_DEF) flow/gds.py flow/settings.tcl
+	$(call gds_run,$(ECO_DEF),$@)
+
+# The release 1.0 layout that the ECO starts from must be the one that its
+# sign-off passed, so its final DEF is held to the recorded hash.
+eco-start: $(FINAL_DEF)
+	sha256sum --check eco/release-1.0.sha256
+
+eco-layout: eco-start $(ECO_GDS) $(ECO_DIR)/noise.rpt
+	python3 scripts/check_reset_noise.py $(ECO_DIR)/start/noise.rpt || true
+	python3 scripts/check_reset_noise.py $(ECO_DIR)/noise.rpt || true
+
+# The whole sign-off of the ECO: its configuration with the locked limits and
+# the frozen release database, the own checks on its layout, the router's
+# crosstalk report and the hand-off table of the Gray buses.
+eco-signoff: eco-layout
+	status=0
+	signoff run signoff/$(TOP)-eco.toml -j 10 $(SIGNOFF_FLAGS) || status=1
+	BUILD=$(ECO_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF) bash scripts/run_checks.sh --layout --noise $(ECO_DIR)/noise.rpt || status=1
+	$(MAKE) gray-report BUILD=$(ECO_DIR) GRAY_LAYOUT="metal-only ECO layout" || status=1
+	exit $$status
+
+# Hand-off views of the ECO layout, from its sign-off parasitics
+eco-views:
+	$(MAKE) -o $(ECO_DEF) views BUILD=$(ECO_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF)
+
+.PHONY: eco-start eco-layout eco-signoff eco-views clean-eco
+clean-eco:
+	rm -rf $(ECO_DIR)

@@ -2,7 +2,7 @@
 # ==============================================================================
 # run_checks.sh : the project's own checks on what exists
 # ==============================================================================
-# Usage: run_checks.sh [--layout] [--placed] [--selftest]
+# Usage: run_checks.sh [--layout] [--placed] [--selftest] [--noise REPORT]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,13 +19,16 @@ mkdir -p "$checks" "$reports"
 need_layout=0
 placed=0
 selftest=0
-for option in "$@"; do
-  case $option in
+noise_report=""
+while [ $# -gt 0 ]; do
+  case $1 in
     --layout)   need_layout=1 ;;   # missing layout files fail
     --placed)   placed=1 ;;        # clock and Gray checks on the placed database too
     --selftest) selftest=1 ;;      # bad cases only, each must fail
-    *) echo "FAIL run_checks: unknown option $option"; exit 1 ;;
+    --noise)    noise_report=${2:-}; shift ;;   # the router's crosstalk report of reset nets
+    *) echo "FAIL run_checks: unknown option $1"; exit 1 ;;
   esac
+  shift
 done
 
 # ------------------------------------------------------------------------------
@@ -53,7 +56,7 @@ pnr_script() {
 toml_value() {
   python3 - "$1" <<'EOF'
 import os, sys, tomllib
-config = tomllib.load(open("signoff/cocoon_rts.toml", "rb"))
+config = tomllib.load(open("signoff/cocoon_rts.common.toml", "rb"))
 if sys.argv[1] == "lef":
     print(" ".join(os.path.expandvars(path) for path in config["platform"]["lef"]))
 else:
@@ -72,8 +75,18 @@ tech_limits=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 results=()
 failed=0
 
+# A failing check whose name stands as a key of its own in signoff/pending is
+# an open item and fails nothing. Such a row over a check that passes fails.
+pending_keys=$(grep -E -v '^[[:space:]]*(#|$)' signoff/pending 2>/dev/null | awk '$1 !~ /:/ {print $1}')
+
 record() {
   local state=$1 name=$2 text=$3
+  if grep -qxF "$name" <<< "$pending_keys"; then
+    case $state in
+      FAIL) state=OPEN; text="$text (open in signoff/pending)" ;;
+      PASS) state=FAIL; text="$text, but signoff/pending still lists it" ;;
+    esac
+  fi
   results+=("$(printf '%-8s %-26s %s' "$state" "$name" "$text")")
   case $state in
     FAIL) failed=1 ;;
@@ -179,6 +192,16 @@ routed_checks() {
   verdict check_em "$checks/em.txt"
 }
 
+# The router's report of nets ahead of set and reset pins that switching
+# neighbours could flip, made on the layout by make
+noise_checks() {
+  echo "== reset nets on the router's crosstalk list"
+  python3 scripts/check_reset_noise.py "$noise_report" | tee "$checks/reset_noise.txt"
+  verdict reset_noise "$checks/reset_noise.txt"
+  python3 scripts/check_reset_noise.py --uncoupled "$noise_report" | tee "$checks/reset_noise_uncoupled.txt"
+  verdict reset_noise_uncoupled "$checks/reset_noise_uncoupled.txt"
+}
+
 scan_checks() {
   if [ ! -r "$final_netlist" ]; then
     record "NOT RUN" scan_shift "no routed netlist $final_netlist"
@@ -274,6 +297,15 @@ self_test() {
     scripts/latency_probe.sh --out "$checks/selftest/latency" --swap rtl/tx_lane.v=tests/cases/checks_latency_tx_lane.v
   expect_fail no_simulator "^FAIL latency_probe: no figure" \
     env SIM=false scripts/latency_probe.sh --out "$checks/selftest/no_simulator"
+  expect_pass reset_noise_clean python3 scripts/check_reset_noise.py tests/cases/reset_noise_clean.rpt
+  expect_fail reset_noise_flagged "^FAIL reset_noise: 1 nets ahead of set or reset pins flagged" \
+    python3 scripts/check_reset_noise.py tests/cases/reset_noise_flagged.rpt
+  expect_fail reset_noise_coupled "^FAIL reset_noise_uncoupled: 1 flagged nets have coupled capacitance" \
+    python3 scripts/check_reset_noise.py --uncoupled tests/cases/reset_noise_flagged.rpt
+  expect_fail reset_noise_cut_short "^FAIL reset_noise: .* has no end line" \
+    python3 scripts/check_reset_noise.py tests/cases/reset_noise_cut_short.rpt
+  expect_fail reset_noise_missing "^FAIL reset_noise: missing file" \
+    python3 scripts/check_reset_noise.py "$build/no_such_report.rpt"
   expect_fail scan_enable_low "^FAIL scan_shift: shift lengths 2 -1 3 3 against 2 3 3 3" \
     scripts/scan_shift.sh --netlist tests/cases/scan_shift_enable_low.v --out "$checks/selftest/scan_shift"
   expect_fail scan_no_simulator "^FAIL scan_shift: no figure" \
@@ -290,6 +322,7 @@ else
   [ $placed -eq 0 ] || placed_checks
   routed_checks
   scan_checks
+  [ -z "$noise_report" ] || noise_checks
 fi
 
 echo
