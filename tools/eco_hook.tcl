@@ -2,10 +2,10 @@
 # eco_hook.tcl : router commands of its own for the metal-only ECO
 # ==============================================================================
 
-# keep_short: a length limit that the global and detailed routers keep to,
-# and that routes the net ahead of the others
-proc keep_short {net length} {
-  set_net_routing -max_length $length [get_nets $net]
+# keep_short: a length limit and a range of layers that the global and
+# detailed routers keep to, and that route the net ahead of the others
+proc keep_short {net length layers} {
+  set_net_routing -max_length $length -layers $layers [get_nets $net]
 }
 
 # route_first_options: detailed_route options that route the given nets
