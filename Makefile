@@ -447,6 +447,36 @@ eco-signoff: eco-layout
 eco-views:
 	$(MAKE) -o $(ECO_DEF) views BUILD=$(ECO_DIR) SIGNOFF_DIR=$(ECO_SIGNOFF)
 
-.PHONY: eco-start eco-layout eco-signoff eco-views clean-eco
+# Pictures: the whole ECO layout for the README, and the rerouted nets before
+# and after the ECO over the south macro row around bank 3
+ECO_PICTURE      := $(ECO_DIR)/picture/routed.png
+ECO_PICTURE_AREA := 600 350 1320 990
+
+$(ECO_PICTURE): $(ECO_DEF) flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(ECO_DEF) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(@D)/routed.log 2>&1 || { tail -20 $(@D)/routed.log; exit 1; }
+	test -s $@
+
+$(ECO_DIR)/picture/branches.png: $(ECO_DEF) $(ECO_DIR)/start/noise.rpt eco/picture.tcl
+	mkdir -p $(@D)
+	export PICTURE_NETS="$$(awk '$$1 == "net" && $$9 > 0 {print $$2}' $(ECO_DIR)/start/noise.rpt)"
+	export PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen
+	for layout in before:$(FINAL_DEF) after:$(ECO_DEF); do
+	  PICTURE_DEF=$${layout#*:} PICTURE_PNG=$(abspath $(@D))/branches_$${layout%%:*}.png \
+	    $(OPENROAD) -no_splash -exit eco/picture.tcl > $(@D)/branches.log 2>&1 || { tail -20 $(@D)/branches.log; exit 1; }
+	done
+	$(MAGICK) $(@D)/branches_before.png $(@D)/branches_after.png +append $@
+
+eco-pictures: $(ECO_PICTURE) $(ECO_DIR)/picture/branches.png
+	$(MAGICK) $(ECO_PICTURE) -resize 640x runs/layout.png
+	$(MAGICK) $(ECO_DIR)/picture/branches.png -resize 800x runs/r14_branches.png
+
+# The stricter antenna deck on the ECO's GDS, since rerouted nets can break
+# the antenna rules again
+eco-antenna-strict: $(ECO_GDS)
+	python3 scripts/antenna_strict.py run $(ECO_GDS) $(TOP) $(ECO_DIR)/antenna_strict
+
+.PHONY: eco-start eco-layout eco-signoff eco-views eco-pictures eco-antenna-strict clean-eco
 clean-eco:
 	rm -rf $(ECO_DIR)

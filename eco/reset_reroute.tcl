@@ -132,6 +132,11 @@ proc pin_point {iterm} {
 # around it are moved by the router where they stand in that way.
 set eco_way_margin 1.3
 
+# The core clock's nets run on Metal5 along the edges of the south banks.
+# Kept to Metal2 to Metal4, the rerouted nets leave them their neighbours
+# and their arrival times.
+set eco_layers Metal2-Metal4
+
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -163,7 +168,7 @@ foreach net $victims {
   set limit [expr {ceil($way * $eco_way_margin)}]
   puts [format "eco: %s, %.1f um of wire, shortest way %.1f um, limit %.0f um" \
     $name [expr {[[$net getWire] getLength] / $dbu}] $way $limit]
-  keep_short $name $limit
+  keep_short $name $limit $eco_layers
   odb::dbWire_destroy [$net getWire]
   lappend victim_names $name
 }
