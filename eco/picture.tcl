@@ -5,23 +5,17 @@
 # PICTURE_NETS the nets to highlight, PICTURE_AREA the part drawn in um
 # (x0 y0 x1 y1), PICTURE_PNG the image and PICTURE_WIDTH its width.
 
-read_lef $::env(TECH_LEF)
-read_lef $::env(STD_LEF)
-read_lef $::env(IO_LEF)
-read_lef $::env(BOND_LEF)
-foreach lef $::env(SRAM_LEFS) {
+foreach lef [concat $::env(TECH_LEF) $::env(STD_LEF) $::env(IO_LEF) $::env(BOND_LEF) $::env(SRAM_LEFS)] {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
+# Only the macros and the highlighted nets are drawn.
+set hidden {Nets/Signal Nets/Clock Nets/Power Nets/Ground Misc/Instances/Names Instances/Physical/* Instances/StdCells/*}
 set draw {
-  gui::set_display_controls "Nets/Signal" visible false
-  gui::set_display_controls "Nets/Clock" visible false
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
-  gui::set_display_controls "Misc/Instances/Names" visible false
-  gui::set_display_controls "Instances/Physical/*" visible false
-  gui::set_display_controls "Instances/StdCells/*" visible false
+  foreach control $::hidden {
+    gui::set_display_controls $control visible false
+  }
   foreach net $::env(PICTURE_NETS) {
     select -type Net -name $net -highlight 0
   }

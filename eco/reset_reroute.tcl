@@ -220,10 +220,7 @@ write_verilog $final_dir/$::env(TOP).v
 write_verilog -include_pwr_gnd $final_dir/$::env(TOP)_power.v
 
 extract_layout $final_dir/$::env(TOP).spef
-set report $final_dir/timing.rpt
-report_checks -path_delay max -group_path_count 5 -format end > $report
-report_checks -path_delay min -group_path_count 5 -format end >> $report
-report_checks -path_delay max -digits 3 >> $report
-report_checks -path_delay min -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay min_max -group_path_count 5 -format end > $final_dir/timing.rpt
+report_checks -path_delay min_max -digits 3 >> $final_dir/timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $final_dir/timing.rpt
 report_scenes eco
