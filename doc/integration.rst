@@ -6,24 +6,34 @@ Cocoon-RTS is a complete chip with its own pad ring, seal ring and fill. It
 takes I/Q samples from a quad deserializer on four lanes, returns delayed,
 convolved and Doppler-shifted echo samples on a three-pin transmit lane, and
 is configured over a serial register ring. These notes give what the board,
-the test set and chip integration need for release 1.0. Ports, registers and
+the test set and chip integration need for release 1.1. Ports, registers and
 behaviour are specified in the Cocoon-RTS Interface, and sizes, clocks and
 floorplan in the Cocoon-RTS Specification.
 
+Release 1.1 is the layout of release 1.0 with a metal-only ECO. The ECO
+reroutes two branches of the core reset tree, which had crossed bank 3 the
+long way round, through the gap beside the bank. It adds, removes, moves and
+resizes no cell, and changes only wires and vias on Metal2 to Metal5. The
+hand-off layout is the ECO's database, ``build/eco_metal/final/cocoon_rts``
+(``.odb``, ``.def``, ``.gds``), made by ``make eco-signoff``. Run R15,
+``make eco-signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit
+ebe9f63, signed it off with SIGNOFF PASS under ``signoff/cocoon_rts-eco.toml``,
+whose frozen check held the ECO to the routed database of release 1.0. The
+releases and the runs that signed them off are listed in the Cocoon-RTS
+Releases.
+
 Release 1.0 is the layout of run R12, made at commit ceb8e35 by
-``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone. R12 ended in
-SIGNOFF PASS with 29 checks passed and five with nothing to judge (frozen,
-rebuilt, levels, faults and record, the last because the run wrote its
-figures to ``runs/signoff.csv``), and every own check passed on its layout.
-The release run R13, ``make signoff SIGNOFF_FLAGS=--release`` on a fresh
-clone of commit 2c63a9b, tagged v1.0, which holds the figures recorded by
-R12, rebuilt the same layout (the same final DEF) and ended in SIGNOFF PASS
-with 30 checks passed and nothing open, with the same figures. The earlier runs, R01 to R11, are
-described in the run records of the repository. R11 turned the router's
-crosstalk cures back on, and R12 keeps its fixes and removes six clock
-buffers that drove nothing (commit 624b9a8). Every figure below names the
-run that gave it, and figures marked "own" come from the project's own
-checks on the same layout.
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone, and reproduced by
+the release run R13 on commit 2c63a9b. ``make signoff`` still builds and
+signs off that layout from its unchanged RTL, constraints and flow scripts,
+and ``make eco-start`` checks its final DEF against the hash that R12 signed
+off. R15 rebuilt it with that hash before the ECO ran.
+
+Figures named R12 below are those of release 1.0. The ECO changes no cell,
+and R15 gave the same figures, to the digits given, except where a section
+names R15. Every figure names the run that gave it, and figures marked
+"own" come from the project's own checks on the same layout. The earlier
+runs, R01 to R11, are described in the run records of the repository.
 
 
 1 Supplies and Pads
@@ -416,12 +426,16 @@ slow or the fast corner.
 8 GDS
 =====
 
-The GDS is ``build/final/cocoon_rts.gds``, written by ``make gds`` (part of
-``make layout``). Its one top cell is ``cocoon_rts``, with a database unit
-of 1 nm. The die measures 2,480 um by 2,192 um with its origin at the
+The GDS of release 1.1 is ``build/eco_metal/final/cocoon_rts.gds``, written
+by ``make eco-signoff`` (through ``make eco-layout``) from the ECO's DEF with
+the same merge, seal ring and fill as the GDS of release 1.0,
+``build/final/cocoon_rts.gds`` (``make gds``). Its one top cell is
+``cocoon_rts``, with a database unit of 1 nm. The die measures 2,480 um by 2,192 um with its origin at the
 lower-left corner, and the seal ring's boundary lies on the die outline.
-Signals are routed on Metal2 to Metal5, and R12 has no signal wire on
-Metal1, TopMetal1 or TopMetal2. The layers above Metal5 are used as listed
+Signals are routed on Metal2 to Metal5, and neither R12 nor R15 has a signal
+wire on Metal1, TopMetal1 or TopMetal2. The fill of Metal1 to Metal5 is laid
+anew around the ECO's wires, and its count differs from R12's by less than
+0.2% on each layer. The fill above Metal5 is the same. The layers above Metal5 are used as listed
 below.
 
 .. list-table::
@@ -445,28 +459,32 @@ below.
    * - dfpad
      - The 54 bond pads
 
-The GDS of R12 passed the sign-off checks ``drc`` (3 of 3 items, with the
+The GDS of R15 passed the sign-off checks ``drc`` (3 of 3 items, with the
 kit's KLayout deck of 863 rules with density and no marker outside the
-kit's cells) and ``lvs`` (119,161 instances, 33,039 nets and 42 ports
-compared, no open or short).
+kit's cells) and ``lvs`` (26 of 26 items, no open or short), as that of R12
+did with 119,161 instances, 33,039 nets and 42 ports compared.
 Both treat the kit's I/O cells, fillers, corner cells, bond pads and SRAMs
 as black boxes. The 677 DRC markers inside them, where a bond pad meets its
 I/O cell, are not counted. Sign-off's ``antenna`` check passed, and a
-stricter copy of the kit's antenna deck (``make antenna-strict``), in which a
-diode protects a gate only from the metal layer that joins it, found no
-marker over its 31 rules in the GDS of R12.
+stricter copy of the kit's antenna deck (``make eco-antenna-strict``, and
+``make antenna-strict`` for release 1.0), in which a diode protects a gate
+only from the metal layer that joins it, found no marker over its 31 rules in
+the GDS of R12 nor in that of the ECO's final DEF of R15.
 
 
 9 Hand-Off Views
 ================
 
-``make views``, run after ``make signoff``, writes the views below into
-``build/views/`` together with ``MANIFEST``, which holds the hash of the
-final DEF, the sign-off verdict and a hash of every view. It fails when
-sign-off's parasitics or report are missing, or when the report is of
-another final DEF. The views of release 1.0 were made from the R12 layout,
-and their ``MANIFEST`` names commit ceb8e35 and the sign-off verdict PASS.
-None of them is kept in the repository.
+``make eco-views``, run after ``make eco-signoff``, writes the views of
+release 1.1 below into ``build/eco_metal/views/`` together with
+``MANIFEST``, which holds the hash of the final DEF, the sign-off verdict and
+a hash of every view. It fails when sign-off's parasitics or report are
+missing, or when the report is of another final DEF. The views of release
+1.1 were made from the R15 layout in the clone of R15, and their
+``MANIFEST`` names commit ebe9f63, the ECO's final DEF and the sign-off
+verdict PASS. ``make views`` writes those of release 1.0 into
+``build/views/`` after ``make signoff``. None of them is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +515,7 @@ None of them is kept in the repository.
    * - ``cocoon_rts_<corner>.spef``
      - each corner
      - A copy of sign-off's extraction of that corner
-       (``build/signoff/cocoon_rts/parasitics/<corner>.spef``).
+       (``build/signoff/cocoon_rts-eco/parasitics/<corner>.spef``).
    * - ``cocoon_rts_<corner>.lib``
      - each corner, ``func``
      - A timing model written in a session that holds only that corner's
@@ -505,8 +523,8 @@ None of them is kept in the repository.
        the functional constraints.
    * - GDS and DEF
      - all
-     - ``build/final/cocoon_rts.gds`` (section 8) and
-       ``build/final/cocoon_rts.def``.
+     - ``build/eco_metal/final/cocoon_rts.gds`` (section 8) and
+       ``build/eco_metal/final/cocoon_rts.def``.
    * - Gray bus report
      - slow, fast
      - ``doc/gray_skew_report.rst`` (section 10).
@@ -547,7 +565,8 @@ Gray bus report. The SPEF views, the power and the IR drop do not.
 ==========================
 
 ``doc/gray_skew_report.rst`` is generated by ``make gray-report``, which
-``make signoff`` runs last. It holds one row for each of the 8 Gray pointer
+``make eco-signoff`` runs last on the ECO's layout. ``make signoff`` writes
+the table of release 1.0 into ``build/reports/gray_skew_report.rst``. It holds one row for each of the 8 Gray pointer
 buses (the write pointer from lane to core and the read pointer from core to
 lane, for each of the four lanes) at each of 2 corners, slow and fast, 16
 rows in all. A row gives the worst bit, which is the latest delay from the
@@ -556,9 +575,10 @@ and the skew over the four bits and both transitions, each with its limit
 (8.0 ns and 1.5 ns) and margin. The delays come from the own check
 ``scripts/gray_skew.tcl`` on sign-off's SPEF of each corner.
 
-In R12 the worst bit is 0.455 ns and the worst skew 0.122 ns at the slow
-corner, and 0.183 ns and 0.044 ns at the fast corner. The report's source
-line names the routed layout of commit ceb8e35, which is the R12 layout.
+In R15 the worst bit is 0.455 ns and the worst skew 0.122 ns at the slow
+corner, and 0.183 ns and 0.044 ns at the fast corner, as in R12. The
+report's source line names the ECO layout of commit ebe9f63, which is the
+R15 layout.
 
 
 11 Retrain Simulation
@@ -620,14 +640,17 @@ checks passed on every run.
 12 Known Limits
 ===============
 
-The open weaknesses of release 1.0 are listed below. None of them fails a
-check.
+The open weaknesses of release 1.1 are listed below. None of them fails a
+sign-off check, and the first is an open own check.
 
-* Two nets of the core reset tree, where a branch crosses a macro row,
-  remain on the router's list of nets ahead of reset pins that switching
-  neighbours could flip, at 0.68 of the supply after the routed repair of
-  R12. No cure of the router reaches them, because the tree is closed to its
-  buffers (``runs/r11_crosstalk_cures.rst``).
+* The router flags the port nets ``rst_n`` and ``test_mode`` at 0.72 of the
+  supply as nets ahead of reset pins that switching neighbours could flip.
+  Its figure comes from the bond pads alone: the nets have no routed wire,
+  its extraction gives them no coupling, and the flag stays with every other
+  bond pad removed (``runs/r14_reset_eco.rst``). Release 1.0 had the same
+  two flags beside the two reset tree branches that the ECO rerouted. The
+  board's driver and bond wire hold these nets, and a glitch on them would
+  come from the board.
 * Four mutants survive that the testbench notes argue are equivalent at the
   pins, by reasoning alone, because the sign-off's proof proved none of them
   (Top-Level Testbench, section 6). R12 caught 28 of 30 mutants over all
@@ -638,9 +661,10 @@ check.
   endpoints in each mode lie within 0.1 ns of their limit at the fast
   corner. 18 of them are SRAM inputs, whose timing rests on those views, and
   5 are scan inputs of flops (``SCD`` pins).
-* The core clock's skew is 0.503 ns in R12 against its limit of 0.6 ns
-  (own, ``scripts/clock_report.tcl``, slow corner). The earliest registers
-  are the transmit flops on their own branch beside the east pads.
+* The core clock's skew is 0.504 ns in R15 (0.503 ns in R12) against its
+  limit of 0.6 ns (own, ``scripts/clock_report.tcl``, slow corner). The
+  earliest registers are the transmit flops on their own branch beside the
+  east pads.
 * The transmit delay chains are 1.48 to 1.61 ns at the fast corner and 3.67
   to 3.96 ns at the slow one (section 2.3), longer than the plan's estimate
   of about 1.3 ns and 2.9 ns (Specification, section 3.1).

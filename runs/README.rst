@@ -27,6 +27,8 @@ R10     4      sign-off, PASS   +0.714    0         +0.053     --          0    
 R11     4      sign-off         +0.759    0         +0.052     --          0      33,066 cells
 R12     4      sign-off, PASS   +0.742    0         +0.074     --          0      32,783 cells
 R13     4      release, PASS    +0.742    0         +0.074     --          0      32,783 cells
+R14     4      ECO, PASS        +0.742    0         +0.074     --          0      32,783 cells
+R15     4      ECO, PASS        +0.742    0         +0.074     --          0      32,783 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -53,8 +55,14 @@ Records:
   route and a whole sign-off run that failed only on the record of R10.
 * ``r12_closing_signoff.rst``: the closing run from a clean checkout, which
   recorded ``runs/signoff.csv``, with the worst paths of every clock.
-* ``r13_release.rst``: the release run of release 1.0 on the commit tagged
-  ``v1.0``, which reproduced R12's layout and figures.
+* ``r13_release.rst``: the release run of release 1.0 on its release
+  commit, which reproduced R12's layout and figures.
+* ``r14_reset_eco.rst``: why two reset tree branches and two port nets were
+  on the router's crosstalk list, the metal-only ECO and its attempts, and
+  its first whole sign-off run, which passed but moved the core clock's
+  latest arrival.
+* ``r15_release_1_1.rst``: the whole sign-off run of the committed ECO from
+  a clean checkout, which signs off release 1.1.
 
-The layout picture ``layout.png`` is drawn from the last routed layout by
-``make routed-picture``.
+The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
+eco-pictures``, which also draws ``r14_branches.png``.

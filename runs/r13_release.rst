@@ -2,12 +2,12 @@
 ..  r13_release.rst  Release run of release 1.0
 ..  ---------------------------------------------------------------------------
 
-=========================
-R13 Release Run, v1.0
-=========================
+==================================
+R13 Release Run of Release 1.0
+==================================
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
-2c63a9b, tagged ``v1.0``, with an empty build folder and an empty home
+2c63a9b, the commit of release 1.0, with an empty build folder and an empty home
 folder, 8 threads for every layout stage and 10 jobs for sign-off. With
 ``--release`` the command allows nothing open and compares the run's figures
 with ``runs/signoff.csv``, which the closing run R12 recorded. The run took
@@ -37,8 +37,9 @@ The run rebuilt R12's layout exactly. The final DEF has the same SHA-256
 library's and 406 structures' start records). Of sign-off's 128 figures
 only the RTL simulation time differs (6.6 s against 6.0 s), so every figure
 of R12's record, its worst paths, and the stricter antenna deck's result on
-R12's GDS hold for the release. The release was tagged ``v1.0`` on commit
-2c63a9b after this run.
+R12's GDS hold for the release. Release 1.0 is commit 2c63a9b. A tag made
+on it after this run was not kept, because only the branch lands, so the
+releases are named by commit in ``doc/releases.rst``.
 
 Not run in R13: the stricter antenna deck (run on R12's GDS, whose content
 is the same) and ``make retrain-long``, which ran at b9ec660 on the release's

@@ -18,3 +18,22 @@ cocoon_rts,setup_slack_ns,0.741847
 cocoon_rts,synth_cells,28877
 cocoon_rts,timed_endpoints,13785
 cocoon_rts,wire_length_um,2.20241e+06
+cocoon_rts-eco,bench_cycles_per_sample,8
+cocoon_rts-eco,bench_echo_end_ns,609453
+cocoon_rts-eco,bench_echo_start_ns,365371
+cocoon_rts-eco,bench_latency_spread_cycles,0
+cocoon_rts-eco,bench_pad_to_pad_cycles,115
+cocoon_rts-eco,cell_area_um2,543852
+cocoon_rts-eco,core_area_um2,2.52564e+06
+cocoon_rts-eco,die_area_um2,5.43616e+06
+cocoon_rts-eco,excepted_endpoints,548
+cocoon_rts-eco,exceptions,36
+cocoon_rts-eco,hold_slack_ns,0.074233
+cocoon_rts-eco,max_delays_ns,8
+cocoon_rts-eco,multicycles,3
+cocoon_rts-eco,period_ns,11.4286
+cocoon_rts-eco,power_mw,59.9077
+cocoon_rts-eco,setup_slack_ns,0.742036
+cocoon_rts-eco,synth_cells,28877
+cocoon_rts-eco,timed_endpoints,13785
+cocoon_rts-eco,wire_length_um,2.20008e+06
