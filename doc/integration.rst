@@ -427,16 +427,16 @@ slow or the fast corner.
 =====
 
 The GDS of release 1.1 is ``build/eco_metal/final/cocoon_rts.gds``, written
-by ``make eco-signoff`` (through ``make eco-layout``) from the ECO's DEF with
-the same merge, seal ring and fill as the GDS of release 1.0,
+by ``make eco-signoff`` (through ``make eco-layout``) from the ECO's DEF
+with the same merge, seal ring and fill as the GDS of release 1.0,
 ``build/final/cocoon_rts.gds`` (``make gds``). Its one top cell is
-``cocoon_rts``, with a database unit of 1 nm. The die measures 2,480 um by 2,192 um with its origin at the
-lower-left corner, and the seal ring's boundary lies on the die outline.
-Signals are routed on Metal2 to Metal5, and neither R12 nor R15 has a signal
-wire on Metal1, TopMetal1 or TopMetal2. The fill of Metal1 to Metal5 is laid
-anew around the ECO's wires, and its count differs from R12's by less than
-0.2% on each layer. The fill above Metal5 is the same. The layers above Metal5 are used as listed
-below.
+``cocoon_rts``, with a database unit of 1 nm. The die measures 2,480 um by
+2,192 um with its origin at the lower-left corner, and the seal ring's
+boundary lies on the die outline. Signals are routed on Metal2 to Metal5,
+and neither R12 nor R15 has a signal wire on Metal1, TopMetal1 or TopMetal2.
+The fill of Metal1 to Metal5 is laid anew around the ECO's wires, and its
+count differs from R12's by less than 0.2% on each layer. The fill above
+Metal5 is the same. The layers above Metal5 are used as listed below.
 
 .. list-table::
    :header-rows: 1

@@ -50,27 +50,30 @@ bank. On that way 1,243 um and 1,267 um of the two branches ran within 1 um
 of 44 and 45 other nets on the same layer. The strongest of them are the
 register ring's hold and shift registers and the register file's frame and
 response fields in the south band. Their clock, RCLK, is asynchronous to the
-core, so no timing window keeps their edges apart from the reset.
+core, so no timing window keeps their edges apart from the reset. The
+strongest are listed below, with the branches named by the ends of their
+net names.
 
-===============================================  =====================================  ==========  ============
-Branch                                           Neighbour                              Coupling    Parallel run
-===============================================  =====================================  ==========  ============
-``..._1_1_5__00419__1_net2387``                  ``_00844_`` (ring hold register 39)    13.2 fF     251.5 um
-                                                 ``net5281`` (frame address 11)         11.8 fF     213.7 um
-                                                 ``u_reg_file.frame_data[1]``           5.1 fF      91.6 um
-``..._1_1_4__00419__1_net2386``                  ``u_ring_if.hold_reg[42]``             7.6 fF      137.3 um
-                                                 ``_00827_`` (ring hold register 32)    6.1 fF      111.3 um
-                                                 ``u_reg_file.response_data[16]``       6.0 fF      43.2 um
-===============================================  =====================================  ==========  ============
+=========  =====================================  ==========  ============
+Branch     Neighbour                              Coupling    Parallel run
+=========  =====================================  ==========  ============
+net2387    ``_00844_`` (D of ``hold_reg[39]``)    13.2 fF     251.5 um
+net2387    ``net5281`` (frame address 11)         11.8 fF     213.7 um
+net2387    ``u_reg_file.frame_data[1]``           5.1 fF      91.6 um
+net2386    ``u_ring_if.hold_reg[42]``             7.6 fF      137.3 um
+net2386    ``_00827_`` (D of ``hold_reg[32]``)    6.1 fF      111.3 um
+net2386    ``u_reg_file.response_data[16]``       6.0 fF      43.2 um
+=========  =====================================  ==========  ============
 
 The parallel runs count wire of another net on the same layer within 1 um,
-centre to centre, of the branch, measured from the DEF.
+centre to centre, of the branch, measured from the DEF by
+``scripts/parallel_runs.py``.
 
 The two port nets have no routed wire. A port's net is the bond pad and the
 pad's own pin, which join inside the pad cells, and the extraction gives
-each 1,638.6 fF to ground and no coupling at all. Trials in the router on
-the release database, each undone after it, showed where the flag comes
-from:
+each 1,638.6 fF to ground and no coupling at all. Trials in a scratch
+session of the router on the release database, each undone after it, showed
+where the flag comes from. The session is not kept.
 
 ==============================================  ====================
 Trial                                           ``rst_n``
@@ -154,22 +157,21 @@ eco-pictures``).
 The figures of the two branches are listed below, before the ECO and after
 attempt D, from the router's extraction with couplings and from the DEF.
 
-===============================================  ==============  ==============
-Figure, each branch                              Release 1.0     ECO (D)
-===============================================  ==============  ==============
-Routed wire                                      1,769.6 um      485.2 um
-                                                 1,618.4 um      539.8 um
-Parallel run within 1 um, summed                 1,242.5 um      515.8 um
-                                                 1,267.0 um      617.8 um
-Neighbours within 1 um                           44, 45          30, 32
-Total capacitance                                207.2 fF        60.3 fF
-                                                 187.4 fF        66.3 fF
-Coupled capacitance                              128.6 fF        49.2 fF
-                                                 108.6 fF        52.5 fF
-Strongest neighbour                              13.2 fF         4.7 fF
-                                                 7.6 fF          3.5 fF
-Flagged                                          0.68, 0.65      no
-===============================================  ==============  ==============
+=====================================  ==============  ==============
+Figure                                 Release 1.0     ECO (D)
+=====================================  ==============  ==============
+Routed wire, net2387                   1,769.6 um      485.2 um
+Routed wire, net2386                   1,618.4 um      539.8 um
+Parallel run within 1 um, net2387      1,242.5 um      515.8 um
+Parallel run within 1 um, net2386      1,267.0 um      617.8 um
+Neighbours within 1 um, each           44, 45          30, 32
+Total capacitance, net2387             207.2 fF        60.3 fF
+Total capacitance, net2386             187.4 fF        66.3 fF
+Coupled capacitance, net2387           128.6 fF        49.2 fF
+Coupled capacitance, net2386           108.6 fF        52.5 fF
+Strongest neighbour, each              13.2, 7.6 fF    4.7, 3.5 fF
+Flagged, each                          0.68, 0.65      no
+=====================================  ==============  ==============
 
 
 3 Sign-off Run R14 (Attempt B)

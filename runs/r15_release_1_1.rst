@@ -104,15 +104,14 @@ The other figures that moved are listed below. Power, IR drop, current
 density, the Gray buses, the RXCLK and RCLK trees, the cell count and area
 and the latency stayed the same to the digits given in the README.
 
-=========================================  ==============  ==============
-Figure                                     R12             R15
-=========================================  ==============  ==============
-CORE_CLK insertion and skew (own, slow)    2.309, 0.503    2.310, 0.504 ns
-Wire length                                2,202,414 um    2,200,084 um
-Wire capacitance, slow corner              379.71 pF       379.38 pF
-Power at the workload                      59.908 mW       59.908 mW
-Nets flagged by the router (own)           4               2 (ports)
-=========================================  ==============  ==============
+=========================================  ================  ================
+Figure                                     R12               R15
+=========================================  ================  ================
+CORE_CLK insertion and skew (own, slow)    2.309, 0.503 ns   2.310, 0.504 ns
+Wire length                                2,202,414 um      2,200,084 um
+Wire capacitance, slow corner              379.71 pF         379.38 pF
+Nets flagged by the router (own)           4                 2 (ports)
+=========================================  ================  ================
 
 The hand-off views were written from R15's layout and parasitics by ``make
 eco-views`` in the same clone, with an empty HOME. Their ``MANIFEST`` names
