@@ -19,6 +19,9 @@ hand-off layout is the ECO's database, ``build/eco_metal/final/cocoon_rts``
 ``make eco-signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit
 ebe9f63, signed it off with SIGNOFF PASS under ``signoff/cocoon_rts-eco.toml``,
 whose frozen check held the ECO to the routed database of release 1.0. The
+release run R16, ``make eco-signoff SIGNOFF_FLAGS=--release`` on a fresh
+clone of commit 65a4fce, the commit of release 1.1, rebuilt the same layout
+(the same final DEF) and ended in SIGNOFF PASS with R15's figures. The
 releases and the runs that signed them off are listed in the Cocoon-RTS
 Releases.
 
@@ -480,8 +483,8 @@ release 1.1 below into ``build/eco_metal/views/`` together with
 ``MANIFEST``, which holds the hash of the final DEF, the sign-off verdict and
 a hash of every view. It fails when sign-off's parasitics or report are
 missing, or when the report is of another final DEF. The views of release
-1.1 were made from the R15 layout in the clone of R15, and their
-``MANIFEST`` names commit ebe9f63, the ECO's final DEF and the sign-off
+1.1 were made from the R16 layout in the clone of R16, and their
+``MANIFEST`` names commit 65a4fce, the ECO's final DEF and the sign-off
 verdict PASS. ``make views`` writes those of release 1.0 into
 ``build/views/`` after ``make signoff``. None of them is kept in the
 repository.
@@ -577,8 +580,8 @@ and the skew over the four bits and both transitions, each with its limit
 
 In R15 the worst bit is 0.455 ns and the worst skew 0.122 ns at the slow
 corner, and 0.183 ns and 0.044 ns at the fast corner, as in R12. The
-report's source line names the ECO layout of commit ebe9f63, which is the
-R15 layout.
+report's source line names the ECO layout of commit 65a4fce, which is the
+R16 layout, the same as R15's.
 
 
 11 Retrain Simulation

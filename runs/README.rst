@@ -29,6 +29,7 @@ R12     4      sign-off, PASS   +0.742    0         +0.074     --          0    
 R13     4      release, PASS    +0.742    0         +0.074     --          0      32,783 cells
 R14     4      ECO, PASS        +0.742    0         +0.074     --          0      32,783 cells
 R15     4      ECO, PASS        +0.742    0         +0.074     --          0      32,783 cells
+R16     4      release, PASS    +0.742    0         +0.074     --          0      32,783 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -63,6 +64,8 @@ Records:
   latest arrival.
 * ``r15_release_1_1.rst``: the whole sign-off run of the committed ECO from
   a clean checkout, which signs off release 1.1.
+* ``r16_release_1_1.rst``: the release run of release 1.1 on its release
+  commit, which reproduced R15's layout and figures.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``.

@@ -132,4 +132,5 @@ from the same final DEF.
   trees among them, to the LEF's spacing and not to their own rule's, as its
   note says. The rerouted branches keep their rule of three times the
   spacing as far as the router kept it, which was not measured.
-* The release run with ``--release`` was not part of R15.
+* The release run with ``--release`` was not part of R15. It is R16
+  (``r16_release_1_1.rst``).

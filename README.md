@@ -11,7 +11,7 @@ ring. The link has deterministic latency across retrains.
 
 <img src="runs/layout.png" width="420" alt="Routed layout of cocoon_rts">
 
-This is release 1.1. `doc/releases.rst` lists every release
+This is release 1.1, commit 65a4fce. `doc/releases.rst` lists every release
 with its commit and the run that signed it off. Release 1.1 is the layout of
 release 1.0 with a metal-only ECO, which reroutes two branches of the core
 reset tree through the gap beside bank 3. They had gone round the end of the
@@ -23,7 +23,10 @@ passed, `frozen` among them: no cell added, removed, resized or moved, and
 34 nets rerouted). Every own check on the ECO's layout passed but one, which
 is open and listed below. The same run rebuilt the layout of release 1.0
 with the final DEF that R12 signed off, and `make signoff` still builds and
-signs off that layout.
+signs off that layout. The release run R16, `make eco-signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of commit 65a4fce, rebuilt the
+same layout and ended in **SIGNOFF PASS** with nothing open to sign-off (31
+checks passed, the record of R15 among them).
 
 ## Targets
 
