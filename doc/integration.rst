@@ -30,7 +30,9 @@ Release 1.0 is the layout of run R12, made at commit ceb8e35 by
 the release run R13 on commit 2c63a9b. ``make signoff`` still builds and
 signs off that layout from its unchanged RTL, constraints and flow scripts,
 and ``make eco-start`` checks its final DEF against the hash that R12 signed
-off. R15 rebuilt it with that hash before the ECO ran.
+off. R15 rebuilt it with that hash before the ECO ran, and R17, ``make
+signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit cf6882b, built
+and signed it off again with R12's figures.
 
 Figures named R12 below are those of release 1.0. The ECO changes no cell,
 and R15 gave the same figures, to the digits given, except where a section

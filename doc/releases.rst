@@ -18,6 +18,7 @@ release is named by its commit and not by a tag.
    * - 1.0
      - 2c63a9b
      - R12 at ceb8e35 (``make signoff``), R13 at 2c63a9b (``make signoff``,
+       ``--release``), and again R17 at cf6882b (``make signoff``,
        ``--release``)
      - First release: the full chip from RTL to GDS with seal ring and fill
    * - 1.1

@@ -30,6 +30,7 @@ R13     4      release, PASS    +0.742    0         +0.074     --          0    
 R14     4      ECO, PASS        +0.742    0         +0.074     --          0      32,783 cells
 R15     4      ECO, PASS        +0.742    0         +0.074     --          0      32,783 cells
 R16     4      release, PASS    +0.742    0         +0.074     --          0      32,783 cells
+R17     4      release, PASS    +0.742    0         +0.074     --          0      32,783 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -66,6 +67,8 @@ Records:
   a clean checkout, which signs off release 1.1.
 * ``r16_release_1_1.rst``: the release run of release 1.1 on its release
   commit, which reproduced R15's layout and figures.
+* ``r17_release_1_0_rebuilt.rst``: release 1.0 built and signed off again
+  with ``--release`` after release 1.1, with R12's layout and figures.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``.

@@ -23,7 +23,8 @@ passed, `frozen` among them: no cell added, removed, resized or moved, and
 34 nets rerouted). Every own check on the ECO's layout passed but one, which
 is open and listed below. The same run rebuilt the layout of release 1.0
 with the final DEF that R12 signed off, and `make signoff` still builds and
-signs off that layout. The release run R16, `make eco-signoff
+signs off that layout (run R17, with `--release`, on a fresh clone of commit
+cf6882b). The release run R16, `make eco-signoff
 SIGNOFF_FLAGS=--release` from a fresh clone of commit 65a4fce, rebuilt the
 same layout and ended in **SIGNOFF PASS** with nothing open to sign-off (31
 checks passed, the record of R15 among them).
