@@ -37,7 +37,11 @@ set_design_rules -same_polarity
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
-read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+set define_options {}
+foreach define $::env(RTL_DEFINES) {
+  lappend define_options -define $define
+}
+read_rtl -top $::env(TOP) {*}$define_options {*}$::env(RTL_FILES)
 link_design $::env(TOP)
 
 foreach sdc $::env(SYNTH_SDC) {
