@@ -6,14 +6,35 @@ SHELL := /bin/bash
 .ONESHELL:
 .SHELLFLAGS := -eo pipefail -c
 
+# ------------------------------------------------------------------------------
+# Part
+# ------------------------------------------------------------------------------
+# PART selects the part that is built: cocoon_rts, the four-engine part of
+# releases 1.0 and 1.1, or cocoon_rts40, the five-engine part. Each part has
+# its own design description, sign-off configuration and build folder, and
+# the derivative's layout settings follow the shared ones.
+PART ?= cocoon_rts
+
+ifeq ($(PART),cocoon_rts)
+DESIGN_JSON := design.json
+BUILD       := build
+else ifeq ($(PART),cocoon_rts40)
+DESIGN_JSON := designs/cocoon_rts40.json
+BUILD       := build/cocoon_rts40
+else
+$(error PART must be cocoon_rts or cocoon_rts40, not $(PART))
+endif
+
+SIGNOFF_CONFIG := signoff/$(PART).toml
+PART_SETTINGS  := $(wildcard flow/settings_$(PART).tcl)
+export PART DESIGN_JSON PART_SETTINGS
+
 include tools/tools.mk
 include flow/kit.mk
 
-BUILD := build
-
 export TOP RTL_FILES TECH_LEF STD_LEF IO_LEF BOND_LEF SRAM_LEFS
 export STD_LIB_SLOW IO_LIB_SLOW SRAM_LIBS_SLOW STD_LIB_FAST IO_LIB_FAST SRAM_LIBS_FAST
-export SYNTH_DONT_USE KIT_SETUP_RC
+export SYNTH_DONT_USE KIT_SETUP_RC RTL_DEFINES
 export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
@@ -58,7 +79,7 @@ synth: $(SYNTH_NETLIST)
 export SYNTH_NETLIST
 export FLOW_SDC := $(FLOW_SDC_FILE)
 
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/kit.mk tools/tools.mk $(SDC_FILES)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(PART_SETTINGS) flow/kit.mk tools/tools.mk $(SDC_FILES)
 
 floorplan_INPUTS    := $(SYNTH_NETLIST) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl
 scan_INPUTS         := $(BUILD)/floorplan/floorplan.odb flow/scan.tcl $(wildcard flow/scan_replace.tcl)

@@ -4,6 +4,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A part's own settings, where it has any, follow the shared ones.
+if {[info exists ::env(PART_SETTINGS)] && $::env(PART_SETTINGS) ne ""} {
+  source $::env(PART_SETTINGS)
+}
+
 set build_dir $::env(BUILD)
 
 proc read_timing_views {} {

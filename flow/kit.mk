@@ -45,5 +45,8 @@ TOP            := $(call JSON_FIELD,["top"])
 RTL_FILES      := $(call JSON_FIELD,["files"])
 SDC_FILES      := $(call JSON_FIELD,["flow"]["sdc"])
 
+# Defines of the RTL as NAME=VALUE, such as the engine count of a part
+RTL_DEFINES    := $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])).get("defines") or {}; print(" ".join("%s=%s" % item for item in d.items()))' $(DESIGN_JSON))
+
 # Synthesis and layout time the functional mode, whose constraints come first.
 FLOW_SDC_FILE  := $(firstword $(filter %func.sdc,$(SDC_FILES)) $(SDC_FILES))

@@ -285,7 +285,14 @@ module cocoon_rts (
   // Core
   // ============================================================================
 
-  cocoon_core u_core (
+  // The part's engine count comes from the build, four unless it is given.
+`ifndef COCOON_ENGINES
+`define COCOON_ENGINES 4
+`endif
+
+  cocoon_core #(
+    .NUM_ENGINES (`COCOON_ENGINES)
+  ) u_core (
     .core_clk  (core_clk_core),
     .rx_clk    (rx_clk_core),
     .rx_data   (rx_data_core),
