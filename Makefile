@@ -240,11 +240,12 @@ clean:
 # The transmit delay chain runs in sessions of one corner each.
 export RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
+RESET_ROUTE_FILES   := flow/reset_routes.tcl $(PNR_ECO_HOOK)
 cts_INPUTS          := $(BUILD)/detail_place/detail_place.odb flow/cts.tcl flow/reset_tree.tcl flow/cts_scenes.tcl $(PNR_HOOK)
 repair_INPUTS       := $(BUILD)/tx_delay/tx_delay.odb flow/repair.tcl flow/cts_scenes.tcl
-global_route_INPUTS := $(BUILD)/repair/repair.odb flow/global_route.tcl flow/cts_scenes.tcl
-detail_route_INPUTS := $(BUILD)/global_route/global_route.odb flow/detail_route.tcl flow/cts_scenes.tcl
-eco_INPUTS          := $(BUILD)/detail_route/detail_route.odb flow/eco.tcl flow/cts_scenes.tcl
+global_route_INPUTS := $(BUILD)/repair/repair.odb flow/global_route.tcl flow/cts_scenes.tcl $(RESET_ROUTE_FILES)
+detail_route_INPUTS := $(BUILD)/global_route/global_route.odb flow/detail_route.tcl flow/cts_scenes.tcl $(RESET_ROUTE_FILES)
+eco_INPUTS          := $(BUILD)/detail_route/detail_route.odb flow/eco.tcl flow/cts_scenes.tcl $(RESET_ROUTE_FILES)
 
 BACK_STAGES := cts repair global_route detail_route eco
 $(foreach stage,$(BACK_STAGES),$(eval $(call stage_rules,$(stage))))

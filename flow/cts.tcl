@@ -244,6 +244,81 @@ foreach flop $tx_flops {
   $clock_pin connect $branch_net
 }
 $tx_clock_pin connect $branch_net
+
+# Where the part asks for it, the branch moves to the tree net whose arrival
+# at the transmit flops comes nearest the median arrival of the other
+# registers. The transmit flops are otherwise the clock's earliest or latest
+# registers, and so set its skew. Candidates are ranked by the arrival at
+# their load nearest the branch plus the branch's own delay, and the best few
+# are tried with the branch on them.
+proc tx_arrival {} {
+  clock_arrival [get_pins [lindex $::tx_clock_pins 0]]
+}
+
+if {$tx_branch_tap eq "aligned"} {
+  estimate_parasitics -placement
+  set tx_clock_pins [lmap flop $tx_flops {string cat [$flop getName] /CLK}]
+  set others {}
+  foreach pin [get_pins -of_objects [all_registers -clock CORE_CLK -edge_triggered] -filter "is_clock"] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne "" && [get_full_name $pin] ni $tx_clock_pins} {
+      lappend others $arrival
+    }
+  }
+  set others [lsort -real $others]
+  set target [lindex $others [expr {[llength $others] / 2}]]
+  set first_net [[$branch findITerm A] getNet]
+  set first_arrival [tx_arrival]
+  set branch_delay [expr {$first_arrival - [clock_arrival [get_pins tx_clock_branch/A]]}]
+  lassign [$branch getLocation] branch_x branch_y
+
+  # Candidates drive a clock net of CORE_CLK that reaches within the tap reach
+  # of the branch and has room for one more load under the fanout limit.
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $branch_net || $net eq $first_net} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0 || [llength $loads] >= $cts_cluster_size} {
+      continue
+    }
+    set nearest ""
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {(abs($x - $branch_x) + abs($y - $branch_y)) / double($dbu)}]
+      if {$distance <= $tx_tap_reach && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+        set nearest [list $distance $iterm]
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+    set iterm [lindex $nearest 1]
+    set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    if {$arrival ne ""} {
+      lappend candidates [list [expr {abs($arrival + $branch_delay - $target)}] $net]
+    }
+  }
+
+  set best [list [expr {abs($first_arrival - $target)}] $first_net]
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 $tx_tap_trials-1] {
+    set net [lindex $candidate 1]
+    [$branch findITerm A] disconnect
+    [$branch findITerm A] connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([tx_arrival] - $target)}]
+    if {$error < [lindex $best 0]} {
+      set best [list $error $net]
+    }
+  }
+  [$branch findITerm A] disconnect
+  [$branch findITerm A] connect [lindex $best 1]
+  estimate_parasitics -placement
+  puts [format "cts: transmit branch moved from %s (%.3f ns) to %s (%.3f ns), other registers %.3f to %.3f ns, median %.3f ns" \
+    [$first_net getName] $first_arrival [[lindex $best 1] getName] [tx_arrival] [lindex $others 0] [lindex $others end] $target]
+}
+
 set_dont_touch [get_cells tx_clock_branch]
 
 # The tree's buffers that fed only the transmit flops now drive nothing, and
@@ -296,3 +371,20 @@ save_stage cts
 report_stage cts
 report_clock_latency > $build_dir/cts/clock_latency.rpt
 puts [format "cts: worst hold slack %.3f ns, tns %.3f ns" [worst_slack -min] [total_negative_slack -min]]
+
+# Skew of the core clock's registers against the part's aim, from placement
+# estimates at the slow corner
+if {$cts_skew_aim ne "none"} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock CORE_CLK -edge_triggered] -filter "is_clock"] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set skew [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+  puts [format "cts: CORE_CLK skew %.3f ns (%.3f to %.3f ns over %d registers), aim %.3f ns, %s" \
+    $skew [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals] $cts_skew_aim \
+    [expr {$skew <= $cts_skew_aim ? "met" : "missed"}]]
+}

@@ -58,11 +58,17 @@ global_route -end_incremental
 # ------------------------------------------------------------------------------
 # Detailed route and fillers
 # ------------------------------------------------------------------------------
+set first_options {}
+if {$reset_route_rules} {
+  source [file join [file dirname [info script]] reset_routes.tcl]
+  set first_options [route_first_options $reset_route_nets]
+}
 detailed_route \
   -output_drc $build_dir/eco/route_drc.rpt \
   -bottom_routing_layer $min_signal_layer \
   -top_routing_layer $max_signal_layer \
-  -droute_end_iter $route_end_iteration
+  -droute_end_iter $route_end_iteration \
+  {*}$first_options
 
 set report [open $build_dir/eco/route_drc.rpt]
 puts "eco: [regexp -all {violation type} [read $report]] router violations"

@@ -26,6 +26,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+if {$reset_route_rules} {
+  source [file join [file dirname [info script]] reset_routes.tcl]
+}
 global_route -congestion_report_file $build_dir/global_route/congestion.rpt -verbose
 
 # ------------------------------------------------------------------------------

@@ -186,6 +186,12 @@ proc way {a b {depth 0}} {
   }
   lappend edges $::core_urx
   set edges [lsort -real $edges]
+
+  # Where a row's ends serve no reset branch, only the gaps between its own
+  # macros remain.
+  if {!$::reset_row_end_gaps} {
+    set edges [lrange $edges 2 end-2]
+  }
   set best ""
   foreach {left right} $edges {
     if {$right - $left < 1.0} {

@@ -103,6 +103,10 @@ set tx_branch_buffer        sg13g2_buf_8
 set tx_branch_levels        2
 set cts_macro_buffer        sg13g2_buf_2
 set cts_macro_tolerance     0.1
+set cts_skew_aim            none
+set tx_branch_tap           fixed
+set tx_tap_reach            400.0
+set tx_tap_trials           8
 
 # ------------------------------------------------------------------------------
 # Reset trees
@@ -117,6 +121,8 @@ set reset_net_spacing       *2
 set reset_repeater_spacing  *3
 set reset_max_span          200.0
 set reset_max_reach         150.0
+set reset_row_end_gaps      1
+set reset_route_rules       0
 
 # ------------------------------------------------------------------------------
 # Transmit delay chains
