@@ -2,8 +2,8 @@
 # ==============================================================================
 # equiv.sh : equivalence of a netlist with the RTL
 # ==============================================================================
-# Usage: equiv.sh NETLIST WORK_FOLDER, with TOP, RTL_FILES, CLOCK_PORTS,
-# HOLD_LOW_PORTS, the slow Liberty files and BUILD in the environment.
+# Usage: equiv.sh NETLIST WORK_FOLDER, with TOP, RTL_FILES, RTL_DEFINES,
+# CLOCK_PORTS, HOLD_LOW_PORTS, the slow Liberty files and BUILD in the environment.
 set -euo pipefail
 
 netlist=$1
@@ -27,7 +27,12 @@ done
 # ------------------------------------------------------------------------------
 # The RTL ties scan_out low and the stitched netlist drives the chain ends, so
 # the port is left out of both and scan_en is held at 0.
-$SYNTH ref --top "$TOP" $lib_flags --remove-port scan_out \
+define_flags=""
+for define in ${RTL_DEFINES:-}; do
+  define_flags="$define_flags -D $define"
+done
+
+$SYNTH ref --top "$TOP" $lib_flags $define_flags --remove-port scan_out \
   -o "$work/in/ref.v" --findings "$work/in/findings.txt" $RTL_FILES > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; exit 1; }
 
