@@ -26,8 +26,10 @@ $(error PART must be cocoon_rts or cocoon_rts40, not $(PART))
 endif
 
 SIGNOFF_CONFIG := signoff/$(PART).toml
+SIGNOFF_DIR    := build/signoff/$(PART)
 PART_SETTINGS  := $(wildcard flow/settings_$(PART).tcl)
-export PART DESIGN_JSON PART_SETTINGS
+VIEW_NAME      := $(PART)
+export PART DESIGN_JSON PART_SETTINGS VIEW_NAME
 
 include tools/tools.mk
 include flow/kit.mk
@@ -39,7 +41,7 @@ export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
-.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long
+.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report release-1.0-layout release-1.0-hash-case
 all: place
 
 # ------------------------------------------------------------------------------
@@ -125,8 +127,9 @@ picture: $(PICTURE)
 # Checks
 # ------------------------------------------------------------------------------
 FLOORPLAN_DEF ?= $(BUILD)/detail_place/detail_place.def
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
-	--lef $(TECH_LEF) --lef $(STD_LEF) --lef $(IO_LEF) --lef $(BOND_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+ENGINE_COUNT   := $(or $(patsubst COCOON_ENGINES=%,%,$(filter COCOON_ENGINES=%,$(RTL_DEFINES))),4)
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(foreach file,flow/settings.tcl $(PART_SETTINGS),--settings $(file)) \
+	--engines $(ENGINE_COUNT) --lef $(TECH_LEF) --lef $(STD_LEF) --lef $(IO_LEF) --lef $(BOND_LEF) $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 check-floorplan: detail_place
 	$(FLOORPLAN_CHECK) $(FLOORPLAN_DEF)
@@ -144,6 +147,17 @@ check-floorplan-cases:
 	  echo "PASS floorplan case $$case: $$(grep -m1 "^FAIL $$rule:" $(BUILD)/floorplan_case.log)"
 	done
 
+# The five-engine part's check must fail on the four-engine layout, whose
+# bank count is one short.
+check-floorplan-part-case:
+	mkdir -p $(BUILD)
+	log=$(BUILD)/floorplan_part_case.log
+	if $(FLOORPLAN_CHECK) build/detail_place/detail_place.def > $$log 2>&1; then
+	  echo "FAIL floorplan part case: the $(PART) check passed the four-engine layout"; exit 1
+	fi
+	grep -q "^FAIL bank_count:" $$log || { echo "FAIL floorplan part case: no FAIL on bank_count, see $$log"; exit 1; }
+	echo "PASS floorplan part case: $$(grep -m1 '^FAIL bank_count:' $$log)"
+
 # Equivalence of the last placed netlist with the RTL
 EQUIV_NETLIST  ?= $(BUILD)/global_place/$(TOP).v
 export CLOCK_PORTS    := core_clk rx0_clk rx1_clk rx2_clk rx3_clk ring_clk
@@ -154,7 +168,7 @@ equiv: global_place
 
 # Early sign-off on the placed DEF
 early: detail_place
-	signoff run signoff/cocoon_rts.toml --early $(BUILD)/detail_place/detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/detail_place/detail_place.def --out $(BUILD)/early
 
 # ------------------------------------------------------------------------------
 # Model, tests and CI
@@ -172,19 +186,40 @@ test: check-floorplan-cases
 retrain-long:
 	SIM_VERILATE="$(SIM_VERILATE)" bash tests/retrain_long.sh
 
-# What CI runs: the sign-off checks that need only sources (with coverage and
-# mutants), the flow through placement, equivalence of the placed netlist,
-# early sign-off, the floorplan check and the self-tests of the own checks.
-# Every part runs, and any failure fails the whole.
+# What CI runs, for both parts: the sign-off checks that need only sources
+# (with coverage and mutants for the four-engine part), the flow through
+# placement, equivalence of the placed netlist, early sign-off and the
+# floorplan check; the self-tests of the own checks; and release 1.0's layout,
+# whose final DEF must keep the hash that its sign-off passed. Every step
+# runs, and any failure fails the whole.
 ci:
 	status=0
-	signoff run signoff/cocoon_rts.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/ci/signoff || status=1
-	$(MAKE) place || status=1
-	$(MAKE) equiv || status=1
-	$(MAKE) early || status=1
-	$(MAKE) check-floorplan-cases check-floorplan || status=1
+	signoff run signoff/cocoon_rts.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff || status=1
+	signoff run signoff/cocoon_rts40.toml --only lock,design,bench -j 8 --out build/ci/signoff_cocoon_rts40 || status=1
+	for part in cocoon_rts cocoon_rts40; do
+	  $(MAKE) place equiv early check-floorplan PART=$$part || status=1
+	done
+	$(MAKE) check-floorplan-cases || status=1
+	$(MAKE) check-floorplan-part-case PART=cocoon_rts40 || status=1
 	$(MAKE) checks-selftest checks || status=1
+	$(MAKE) release-1.0-layout release-1.0-hash-case || status=1
 	exit $$status
+
+# Release 1.0's final DEF, rebuilt by the unchanged four-engine flow, against
+# the hash of the layout that its sign-off passed
+release-1.0-layout: $(FINAL_DEF)
+	sha256sum --check eco/release-1.0.sha256
+
+# The hash step must fail on a changed DEF: a copy with one line added
+release-1.0-hash-case: $(FINAL_DEF)
+	case=build/hash_case
+	rm -rf $$case && mkdir -p $$case/build/final
+	{ echo "# changed"; cat $(FINAL_DEF); } > $$case/build/final/$(TOP).def
+	if (cd $$case && sha256sum --check --quiet $(CURDIR)/eco/release-1.0.sha256) > $$case/check.log 2>&1; then
+	  echo "FAIL release 1.0 hash case: a changed DEF passed"; exit 1
+	fi
+	echo "PASS release 1.0 hash case: $$(grep -m1 FAILED $$case/check.log)"
+	rm -rf $$case/build
 
 # ------------------------------------------------------------------------------
 # Own checks and the whole sign-off
@@ -201,18 +236,39 @@ checks-layout: final
 	bash scripts/run_checks.sh --layout
 
 # Rebuilds every stage that changed, then runs sign-off in full and the own
-# checks on the layout of release 1.0. Its Gray bus table stays in the build
-# folder, since the hand-off table is the ECO's (make eco-signoff).
+# checks on the part's layout. For the four-engine part that is the layout of
+# release 1.0, whose Gray bus table stays in the build folder, since the
+# hand-off table is the ECO's (make eco-signoff). The five-engine part's
+# checks also read the router's report of the reset nets that neighbours could
+# flip, and its Gray bus table is its hand-off table.
 # SIGNOFF_FLAGS adds options of the sign-off command, such as --record for a
 # run whose figures are to be kept in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: layout
+ifeq ($(PART),cocoon_rts)
+SIGNOFF_NOISE       :=
+SIGNOFF_GRAY        := $(BUILD)/reports/gray_skew_report.rst
+SIGNOFF_GRAY_LAYOUT := release 1.0 layout
+else
+SIGNOFF_NOISE       := $(BUILD)/final/noise.rpt
+SIGNOFF_GRAY        := doc/gray_skew_report_$(PART).rst
+SIGNOFF_GRAY_LAYOUT := $(PART) layout
+endif
+
+signoff: layout $(SIGNOFF_NOISE)
 	status=0
-	signoff run signoff/cocoon_rts.toml -j 10 $(SIGNOFF_FLAGS) || status=1
-	bash scripts/run_checks.sh --layout || status=1
-	$(MAKE) gray-report GRAY_REPORT=$(BUILD)/reports/gray_skew_report.rst GRAY_LAYOUT="release 1.0 layout" || status=1
+	signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_FLAGS) || status=1
+	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh --layout $(if $(SIGNOFF_NOISE),--noise $(SIGNOFF_NOISE)) || status=1
+	$(MAKE) check-floorplan || status=1
+	$(MAKE) gray-report GRAY_REPORT=$(SIGNOFF_GRAY) GRAY_LAYOUT="$(SIGNOFF_GRAY_LAYOUT)" || status=1
 	exit $$status
+
+# The router's report of the reset nets on the final layout that switching
+# neighbours could flip
+noise-report: $(BUILD)/final/noise.rpt
+
+$(BUILD)/final/noise.rpt: $(FINAL_DEF) $(PNR_NOISE_REPORT)
+	$(call noise_report,$(BUILD)/final/$(TOP).odb,$@)
 
 # The stricter antenna deck on the final GDS, outside make signoff because it
 # takes over 20 minutes
@@ -324,7 +380,6 @@ gds: $(FINAL_GDS)
 # corner, so make signoff comes first. Its report must name the final DEF of
 # this build, or the parasitics belong to another layout.
 VIEWS          := $(BUILD)/views
-SIGNOFF_DIR    := $(BUILD)/signoff/$(TOP)
 VIEW_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SPEFS     := $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_DIR)/parasitics/$(corner).spef)
 export VIEW_PARASITICS := $(SIGNOFF_DIR)/parasitics
@@ -348,7 +403,7 @@ $(VIEWS)/inputs.sha: $(FINAL_DEF) FORCE
 	fi
 	$(call stamp,$(FINAL_DEF) $(VIEW_SPEFS) flow/views.tcl $(SDC_FILES),$(TOP) $(VIEW_CORNERS))
 
-$(VIEWS)/$(TOP).lef: $(VIEWS)/inputs.sha
+$(VIEWS)/$(VIEW_NAME).lef: $(VIEWS)/inputs.sha
 	find $(@D) -maxdepth 1 -type f ! -name inputs.sha -delete
 	trap 'rm -f $@' ERR
 	for view in abstract:all sdc:func sdc:scan $(addprefix lib:,$(VIEW_CORNERS)); do
@@ -358,17 +413,17 @@ $(VIEWS)/$(TOP).lef: $(VIEWS)/inputs.sha
 	grep -h '^views:' $(@D)/*.log || true
 	verdict=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_DIR)/report.json)
 	(
-	  echo "Hand-off views of $(TOP), made at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+	  echo "Hand-off views of $(VIEW_NAME) (top $(TOP)), made at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 	  echo "Layout: $(FINAL_DEF), sha256 $$(sha256sum $(FINAL_DEF) | cut -d' ' -f1)"
 	  echo "Parasitics: $(VIEW_PARASITICS), sign-off verdict $$verdict"
 	  echo
-	  cd $(@D) && sha256sum $(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_func.sdc $(TOP)_scan.sdc \
-	    $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef $(TOP)_$(corner).lib)
+	  cd $(@D) && sha256sum $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_power.v $(VIEW_NAME)_func.sdc $(VIEW_NAME)_scan.sdc \
+	    $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).spef $(VIEW_NAME)_$(corner).lib)
 	) > $(@D)/MANIFEST.new
 	mv $(@D)/MANIFEST.new $(@D)/MANIFEST
 	echo "views: $(@D)/MANIFEST"
 
-views: $(VIEWS)/$(TOP).lef
+views: $(VIEWS)/$(VIEW_NAME).lef
 
 # ------------------------------------------------------------------------------
 # Routed picture

@@ -11,6 +11,10 @@ set view $::env(VIEW)
 set views_dir $build_dir/views
 file mkdir $views_dir
 
+# File names carry the part's name, so that the views of two parts cannot be
+# mistaken for each other. The chip top keeps its own name inside them.
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : $::env(TOP)}]
+
 # A corner goes by its sign-off name (slow_1p08V_125C), and its first word
 # picks the kit's views.
 set corner [expr {$view eq "lib" ? $::env(VIEW_OF) : "slow"}]
@@ -28,9 +32,9 @@ set ::clock_tree_built 1
 # Abstract and netlists
 # ------------------------------------------------------------------------------
 if {$view eq "abstract"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$::env(TOP).lef
-  write_verilog $views_dir/$::env(TOP).v
-  write_verilog -include_pwr_gnd $views_dir/$::env(TOP)_power.v
+  write_abstract_lef -bloat_occupied_layers $views_dir/$view_name.lef
+  write_verilog $views_dir/$view_name.v
+  write_verilog -include_pwr_gnd $views_dir/${view_name}_power.v
   puts "views: abstract and netlists in $views_dir"
 }
 
@@ -45,7 +49,7 @@ if {$view eq "sdc"} {
     error "views: no constraints for mode $mode"
   }
   read_sdc $sdc
-  write_sdc -map_hpins $views_dir/$::env(TOP)_$mode.sdc
+  write_sdc -map_hpins $views_dir/${view_name}_$mode.sdc
   puts "views: constraints of mode $mode"
 }
 
@@ -59,11 +63,11 @@ if {$view eq "lib"} {
   if {![file exists $spef] || [file size $spef] == 0} {
     error "views: no sign-off parasitics of the $corner corner in $spef"
   }
-  set spef_view $views_dir/$::env(TOP)_$corner.spef
+  set spef_view $views_dir/${view_name}_$corner.spef
   file copy -force $spef $spef_view
 
   read_constraints
   read_spef $spef_view
-  write_timing_model -library_name $::env(TOP)_$corner $views_dir/$::env(TOP)_$corner.lib
+  write_timing_model -library_name ${view_name}_$corner $views_dir/${view_name}_$corner.lib
   puts "views: parasitics and timing model at $corner"
 }

@@ -2,7 +2,7 @@
 # ==============================================================================
 # check_floorplan.py : placed layout against the floorplan rules
 # ==============================================================================
-"""Usage: check_floorplan.py --settings FILE --lef FILE... [--scan-check FILE] DEF
+"""Usage: check_floorplan.py --settings FILE... --engines N --lef FILE... [--scan-check FILE] DEF
 
 Exits 1 when a rule is broken, and when a file is missing or holds a line
 that the reader does not know.
@@ -304,6 +304,8 @@ def check_macro_rows(layout, settings, boxes, report):
     wanted = north_row + south_row
     missing = [slot for slot in wanted if len(slots.get(slot, [])) != 1]
     extra = sorted(set(slots) - set(wanted))
+    report.check("bank_count", bank_count == settings["engines"],
+                 "%d banks for %d engines" % (bank_count, settings["engines"]))
     report.check("macro_slots", low <= bank_count <= high and not missing and not extra,
                  "%d banks, %d to %d allowed, slots without exactly one macro: %s"
                  % (bank_count, low, high, " ".join(missing + extra) or "none")
@@ -383,17 +385,22 @@ def check_chains(path, layout, lefs, scan_check, report):
 def main():
     parser = argparse.ArgumentParser(description="Check a placed layout against the floorplan rules.")
     parser.add_argument("design", help="placed DEF")
-    parser.add_argument("--settings", required=True, help="the flow's settings file")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="the flow's settings file, then the part's own, which override it")
+    parser.add_argument("--engines", type=int, required=True, help="the part's engine count")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell, pad and macro LEF")
     parser.add_argument("--scan-check", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_scan.py"))
     arguments = parser.parse_args()
 
     report = Report()
     try:
-        for path in [arguments.design, arguments.settings] + arguments.lef:
+        for path in [arguments.design] + arguments.settings + arguments.lef:
             if not os.path.isfile(path):
                 raise Unreadable("%s: no such file" % path)
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path))
+        settings["engines"] = arguments.engines
         masters, layers = read_lefs(arguments.lef)
         layout = read_def(arguments.design)
     except (Unreadable, ValueError, IndexError, KeyError) as error:
