@@ -5,11 +5,24 @@ Cocoon-RTS Interface
 Cocoon-RTS synthesizes radar target and clutter echoes. It receives a stream
 of 12-bit I/Q samples at 10.9375 MS/s over four deserializer lanes, delays
 each sample by a programmed range delay, convolves the delayed stream over
-32 range bins with a fading profile, rotates the result for Doppler and sends
-one echo sample every 8 core cycles on a three-pin transmit lane. Registers
-and coefficients are loaded over a serial register ring. The parameter
-``NUM_ENGINES`` is 4, so the convolver has 32 bins and four coefficient
-banks.
+8 range bins for each convolution engine with a fading profile, rotates the
+result for Doppler and sends one echo sample every 8 core cycles on a
+three-pin transmit lane. Registers and coefficients are loaded over a serial
+register ring.
+
+The design is built as two parts that differ only in the engine count
+``NUM_ENGINES``. They are listed below.
+
+================  ===============  ====  =================  ===========
+Part              ``NUM_ENGINES``  Bins  Coefficient banks  ID register
+================  ===============  ====  =================  ===========
+``cocoon_rts``    4                32    0 to 3             0xC0C00401
+``cocoon_rts40``  5                40    0 to 4             0xC0C00501
+================  ===============  ====  =================  ===========
+
+Everything in this document holds for both parts. Where a value depends on
+the engine count, it is given for each part or in terms of
+``NUM_ENGINES``.
 
 
 1 Ports
@@ -359,7 +372,7 @@ output sample s + D + b plus a fixed pipeline. The pad-to-pad delay grows by
 one core cycle for every cycle added to R, and by 8 core cycles for every
 sample added to D or b. It does not depend on the lane delays. With the
 reset values of RELEASE_OFFSET and RANGE_DELAY and a one-bin profile at
-bin 0, it is 115 core cycles.
+bin 0, it is 115 core cycles in both parts.
 
 
 4 Register ring
@@ -421,8 +434,10 @@ error and ignored.
 
 Registers are 32-bit words at the addresses below. Unused bits read 0, and
 writes to them are ignored. Every address that is not listed returns
-BAD_ADDRESS. This includes 0x1800 to 0x1FFF, the coefficient addresses of
-banks 4 to 7, which do not exist.
+BAD_ADDRESS. This includes the coefficient addresses of the banks that do
+not exist, from 0x1000 + 0x200 x ``NUM_ENGINES`` to 0x1FFF. They are 0x1800
+to 0x1FFF (banks 4 to 7) in ``cocoon_rts`` and 0x1A00 to 0x1FFF (banks 5 to
+7) in ``cocoon_rts40``.
 
 .. list-table::
    :header-rows: 1
@@ -440,8 +455,9 @@ banks 4 to 7, which do not exist.
      - 31:0
      - ID
      - RO
-     - 0xC0C00401
-     - ``{16'hC0C0, NUM_ENGINES[7:0], 8'h01}``
+     - per part
+     - ``{16'hC0C0, NUM_ENGINES[7:0], 8'h01}``, 0xC0C00401 in
+       ``cocoon_rts`` and 0xC0C00501 in ``cocoon_rts40``
    * - 0x0001
      - CONTROL
      - 0
@@ -575,7 +591,8 @@ banks 4 to 7, which do not exist.
      - see below
      - RW
      - none
-     - Coefficient of bank e (0 .. 3), profile p (0 .. 63), bin j (0 .. 7)
+     - Coefficient of bank e (0 .. ``NUM_ENGINES`` - 1), profile p
+       (0 .. 63), bin j (0 .. 7)
    * - 0x2000 + 2w + h
      - CAPTURE w, h
      - 31:0
@@ -591,7 +608,8 @@ write to a lane whose RETRAIN bit already reads 1 is ignored.
 A coefficient word holds ``hI = c[11:0]`` and ``hQ = c[23:12]`` as signed
 mantissas, the shift ``s = c[27:24]`` unsigned, and 4 spare bits
 ``c[31:28]``, which are stored and read back. Bank e serves bins 8e to
-8e + 7, and the four banks take addresses 0x1000 to 0x17FF.
+8e + 7. The banks take addresses 0x1000 to 0x17FF in ``cocoon_rts`` and
+0x1000 to 0x19FF in ``cocoon_rts40``, where bank 4 serves bins 32 to 39.
 
 A capture word packs two samples: bits [23:0] hold location 2w and bits
 [47:24] location 2w + 1. Sample n of the stream is stored at location
@@ -625,6 +643,9 @@ Ring accesses to the memories depend on CONTROL as follows.
    * - Capture read
      - DP_RESET = 0
      - REFUSED
+   * - Coefficient address of a bank e at or above ``NUM_ENGINES``
+     - never
+     - BAD_ADDRESS, whatever RUN and DP_RESET are. Nothing changes.
 
 The RUN and DP_RESET values that decide are those in CONTROL when the core
 takes the access. A bank is accessed only after the engines have stopped
@@ -659,8 +680,9 @@ is, when sample n - D has not been written since the last reset.
 7.2 Convolver
 -------------
 
-The tap line holds tap[k] = x\ :sub:`d`\ [n - k] for k = 0 .. 31 and is
-cleared to zero by the chip reset and the datapath reset. Bin b = 8e + j is served by engine e with
+The tap line holds tap[k] = x\ :sub:`d`\ [n - k] for
+k = 0 .. 8·``NUM_ENGINES`` - 1 and is cleared to zero by the chip reset and
+the datapath reset. Bin b = 8e + j is served by engine e with
 the coefficient c = bank\ :sub:`e`\ [{p, j}], where p is the profile in use
 for this output sample. With x = tap[b] split into xI and xQ,
 
@@ -670,7 +692,7 @@ for this output sample. With x = tap[b] split into xI and xQ,
 
    A\ :sub:`I`\ (e) = Σ\ :sub:`j` (pI >>> s),  A\ :sub:`Q`\ (e) = Σ\ :sub:`j` (pQ >>> s)
 
-   S = Σ\ :sub:`e` A(e), for I and Q each
+   S = Σ\ :sub:`e` A(e) over e = 0 .. ``NUM_ENGINES`` - 1, for I and Q each
 
 The products are exact and each is shifted by its own coefficient's s before
 the sum, so every product is aligned to one accumulator exponent. This
@@ -685,6 +707,13 @@ With k = OUTPUT_SHIFT, each of I and Q is
    T = S for k = 0, else T = (S + 2\ :sup:`k-1`) >>> k
 
 saturated to 13 bits, [-4096, 4095].
+
+No product exceeds 2\ :sup:`23` in magnitude, so \|S\| is at most
+2\ :sup:`23` times the number of bins, 268,435,456 in ``cocoon_rts`` and
+335,544,320 in ``cocoon_rts40``. The datapath holds S and 2S in full, so
+no sum wraps before the shift. An OUTPUT_SHIFT of 17 keeps every sum of
+either part inside 13 bits. The 13th bit of T is a guard bit, and the
+output is saturated to 12 bits only after the rotation (section 7.4).
 
 7.4 Doppler rotation
 --------------------
@@ -742,8 +771,8 @@ boundary the profile for the next output sample is chosen as follows:
 Several requests within one interval give one step. A step compares the
 profile with LAST only, so a profile outside FIRST .. LAST steps up by one,
 wrapping from 63 to 0, until it reaches LAST.
-All four banks change to the new profile on the same output sample and keep
-it for the whole sample.
+All banks, four in ``cocoon_rts`` and five in ``cocoon_rts40``, change to the
+new profile on the same output sample and keep it for the whole sample.
 
 
 9 Resets
@@ -800,6 +829,11 @@ that the order is free, is given below.
      - Outcome
    * - Ring access to a coefficient bank while RUN = 1
      - REFUSED. The bank and the echo are unchanged.
+   * - Ring access to the coefficient address of a bank at or above
+       ``NUM_ENGINES`` (0x1A00 to 0x1FFF in ``cocoon_rts40``) while RUN = 1
+       or DP_RESET = 1
+     - BAD_ADDRESS, not REFUSED. The address decides before the run state,
+       and nothing changes.
    * - Ring read of the capture memory while RUN = 1
      - Served in the spare cycle of a slot, after that slot's sample write,
        so the word read holds every sample stored up to that slot.

@@ -6,10 +6,10 @@ Cocoon-RTS is a radar target and clutter echo synthesizer built as one flat
 chip in IHP SG13G2 with its own pad ring. It goes into radar test sets, one
 chip for each simulated receive channel. Four deserializer lanes bring in
 12-bit I/Q samples at 10.9375 MS/s. Each sample is delayed by a programmed
-range delay, convolved over 32 range bins with a fading profile, rotated for
-Doppler and sent out on a three-pin transmit lane. The core clock is
-87.5 MHz, so one sample arrives and one echo sample leaves every 8 core
-cycles.
+range delay, convolved over 32 range bins (40 in the five-engine part) with
+a fading profile, rotated for Doppler and sent out on a three-pin transmit
+lane. The core clock is 87.5 MHz, so one sample arrives and one echo sample
+leaves every 8 core cycles.
 
 The RTL top ``cocoon_rts`` holds the pad cells and one instance ``u_core`` of
 ``cocoon_core``. The design is laid out flat. Everything seen at the pins and
@@ -19,13 +19,32 @@ specification does not repeat.
 The Cocoon-RTS Block Implementation Specification plans five convolution
 engines, which is where its figures of 40 bins and six SRAM macros come
 from, and lets trial synthesis set four to six engines (section Function).
-Four engines are built (``NUM_ENGINES`` = 4), because they bring the placed
-design nearest the planned size of about 32,000 cells (section 6.1). With
-four engines the convolver spans 32 bins, the chip holds five SRAM
-macros (the capture memory and four coefficient banks), the coefficient
-addresses end at 0x17FF, and the ID register reads 0xC0C00401. The
-five-engine figures of the plan remain below only as the alternative that
-was set aside.
+The design is built as two parts from the same RTL, which differ only in the
+engine count ``NUM_ENGINES``. Releases 1.0 and 1.1 carry four engines,
+because four bring the placed design nearest the planned size of about
+32,000 cells (section 6.1). The five-engine part is the design at its
+planned size. The two parts are listed below.
+
+================  =======  ====  ===========  =====================  ===========
+Part              Engines  Bins  SRAM macros  Coefficient addresses  ID register
+================  =======  ====  ===========  =====================  ===========
+``cocoon_rts``    4        32    5            0x1000 to 0x17FF       0xC0C00401
+``cocoon_rts40``  5        40    6            0x1000 to 0x19FF       0xC0C00501
+================  =======  ====  ===========  =====================  ===========
+
+The make variable ``PART`` selects the part, for example ``make synth
+PART=cocoon_rts40``, and is ``cocoon_rts`` when it is not given. Each part
+has its own design description (``design.json`` and
+``designs/cocoon_rts40.json``), sign-off configuration and build folder
+(``build`` and ``build/cocoon_rts40``), so neither part's stages reuse or
+remove the other's results. The derivative's description defines
+``COCOON_ENGINES`` = 5, which the RTL top passes to the ``NUM_ENGINES``
+parameter of ``cocoon_core``. Without the define the RTL builds four
+engines. The define must reach synthesis, equivalence, the testbench and
+every project simulation of the part, and no bench overrides the parameter.
+
+Sections 1 to 11 describe the four-engine part, and they hold for the
+five-engine part as well except where section 12 gives its own figures.
 
 
 1 Operation
@@ -314,18 +333,20 @@ With the synthesized netlist and its scan flops, 52% gives a height of
 1.199, just inside the limit of 1.2:1, which alone allows no height below
 1,450 um. After placement the utilization is 52.8%.
 
-The engine count was chosen from the placed design. The two candidates are
-compared below against the planned size of about 32,000 cells.
+The engine count of releases 1.0 and 1.1 was chosen from the placed design.
+The two candidates are compared below against the planned size of about
+32,000 cells.
 
 ==============  ====  ===========  ============
 Engines         Bins  SRAM macros  Placed cells
 ==============  ====  ===========  ============
-4 (built)       32    5            31,917
+4 (chosen)      32    5            31,917
 5 (set aside)   40    6            37,162
 ==============  ====  ===========  ============
 
 The plan's estimate for five engines, 0.890 mm² of macros and 0.56 mm² of
-cells, gave a core about 1,600 um high.
+cells, gave a core about 1,600 um high. The five-engine part now built
+takes its outline from its own synthesis (section 12.5).
 
 6.2 Regions
 -----------
@@ -639,3 +660,188 @@ Each script fails when it cannot run, and has bad cases under
 ``tests/cases/`` that it must fail. Fast-corner timing rests on the SRAMs'
 -55 C views (section 2). Figures that rest on a typical-only or abstract
 model are marked as estimates in runs/.
+
+
+12 Five-engine part
+===================
+
+The five-engine part ``cocoon_rts40`` is built from the same RTL,
+constraints and flow as the four-engine part, with ``NUM_ENGINES`` = 5. Its
+ports, clocks, modes, pin timing, units and crossings are those of sections
+2 to 10. The tap line holds 40 bins, a fifth engine and a fifth coefficient
+bank are added, and the chip holds six SRAM macros. The figures that change
+are given below.
+
+12.1 Bin sum
+------------
+
+The largest product of one bin is 2\ :sup:`23` in magnitude (a sample and a
+coefficient that are both -2048 in I and Q). One engine's result therefore
+stays within 8 x 2\ :sup:`23` = 2\ :sup:`26`, and the sum S over 40 bins
+within 40 x 2\ :sup:`23` = 335,544,320, below 2\ :sup:`29`. The widths that
+``conv_engine`` and ``echo_sum`` carry are listed below. None of them can
+overflow at five engines, so the output shift always sees the exact sum.
+
+==================================  ==========  ============================
+Value                               Width       Largest magnitude, 5 engines
+==================================  ==========  ============================
+Engine result A(e)                  28 bits     2\ :sup:`26`
+Sum of a pair of engine results     29 bits     2\ :sup:`27`
+Total S                             31 bits     335,544,320
+Doubled total 2S, before the shift  32 bits     671,088,640
+Output T, rounded and saturated     13 bits     4,096
+==================================  ==========  ============================
+
+The output shift rounds and saturates as given in the Interface, section
+7.3. ``echo_sum`` shifts 2S right by OUTPUT_SHIFT, adds one and halves the
+result, which equals adding 2\ :sup:`k-1` before a shift by k and needs no
+separate adder. T carries 13 bits, one more than the output sample. This
+guard bit passes a sum of up to twice the output's full scale to the Doppler
+rotator, which saturates to 12 bits only after the rotation.
+
+An OUTPUT_SHIFT of 17 keeps the largest coherent sum inside 13 bits in both
+parts (2,560 at 40 bins, 2,048 at 32 bins). A profile taken over from the
+four-engine part gives the same output when bank 4 holds zeros for it.
+
+12.2 Sum pipeline
+-----------------
+
+``echo_sum`` adds the engine results in pairs: engines 0 and 1, engines 2
+and 3, and engine 4 with a constant zero. The odd result thus passes through
+the same pair register as the others and arrives with them. One
+``echo_sum`` serves I and one serves Q. Its register stages are listed below
+and are the same at four and five engines.
+
+=====  ==============================  ======================================
+Stage  Register                        Work before the register
+=====  ==============================  ======================================
+1      Pair sums, 29 bits              A(0) + A(1), A(2) + A(3), A(4) + 0
+2      Total S, 31 bits                Sum of the three pair sums
+3      Shifted total and range flags   2S >>> k, compare with the 13-bit range
+4      T, 13 bits                      Increment, halve, saturate
+=====  ==============================  ======================================
+
+At five engines the second stage adds three pair sums instead of two, which
+is one more adder level inside the same cycle.
+
+12.3 Bank 4 and the profile step
+--------------------------------
+
+Bank 4 is a fifth ``coef_bank`` with its own 512x32 macro and serves bins 32
+to 39. On the ring it takes addresses 0x1800 to 0x19FF, and it follows the
+same access rules as banks 0 to 3 (Interface, sections 5 and 6). The ID
+register reads 0xC0C00501.
+
+The register file decodes a coefficient address as a bank only when its bank
+index, bits [11:9], is below ``NUM_ENGINES``. Addresses 0x1A00 to 0x1FFF,
+the coefficient addresses of banks 5 to 7, therefore return BAD_ADDRESS
+whatever RUN and DP_RESET are. Such an access reaches no bank, is never
+reported as REFUSED and changes nothing.
+
+``profile_seq`` drives one profile index to all five banks. Every
+``coef_bank`` copies it into the same local register and loads it into the
+macro address at the same ``bank_start`` cycle, so all five banks read the
+new profile from the same output sample on. The index fans out to one more
+bank than in the four-engine part and passes through no added register.
+
+12.4 Latency
+------------
+
+The count rule of section 4.1 and its limit of 40 core cycles apply
+unchanged. The engines work in parallel on their own bins and ``echo_sum``
+keeps its four stages, so the fifth engine adds no cycle. The stages of the
+RTL at five engines are listed below, counted from the edge that issues the
+capture read of the newest sample.
+
+=========================================================  ===========
+Stage                                                      Core cycles
+=========================================================  ===========
+Capture read and data register (two-cycle read)            3
+Tap line entry                                             1
+Tap multiplexer, multiply, complex sum, block shift        4
+8-bin accumulate and result register                       9
+Sum over the engines, output shift, rounding, saturation   4
+Doppler rotator, rounding and saturation                   2
+8 transmit words and the output pad                        9
+Total                                                      32
+=========================================================  ===========
+
+The rotator takes 2 cycles because the sine and cosine are looked up from
+the angle while the sum is still in the engines. A simulation of the RTL
+with five engines, with all five banks written and a unit coefficient at
+bin 0, gives 32 core cycles, the same as four engines and 8 within the
+limit.
+
+12.5 Memories and floorplan
+---------------------------
+
+The six macros are the capture memory and banks 0 to 4, of the types listed
+in section 5. They take
+
+   784.48 x 626.70 + 5 x 416.64 x 191.34 = 890,233 um²
+
+The north macro row is unchanged, so the core stays 1,740 um wide. The
+south row holds bank 4 (west), bank 3 and bank 2 (east), all MX with pins
+facing north, in 3 x 416.64 + 2 x 40 = 1,329.9 um. Engines 2 to 4 sit over
+banks 2 to 4, and the tap line runs from the capture controller through
+engines 0 to 4, a U from the north row to the south row. The other regions
+are those of section 6.2.
+
+The core height follows the 52% rule of section 6.1 on the part's own first
+synthesis. That netlist held 34,300 cells at the floorplan, 4,799 of them
+flops, with a cell area of 583,484 um² after scan replacement. The core area
+is then
+
+   (583,484 + 890,233) / 0.52 = 2,834,071 um²
+
+which at 1,740 um width needs a height of 1,628.78 um, rounded up to 431
+rows of 3.78 um, 1,629.18 um. The aspect is 1,740 / 1,629.18 = 1.07. With
+the pad ring of section 6.3 the die is 1,740 + 740 = 2,480 um wide and
+1,629.18 + 740 = 2,369.18 um high, 2,370 um after rounding up to whole
+microns. The die area is 2,480 x 2,370 = 5,877,600 um². The pad table of
+section 6.3 is unchanged. The north and south edges need 1,600 um of pads in
+an edge row of 1,840 um, and the east edge 720 um in 1,729.18 um, so the die
+is still set by the core.
+
+The 431 rows leave only 0.40 um of height, about 365 um² of cells, before
+the rule asks for one more row, which would make the die 2,373 um high.
+The outline is therefore fixed at the part's RTL freeze, as a sign-off goal
+on the die area in its configuration, and not before. The synthesized
+netlist must stay below the part's cell ceiling of 74,324 cells, twice the
+37,162 placed cells of the engine-count run (section 6.1).
+
+12.6 Scan
+---------
+
+Full scan follows section 9 unchanged, with four chains of 1,250 flops or
+fewer each. The 4,799 flops of the first synthesis give about 1,200 flops
+for each chain. The chain lengths are checked on the part's placed layout.
+
+12.7 Power
+----------
+
+No power of the five-engine part has been measured yet. The estimate below
+scales the measured power of the four-engine part at the workload, 59.9 mW
+at the typical corner in releases 1.0 and 1.1 (Cocoon-RTS Integration
+Notes, section 7), by the share that the engines and their banks take of
+it. The flops of the engines and their banks (9.75 mW) and the bank macros
+(9.34 mW) are summed from the sign-off power check's figure for each
+instance of the release 1.1 layout. Combinational cells and the clock tree
+keep no hierarchy in the netlist, so the engines are given the same share of
+them (7.95 mW of 11.75 mW) as of the flops (9.75 mW of 14.41 mW). The four
+engines then take 27.0 mW, 6.76 mW each, and the fifth engine adds one such
+share. The figures are listed below.
+
+=========================================  ================  ================
+Part of the power                          Four engines,     Five engines,
+                                           release 1.1       estimate
+=========================================  ================  ================
+Engines and their banks                    27.0 mW           33.8 mW
+Rest of the core                           11.1 mW           11.1 mW
+Pads                                       21.7 mW           21.7 mW
+Total                                      59.9 mW           66.7 mW
+=========================================  ================  ================
+
+The core's own power from VDD, which the IR drop analysis takes, rises from
+38.2 mW to about 44.9 mW. The five-engine figures remain estimates until the
+part's own sign-off measures its power on its layout.

@@ -12,6 +12,8 @@ PROFILES       = 64
 BANK_WORDS     = PROFILES * BINS
 COEF_BASE      = 0x1000
 COEF_STRIDE    = 0x200
+COEF_REGION    = 0x1000
+ID_BASE        = 0xC0C00001
 
 
 # =============================================================================
@@ -49,6 +51,22 @@ def unpack_coef(word):
 
 def coef_register_address(engine, profile, bin_index):
     return COEF_BASE + COEF_STRIDE * engine + BINS * profile + bin_index
+
+
+def coef_location(address, num_engines=NUM_ENGINES):
+    # Banks at or above the engine count do not exist and answer BAD_ADDRESS
+    offset = address - COEF_BASE
+    if offset < 0 or offset >= COEF_REGION:
+        return None
+    engine, word = divmod(offset, COEF_STRIDE)
+    if engine >= num_engines:
+        return None
+    profile, bin_index = divmod(word, BINS)
+    return engine, profile, bin_index
+
+
+def id_value(num_engines=NUM_ENGINES):
+    return ID_BASE | ((num_engines & 0xFF) << 8)
 
 
 # =============================================================================
@@ -210,6 +228,7 @@ class EchoPath:
         self.written = 0
         self.taps = [0] * self.taps_total
         self.phase = 0
+        self.last_total = (0, 0)
         self.last_sum = (0, 0)
         self.last_phase = 0
 
@@ -261,6 +280,7 @@ class EchoPath:
             sum_i += a_i
             sum_q += a_q
 
+        self.last_total = (sum_i, sum_q)
         t_i = output_scale(sum_i, settings.output_shift)
         t_q = output_scale(sum_q, settings.output_shift)
         self.last_sum = (t_i, t_q)

@@ -14,8 +14,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cocoon_model as model
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-DEFAULT_OUTPUT = os.path.join(REPOSITORY, "tests", "cases", "vectors")
-TAPS = model.BINS * model.NUM_ENGINES
+OUTPUTS = {
+    4: os.path.join(REPOSITORY, "tests", "cases", "vectors"),
+    5: os.path.join(REPOSITORY, "tests", "cases", "vectors40"),
+}
+DEFAULT_OUTPUT = OUTPUTS[model.NUM_ENGINES]
 
 FULL_SCALE_IQ = [(2047, -2048), (-2048, 2047), (2047, 2047), (-2048, -2048)]
 
@@ -37,9 +40,9 @@ def random_sample(rng):
     return model.pack_sample(rng.randint(-2048, 2047), rng.randint(-2048, 2047))
 
 
-def random_coefs(rng, max_mantissa=2047, max_shift=15, min_shift=0):
+def random_coefs(rng, taps, max_mantissa=2047, max_shift=15, min_shift=0):
     words = []
-    for _ in range(TAPS):
+    for _ in range(taps):
         h_i = rng.randint(-max_mantissa - 1, max_mantissa)
         h_q = rng.randint(-max_mantissa - 1, max_mantissa)
         shift = rng.randint(min_shift, max_shift)
@@ -60,8 +63,8 @@ def fitting_shift(coefs, target=1200.0):
     return min(31, int(round(math.log2(spread / target))))
 
 
-def single_tap_coefs(bin_index, word):
-    coefs = [0] * TAPS
+def single_tap_coefs(taps, bin_index, word):
+    coefs = [0] * taps
     coefs[bin_index] = word
     return coefs
 
@@ -78,18 +81,18 @@ def impulse_train(values, spacing):
 # Sets
 # =============================================================================
 
-def random_a():
+def random_a(taps):
     rng = random.Random(0xC0C0A)
-    coefs = random_coefs(rng)
+    coefs = random_coefs(rng, taps)
     settings = model.Settings(run=1, range_delay=37, output_shift=fitting_shift(coefs),
                               doppler_step=rng.getrandbits(32), profile=0x2A)
     inputs = [random_sample(rng) for _ in range(384)]
     return VectorSet("random_a", settings, coefs, inputs)
 
 
-def random_b():
+def random_b(taps):
     rng = random.Random(0xC0C0B)
-    coefs = random_coefs(rng, max_mantissa=511, max_shift=6)
+    coefs = random_coefs(rng, taps, max_mantissa=511, max_shift=6)
     settings = model.Settings(run=1, range_delay=5, output_shift=fitting_shift(coefs, 1800.0),
                               doppler_step=0x00C49BA6, profile=0x3F)
     inputs = []
@@ -102,8 +105,8 @@ def random_b():
     return VectorSet("random_b", settings, coefs, inputs[:384])
 
 
-def saturation():
-    coefs = [model.pack_coef(1, 0, 0)] * TAPS
+def saturation(taps):
+    coefs = [model.pack_coef(1, 0, 0)] * taps
     settings = model.Settings(run=1, range_delay=4, output_shift=0,
                               doppler_step=0x20000000, profile=0)
     inputs = []
@@ -115,27 +118,27 @@ def saturation():
     return VectorSet("saturation", settings, coefs, inputs)
 
 
-def delay_set(name, range_delay, count, seed):
+def delay_set(taps, name, range_delay, count, seed):
     rng = random.Random(seed)
-    coefs = random_coefs(rng, max_mantissa=255, max_shift=3)
+    coefs = random_coefs(rng, taps, max_mantissa=255, max_shift=3)
     settings = model.Settings(run=1, range_delay=range_delay, output_shift=fitting_shift(coefs),
                               doppler_step=0x01000000, profile=7)
     inputs = [random_sample(rng) for _ in range(count)]
     return VectorSet(name, settings, coefs, inputs)
 
 
-def shift_zero():
+def shift_zero(taps):
     rng = random.Random(0xC0C0D)
-    coefs = random_coefs(rng, max_mantissa=3, max_shift=15, min_shift=3)
+    coefs = random_coefs(rng, taps, max_mantissa=3, max_shift=15, min_shift=3)
     settings = model.Settings(run=1, range_delay=11, output_shift=0,
                               doppler_step=0x0A3D70A4, profile=1)
     inputs = [random_sample(rng) for _ in range(320)]
     return VectorSet("shift_zero", settings, coefs, inputs)
 
 
-def shift_max():
+def shift_max(taps):
     # Largest coherent sum, still far below 2^30, so every output must be zero
-    coefs = [model.pack_coef(-2048, 2047, 0)] * TAPS
+    coefs = [model.pack_coef(-2048, 2047, 0)] * taps
     settings = model.Settings(run=1, range_delay=4, output_shift=31,
                               doppler_step=0x10000000, profile=63)
     inputs = []
@@ -144,17 +147,17 @@ def shift_max():
     return VectorSet("shift_max", settings, coefs, inputs)
 
 
-def doppler_set(name, step, seed):
+def doppler_set(taps, name, step, seed):
     rng = random.Random(seed)
-    coefs = random_coefs(rng, max_mantissa=1023, max_shift=4)
+    coefs = random_coefs(rng, taps, max_mantissa=1023, max_shift=4)
     settings = model.Settings(run=1, range_delay=6, output_shift=fitting_shift(coefs),
                               doppler_step=step, profile=0x15)
     inputs = [random_sample(rng) for _ in range(256)]
     return VectorSet(name, settings, coefs, inputs)
 
 
-def impulse():
-    coefs = single_tap_coefs(21, model.pack_coef(-1234, 567, 3, 0xA))
+def impulse(taps):
+    coefs = single_tap_coefs(taps, 21, model.pack_coef(-1234, 567, 3, 0xA))
     settings = model.Settings(run=1, range_delay=9, output_shift=2,
                               doppler_step=0, profile=0x22)
     values = [model.pack_sample(1, 0), model.pack_sample(0, 1),
@@ -165,19 +168,20 @@ def impulse():
     return VectorSet("impulse", settings, coefs, inputs)
 
 
-def all_sets():
+def all_sets(engines=model.NUM_ENGINES):
+    taps = model.BINS * engines
     return [
-        random_a(),
-        random_b(),
-        saturation(),
-        delay_set("delay_min", 4, 256, 0xC0C04),
-        delay_set("delay_below_min", 1, 256, 0xC0C04),
-        delay_set("delay_max", 4095, 4096 + 256, 0xC0FFF),
-        shift_zero(),
-        shift_max(),
-        doppler_set("doppler_zero", 0, 0xC0C00),
-        doppler_set("doppler_half", 0x80000000, 0xC0C80),
-        impulse(),
+        random_a(taps),
+        random_b(taps),
+        saturation(taps),
+        delay_set(taps, "delay_min", 4, 256, 0xC0C04),
+        delay_set(taps, "delay_below_min", 1, 256, 0xC0C04),
+        delay_set(taps, "delay_max", 4095, 4096 + 256, 0xC0FFF),
+        shift_zero(taps),
+        shift_max(taps),
+        doppler_set(taps, "doppler_zero", 0, 0xC0C00),
+        doppler_set(taps, "doppler_half", 0x80000000, 0xC0C80),
+        impulse(taps),
     ]
 
 
@@ -191,11 +195,11 @@ def write_lines(path, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
-def write_set(vector_set, directory):
+def write_set(vector_set, directory, engines=model.NUM_ENGINES):
     os.makedirs(directory, exist_ok=True)
     settings = vector_set.settings
 
-    datapath = model.EchoPath()
+    datapath = model.EchoPath(engines)
     for bin_index, word in enumerate(vector_set.coefs):
         engine, offset = divmod(bin_index, model.BINS)
         datapath.write_coef(engine, settings.profile, offset, word)
@@ -211,7 +215,7 @@ def write_set(vector_set, directory):
 
     config = [
         ("samples", len(vector_set.inputs)),
-        ("num_engines", model.NUM_ENGINES),
+        ("num_engines", engines),
         ("run", settings.run),
         ("range_delay", settings.range_delay),
         ("output_shift", settings.output_shift),
@@ -230,12 +234,12 @@ def write_set(vector_set, directory):
     return outputs
 
 
-def write_all(output):
+def write_all(output, engines=model.NUM_ENGINES):
     os.makedirs(output, exist_ok=True)
     write_lines(os.path.join(output, "quarter_table.hex"), model.QUARTER_TABLE, 3)
     summary = []
-    for vector_set in all_sets():
-        outputs = write_set(vector_set, os.path.join(output, vector_set.name))
+    for vector_set in all_sets(engines):
+        outputs = write_set(vector_set, os.path.join(output, vector_set.name), engines)
         nonzero = sum(1 for value in outputs if value)
         summary.append((vector_set.name, len(outputs), nonzero))
     return summary
@@ -243,10 +247,13 @@ def write_all(output):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the echo datapath vector sets.")
-    parser.add_argument("--output", default=DEFAULT_OUTPUT, help="vector folder")
+    parser.add_argument("--engines", type=int, default=model.NUM_ENGINES, choices=sorted(OUTPUTS),
+                        help="engine count of the part, 4 for cocoon_rts and 5 for cocoon_rts40")
+    parser.add_argument("--output", help="vector folder, by default the part's own under tests/cases")
     arguments = parser.parse_args()
+    output = arguments.output or OUTPUTS[arguments.engines]
 
-    for name, count, nonzero in write_all(arguments.output):
+    for name, count, nonzero in write_all(output, arguments.engines):
         print("%-16s %5d samples %5d nonzero outputs" % (name, count, nonzero))
 
 

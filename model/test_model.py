@@ -5,6 +5,7 @@
 
 import filecmp
 import os
+import random
 import sys
 import tempfile
 
@@ -14,18 +15,24 @@ import cocoon_model as model
 import make_vectors
 
 
-def run_path(inputs, coefs, settings, profile=0):
-    datapath = model.EchoPath()
+def run_path(inputs, coefs, settings, profile=0, engines=model.NUM_ENGINES):
+    datapath = model.EchoPath(engines)
     for bin_index, word in enumerate(coefs):
         engine, offset = divmod(bin_index, model.BINS)
         datapath.write_coef(engine, profile, offset, word)
     return datapath, [datapath.step(sample, settings) for sample in inputs]
 
 
-def identity_tap(bin_index=0):
-    coefs = [0] * (model.BINS * model.NUM_ENGINES)
+def identity_tap(bin_index=0, engines=model.NUM_ENGINES):
+    coefs = [0] * (model.BINS * engines)
     coefs[bin_index] = model.pack_coef(1, 0, 0)
     return coefs
+
+
+def full_tap_line(datapath, sample, settings):
+    # Enough samples to fill every bin after the delay
+    count = max(settings.range_delay, model.MIN_DELAY) + datapath.taps_total
+    return [datapath.step(sample, settings) for _ in range(count)]
 
 
 # =============================================================================
@@ -84,6 +91,19 @@ def test_output_scale():
     assert model.output_scale(-5000, 0) == -4096
     assert model.output_scale(335544320, 31) == 0
     assert model.output_scale(-335544320, 31) == 0
+
+
+def test_output_scale_saturation_edges():
+    assert model.output_scale(8190, 1) == 4095
+    assert model.output_scale(8191, 1) == 4095
+    assert model.output_scale(8192, 1) == 4095
+    assert model.output_scale(-8192, 1) == -4096
+    assert model.output_scale(-8193, 1) == -4096
+    assert model.output_scale(-8194, 1) == -4096
+    assert model.output_scale(-8195, 1) == -4096
+    assert model.output_scale(4094 * 2 ** 17 + 2 ** 16 - 1, 17) == 4094
+    assert model.output_scale(4094 * 2 ** 17 + 2 ** 16, 17) == 4095
+    assert model.output_scale(4095 * 2 ** 17 + 2 ** 16, 17) == 4095
 
 
 # =============================================================================
@@ -200,6 +220,153 @@ def test_profile_selects_bank_words():
 
 
 # =============================================================================
+# Five-engine part
+# =============================================================================
+
+def test_five_engine_register_map():
+    assert model.id_value(4) == 0xC0C00401
+    assert model.id_value(5) == 0xC0C00501
+    assert model.coef_register_address(4, 0, 0) == 0x1800
+    assert model.coef_register_address(4, 63, 7) == 0x19FF
+    assert model.coef_location(0x1800, 5) == (4, 0, 0)
+    assert model.coef_location(0x19FF, 5) == (4, 63, 7)
+    assert model.coef_location(0x17FF, 4) == (3, 63, 7)
+    assert model.coef_location(0x1800, 4) is None
+    assert model.coef_location(0x1A00, 5) is None
+    assert model.coef_location(0x1FFF, 5) is None
+    assert model.coef_location(0x0FFF, 5) is None
+    assert model.coef_location(0x2000, 5) is None
+
+
+def test_five_engine_bank_4_bins():
+    settings = model.Settings(run=1, range_delay=4)
+    inputs = [model.pack_sample(-321, 77)] + [0] * 47
+    _, outputs = run_path(inputs, identity_tap(35, engines=5), settings, engines=5)
+    assert [n for n, value in enumerate(outputs) if value] == [4 + 35]
+    assert outputs[39] == model.pack_sample(-321, 77)
+
+
+def test_five_engine_full_scale_sum():
+    # (-2048 - j2048) squared is j2^23, the largest product of one bin
+    datapath = model.EchoPath(5)
+    for engine in range(5):
+        for bin_index in range(model.BINS):
+            datapath.write_coef(engine, 0, bin_index, model.pack_coef(-2048, -2048, 0))
+    corner = model.pack_sample(-2048, -2048)
+
+    outputs = full_tap_line(datapath, corner, model.Settings(run=1, output_shift=17))
+    assert datapath.last_total == (0, 40 * 2 ** 23)
+    assert datapath.last_total == (0, 335544320)
+    assert datapath.last_sum == (0, 2560)
+    assert outputs[-1] == model.pack_sample(0, 2047)
+
+    datapath.reset()
+    full_tap_line(datapath, corner, model.Settings(run=1, output_shift=16))
+    assert datapath.last_sum == (0, 4095)
+
+    datapath.reset()
+    outputs = full_tap_line(datapath, corner, model.Settings(run=1, output_shift=31))
+    assert datapath.last_sum == (0, 0)
+    assert outputs[-1] == 0
+
+
+def test_five_engine_full_scale_negative_sum():
+    datapath = model.EchoPath(5)
+    for engine in range(5):
+        for bin_index in range(model.BINS):
+            datapath.write_coef(engine, 0, bin_index, model.pack_coef(2047, 2047, 0))
+    corner = model.pack_sample(-2048, -2048)
+
+    outputs = full_tap_line(datapath, corner, model.Settings(run=1, output_shift=17))
+    assert datapath.last_total == (0, -40 * 2 * 2048 * 2047)
+    assert datapath.last_total == (0, -335380480)
+    assert datapath.last_sum == (0, -2559)
+    assert outputs[-1] == model.pack_sample(0, -2048)
+
+
+def test_four_engine_full_scale_sum():
+    datapath = model.EchoPath(4)
+    for engine in range(4):
+        for bin_index in range(model.BINS):
+            datapath.write_coef(engine, 0, bin_index, model.pack_coef(-2048, -2048, 0))
+    full_tap_line(datapath, model.pack_sample(-2048, -2048), model.Settings(run=1, output_shift=17))
+    assert datapath.last_total == (0, 2 ** 28)
+    assert datapath.last_sum == (0, 2048)
+
+
+def test_five_engine_saturation():
+    datapath = model.EchoPath(5)
+    for engine in range(5):
+        for bin_index in range(model.BINS):
+            datapath.write_coef(engine, 0, bin_index, model.pack_coef(1, 0, 0))
+
+    outputs = full_tap_line(datapath, model.pack_sample(2047, -2048), model.Settings(run=1))
+    assert datapath.last_total == (81880, -81920)
+    assert datapath.last_sum == (4095, -4096)
+    assert outputs[-1] == model.pack_sample(2047, -2048)
+
+    datapath.reset()
+    full_tap_line(datapath, model.pack_sample(2047, -2048), model.Settings(run=1, output_shift=5))
+    assert datapath.last_sum == (2559, -2560)
+
+    # 102 x 40 = 4080 stays inside 13 bits, 103 x 40 = 4120 does not
+    datapath.reset()
+    full_tap_line(datapath, model.pack_sample(102, -103), model.Settings(run=1))
+    assert datapath.last_sum == (4080, -4096)
+
+
+def test_five_engine_zero_bank_4_matches_four():
+    rng = random.Random(0xC0C05)
+    coefs = [model.pack_coef(rng.randint(-2048, 2047), rng.randint(-2048, 2047), rng.randint(0, 6))
+             for _ in range(32)]
+    inputs = [model.pack_sample(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(200)]
+    settings = model.Settings(run=1, range_delay=7, output_shift=13, doppler_step=0x01234567, profile=9)
+
+    _, four = run_path(inputs, coefs, settings, profile=9, engines=4)
+    _, five = run_path(inputs, coefs + [0] * 8, settings, profile=9, engines=5)
+    assert four == five
+
+    bank_4 = [model.pack_coef(rng.randint(-2048, 2047), rng.randint(-2048, 2047), 0) for _ in range(8)]
+    _, five = run_path(inputs, coefs + bank_4, settings, profile=9, engines=5)
+    assert four[:7 + 32] == five[:7 + 32]
+    assert four[7 + 32:] != five[7 + 32:]
+
+
+def test_five_engine_profile_step():
+    # Engine e has gain 2^e in profile 1 and 2^(e + 5) in profile 2, so a sum
+    # that mixes the profiles of different banks is neither 31 nor 992.
+    datapath = model.EchoPath(5)
+    for engine in range(5):
+        datapath.write_coef(engine, 1, 0, model.pack_coef(1 << engine, 0, 0))
+        datapath.write_coef(engine, 2, 0, model.pack_coef(1 << (engine + 5), 0, 0))
+    sequencer = model.ProfileSequencer()
+    sequencer.set_range(1, 2)
+    sequencer.write(1)
+
+    sums = []
+    profiles = []
+    for n in range(80):
+        if n == 50:
+            sequencer.trigger()
+            sequencer.trigger()
+        if n == 70:
+            sequencer.write(1)
+            sequencer.trigger()
+        profile = sequencer.boundary()
+        datapath.step(model.pack_sample(1, 0), model.Settings(run=1, profile=profile))
+        sums.append(datapath.last_sum[0])
+        profiles.append(profile)
+
+    assert sequencer.trigger_count == 3
+    assert profiles[:50] == [1] * 50
+    assert profiles[50:70] == [2] * 20
+    assert profiles[70:] == [1] * 10
+    assert sums[36:50] == [31] * 14
+    assert sums[50:70] == [992] * 20
+    assert sums[70:] == [31] * 10
+
+
+# =============================================================================
 # Profile sequencer
 # =============================================================================
 
@@ -237,11 +404,11 @@ def test_trigger_count_wraps():
 # Committed vectors
 # =============================================================================
 
-def test_vectors_are_current():
-    committed = make_vectors.DEFAULT_OUTPUT
-    assert os.path.isdir(committed), "vector folder missing"
+def check_vectors(engines):
+    committed = make_vectors.OUTPUTS[engines]
+    assert os.path.isdir(committed), "vector folder missing: " + committed
     with tempfile.TemporaryDirectory() as fresh:
-        make_vectors.write_all(fresh)
+        make_vectors.write_all(fresh, engines)
         for folder, _, files in os.walk(fresh):
             relative = os.path.relpath(folder, fresh)
             for name in files:
@@ -249,6 +416,18 @@ def test_vectors_are_current():
                 assert os.path.isfile(expected), "missing " + expected
                 assert filecmp.cmp(os.path.join(folder, name), expected, shallow=False), \
                     "stale " + expected
+
+
+def test_vectors_are_current():
+    check_vectors(4)
+
+
+def test_five_engine_vectors_are_current():
+    check_vectors(5)
+    with open(os.path.join(make_vectors.OUTPUTS[5], "random_a", "config.txt")) as handle:
+        assert "num_engines   00000005\n" in handle.read()
+    with open(os.path.join(make_vectors.OUTPUTS[5], "random_a", "coef.hex")) as handle:
+        assert len(handle.read().split()) == 40
 
 
 # =============================================================================
