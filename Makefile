@@ -41,7 +41,7 @@ export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
-.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report release-1.0-layout release-1.0-hash-case
+.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report release-1.0-layout release-1.0-hash-case release-1.1-layout
 all: place
 
 # ------------------------------------------------------------------------------
@@ -190,7 +190,8 @@ retrain-long:
 # (with coverage and mutants for the four-engine part), the flow through
 # placement, equivalence of the placed netlist, early sign-off and the
 # floorplan check; the self-tests of the own checks; and release 1.0's layout,
-# whose final DEF must keep the hash that its sign-off passed. Every step
+# and release 1.1's, whose final DEFs must keep the hashes that their
+# sign-off runs passed. Every step
 # runs, and any failure fails the whole.
 ci:
 	status=0
@@ -202,13 +203,18 @@ ci:
 	$(MAKE) check-floorplan-cases || status=1
 	$(MAKE) check-floorplan-part-case PART=cocoon_rts40 || status=1
 	$(MAKE) checks-selftest checks || status=1
-	$(MAKE) release-1.0-layout release-1.0-hash-case || status=1
+	$(MAKE) release-1.0-layout release-1.0-hash-case release-1.1-layout || status=1
 	exit $$status
 
 # Release 1.0's final DEF, rebuilt by the unchanged four-engine flow, against
 # the hash of the layout that its sign-off passed
 release-1.0-layout: $(FINAL_DEF)
 	sha256sum --check eco/release-1.0.sha256
+
+# Release 1.1's final DEF, the metal-only ECO on that layout, against the
+# hash of R15's
+release-1.1-layout: $(ECO_DEF)
+	sha256sum --check eco/release-1.1.sha256
 
 # The hash step must fail on a changed DEF: a copy with one line added
 release-1.0-hash-case: $(FINAL_DEF)
