@@ -189,10 +189,9 @@ retrain-long:
 # What CI runs, for both parts: the sign-off checks that need only sources
 # (with coverage and mutants for the four-engine part), the flow through
 # placement, equivalence of the placed netlist, early sign-off and the
-# floorplan check; the self-tests of the own checks; and release 1.0's layout,
-# and release 1.1's, whose final DEFs must keep the hashes that their
-# sign-off runs passed. Every step
-# runs, and any failure fails the whole.
+# floorplan check. Then the self-tests of the own checks, and the layouts of
+# releases 1.0 and 1.1, whose final DEFs must keep the hashes that their
+# sign-off runs passed. Every step runs, and any failure fails the whole.
 ci:
 	status=0
 	signoff run signoff/cocoon_rts.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff || status=1
