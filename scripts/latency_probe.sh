@@ -36,7 +36,11 @@ SIM_RUN=${SIM_RUN:-$(make_var SIM_RUN)}
 export SIM
 rtl_files=$(make_var RTL_FILES)
 [ -n "$SIM" ] || fail "no simulator command in tools/tools.mk"
-[ -n "$rtl_files" ] || fail "no RTL files in design.json"
+[ -n "$rtl_files" ] || fail "no RTL files in ${DESIGN_JSON:-design.json}"
+defines=(+define+FUNCTIONAL)
+for define in $(make_var RTL_DEFINES); do
+  defines+=("+define+$define")
+done
 PDK_ROOT=${PDK_ROOT:-$(make_var PDK_ROOT)}
 [ -d "$PDK_ROOT" ] || fail "no PDK at '$PDK_ROOT'"
 mkdir -p "$build"
@@ -67,11 +71,11 @@ done
 # Run
 # ------------------------------------------------------------------------------
 log=$build/latency.log
-timeout 1200 $SIM_RUN latency_tb 1 "$SIM_THREADS" +define+FUNCTIONAL -f "$build/files.f" > "$log" 2>&1
+timeout 1200 $SIM_RUN latency_tb 1 "$SIM_THREADS" "${defines[@]}" -f "$build/files.f" > "$log" 2>&1
 status=$?
 [ $status -ne 124 ] || fail "time-out after 1200 s, see $log"
 
-grep -E "^(ERROR|impulse|from)" "$log" | head -20
+grep -E "^(ERROR|engines|impulse|from)" "$log" | head -20
 figure=$(grep -m1 "^FIGURE capture_to_tx_cycles" "$log" | awk '{print $3}')
 if [ -z "$figure" ]; then
   tail -5 "$log"

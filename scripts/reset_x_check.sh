@@ -36,7 +36,11 @@ SIM_RUN=${SIM_RUN:-$(make_var SIM_RUN)}
 export SIM
 rtl_files=$(make_var RTL_FILES)
 [ -n "$SIM" ] || fail "no simulator command in tools/tools.mk"
-[ -n "$rtl_files" ] || fail "no RTL files in design.json"
+[ -n "$rtl_files" ] || fail "no RTL files in ${DESIGN_JSON:-design.json}"
+defines=(+define+FUNCTIONAL)
+for define in $(make_var RTL_DEFINES); do
+  defines+=("+define+$define")
+done
 PDK_ROOT=${PDK_ROOT:-$(make_var PDK_ROOT)}
 [ -d "$PDK_ROOT" ] || fail "no PDK at '$PDK_ROOT'"
 mkdir -p "$build"
@@ -69,7 +73,7 @@ done
 # Registers start unknown in the simulator's four-state mode, which is the
 # default, so no start value is given.
 log=$build/xcheck.log
-timeout 1200 $SIM_RUN xcheck_tb 1 "$SIM_THREADS" +define+FUNCTIONAL -f "$build/files.f" > "$log" 2>&1
+timeout 1200 $SIM_RUN xcheck_tb 1 "$SIM_THREADS" "${defines[@]}" -f "$build/files.f" > "$log" 2>&1
 status=$?
 [ $status -ne 124 ] || fail "time-out after 1200 s, see $log"
 

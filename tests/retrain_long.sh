@@ -5,8 +5,9 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=build/retrain_long
 cd "$root" || exit 1
+design=${DESIGN_JSON:-design.json}
+build=${BUILD:-build}/retrain_long
 
 seeds=${RETRAIN_SEEDS:-16}
 first_seed=${RETRAIN_FIRST_SEED:-11}
@@ -167,8 +168,9 @@ if [ -z "${SIM_VERILATE:-}" ]; then
                  make --no-print-directory -s -f tools/tools.mk -f - show 2>/dev/null)
 fi
 threads=${SIM_THREADS:-4}
-files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+files=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' "$design")
+defines=$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); defines = dict(d.get("defines") or {}); defines.update(d["bench"].get("defines") or {}); print(" ".join("+define+%s=%s" % pair for pair in defines.items()))' "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 if [ -z "$SIM_VERILATE" ] || [ -z "$files" ] || [ -z "$period" ]; then
   echo "FAIL no simulator command, sources or clock period"
   exit 1
@@ -179,9 +181,9 @@ fi
 # ------------------------------------------------------------------------------
 start=$(date +%s)
 commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
-git diff --quiet HEAD -- tb rtl design.json tests/retrain_long.sh 2>/dev/null || commit="$commit with changes"
+git diff --quiet HEAD -- tb rtl "$design" tests/retrain_long.sh 2>/dev/null || commit="$commit with changes"
 if ! $SIM_VERILATE --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
-       --top-module "$top" --Mdir "$build/obj" -o "$top" \
+       --top-module "$top" --Mdir "$build/obj" -o "$top" $defines \
        -f tb/files.f $files > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "FAIL build"
@@ -222,6 +224,7 @@ wait
 seconds=$(( $(date +%s) - start ))
 {
   echo "commit                $commit"
+  echo "design                $design"
   echo "settings              seeds $first_seed to $((first_seed + seeds - 1)), $retrains retrains each, $jobs at a time"
   echo "run time              $seconds s for the build and the runs"
   summarize "$retrains" "${logs[@]}"

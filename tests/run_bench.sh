@@ -5,8 +5,9 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb
 cd "$root" || exit 1
+design=${DESIGN_JSON:-design.json}
+build=${BUILD:-build}/tb
 mkdir -p "$build"
 
 # ------------------------------------------------------------------------------
@@ -19,32 +20,38 @@ fi
 threads=${SIM_THREADS:-4}
 
 # ------------------------------------------------------------------------------
-# Sources, runs and clock period from design.json
+# Sources, defines, runs and clock period from the design description
 # ------------------------------------------------------------------------------
 read_design() {
-  python3 - "$1" <<'EOF'
+  python3 - "$design" "$1" <<'PYTHON'
 import json, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[1]))
 bench = design["bench"]
-if sys.argv[1] == "files":
+item = sys.argv[2]
+if item == "files":
     print(" ".join(design["files"] + bench["files"]))
-elif sys.argv[1] == "top":
+elif item == "defines":
+    defines = dict(design.get("defines") or {})
+    defines.update(bench.get("defines") or {})
+    print(" ".join("+define+%s=%s" % pair for pair in defines.items()))
+elif item == "top":
     print(bench["top"])
-elif sys.argv[1] == "period":
+elif item == "period":
     print(design["clocks"][0]["period_ns"])
 else:
     for entry in bench["plusargs"]:
         print(entry)
-EOF
+PYTHON
 }
 
 files=$(read_design files)
+defines=$(read_design defines)
 top=$(read_design top)
 period=$(read_design period)
 mapfile -t runs < <(read_design runs)
 
 if [ -z "$SIM_VERILATE" ] || [ -z "$files" ] || [ ${#runs[@]} -eq 0 ]; then
-  echo "no simulator command, sources or runs found"
+  echo "no simulator command, sources or runs found in $design"
   echo "0 passed, 1 failed"
   exit 1
 fi
@@ -54,7 +61,7 @@ fi
 # ------------------------------------------------------------------------------
 rm -rf "$build/obj"
 if ! $SIM_VERILATE --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
-       --top-module "$top" --Mdir "$build/obj" -o "$top" \
+       --top-module "$top" --Mdir "$build/obj" -o "$top" $defines \
        -f tb/files.f $files > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "0 passed, ${#runs[@]} failed"

@@ -13,7 +13,11 @@ module latency_tb;
   localparam real RING_PERIOD = 40.0;
   localparam real PAD_DELAY   = 4.0;
   localparam int  LIMIT       = 40;
+`ifdef COCOON_ENGINES
+  localparam int  NUM_ENGINES = `COCOON_ENGINES;
+`else
   localparam int  NUM_ENGINES = 4;
+`endif
 
   // One impulse through bin 0 of engine 0 with unit gain comes out unchanged
   // at zero Doppler phase, so its output sample is the only one not zero.
@@ -213,7 +217,15 @@ module latency_tb;
     ring_frame("CONTROL", 1'b1, 15'h0001, 32'd1);
     ring_frame("ID read", 1'b0, 15'h0000, 32'd0);
     ring_frame("ID read", 1'b0, 15'h0000, 32'd0);
+    ring_frame("ID read", 1'b0, 15'h0000, 32'd0);
     ring_idle();
+
+    // The chip must have the engine count that the probe was built for.
+    $display("engines %0d, ID %08h", NUM_ENGINES, response[31:0]);
+    if (response[31:0] !== {16'hC0C0, 8'(NUM_ENGINES), 8'h01}) begin
+      $display("ERROR ID %08h, expected %0d engines", response[31:0], NUM_ENGINES);
+      failures++;
+    end
 
     // One impulse sample into the stream, once RUN has taken effect.
     repeat (64) @(negedge core_clk);
