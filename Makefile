@@ -202,6 +202,7 @@ ci:
 	$(MAKE) check-floorplan-cases || status=1
 	$(MAKE) check-floorplan-part-case PART=cocoon_rts40 || status=1
 	$(MAKE) checks-selftest checks || status=1
+	$(MAKE) checks PART=cocoon_rts40 || status=1
 	$(MAKE) release-1.0-layout release-1.0-hash-case release-1.1-layout || status=1
 	exit $$status
 
@@ -232,13 +233,13 @@ release-1.0-hash-case: $(FINAL_DEF)
 # The own checks cover the targets that sign-off does not measure. Without
 # --layout they run what the sources allow and name what was not run.
 checks:
-	bash scripts/run_checks.sh
+	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh
 
 checks-selftest:
 	bash scripts/run_checks.sh --selftest
 
 checks-layout: final
-	bash scripts/run_checks.sh --layout
+	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh --layout
 
 # Rebuilds every stage that changed, then runs sign-off in full and the own
 # checks on the part's layout. For the four-engine part that is the layout of
@@ -447,11 +448,15 @@ routed-picture: $(ROUTED_PICTURE)
 # The small picture at the top of the README, committed with the run records.
 MAGICK ?= magick
 
-runs/layout.png: $(ROUTED_PICTURE)
+# Each part's own routed layout, small. The README shows the five-engine
+# part's, and release 1.1's picture comes from the ECO (make eco-pictures).
+README_PICTURE := runs/layout_$(PART).png
+
+$(README_PICTURE): $(ROUTED_PICTURE)
 	$(MAGICK) $< -resize 640x $@
 	test -s $@
 
-readme-picture: runs/layout.png
+readme-picture: $(README_PICTURE)
 
 route: final
 layout: gds routed-picture

@@ -5,7 +5,9 @@ Cocoon-RTS Design Review
 The plan was reviewed against the specification before design work, by
 working concrete cases through it and recomputing its budgets. Rows R and C
 come from that review, and row M was found later by the protocol model of
-the lane buffer. Each fault is listed below with the case that shows it, its
+the lane buffer. Rows D come from the same kind of review of the plan of the
+five-engine part ``cocoon_rts40``, before its first synthesis, and their
+runs are that part's. Each fault is listed below with the case that shows it, its
 severity, the fix now in the design and the runs or scripts that cover it.
 Bench runs are named as ``+test=NAME``, and the link and echo unit benches
 are those under ``tests/unit/``. Every test, script and sign-off check named
@@ -182,3 +184,72 @@ run R13, unless the row says otherwise.
        pointer as 0 while it acknowledges.
      - The protocol model (the handshake passes, and the old order is kept
        as a variant that must fail) and the link unit bench's retrain runs
+   * - D1
+     - The derivative's die goal was taken from the engine-count run R02
+       (core 1,629.18 um high, die 2,370 um after rounding 2,369.18 up).
+       The RTL has changed since R02, and one more row of 3.78 um (about
+       3,400 um² of cells at 52%) makes the die 2,373 um high, which fails
+       the goal although the 52% rule was kept.
+     - serious
+     - No outline goal in the locked limits. The outline follows the 52%
+       rule on the part's own first synthesis and is fixed at its RTL
+       freeze as a goal on ``die_area_um2`` in ``signoff/cocoon_rts40.toml``
+       (5,877,600 um², 2,480 x 2,370 um), derived in the Specification,
+       section 12.5. The cell ceiling of 74,324 stays locked.
+     - The floorplan check at the part's first placement (R18: 52.8%,
+       aspect 1.068) and sign-off's goals in the part's whole runs
+   * - D2
+     - A change to a shared flow script (reset tree, clock tree, routing
+       settings) reruns the four-engine stages, whose final DEF then no
+       longer has R12's hash, and the release 1.1 ECO stops at its start
+       check.
+     - serious
+     - Every flow change for the derivative is selected by the part's
+       settings (``flow/settings_cocoon_rts40.tcl``) and is off for the
+       four-engine part. CI rebuilds release 1.0's layout and checks its
+       final DEF hash, and release 1.1's ECO DEF against R15's.
+     - ``make release-1.0-layout release-1.1-layout`` in CI, and
+       ``make release-1.0-hash-case``, which must fail on a changed DEF
+   * - D3
+     - The flow and the project's own simulations read the default design
+       description and pass no engine count, so a derivative build
+       synthesizes four banks in a five-engine outline and the latency
+       probe measures four engines. Only a gate simulation of a whole
+       sign-off run would show it.
+     - serious
+     - The make variable ``PART`` selects the design description, whose
+       define ``COCOON_ENGINES`` reaches synthesis, equivalence, the bench
+       and every project simulation. The floorplan check fails unless the
+       bank count equals the engine count.
+     - ``make check-floorplan-part-case PART=cocoon_rts40`` in CI (fails on
+       the four-engine layout with ``bank_count``), the derivative's bench
+       in CI (``ring`` writes bank 4 and is refused at bank index 5), and
+       the latency probe at five engines, which reads the ID register
+   * - D4
+     - The reset tree script already routes branches through the row gaps
+       with repeaters on each side, yet the router took two branches round
+       the south row's end beside the register ring (R14). At five engines
+       bank 4 sits at the south-west over the ring's pads, and the script
+       counts a row end as a gap.
+     - serious
+     - The part's reset trees plan their ways only through the gaps between
+       a row's own macros, and its routing stages give every net of the
+       reset trees the ECO's rules: a length limit of 1.3 times the
+       shortest way through those gaps, routed ahead of the other nets, on
+       Metal2 to Metal4, off the core clock's Metal5.
+     - The own check ``reset_noise_uncoupled`` and the router's report on
+       the part's layout: six branches flagged with the four-engine
+       settings, none with the part's (R18); only the port nets of the
+       'tool:' row remain
+   * - D5
+     - Skew is 0.503 ns at four engines, between the transmit flops' fixed
+       branch and bank 3's address registers. At five engines the core is
+       178 um taller and bank 4 sits 228 um farther west, so the latest
+       sinks move away from the root while the transmit branch stays put.
+     - serious
+     - The part's tree is built for 0.5 ns or less. The transmit branch is
+       tapped on the tree net that brings the transmit flops nearest the
+       other registers' median arrival, and the tree stage reports the
+       core clock's skew against the aim of 0.5 ns.
+     - The tree stage's report (R18: 0.291 ns, aim met) and the own clock
+       report on the routed layout with sign-off's parasitics

@@ -9,7 +9,8 @@ Runs
 Each run that decided something has a short record in this folder. The
 table lists them with the stage each reached and its main figures. Setup and
 hold slack are the flow's own at the slow corner (setup) and the fast corner
-(hold), in the functional mode, for R01 to R04, and sign-off's from R05 on.
+(hold), in the functional mode, for R01 to R04 and R18, and sign-off's for
+the others. NE is the number of engines.
 
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 Run     NE     Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow    DRC    Area
@@ -31,6 +32,8 @@ R14     4      ECO, PASS        +0.742    0         +0.074     --          0    
 R15     4      ECO, PASS        +0.742    0         +0.074     --          0      32,783 cells
 R16     4      release, PASS    +0.742    0         +0.074     --          0      32,783 cells
 R17     4      release, PASS    +0.742    0         +0.074     --          0      32,783 cells
+R18     5      final database   +0.577    0         +0.041     0           0      37,130 placed
+R19     5      sign-off         +0.582    0         +0.036     --          0      37,975 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -70,5 +73,13 @@ Records:
 * ``r17_release_1_0_rebuilt.rst``: release 1.0 built and signed off again
   with ``--release`` after release 1.1, with R12's layout and figures.
 
+* ``r18_five_engine_layout.rst``: the first layouts of the five-engine part,
+  with the four-engine settings and with the part's own cures of the reset
+  tree branches and the transmit clock branch.
+* ``r19_five_engine_signoff.rst``: the first whole sign-off run of the
+  five-engine part, which failed only on its missing record.
+
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
-eco-pictures``, which also draws ``r14_branches.png``.
+eco-pictures``, which also draws ``r14_branches.png``. The five-engine
+part's picture ``layout_cocoon_rts40.png`` is drawn from its routed layout by
+``make readme-picture PART=cocoon_rts40``.
