@@ -206,27 +206,6 @@ ci:
 	$(MAKE) release-1.0-layout release-1.0-hash-case release-1.1-layout || status=1
 	exit $$status
 
-# Release 1.0's final DEF, rebuilt by the unchanged four-engine flow, against
-# the hash of the layout that its sign-off passed
-release-1.0-layout: $(FINAL_DEF)
-	sha256sum --check eco/release-1.0.sha256
-
-# Release 1.1's final DEF, the metal-only ECO on that layout, against the
-# hash of R15's
-release-1.1-layout: $(ECO_DEF)
-	sha256sum --check eco/release-1.1.sha256
-
-# The hash step must fail on a changed DEF: a copy with one line added
-release-1.0-hash-case: $(FINAL_DEF)
-	case=build/hash_case
-	rm -rf $$case && mkdir -p $$case/build/final
-	{ echo "# changed"; cat $(FINAL_DEF); } > $$case/build/final/$(TOP).def
-	if (cd $$case && sha256sum --check --quiet $(CURDIR)/eco/release-1.0.sha256) > $$case/check.log 2>&1; then
-	  echo "FAIL release 1.0 hash case: a changed DEF passed"; exit 1
-	fi
-	echo "PASS release 1.0 hash case: $$(grep -m1 FAILED $$case/check.log)"
-	rm -rf $$case/build
-
 # ------------------------------------------------------------------------------
 # Own checks and the whole sign-off
 # ------------------------------------------------------------------------------
@@ -268,13 +247,6 @@ signoff: layout $(SIGNOFF_NOISE)
 	$(MAKE) check-floorplan || status=1
 	$(MAKE) gray-report GRAY_REPORT=$(SIGNOFF_GRAY) GRAY_LAYOUT="$(SIGNOFF_GRAY_LAYOUT)" || status=1
 	exit $$status
-
-# The router's report of the reset nets on the final layout that switching
-# neighbours could flip
-noise-report: $(BUILD)/final/noise.rpt
-
-$(BUILD)/final/noise.rpt: $(FINAL_DEF) $(PNR_NOISE_REPORT)
-	$(call noise_report,$(BUILD)/final/$(TOP).odb,$@)
 
 # The stricter antenna deck on the final GDS, outside make signoff because it
 # takes over 20 minutes
@@ -373,6 +345,13 @@ define gds_run
 	grep '^gds:' $(dir $(2))gds.log || true
 	echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(dir $(2))runtime.txt
 endef
+
+# The router's report of the reset nets on the final layout that switching
+# neighbours could flip
+noise-report: $(BUILD)/final/noise.rpt
+
+$(BUILD)/final/noise.rpt: $(FINAL_DEF) $(PNR_NOISE_REPORT)
+	$(call noise_report,$(BUILD)/final/$(TOP).odb,$@)
 
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py flow/settings.tcl
 	$(call gds_run,$(FINAL_DEF),$@)
@@ -567,3 +546,27 @@ eco-antenna-strict: $(ECO_GDS)
 .PHONY: eco-start eco-layout eco-signoff eco-views eco-pictures eco-antenna-strict clean-eco
 clean-eco:
 	rm -rf $(ECO_DIR)
+
+# ------------------------------------------------------------------------------
+# Released layouts of the four-engine part
+# ------------------------------------------------------------------------------
+# Release 1.0's final DEF, rebuilt by the unchanged four-engine flow, against
+# the hash of the layout that its sign-off passed
+release-1.0-layout: $(FINAL_DEF)
+	sha256sum --check eco/release-1.0.sha256
+
+# Release 1.1's final DEF, the metal-only ECO on that layout, against the
+# hash of R15's
+release-1.1-layout: $(ECO_DEF)
+	sha256sum --check eco/release-1.1.sha256
+
+# The hash step must fail on a changed DEF: a copy with one line added
+release-1.0-hash-case: $(FINAL_DEF)
+	case=build/hash_case
+	rm -rf $$case && mkdir -p $$case/build/final
+	{ echo "# changed"; cat $(FINAL_DEF); } > $$case/build/final/$(TOP).def
+	if (cd $$case && sha256sum --check --quiet $(CURDIR)/eco/release-1.0.sha256) > $$case/check.log 2>&1; then
+	  echo "FAIL release 1.0 hash case: a changed DEF passed"; exit 1
+	fi
+	echo "PASS release 1.0 hash case: $$(grep -m1 FAILED $$case/check.log)"
+	rm -rf $$case/build
