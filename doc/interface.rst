@@ -342,6 +342,12 @@ until step 4 ends. The lane then aligns on the training pattern, and the
 link locks again at the next F = R at which all markers are in the window.
 The other lanes keep running and stay aligned.
 
+A retrain write and an out-of-window marker of the same lane can meet in one
+core cycle while the link is not locked. Such a marker may set
+STATUS.LATE_MARKER of the lane or not, because the order of the two is free.
+The ring write crosses from RCLK, so the cycle in which the mask takes effect
+cannot be placed from the pins.
+
 3.9 Deterministic latency
 -------------------------
 
