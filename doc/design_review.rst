@@ -13,7 +13,8 @@ Bench runs are named as ``+test=NAME``, and the link and echo unit benches
 are those under ``tests/unit/``. Every test, script and sign-off check named
 in the last column passed in the closing run R12 (commit ceb8e35, a whole
 sign-off run from a clean checkout with the own checks) and in the release
-run R13, unless the row says otherwise.
+run R13, unless the row says otherwise. Those of rows D passed in the
+five-engine part's closing run R20 (commit 0313921) and in CI.
 
 .. list-table::
    :header-rows: 1

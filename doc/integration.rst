@@ -34,6 +34,11 @@ off. R15 rebuilt it with that hash before the ECO ran, and R17, ``make
 signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit cf6882b, built
 and signed it off again with R12's figures.
 
+Release 2.0 adds the five-engine part ``cocoon_rts40``, built from the same
+RTL, constraints and flow with ``make ... PART=cocoon_rts40``. Sections 1 to
+12 describe release 1.1, and section 13 gives what differs for the
+five-engine part, with the figures of its closing run R20.
+
 Figures named R12 below are those of release 1.0. The ECO changes no cell,
 and R15 gave the same figures, to the digits given, except where a section
 names R15. Every figure names the run that gave it, and figures marked
@@ -693,3 +698,161 @@ The points below were not checked, or were checked in part.
   cycle is not timed as such (section 6).
 * The Liberty views leave out exceptions with ``-through`` or ``-to``
   (section 9).
+
+
+13 Five-Engine Part
+===================
+
+The five-engine part ``cocoon_rts40`` has a fifth convolution engine and a
+fifth coefficient bank, so it convolves over 40 bins and holds six SRAM
+macros. Its pins, pad list, clocks, modes, pin timing, registers and ring
+frame are those of release 1.1, except the ID register and the coefficient
+address range (Interface, sections 5 and 6). The part was laid out by ``make
+layout PART=cocoon_rts40`` in its own build folder ``build/cocoon_rts40``
+and signed off by the closing run R20, ``make signoff PART=cocoon_rts40
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit 0313921 with an empty
+HOME, under ``signoff/cocoon_rts40.toml``. Every figure below is R20's.
+
+13.1 Differences from Release 1.1
+---------------------------------
+
+The items that differ between the two parts are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1 (``cocoon_rts``)
+     - Release 2.0 (``cocoon_rts40``)
+   * - Engines, bins, SRAM macros
+     - 4, 32, 5
+     - 5, 40, 6
+   * - ID register
+     - 0xC0C00401
+     - 0xC0C00501
+   * - Coefficient addresses
+     - 0x1000 to 0x17FF
+     - 0x1000 to 0x19FF
+   * - Die
+     - 2,480 x 2,192 um
+     - 2,480 x 2,370 um
+   * - Core
+     - 1,740 x 1,451.52 um
+     - 1,740 x 1,629.18 um
+   * - Placed cells
+     - 32,783
+     - 37,975
+   * - Power at the workload, typical
+     - 59.9 mW
+     - 66.8 mW
+   * - Reset tree routing
+     - Release 1.0's tree, with two branches rerouted by the metal-only
+       ECO
+     - Ways only through the gaps inside the macro rows; every net of the
+       reset trees routed first within 1.3 times its shortest way, on
+       Metal2 to Metal4
+   * - Transmit clock branch
+     - Two levels above the transmit flops' leaf
+     - On the tree net whose arrival meets the other registers' median
+   * - CORE_CLK insertion and skew, slow (own)
+     - 2.310 ns and 0.504 ns
+     - 2.249 ns and 0.396 ns
+   * - Capture read to the transmit pads
+     - 32 core cycles
+     - 32 core cycles
+
+The macro rows follow the plan: the capture memory, bank 0 and bank 1 in
+the north row (R0, pins south), and bank 4, bank 3 and bank 2 in the south
+row (MX, pins north). The tap line runs as a U through engines 0 to 4, each
+beside its bank.
+
+13.2 Die and Pads
+-----------------
+
+The die is 2,480 um by 2,370 um (5,877,600 um²), the outline that the 52%
+rule gave on the part's own first synthesis (Specification, section 12.5).
+The pad list of section 1.2 holds unchanged, in the same order on each
+edge, with the same bond pads. The east and west edges are 178 um longer,
+and the pad ring fills the extra length with I/O fillers. The GDS is
+``build/cocoon_rts40/final/cocoon_rts.gds``, with its one top cell
+``cocoon_rts``, seal ring and fill as in section 8.
+
+13.3 Transmit Window
+--------------------
+
+Sign-off of R20 puts every transition of ``tx_data`` and ``tx_frame``
+between 1.34 ns and 5.41 ns after the TXCLK rising edge, inside the window
+of 0.85 ns to 5.99 ns of section 2.3. The setup slack is +0.582 ns at the
+slow corner (``tx_data[0]``) and the hold slack +0.488 ns at the fast corner
+(``tx_frame``). The delay chains of the part are listed below with their
+delays as the flow reported them before routing.
+
+==============  ======================  ==========  ==========
+Port            Chain and trim cells    Fast        Slow
+==============  ======================  ==========  ==========
+``tx_data[0]``  6 and 4                 1.73 ns     4.30 ns
+``tx_data[1]``  6 and 3                 1.67 ns     4.13 ns
+``tx_data[2]``  6 and 2                 1.61 ns     3.96 ns
+``tx_frame``    6 and 2                 1.61 ns     3.96 ns
+==============  ======================  ==========  ==========
+
+13.4 Power and IR Drop
+----------------------
+
+The power of R20 at the workload is listed below, taken as in section 7 at
+the typical corner from the ``workload`` run of the five-engine bench, on
+the final netlist.
+
+=============================  ==========
+Part                           Power
+=============================  ==========
+Total                          66.84 mW
+Pads                           21.95 mW
+Sequential cells               16.93 mW
+SRAM macros                    13.86 mW
+Combinational cells            8.94 mW
+Clock tree                     5.16 mW
+Leakage (in the total)         0.011 mW
+=============================  ==========
+
+The static IR drop of R20, with ideal supplies at the four VDD and the four
+VSS bond pad pins, is listed below against the limit of 36 mV (3%) on each
+rail. The grid carries at most 18.3% (VDD) and 19.2% (VSS) of the DC current
+density limits of the technology LEF (own, ``scripts/check_em.py``).
+
+=====  ===============  ===============
+Rail   Worst drop       Mean drop
+=====  ===============  ===============
+VDD    4.06 mV (0.34%)  3.30 mV
+VSS    4.01 mV (0.33%)  3.13 mV
+=====  ===============  ===============
+
+13.5 Scan Chains
+----------------
+
+The four chains hold 1,200, 1,200, 1,200 and 1,199 flops, with 8 lockup
+latches, against the limit of 1,250. The scan shift simulation of the routed
+netlist (``scripts/scan_shift.sh``) passes every chain, and ``scan_out`` is
+low outside test mode.
+
+13.6 Hand-Off Views
+-------------------
+
+``make views PART=cocoon_rts40``, after ``make signoff PART=cocoon_rts40``,
+writes the views of section 9 into ``build/cocoon_rts40/views/``, named
+after the part so that they cannot be taken for release 1.1's:
+``cocoon_rts40.lef``, ``cocoon_rts40.v``, ``cocoon_rts40_power.v``,
+``cocoon_rts40_func.sdc``, ``cocoon_rts40_scan.sdc``, and
+``cocoon_rts40_<corner>.spef`` and ``cocoon_rts40_<corner>.lib`` for each
+corner. The top cell inside them keeps the name ``cocoon_rts``. The Gray bus
+report of the part is ``doc/gray_skew_report_cocoon_rts40.rst``.
+
+13.7 Known Limits
+-----------------
+
+The limits of section 12 hold for the five-engine part as well, except the
+core clock's skew, which is 0.396 ns. The router still flags the port nets
+``rst_n`` and ``test_mode`` from their bond pads, and no branch of the reset
+trees. The hold slack at the fast corner, +0.036 ns at bank 0's address
+input, is half the four-engine part's and rests on the SRAMs' -55 C view.

@@ -820,8 +820,7 @@ for each chain. The chain lengths are checked on the part's placed layout.
 12.7 Power
 ----------
 
-No power of the five-engine part has been measured yet. The estimate below
-scales the measured power of the four-engine part at the workload, 59.9 mW
+The estimate below was made before the part's layout existed. It scales the measured power of the four-engine part at the workload, 59.9 mW
 at the typical corner in releases 1.0 and 1.1 (Cocoon-RTS Integration
 Notes, section 7), by the share that the engines and their banks take of
 it. The flops of the engines and their banks (9.75 mW) and the bank macros
@@ -843,5 +842,7 @@ Total                                      59.9 mW           66.7 mW
 =========================================  ================  ================
 
 The core's own power from VDD, which the IR drop analysis takes, rises from
-38.2 mW to about 44.9 mW. The five-engine figures remain estimates until the
-part's own sign-off measures its power on its layout.
+38.2 mW to about 44.9 mW. Sign-off's power check on the part's own layout in
+its closing run R20 measured 66.8 mW at the workload, with 21.95 mW in the
+pads (Cocoon-RTS Integration Notes, section 13.4).
+

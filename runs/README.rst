@@ -34,6 +34,7 @@ R16     4      release, PASS    +0.742    0         +0.074     --          0    
 R17     4      release, PASS    +0.742    0         +0.074     --          0      32,783 cells
 R18     5      final database   +0.577    0         +0.041     0           0      37,130 placed
 R19     5      sign-off         +0.582    0         +0.036     --          0      37,975 cells
+R20     5      sign-off, PASS   +0.582    0         +0.036     --          0      37,975 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -78,6 +79,9 @@ Records:
   tree branches and the transmit clock branch.
 * ``r19_five_engine_signoff.rst``: the first whole sign-off run of the
   five-engine part, which failed only on its missing record.
+* ``r20_five_engine_closing.rst``: the closing run of the five-engine part
+  from a clean checkout, which recorded its figures, with the worst path of
+  each clock in each mode and the congestion.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine

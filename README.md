@@ -3,127 +3,140 @@
 Cocoon-RTS is a radar target and clutter echo synthesizer, built as one full
 chip in IHP SG13G2 with its own pad ring. Four deserializer lanes deliver
 12-bit I/Q samples at 10.9375 MS/s. Each sample is delayed by a programmed
-range delay in a 4,096-sample capture memory, convolved over 32 range bins
-with a fading profile from four coefficient banks, rotated for Doppler and
-sent out on a three-pin transmit lane, one echo sample every 8 cycles of the
-87.5 MHz core clock. Registers and coefficients load over a serial register
-ring. The link has deterministic latency across retrains.
+range delay in a 4,096-sample capture memory, convolved over the range bins
+with a fading profile from one coefficient bank for each convolution engine,
+rotated for Doppler and sent out on a three-pin transmit lane, one echo
+sample every 8 cycles of the 87.5 MHz core clock. Registers and coefficients
+load over a serial register ring. The link has deterministic latency across
+retrains.
 
-<img src="runs/layout.png" width="420" alt="Routed layout of cocoon_rts">
+<img src="runs/layout_cocoon_rts40.png" width="420" alt="Routed layout of cocoon_rts40">
 
-This is release 1.1, commit 65a4fce. `doc/releases.rst` lists every release
-with its commit and the run that signed it off. Release 1.1 is the layout of
-release 1.0 with a metal-only ECO, which reroutes two branches of the core
-reset tree through the gap beside bank 3. They had gone round the end of the
-macro row and along the register ring's wires, and the router no longer
-judges them flippable by switching neighbours (`runs/r14_reset_eco.rst`).
-The run R15, `make eco-signoff SIGNOFF_FLAGS=--record` from a fresh clone of
-commit ebe9f63 with an empty HOME, ended in **SIGNOFF PASS** (30 checks
-passed, `frozen` among them: no cell added, removed, resized or moved, and
-34 nets rerouted). Every own check on the ECO's layout passed but one, which
-is open and listed below. The same run rebuilt the layout of release 1.0
-with the final DEF that R12 signed off, and `make signoff` still builds and
-signs off that layout (run R17, with `--release`, on a fresh clone of commit
-cf6882b). The release run R16, `make eco-signoff
-SIGNOFF_FLAGS=--release` from a fresh clone of commit 65a4fce, rebuilt the
-same layout and ended in **SIGNOFF PASS** with nothing open to sign-off (31
-checks passed, the record of R15 among them).
+The repository builds two parts from the same RTL, constraints and flow. The
+make variable `PART` selects one; without it, make builds `cocoon_rts`.
+
+| Part | Engines | Bins | SRAM macros | Die | Release | Commit |
+|---|---|---|---|---|---|---|
+| `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.0 | see `doc/releases.rst` |
+| `cocoon_rts` | 4 | 32 | 5 | 2,480 x 2,192 um | 1.1 (1.0 before the ECO) | 65a4fce (1.0: 2c63a9b) |
+
+This is release 2.0, which adds the five-engine part, the
+design at the specification's planned size (the picture above). Release 1.1
+stays the released four-engine part, and its build is unchanged.
+`doc/releases.rst` lists every release with its commit and the runs that
+signed it off.
+
+The closing run R20 of the five-engine part, `make signoff PART=cocoon_rts40
+SIGNOFF_FLAGS=--record` on a fresh clone of commit 0313921 with an empty
+HOME, ended in **SIGNOFF PASS**, and every own check on its layout passed
+but the one that is open and listed below. The release run R21, `make
+signoff PART=cocoon_rts40 SIGNOFF_FLAGS=--release` on a fresh clone of the
+release commit, rebuilt the same layout and ended in **SIGNOFF PASS** with
+nothing open to sign-off. In the same clone, release 1.0's final DEF was
+rebuilt with R12's hash and release 1.1's with R15's.
 
 ## Targets
 
 The table gives each target of the specification with the figure measured on
-the ECO layout of R15. Timing is sign-off's, with extracted parasitics and 5%
-on-chip variation. Figures marked "own" come from the project's scripts
-(`scripts/run_checks.sh --layout`) on the same layout. The last column gives
-release 1.0's figure, from R12, where it differs.
+the five-engine layout of R20, next to release 1.1's on the ECO layout of
+R15. Timing is sign-off's, with extracted parasitics and 5% on-chip
+variation. Figures marked "own" come from the project's scripts
+(`scripts/run_checks.sh --layout`) on the same layout.
 
-| Target (specification) | Limit | Release 1.1 (R15) | Source | Release 1.0 (R12) |
+| Target (specification) | Limit | Release 2.0, 5 engines (R20) | Release 1.1, 4 engines (R15) | Source |
 |---|---|---|---|---|
-| Core clock at the slow corner (1.08 V, 125 C), 5% OCV | 87.5 MHz | setup slack +0.742 ns (func), +7.964 ns (scan) | sign-off slack | same |
-| Hold at the slow and fast corners | 0 ns or more | +0.074 ns (fast), +0.252 ns (slow) | sign-off slack | same |
-| CORE_CLK insertion from the pad | 3.5 ns or less | 2.310 ns | own, `scripts/clock_report.tcl` | 2.309 ns |
-| CORE_CLK skew | 0.6 ns or less | 0.504 ns | own | 0.503 ns |
-| RXCLK0 to 3 insertion | 3.5 ns or less | 2.198 ns worst (falling-edge flops), 1.083 ns (rising) | own | same |
-| RXCLK0 to 3 skew | 0.5 ns or less | 0.109 ns worst | own | same |
-| RCLK skew | 0.8 ns or less | 0.115 ns | own | same |
-| Gray pointer buses, bit-to-bit skew | 1.5 ns or less | 0.122 ns (slow), 0.044 ns (fast) | own, `doc/gray_skew_report.rst` | same |
-| Gray pointer buses, each bit launch to capture | 8.0 ns or less | 0.455 ns (slow), 0.183 ns (fast) | own, `doc/gray_skew_report.rst` | same |
-| Capture-memory read to TX pads | 40 core cycles or fewer | 32 | own, `scripts/latency_probe.sh` | same |
-| Static IR drop per rail | 3% or less | 0.32% (3.9 mV) | sign-off ir | same |
-| DC current density of the grid | technology LEF limits | VDD 33.7%, VSS 20.8% of the limit | own, `scripts/check_em.py` | same |
-| One echo sample every 8 core cycles | 8 | 8.0 | sign-off bench, workload run | same |
-| Pad-to-pad delay across retrains | identical | spread 0 cycles (115 cycles); 16,000 retrains in `make retrain-long` | sign-off bench; `tb/README.rst` | same |
-| Port budgets, transmit window, crossings | as locked | met | sign-off slack, constrained, crossings | same |
-| Die outline at RTL freeze | 5,436,160 um2 | 5,436,160 um2 (2,480 x 2,192 um) | sign-off goals | same |
-| Starting utilization | 52% | 52.0% (53.6% after routing) | flow | same |
-| Core aspect | 1.2:1 or less | 1.199 | flow | same |
-| Placed cells | about 32,000 | 32,783 | sign-off placement | same |
-| DRC and LVS | clean | clean | sign-off drc, lvs | same |
-| Antennas, also with the stricter deck | no violation | none; stricter deck 0 markers over 31 rules | sign-off antenna; `make eco-antenna-strict` | same |
-| Scan chains | 4 of 1,250 flops or fewer | 4 of 1,036, shift simulation passes | own, `scripts/scan_shift.sh` | same |
-| Reset nets on the router's crosstalk list | none (own target) | 2 port nets, `rst_n` and `test_mode` (open) | own, `scripts/check_reset_noise.py` | 4: the same 2 and 2 tree branches |
-| Cells changed by the ECO | none (own target) | 0 added, removed, resized or moved; 34 nets rerouted | sign-off frozen, goals | -- |
+| Core clock at the slow corner (1.08 V, 125 C), 5% OCV | 87.5 MHz | setup slack +0.582 ns (func), +6.665 ns (scan) | +0.742 ns (func), +7.964 ns (scan) | sign-off slack |
+| Hold at the slow and fast corners | 0 ns or more | +0.036 ns (fast), +0.212 ns (slow) | +0.074 ns (fast), +0.252 ns (slow) | sign-off slack |
+| CORE_CLK insertion from the pad | 3.5 ns or less | 2.249 ns | 2.310 ns | own, `scripts/clock_report.tcl` |
+| CORE_CLK skew | 0.6 ns or less (tree built for 0.5 ns in 2.0) | 0.396 ns | 0.504 ns | own |
+| RXCLK0 to 3 insertion | 3.5 ns or less | 2.062 ns worst (falling-edge flops), 0.917 ns (rising) | 2.198 ns, 1.083 ns | own |
+| RXCLK0 to 3 skew | 0.5 ns or less | 0.146 ns worst | 0.109 ns | own |
+| RCLK skew | 0.8 ns or less | 0.139 ns | 0.115 ns | own |
+| Gray pointer buses, bit-to-bit skew | 1.5 ns or less | 0.154 ns (slow), 0.056 ns (fast) | 0.122 ns, 0.044 ns | own, Gray bus reports |
+| Gray pointer buses, each bit launch to capture | 8.0 ns or less | 0.431 ns (slow), 0.175 ns (fast) | 0.455 ns, 0.183 ns | own, Gray bus reports |
+| Capture-memory read to TX pads | 40 core cycles or fewer | 32 | 32 | own, `scripts/latency_probe.sh` |
+| Static IR drop per rail | 3% or less | 0.34% (4.06 mV) | 0.32% (3.9 mV) | sign-off ir |
+| DC current density of the grid | technology LEF limits | VDD 18.3%, VSS 19.2% of the limit | VDD 33.7%, VSS 20.8% | own, `scripts/check_em.py` |
+| One echo sample every 8 core cycles | 8 | 8.0 | 8.0 | sign-off bench, workload run |
+| Pad-to-pad delay across retrains | identical | spread 0 cycles (115 cycles) | spread 0 cycles (115 cycles) | sign-off bench; `tb/README.rst` |
+| Port budgets, transmit window, crossings | as locked | met | met | sign-off slack, constrained, crossings |
+| Die outline at RTL freeze | 5,877,600 um2 (2.0), 5,436,160 um2 (1.x) | 5,877,600 um2 (2,480 x 2,370 um) | 5,436,160 um2 (2,480 x 2,192 um) | sign-off goals |
+| Starting utilization | 52% | 52.0% (53.5% after routing) | 52.0% (53.6%) | flow |
+| Core aspect | 1.2:1 or less | 1.068 | 1.199 | flow |
+| Placed cells | under 74,324 (2.0), 64,000 (1.x) | 37,975 | 32,783 | sign-off placement |
+| DRC and LVS | clean | clean | clean | sign-off drc, lvs |
+| Antennas | no violation | none | none; stricter deck 0 markers | sign-off antenna |
+| Scan chains | 4 of 1,250 flops or fewer | 4 of 1,200, shift simulation passes | 4 of 1,036 | own, `scripts/scan_shift.sh` |
+| Reset nets on the router's crosstalk list | none (own target) | 2 port nets, `rst_n` and `test_mode` (open); no tree branch | the same 2 port nets | own, `scripts/check_reset_noise.py` |
+| Power at the workload, typical corner | estimate | 66.8 mW | 59.9 mW | sign-off power |
 
 ## Status
 
-Closed: the specification and interface documents, the reference model, the
-RTL (frozen at commit d099e23, four engines), the testbench (twelve runs,
-coverage 99.4% of lines and 99.1% of branches, mutants 93.3%), constraints for
-both modes, the flow from synthesis to GDS with seal ring, fill and bond
-pads, the router's crosstalk cures on reset nets, memory inputs and wires
-over the memories (run R11), the hand-off views, the Gray bus report, the
-closing run R12 and the release run R13 of release 1.0, and the metal-only
-ECO of release 1.1 with its sign-off run R15. The two branches of the core
-reset tree that release 1.0 left flagged are no longer flagged. The die
-outline is 2,480 um by 2,192 um (5,436,160 um2), a goal of the locked limits
-that R12 and R15 met.
+Closed: the specification and interface documents for both parts, the
+reference model at 32 and 40 bins with the reference vectors of each part,
+the RTL (unchanged for the five-engine part but for the define that passes
+the engine count to the core), the testbench at both engine counts (twelve
+runs, 99.4% of lines and 99.1% of branches, mutant bars met in both parts),
+constraints for both modes, the flow from synthesis to GDS with seal ring,
+fill and bond pads, and the five-engine part's cures built into its flow:
+reset tree branches kept off the macro rows' ends and routed first within
+1.3 times their shortest way (no branch on the router's crosstalk list), and
+the transmit clock branch tapped where its arrival meets the other
+registers (core clock skew 0.396 ns against the aim of 0.5 ns). The review
+findings D1 to D5 of the five-engine plan are closed in
+`doc/design_review.rst`. CI rebuilds the layouts of releases 1.0 and 1.1
+and holds their final DEFs to the hashes that R12 and R15 signed off.
 
 Open, as weaknesses rather than failures:
 
 * The router flags the port nets `rst_n` and `test_mode` at 0.72 of the
-  supply, from their bond pads alone. They have no routed wire and no
-  coupling in the router's own extraction, the flag stays with every other
-  bond pad removed, and no metal-only or buffer ECO can reach them
-  (`runs/r14_reset_eco.rst`). The own check `reset_noise` is open in
+  supply in both parts, from their bond pads alone. They have no routed
+  wire and no coupling in the router's own extraction, the flag stays with
+  every other bond pad removed, and no metal-only or buffer ECO can reach
+  them (`runs/r14_reset_eco.rst`). The own check `reset_noise` is open in
   `signoff/pending` with a reason that starts with 'tool:', and
-  `reset_noise_uncoupled` stands in for it. Release 1.0 had these two as
-  well, which the records of R11 and R12 missed, because they read the
-  router's warning ahead of the stage that places the bond pads.
-* The core clock's skew is 0.504 ns against its limit of 0.6 ns. The
-  earliest registers are the transmit flops, which hang on their own branch
-  beside the east pads.
-* Four mutant survivors are argued equivalent at the pins by reasoning alone;
-  sign-off's own proof proved none of them (`tb/README.rst`, section 6).
-* The fast-corner SRAM views are the kit's only ones, at -55 C, so the fast
-  corner pairs -40 C cells with -55 C macros. The worst hold endpoints rest on
-  them: of the 23 endpoints within 0.1 ns of their limit at the fast
-  corner in R12, 18 are SRAM inputs and 5 scan inputs of flops
-  (`runs/r12_closing_signoff.rst`).
-* The transmit delay chains are about 1.5 ns at the fast corner and 3.7 ns at
-  the slow one, longer than the plan's estimate.
+  `reset_noise_uncoupled` stands in for it. It was tried again on the
+  five-engine layout (R18, R20) with the same result.
+* The five-engine part's hold slack at the fast corner is +0.036 ns, at bank
+  0's address input, half the four-engine part's. It rests on the SRAMs'
+  fast view, which the kit has only at -55 C, so the fast corner pairs
+  -40 C cells with -55 C macros.
+* Four mutant survivors are argued equivalent at the pins by reasoning alone
+  in both parts, and a second mutant draw (`--seed 2`) at five engines only
+  just meets the bars, with eight survivors (`tb/README.rst`). The bench's
+  `workload +seed=3`, which is not one of its runs, misses its own minimum
+  of nonzero samples in the four-engine part.
+* Release 1.1 keeps its core clock skew of 0.504 ns against the limit of
+  0.6 ns. The five-engine tree's tap of the transmit branch is selected by
+  part and is not applied to release 1.1's build, which must keep its
+  signed-off DEF.
+* The transmit delay chains are 1.5 to 1.7 ns at the fast corner and 3.7
+  to 4.3 ns at the slow one in the two parts, longer than the plan's
+  estimate of about 1.3 ns and 2.9 ns.
 * The `late_marker` run reaches both ends of the release window only with a
   lane delay of 40.5 cycles, beyond the board rule's 31.
-* The interface now states that the core-side occupancy error is one event
-  for each excursion, as the design behaves; the `late_marker` run checks it.
-* The convolver has four engines (32 bins, five SRAM macros), set by the
-  sizing rule to come nearest the planned 32,000 cells; the five-engine
-  figures of the plan are in `runs/r02_engine_count.rst`.
+* One reset branch of the five-engine part runs past the east end of bank
+  2, as short a way as the gap beside the bank and within its length limit
+  (`runs/r18_five_engine_layout.rst`).
 
 ## Using the repository
 
+Every target takes `PART=cocoon_rts40` for the five-engine part, whose
+results go to `build/cocoon_rts40` and `build/signoff/cocoon_rts40`.
+
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off's source checks (lock, design, bench, coverage, mutants), the flow through placement, equivalence of the placed netlist, early sign-off on the placed layout, the floorplan check and the own checks' self-tests |
+| `make ci` | The test command, run by `.ci/run`: for both parts sign-off's source checks (lock, design, bench; coverage and mutants for the four-engine part), the flow through placement, equivalence of the placed netlist, early sign-off and the floorplan check; the floorplan check failing on the four-engine layout with the five-engine part selected; the own checks' self-tests and simulations; and the layouts of releases 1.0 and 1.1 against their signed-off hashes |
 | `make test` | Model self-tests, the testbench's twelve runs and the floorplan check |
 | `make place` | Synthesis, floorplan with the pad ring, scan replacement, power grid, placement |
 | `make layout` | Clock and reset trees, transmit delay chains, repair, routing, bond pads, GDS with seal ring and fill |
-| `make eco-signoff` | Release 1.1: the layout of release 1.0 checked against its signed-off DEF, the metal-only ECO (`eco/`), its GDS, sign-off of `signoff/cocoon_rts-eco.toml`, the own checks on the ECO's layout with the router's crosstalk list, and the Gray bus report (`doc/gray_skew_report.rst`); `SIGNOFF_FLAGS` as for `make signoff` |
-| `make eco-views` | Hand-off views of release 1.1 in `build/eco_metal/views` (netlist, SDC per mode, SPEF, Liberty and LEF per corner), after `make eco-signoff` |
-| `make eco-pictures` | The README picture and the picture of the rerouted nets, from the ECO's layout |
-| `make eco-antenna-strict` | The stricter antenna deck on the ECO's GDS (over 20 minutes) |
-| `make signoff` | Release 1.0: the whole flow, then sign-off in full and the own checks on its outputs, with its Gray bus table in `build/reports`; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs a release against them |
-| `make views` | Hand-off views of release 1.0 in `build/views`, after `make signoff` |
-| `make antenna-strict` | The stricter antenna deck on the GDS of release 1.0 (over 20 minutes) |
+| `make signoff` | The part's whole flow, then sign-off in full and the own checks on its layout, with its Gray bus table; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs a release against them. For `cocoon_rts` this is release 1.0 |
+| `make views` | Hand-off views of the part in `$(BUILD)/views`, named after the part, after `make signoff` |
+| `make eco-signoff` | Release 1.1: the layout of release 1.0 checked against its signed-off DEF, the metal-only ECO (`eco/`), its GDS, sign-off of `signoff/cocoon_rts-eco.toml`, the own checks on the ECO's layout with the router's crosstalk list, and the Gray bus report (`doc/gray_skew_report.rst`) |
+| `make eco-views` | Hand-off views of release 1.1 in `build/eco_metal/views`, after `make eco-signoff` |
+| `make release-1.0-layout release-1.1-layout` | The layouts of releases 1.0 and 1.1, held to the hashes in `eco/` |
+| `make noise-report` | The router's list of reset nets that neighbours could flip, on the part's final layout |
+| `make eco-antenna-strict`, `make antenna-strict` | The stricter antenna deck on a GDS of the four-engine part (over 20 minutes) |
 | `make retrain-long` | 16,000 link retrains over 16 seeds, outside CI (about 4 minutes) |
 | `make model` | The protocol model of the lane buffer and the retrain handshake |
 
@@ -139,15 +152,17 @@ one runs.
 ## Documents
 
 * `doc/specification.rst`: the specification, with floorplan, clocking and
-  the derivation of the main sizes.
-* `doc/interface.rst`: ports, registers, ring frame, link and arithmetic.
+  the derivation of the main sizes; section 12 gives the five-engine part.
+* `doc/interface.rst`: ports, registers, ring frame, link and arithmetic of
+  both parts.
 * `doc/integration.rst`: notes for chip integration and the board, with the
-  hand-off items.
+  hand-off items; section 13 gives the five-engine part.
 * `doc/releases.rst`: the releases, their commits and the runs that signed
   them off.
-* `doc/gray_skew_report.rst`: every Gray pointer bus at both corners,
-  generated from the ECO layout of release 1.1.
-* `doc/design_review.rst`: findings against the plan, their fixes and the
-  runs that cover them.
+* `doc/gray_skew_report_cocoon_rts40.rst` and `doc/gray_skew_report.rst`:
+  every Gray pointer bus at both corners, from the layouts of releases 2.0
+  and 1.1.
+* `doc/design_review.rst`: findings against the plan and the five-engine
+  plan, their fixes and the runs that cover them.
 * `tb/README.rst`: the testbench's runs.
 * `runs/README.rst`: the runs and their records.
