@@ -711,7 +711,9 @@ address range (Interface, sections 5 and 6). The part was laid out by ``make
 layout PART=cocoon_rts40`` in its own build folder ``build/cocoon_rts40``
 and signed off by the closing run R20, ``make signoff PART=cocoon_rts40
 SIGNOFF_FLAGS=--record`` on a fresh clone of commit 0313921 with an empty
-HOME, under ``signoff/cocoon_rts40.toml``. Every figure below is R20's.
+HOME, under ``signoff/cocoon_rts40.toml``. The release run R21 on commit
+58a9997 rebuilt the same final DEF and passed with R20's figures. Every
+figure below is R20's.
 
 13.1 Differences from Release 1.1
 ---------------------------------
@@ -840,7 +842,9 @@ low outside test mode.
 -------------------
 
 ``make views PART=cocoon_rts40``, after ``make signoff PART=cocoon_rts40``,
-writes the views of section 9 into ``build/cocoon_rts40/views/``, named
+writes the views of section 9 into ``build/cocoon_rts40/views/``. They were
+made from the R21 layout in the clone of R21, and their ``MANIFEST`` names
+commit 58a9997, the final DEF and the sign-off verdict PASS. They are named
 after the part so that they cannot be taken for release 1.1's:
 ``cocoon_rts40.lef``, ``cocoon_rts40.v``, ``cocoon_rts40_power.v``,
 ``cocoon_rts40_func.sdc``, ``cocoon_rts40_scan.sdc``, and

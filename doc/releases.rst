@@ -29,9 +29,9 @@ release is named by its commit and not by a tag.
        the core reset tree rerouted through the gap beside bank 3, 34 nets
        rerouted, no cell changed
    * - 2.0
-     - the commit of R21
-     - R20 at 0313921 (``make signoff PART=cocoon_rts40``), R21 on the
-       release commit (``make signoff PART=cocoon_rts40``, ``--release``)
+     - 58a9997
+     - R20 at 0313921 (``make signoff PART=cocoon_rts40``), R21 at 58a9997
+       (``make signoff PART=cocoon_rts40``, ``--release``)
      - The five-engine part ``cocoon_rts40``: 40 bins, six SRAM macros, a
        2,480 x 2,370 um die, with the reset tree's routing rules and the
        transmit clock tap built into its flow. Release 1.1 stays the
@@ -42,8 +42,7 @@ under ``signoff/cocoon_rts40.toml``, in its own build folder. Its flow
 changes are selected by the part's settings, so the four-engine part's
 layouts keep their hashes: CI rebuilds release 1.0's and release 1.1's final
 DEFs and checks them against ``eco/release-1.0.sha256`` (R12) and
-``eco/release-1.1.sha256`` (R15), and R21 did the same on the release
-commit.
+``eco/release-1.1.sha256`` (R15), and R21 did the same on commit 58a9997.
 
 Release 1.0 is still built and signed off by ``make signoff``, which
 rebuilds its layout from unchanged RTL, constraints and flow scripts.

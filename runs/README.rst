@@ -35,6 +35,7 @@ R17     4      release, PASS    +0.742    0         +0.074     --          0    
 R18     5      final database   +0.577    0         +0.041     0           0      37,130 placed
 R19     5      sign-off         +0.582    0         +0.036     --          0      37,975 cells
 R20     5      sign-off, PASS   +0.582    0         +0.036     --          0      37,975 cells
+R21     5      release, PASS    +0.582    0         +0.036     --          0      37,975 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -82,6 +83,10 @@ Records:
 * ``r20_five_engine_closing.rst``: the closing run of the five-engine part
   from a clean checkout, which recorded its figures, with the worst path of
   each clock in each mode and the congestion.
+* ``r21_release_2_0.rst``: the release run of release 2.0 on its release
+  commit, which reproduced R20's layout and figures, wrote the part's
+  hand-off views, and rebuilt the layouts of releases 1.0 and 1.1 with their
+  signed-off hashes.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine

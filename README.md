@@ -17,10 +17,10 @@ make variable `PART` selects one; without it, make builds `cocoon_rts`.
 
 | Part | Engines | Bins | SRAM macros | Die | Release | Commit |
 |---|---|---|---|---|---|---|
-| `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.0 | see `doc/releases.rst` |
+| `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.0 | 58a9997 |
 | `cocoon_rts` | 4 | 32 | 5 | 2,480 x 2,192 um | 1.1 (1.0 before the ECO) | 65a4fce (1.0: 2c63a9b) |
 
-This is release 2.0, which adds the five-engine part, the
+This is release 2.0, commit 58a9997, which adds the five-engine part, the
 design at the specification's planned size (the picture above). Release 1.1
 stays the released four-engine part, and its build is unchanged.
 `doc/releases.rst` lists every release with its commit and the runs that
@@ -30,10 +30,11 @@ The closing run R20 of the five-engine part, `make signoff PART=cocoon_rts40
 SIGNOFF_FLAGS=--record` on a fresh clone of commit 0313921 with an empty
 HOME, ended in **SIGNOFF PASS**, and every own check on its layout passed
 but the one that is open and listed below. The release run R21, `make
-signoff PART=cocoon_rts40 SIGNOFF_FLAGS=--release` on a fresh clone of the
-release commit, rebuilt the same layout and ended in **SIGNOFF PASS** with
-nothing open to sign-off. In the same clone, release 1.0's final DEF was
-rebuilt with R12's hash and release 1.1's with R15's.
+signoff PART=cocoon_rts40 SIGNOFF_FLAGS=--release` on a fresh clone of commit
+58a9997, rebuilt the same layout and ended in **SIGNOFF PASS** with nothing
+open to sign-off (30 checks passed, the record of R20 among them). In the
+same clone, release 1.0's final DEF was rebuilt with R12's hash and release
+1.1's with R15's (`runs/r21_release_2_0.rst`).
 
 ## Targets
 
