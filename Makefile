@@ -550,10 +550,10 @@ clean-eco:
 # ------------------------------------------------------------------------------
 # Released layouts of the four-engine part
 # ------------------------------------------------------------------------------
-# Release 1.0's final DEF, rebuilt by the unchanged four-engine flow, against
-# the hash of the layout that its sign-off passed
+# Release 1.0's synthesized netlist and final DEF, rebuilt by the unchanged
+# four-engine flow, against the hashes of the layout that its sign-off passed
 release-1.0-layout: $(FINAL_DEF)
-	sha256sum --check eco/release-1.0.sha256
+	sha256sum --check eco/release-1.0-netlist.sha256 eco/release-1.0.sha256
 
 # Release 1.1's final DEF, the metal-only ECO on that layout, against the
 # hash of R15's

@@ -40,8 +40,10 @@ release is named by its commit and not by a tag.
 Release 2.0 is built and signed off by ``make signoff PART=cocoon_rts40``
 under ``signoff/cocoon_rts40.toml``, in its own build folder. Its flow
 changes are selected by the part's settings, so the four-engine part's
-layouts keep their hashes: CI rebuilds release 1.0's and release 1.1's final
-DEFs and checks them against ``eco/release-1.0.sha256`` (R12) and
+layouts keep their hashes: CI rebuilds release 1.0's synthesized netlist
+and final DEF and release 1.1's final DEF, and checks them against
+``eco/release-1.0-netlist.sha256`` (the netlist of commit 8de4d3c, before
+the five-engine part), ``eco/release-1.0.sha256`` (R12) and
 ``eco/release-1.1.sha256`` (R15), and R21 did the same on commit 58a9997.
 
 Release 1.0 is still built and signed off by ``make signoff``, which

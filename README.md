@@ -86,7 +86,10 @@ the transmit clock branch tapped where its arrival meets the other
 registers (core clock skew 0.396 ns against the aim of 0.5 ns). The review
 findings D1 to D5 of the five-engine plan are closed in
 `doc/design_review.rst`. CI rebuilds the layouts of releases 1.0 and 1.1
-and holds their final DEFs to the hashes that R12 and R15 signed off.
+and holds their final DEFs to the hashes that R12 and R15 signed off, and
+the four-engine synthesized netlist to its hash from before the five-engine
+part (commit 8de4d3c), so the RTL change that passes the engine count leaves
+that netlist as it was.
 
 Open, as weaknesses rather than failures:
 
