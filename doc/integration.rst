@@ -28,9 +28,10 @@ Releases.
 Release 1.0 is the layout of run R12, made at commit ceb8e35 by
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone, and reproduced by
 the release run R13 on commit 2c63a9b. ``make signoff`` still builds and
-signs off that layout from its unchanged RTL, constraints and flow scripts,
-and ``make eco-start`` checks its final DEF against the hash that R12 signed
-off. R15 rebuilt it with that hash before the ECO ran, and R17, ``make
+signs off that layout, and ``make eco-start`` checks its final DEF against
+the hash that R12 signed off. Since the five-engine part's changes to the
+RTL and the flow, CI and the release run R21 rebuild the same netlist and
+final DEF. R15 rebuilt it with that hash before the ECO ran, and R17, ``make
 signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit cf6882b, built
 and signed it off again with R12's figures.
 

@@ -44,10 +44,12 @@ layouts keep their hashes: CI rebuilds release 1.0's synthesized netlist
 and final DEF and release 1.1's final DEF, and checks them against
 ``eco/release-1.0-netlist.sha256`` (the netlist of commit 8de4d3c, before
 the five-engine part), ``eco/release-1.0.sha256`` (R12) and
-``eco/release-1.1.sha256`` (R15), and R21 did the same on commit 58a9997.
+``eco/release-1.1.sha256`` (R15). R21 checked the two final DEFs on commit
+58a9997.
 
 Release 1.0 is still built and signed off by ``make signoff``, which
-rebuilds its layout from unchanged RTL, constraints and flow scripts.
+rebuilds its layout from the RTL, constraints and flow scripts that give the
+four-engine part the same netlist and final DEF as before.
 ``make eco-start`` checks its final DEF against the hash that R12 signed off
 (``eco/release-1.0.sha256``). Release 1.1 is built by ``make eco-signoff``,
 which runs the ECO (``eco/``) on that database and signs off the result with
