@@ -810,14 +810,39 @@ on the die area in its configuration, and not before. The synthesized
 netlist must stay below the part's cell ceiling of 74,324 cells, twice the
 37,162 placed cells of the engine-count run (section 6.1).
 
-12.6 Scan
+12.6 Clock and reset trees
+--------------------------
+
+The core is 178 um taller than the four-engine part's and bank 4 stands at
+the south-west, so the core clock's latest sinks move away from the root
+while the transmit branch stays beside the east pads. The five-engine tree
+is therefore built for a skew of 0.5 ns or less at the slow corner, inside
+the target of 0.6 ns. The transmit branch is not hung a fixed number of
+levels above the transmit flops' leaf. It is tapped on the tree net within
+400 um of the branch that brings the transmit flops nearest the median
+arrival of the other registers, so that they are neither the earliest nor
+the latest sinks. The tree stage reports the core clock's skew against the
+aim of 0.5 ns.
+
+Bank 4 stands over the register ring's pads, so a reset branch taken round
+the west end of the south row would run beside the ring's wires, whose
+clock is asynchronous to the core. The reset trees therefore plan their
+repeaters only in the 40 um gaps between a row's own macros, and the routing
+stages give every net of the reset trees a length limit of 1.3 times its
+shortest way through those gaps, route them ahead of the other nets, and
+keep them on Metal2 to Metal4, below the core clock's Metal5. These are the
+rules of release 1.1's metal-only ECO, built into the flow of this part
+alone, because the four-engine part's layouts must keep their signed-off
+hashes.
+
+12.7 Scan
 ---------
 
 Full scan follows section 9 unchanged, with four chains of 1,250 flops or
 fewer each. The 4,799 flops of the first synthesis give about 1,200 flops
 for each chain. The chain lengths are checked on the part's placed layout.
 
-12.7 Power
+12.8 Power
 ----------
 
 The estimate below was made before the part's layout existed. It scales the measured power of the four-engine part at the workload, 59.9 mW
