@@ -90,9 +90,14 @@ Release 1.0's final DEF therefore has R12's hash (4fe8fe4a...) and release
 and checks that the step fails on a DEF with one line added.
 
 
-4 Not Run
-=========
+4 Not Run Here
+==============
 
 The whole sign-off of the four-engine part was not run again at this
 commit, and its stricter antenna deck neither. The four-engine layouts are
 the signed-off ones by their hashes.
+
+The stricter antenna deck ran on the five-engine part's GDS outside this
+run, in the working checkout, on a GDS written from the same final DEF
+(1c246ff4...): ``scripts/antenna_strict.py`` took 26.5 minutes and reported
+``PASS antenna_strict: 0 markers over 31 rules``.

@@ -66,7 +66,7 @@ variation. Figures marked "own" come from the project's scripts
 | Core aspect | 1.2:1 or less | 1.068 | 1.199 | flow |
 | Placed cells | under 74,324 (2.0), 64,000 (1.x) | 37,975 | 32,783 | sign-off placement |
 | DRC and LVS | clean | clean | clean | sign-off drc, lvs |
-| Antennas | no violation | none | none; stricter deck 0 markers | sign-off antenna |
+| Antennas, also with the stricter deck | no violation | none; stricter deck 0 markers over 31 rules | none; stricter deck 0 markers | sign-off antenna; `make antenna-strict PART=cocoon_rts40` |
 | Scan chains | 4 of 1,250 flops or fewer | 4 of 1,200, shift simulation passes | 4 of 1,036 | own, `scripts/scan_shift.sh` |
 | Reset nets on the router's crosstalk list | none (own target) | 2 port nets, `rst_n` and `test_mode` (open); no tree branch | the same 2 port nets | own, `scripts/check_reset_noise.py` |
 | Power at the workload, typical corner | estimate | 66.8 mW | 59.9 mW | sign-off power |
@@ -140,7 +140,7 @@ results go to `build/cocoon_rts40` and `build/signoff/cocoon_rts40`.
 | `make eco-views` | Hand-off views of release 1.1 in `build/eco_metal/views`, after `make eco-signoff` |
 | `make release-1.0-layout release-1.1-layout` | The layouts of releases 1.0 and 1.1, held to the hashes in `eco/` |
 | `make noise-report` | The router's list of reset nets that neighbours could flip, on the part's final layout |
-| `make eco-antenna-strict`, `make antenna-strict` | The stricter antenna deck on a GDS of the four-engine part (over 20 minutes) |
+| `make antenna-strict`, `make eco-antenna-strict` | The stricter antenna deck on the part's GDS, or on release 1.1's (over 20 minutes) |
 | `make retrain-long` | 16,000 link retrains over 16 seeds, outside CI (about 4 minutes) |
 | `make model` | The protocol model of the lane buffer and the retrain handshake |
 
