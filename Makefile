@@ -396,13 +396,17 @@ $(VIEWS)/$(VIEW_NAME).lef: $(VIEWS)/inputs.sha
 	  $(call pnr_run,flow/views.tcl,$(@D)/$${view/:/_}.log)
 	done
 	grep -h '^views:' $(@D)/*.log || true
+	test -s $(FINAL_GDS) || { echo "views: no GDS $(FINAL_GDS), run make signoff first"; exit 1; }
+	cp $(FINAL_GDS) $(@D)/$(VIEW_NAME).gds
+	cp $(FINAL_DEF) $(@D)/$(VIEW_NAME).def
 	verdict=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_DIR)/report.json)
 	(
 	  echo "Hand-off views of $(VIEW_NAME) (top $(TOP)), made at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 	  echo "Layout: $(FINAL_DEF), sha256 $$(sha256sum $(FINAL_DEF) | cut -d' ' -f1)"
 	  echo "Parasitics: $(VIEW_PARASITICS), sign-off verdict $$verdict"
 	  echo
-	  cd $(@D) && sha256sum $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_power.v $(VIEW_NAME)_func.sdc $(VIEW_NAME)_scan.sdc \
+	  cd $(@D) && sha256sum $(VIEW_NAME).gds $(VIEW_NAME).def $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_power.v \
+	    $(VIEW_NAME)_func.sdc $(VIEW_NAME)_scan.sdc \
 	    $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).spef $(VIEW_NAME)_$(corner).lib)
 	) > $(@D)/MANIFEST.new
 	mv $(@D)/MANIFEST.new $(@D)/MANIFEST

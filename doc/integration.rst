@@ -535,7 +535,9 @@ repository.
    * - GDS and DEF
      - all
      - ``build/eco_metal/final/cocoon_rts.gds`` (section 8) and
-       ``build/eco_metal/final/cocoon_rts.def``.
+       ``build/eco_metal/final/cocoon_rts.def``, copied into the views'
+       folder under the part's name by the views target since release
+       2.0.
    * - Gray bus report
      - slow, fast
      - ``doc/gray_skew_report.rst`` (section 10).
@@ -847,7 +849,8 @@ writes the views of section 9 into ``build/cocoon_rts40/views/``. They were
 made from the R21 layout in the clone of R21, and their ``MANIFEST`` names
 commit 58a9997, the final DEF and the sign-off verdict PASS. They are named
 after the part so that they cannot be taken for release 1.1's:
-``cocoon_rts40.lef``, ``cocoon_rts40.v``, ``cocoon_rts40_power.v``,
+``cocoon_rts40.gds`` and ``cocoon_rts40.def`` (copies of the final GDS and
+DEF), ``cocoon_rts40.lef``, ``cocoon_rts40.v``, ``cocoon_rts40_power.v``,
 ``cocoon_rts40_func.sdc``, ``cocoon_rts40_scan.sdc``, and
 ``cocoon_rts40_<corner>.spef`` and ``cocoon_rts40_<corner>.lib`` for each
 corner. The top cell inside them keeps the name ``cocoon_rts``. The Gray bus
