@@ -70,7 +70,7 @@ output delay of ``tx_data[0]`` falls from 9.40 ns (slow) through 5.80 ns
    cocoon_rts40_<corner>.spef and .lib for slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
 
 The views target of commit 58a9997 left the GDS and the DEF under their
-flow names in ``build/cocoon_rts40/final``. The next commit copies them into
+flow names in ``build/cocoon_rts40/final``. Commit cfee05d copies them into
 the views' folder as ``cocoon_rts40.gds`` and ``cocoon_rts40.def`` and lists
 them in ``MANIFEST``. That target was tried in the clone of R21 on the same
 layout: the GDS copy has the SHA-256 c7d8a1f7..., the DEF copy the final
