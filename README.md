@@ -13,7 +13,7 @@ retrains.
 <img src="runs/layout_cocoon_rts40.png" width="420" alt="Routed layout of cocoon_rts40">
 
 The repository builds two parts from the same RTL, constraints and flow. The
-make variable `PART` selects one; without it, make builds `cocoon_rts`.
+make variable `PART` selects one, and without it make builds `cocoon_rts`.
 
 | Part | Engines | Bins | SRAM macros | Die | Release | Commit |
 |---|---|---|---|---|---|---|
@@ -22,7 +22,8 @@ make variable `PART` selects one; without it, make builds `cocoon_rts`.
 
 This is release 2.0, commit 58a9997, which adds the five-engine part, the
 design at the specification's planned size (the picture above). Release 1.1
-stays the released four-engine part, and its build is unchanged.
+stays the released four-engine part, and its build still gives the netlist
+and final DEFs that were signed off.
 `doc/releases.rst` lists every release with its commit and the runs that
 signed it off.
 
