@@ -24,6 +24,7 @@ release is named by its commit and not by a tag.
    * - 1.1
      - 65a4fce
      - R15 at ebe9f63 (``make eco-signoff``), R16 at 65a4fce (``make
+       eco-signoff``, ``--release``), and again R22 at 9898490 (``make
        eco-signoff``, ``--release``)
      - Metal-only ECO on the routed database of release 1.0: two branches of
        the core reset tree rerouted through the gap beside bank 3, 34 nets

@@ -36,6 +36,7 @@ R18     5      final database   +0.577    0         +0.041     0           0    
 R19     5      sign-off         +0.582    0         +0.036     --          0      37,975 cells
 R20     5      sign-off, PASS   +0.582    0         +0.036     --          0      37,975 cells
 R21     5      release, PASS    +0.582    0         +0.036     --          0      37,975 cells
+R22     4      release, PASS    +0.742    0         +0.074     --          0      32,783 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -87,6 +88,8 @@ Records:
   commit, which reproduced R20's layout and figures, wrote the part's
   hand-off views, and rebuilt the layouts of releases 1.0 and 1.1 with their
   signed-off hashes.
+* ``r22_release_1_1_rebuilt.rst``: release 1.1 built and signed off again
+  with ``--release`` after release 2.0, with R15's layout and record.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine

@@ -35,7 +35,9 @@ signoff PART=cocoon_rts40 SIGNOFF_FLAGS=--release` on a fresh clone of commit
 58a9997, rebuilt the same layout and ended in **SIGNOFF PASS** with nothing
 open to sign-off (30 checks passed, the record of R20 among them). In the
 same clone, release 1.0's final DEF was rebuilt with R12's hash and release
-1.1's with R15's (`runs/r21_release_2_0.rst`).
+1.1's with R15's (`runs/r21_release_2_0.rst`). After release 2.0, run R22,
+`make eco-signoff SIGNOFF_FLAGS=--release` on a fresh clone of commit
+9898490, signed off release 1.1 again with R15's layout and record.
 
 ## Targets
 
