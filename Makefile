@@ -41,7 +41,7 @@ export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
-.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report release-1.0-layout release-1.0-hash-case release-1.1-layout
+.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout
 all: place
 
 # ------------------------------------------------------------------------------
@@ -148,15 +148,17 @@ check-floorplan-cases:
 	done
 
 # The five-engine part's check must fail on the four-engine layout, whose
-# bank count is one short.
+# bank count is one short and whose core is not the one held for the part.
 check-floorplan-part-case:
 	mkdir -p $(BUILD)
 	log=$(BUILD)/floorplan_part_case.log
 	if $(FLOORPLAN_CHECK) build/detail_place/detail_place.def > $$log 2>&1; then
 	  echo "FAIL floorplan part case: the $(PART) check passed the four-engine layout"; exit 1
 	fi
-	grep -q "^FAIL bank_count:" $$log || { echo "FAIL floorplan part case: no FAIL on bank_count, see $$log"; exit 1; }
-	echo "PASS floorplan part case: $$(grep -m1 '^FAIL bank_count:' $$log)"
+	for rule in bank_count core_hold; do
+	  grep -q "^FAIL $$rule:" $$log || { echo "FAIL floorplan part case: no FAIL on $$rule, see $$log"; exit 1; }
+	  echo "PASS floorplan part case: $$(grep -m1 "^FAIL $$rule:" $$log)"
+	done
 
 # Equivalence of the last placed netlist with the RTL
 EQUIV_NETLIST  ?= $(BUILD)/global_place/$(TOP).v
@@ -563,6 +565,20 @@ release-1.0-layout: $(FINAL_DEF)
 # hash of R15's
 release-1.1-layout: $(ECO_DEF)
 	sha256sum --check eco/release-1.1.sha256
+
+# Release 2.0's final DEF, built from its own commit in a fresh clone, against
+# the hash of R20's. Later revisions of the five-engine part change its
+# sources, so the release cannot be rebuilt from this checkout.
+RELEASE_2_0_COMMIT := 58a9997
+RELEASE_2_0_DIR    := build/release-2.0
+
+release-2.0-layout:
+	rm -rf $(RELEASE_2_0_DIR)
+	git clone --quiet --no-checkout $(CURDIR) $(RELEASE_2_0_DIR)
+	git -C $(RELEASE_2_0_DIR) checkout --quiet $(RELEASE_2_0_COMMIT)
+	$(MAKE) -C $(RELEASE_2_0_DIR) final PART=cocoon_rts40 > $(RELEASE_2_0_DIR).log 2>&1 || { tail -20 $(RELEASE_2_0_DIR).log; exit 1; }
+	(cd $(RELEASE_2_0_DIR) && sha256sum --check $(CURDIR)/eco/release-2.0.sha256)
+	rm -rf $(RELEASE_2_0_DIR)/build/cocoon_rts40/{cts,detail_route,eco,global_route,repair}
 
 # The hash step must fail on a changed DEF: a copy with one line added
 release-1.0-hash-case: $(FINAL_DEF)

@@ -167,6 +167,15 @@ if {$core_width > $max_aspect * $core_height} {
 set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
+# A part whose outline is frozen keeps its core, whatever its netlist needs.
+if {[llength $core_hold] == 2} {
+  lassign $core_hold core_width core_height
+  puts [format "floorplan: core held at %.2f x %.2f um, %.1f%% would be %.0f x %.0f um" \
+    $core_width $core_height [expr {100 * $target_utilization}] \
+    [expr {ceil(max($core_min_width, $row_width + 2 * $macro_edge_margin) / $site_width) * $site_width}] \
+    [expr {($cell_area + $macro_area) / $target_utilization / max($core_min_width, $row_width + 2 * $macro_edge_margin)}]]
+}
+
 # ------------------------------------------------------------------------------
 # Die size
 # ------------------------------------------------------------------------------

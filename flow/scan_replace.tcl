@@ -72,14 +72,28 @@ foreach inst [$scan_block getInsts] {
 # ------------------------------------------------------------------------------
 # Leftovers
 # ------------------------------------------------------------------------------
+# Storage latches stay off the chains. Any other latch is an error.
 set latches {}
+set storage 0
 foreach inst [$scan_block getInsts] {
-  if {[string match sg13g2_dl* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_dl* [[$inst getMaster] getName]]} continue
+  set kept 0
+  foreach pattern $scan_storage_latches {
+    if {[string match $pattern [$inst getName]]} {
+      set kept 1
+    }
+  }
+  if {$kept} {
+    incr storage
+  } else {
     lappend latches [$inst getName]
   }
 }
 if {[llength $latches]} {
   error "scan_replace: latches cannot join a chain: [lrange $latches 0 4]"
+}
+if {$storage} {
+  puts "scan_replace: $storage storage latches left off the chains"
 }
 
 puts "scan_replace: $swapped flip-flops swapped, scan enable on [$scan_enable_net getName]"

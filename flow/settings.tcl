@@ -12,6 +12,7 @@ set utilization_min         0.50
 set utilization_max         0.55
 set max_aspect              1.2
 set core_min_width          1740.0
+set core_hold               {}
 set macro_spacing           40.0
 set macro_edge_margin       20.0
 set north_band              170.0
@@ -54,6 +55,12 @@ set south_orientation       MX
 set macro_halo_x            20.0
 set macro_halo_y            10.0
 set row_min_width           10.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Latches kept off the chains as storage, by instance name pattern
+set scan_storage_latches    {}
 
 # ------------------------------------------------------------------------------
 # Regions

@@ -252,6 +252,12 @@ def check_layout(layout, masters, layers, settings, report):
                  "%.1f%% of the %.0f x %.0f um core (cells %.0f um2, macros %.0f um2), allowed %.0f to %.0f%%"
                  % (100 * utilization, core_width, core_height, cell_area, macro_area, 100 * low, 100 * high))
 
+    held = settings.get("core_hold") or []
+    if held:
+        want = [float(value) for value in held]
+        report.check("core_hold", abs(core_width - want[0]) < 0.01 and abs(core_height - want[1]) < 0.01,
+                     "core %.2f x %.2f um, held at %.2f x %.2f um" % (core_width, core_height, want[0], want[1]))
+
     aspect = max(core_width, core_height) / min(core_width, core_height)
     report.check("aspect", aspect <= float(settings["max_aspect"]),
                  "core aspect %.3f, at most %s" % (aspect, settings["max_aspect"]))
