@@ -41,7 +41,7 @@ export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
-.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout
+.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout power-table
 all: place
 
 # ------------------------------------------------------------------------------
@@ -218,6 +218,10 @@ checks:
 
 checks-selftest:
 	bash scripts/run_checks.sh --selftest
+
+# Core power by class and unit from a finished sign-off run's power check
+power-table:
+	python3 scripts/power_table.py $(SIGNOFF_DIR) | tee $(SIGNOFF_DIR)/power_table.rst
 
 checks-layout: final
 	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh --layout
