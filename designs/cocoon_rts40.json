@@ -14,6 +14,8 @@
     "rtl/sine_table.v",
     "rtl/tap_segment.v",
     "rtl/conv_engine.v",
+    "rtl/latch_row.v",
+    "rtl/coef_copy.v",
     "rtl/coef_bank.v",
     "rtl/capture_line.v",
     "rtl/profile_seq.v",
@@ -29,7 +31,8 @@
   ],
   "inc": [],
   "defines": {
-    "COCOON_ENGINES": "5"
+    "COCOON_ENGINES": "5",
+    "COCOON_LOW_POWER": "1"
   },
   "clocks": [
     {

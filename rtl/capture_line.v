@@ -6,6 +6,9 @@ module capture_line (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        reset,
+`ifdef COCOON_LOW_POWER
+  input  wire        scan_en,
+`endif
   input  wire        sample_valid,
   input  wire [23:0] sample_data,
   input  wire        read_strobe,
@@ -67,6 +70,22 @@ module capture_line (
       ring_pending <= 1'b0;
   end
 
+`ifdef COCOON_LOW_POWER
+  wire request_clk;
+
+  clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (cap_req),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always @(posedge request_clk) begin
+    ring_write   <= cap_write;
+    ring_address <= cap_addr;
+    ring_data    <= cap_wdata;
+  end
+`else
   always @(posedge clk) begin
     if (cap_req) begin
       ring_write   <= cap_write;
@@ -74,6 +93,7 @@ module capture_line (
       ring_data    <= cap_wdata;
     end
   end
+`endif
 
   // ==========================================================================
   // Access schedule
@@ -99,6 +119,45 @@ module capture_line (
     end
   end
 
+`ifdef COCOON_LOW_POWER
+  wire address_clk;
+  wire value_clk;
+
+  clock_gate u_gate_address (
+    .clk         (clk),
+    .enable      (take_write | take_read | take_ring),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  clock_gate u_gate_value (
+    .clk         (clk),
+    .enable      (take_write | take_ring),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always @(posedge address_clk) begin
+    if (take_write)
+      memory_address <= write_location[11:1];
+    else if (take_read)
+      memory_address <= read_location[11:1];
+    else
+      memory_address <= ring_address[11:1];
+  end
+
+  always @(posedge value_clk) begin
+    if (take_write) begin
+      memory_half  <= write_location[0];
+      memory_ring  <= 1'b0;
+      memory_value <= {8'd0, sample_data};
+    end else begin
+      memory_half  <= ring_address[0];
+      memory_ring  <= 1'b1;
+      memory_value <= ring_data;
+    end
+  end
+`else
   always @(posedge clk) begin
     if (take_write) begin
       memory_address <= write_location[11:1];
@@ -114,6 +173,7 @@ module capture_line (
       memory_value   <= ring_data;
     end
   end
+`endif
 
   always @(posedge clk) begin
     if (take_read) begin
@@ -125,6 +185,26 @@ module capture_line (
   // ==========================================================================
   // Write location
   // ==========================================================================
+`ifdef COCOON_LOW_POWER
+  wire location_clk;
+
+  clock_gate u_gate_location (
+    .clk         (clk),
+    .enable      (reset | take_write),
+    .test_enable (scan_en),
+    .gated_clk   (location_clk)
+  );
+
+  always @(posedge location_clk) begin
+    if (reset) begin
+      write_location <= 12'd0;
+      wrapped        <= 1'b0;
+    end else begin
+      write_location <= next_location;
+      wrapped        <= wrapped | (next_location == 12'd0);
+    end
+  end
+`else
   always @(posedge clk) begin
     if (reset) begin
       write_location <= 12'd0;
@@ -134,6 +214,7 @@ module capture_line (
       wrapped        <= wrapped | (next_location == 12'd0);
     end
   end
+`endif
 
   // ==========================================================================
   // Memory words
@@ -177,6 +258,32 @@ module capture_line (
     end
   end
 
+`ifdef COCOON_LOW_POWER
+  wire stream_clk;
+  wire response_clk;
+
+  clock_gate u_gate_stream (
+    .clk         (clk),
+    .enable      (stream_ready),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (ring_ready & ~ring_write),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always @(posedge stream_clk) begin
+    delayed_sample <= stream_in_range ? (stream_half ? read_data[47:24] : read_data[23:0]) : 24'd0;
+  end
+
+  always @(posedge response_clk) begin
+    cap_rdata <= memory_half ? read_data[63:32] : read_data[31:0];
+  end
+`else
   always @(posedge clk) begin
     if (stream_ready)
       delayed_sample <= stream_in_range ? (stream_half ? read_data[47:24] : read_data[23:0]) : 24'd0;
@@ -186,6 +293,7 @@ module capture_line (
     if (ring_ready && !ring_write)
       cap_rdata <= memory_half ? read_data[63:32] : read_data[31:0];
   end
+`endif
 
   // ==========================================================================
   // Checks

@@ -92,6 +92,9 @@ module cocoon_core #(
   link u_link (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+`ifdef COCOON_LOW_POWER
+    .scan_en            (scan_en),
+`endif
     .rx_clk             (rx_clk),
     .rx_rst_n           (rx_rst_n),
     .rx_data            (rx_data),
@@ -186,6 +189,9 @@ module cocoon_core #(
   ring_if u_ring_if (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
+`ifdef COCOON_LOW_POWER
+    .scan_en        (scan_en),
+`endif
     .ring_in        (ring_in),
     .ring_load      (ring_load),
     .ring_out       (ring_out),
@@ -200,6 +206,9 @@ module cocoon_core #(
   ) u_reg_file (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+`ifdef COCOON_LOW_POWER
+    .scan_en            (scan_en),
+`endif
     .request_toggle     (request_toggle),
     .request_frame      (request_frame),
     .ack_toggle         (ack_toggle),

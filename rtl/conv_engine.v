@@ -122,11 +122,27 @@ module conv_engine (
     accumulator_q <= first_scaled ? scaled_wide_q : accumulator_q + scaled_wide_q;
   end
 
+`ifdef COCOON_LOW_POWER
+  wire result_clk;
+
+  clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (first_scaled),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always @(posedge result_clk) begin
+    result_i <= accumulator_i;
+    result_q <= accumulator_q;
+  end
+`else
   always @(posedge clk) begin
     if (first_scaled) begin
       result_i <= accumulator_i;
       result_q <= accumulator_q;
     end
   end
+`endif
 
 endmodule

@@ -5,6 +5,9 @@
 module deskew (
   input  wire        clk,
   input  wire        rst_n,
+`ifdef COCOON_LOW_POWER
+  input  wire        scan_en,
+`endif
   input  wire [7:0]  release_offset,
   input  wire [3:0]  lane_mask,
   input  wire [3:0]  head_valid,
@@ -87,6 +90,35 @@ module deskew (
       assign discard[lane] = !link_locked && !lane_mask[lane] && head_valid[lane] && !held;
       assign late[lane]    = !link_locked && judged && !in_window[lane];
 
+`ifdef COCOON_LOW_POWER
+      // The reset also opens the gate, because a two-state simulation that
+      // starts with rst_n low sees no falling edge to reset the position.
+      wire position_clk;
+
+      clock_gate u_gate_position (
+        .clk         (clk),
+        .enable      (!rst_n || marker_visible[lane]),
+        .test_enable (scan_en),
+        .gated_clk   (position_clk)
+      );
+
+      always @(posedge position_clk or negedge rst_n) begin
+        if (!rst_n)
+          position[lane] <= 8'd0;
+        else
+          position[lane] <= frame_previous;
+      end
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          in_window[lane] <= 1'b0;
+          keep[lane]      <= 1'b0;
+        end else begin
+          in_window[lane] <= window_next;
+          keep[lane]      <= window_next && (elapsed_next <= offset);
+        end
+      end
+`else
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           position[lane]  <= 8'd0;
@@ -99,6 +131,7 @@ module deskew (
           keep[lane]      <= window_next && (elapsed_next <= offset);
         end
       end
+`endif
 
       assign marker_positions[8*lane +: 8] = position[lane];
     end
@@ -151,9 +184,24 @@ module deskew (
       sample_valid <= read_phase;
   end
 
+`ifdef COCOON_LOW_POWER
+  wire sample_clk;
+
+  clock_gate u_gate_sample (
+    .clk         (clk),
+    .enable      (read_phase),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always @(posedge sample_clk) begin
+    sample_data <= sample_good ? rebuilt : 24'd0;
+  end
+`else
   always @(posedge clk) begin
     if (read_phase)
       sample_data <= sample_good ? rebuilt : 24'd0;
   end
+`endif
 
 endmodule

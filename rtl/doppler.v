@@ -5,6 +5,9 @@
 module doppler (
   input  wire        clk,
   input  wire        reset,
+`ifdef COCOON_LOW_POWER
+  input  wire        scan_en,
+`endif
   input  wire        boundary,
   input  wire        run,
   input  wire [31:0] step,
@@ -50,6 +53,28 @@ module doppler (
   // ==========================================================================
   // One step per output sample, after the sample that used the phase. The
   // angle waits two samples for its data to arrive from the engines.
+`ifdef COCOON_LOW_POWER
+  wire phase_clk;
+
+  clock_gate u_gate_phase (
+    .clk         (clk),
+    .enable      (boundary | reset),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always @(posedge phase_clk) begin
+    if (reset) begin
+      phase         <= 32'd0;
+      angle_delayed <= 10'd0;
+      angle         <= 10'd0;
+    end else begin
+      phase         <= run ? phase + step : 32'd0;
+      angle_delayed <= phase[31:22];
+      angle         <= angle_delayed;
+    end
+  end
+`else
   always @(posedge clk) begin
     if (reset) begin
       phase         <= 32'd0;
@@ -61,12 +86,60 @@ module doppler (
       angle         <= angle_delayed;
     end
   end
+`endif
 
   // ==========================================================================
   // Sine and cosine
   // ==========================================================================
   // The angle holds for a whole slot, so the table lookup takes three
   // register stages.
+`ifdef COCOON_LOW_POWER
+  // The table stages run only on the three edges after the angle moves.
+  // Their own clock holds them in between, and the rotator sees the same
+  // values as with a free-running clock.
+  reg  [2:0] angle_moved;
+  wire       table_clk;
+
+  always @(posedge clk) begin
+    angle_moved <= {angle_moved[1:0], boundary | reset};
+  end
+
+  clock_gate u_gate_table (
+    .clk         (clk),
+    .enable      (|angle_moved),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always @(posedge table_clk) begin
+    index_sin    <= angle[8]     ? 9'd256 - {1'b0, angle[7:0]}     : {1'b0, angle[7:0]};
+    index_cos    <= angle_cos[8] ? 9'd256 - {1'b0, angle_cos[7:0]} : {1'b0, angle_cos[7:0]};
+    quadrant_sin <= angle[9];
+    quadrant_cos <= angle_cos[9];
+  end
+
+  sine_table u_table_sin (
+    .index     (index_sin),
+    .magnitude (table_sin)
+  );
+
+  sine_table u_table_cos (
+    .index     (index_cos),
+    .magnitude (table_cos)
+  );
+
+  always @(posedge table_clk) begin
+    magnitude_sin <= table_sin;
+    magnitude_cos <= table_cos;
+    negative_sin  <= quadrant_sin;
+    negative_cos  <= quadrant_cos;
+  end
+
+  always @(posedge table_clk) begin
+    sine   <= negative_sin ? -{1'b0, magnitude_sin} : {1'b0, magnitude_sin};
+    cosine <= negative_cos ? -{1'b0, magnitude_cos} : {1'b0, magnitude_cos};
+  end
+`else
   always @(posedge clk) begin
     index_sin    <= angle[8]     ? 9'd256 - {1'b0, angle[7:0]}     : {1'b0, angle[7:0]};
     index_cos    <= angle_cos[8] ? 9'd256 - {1'b0, angle_cos[7:0]} : {1'b0, angle_cos[7:0]};
@@ -95,6 +168,7 @@ module doppler (
     sine   <= negative_sin ? -{1'b0, magnitude_sin} : {1'b0, magnitude_sin};
     cosine <= negative_cos ? -{1'b0, magnitude_cos} : {1'b0, magnitude_cos};
   end
+`endif
 
   // ==========================================================================
   // Rotator

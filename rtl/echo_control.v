@@ -5,6 +5,9 @@
 module echo_control (
   input  wire        clk,
   input  wire        rst_n,
+`ifdef COCOON_LOW_POWER
+  input  wire        scan_en,
+`endif
   input  wire        sample_valid,
   input  wire        dp_reset,
   input  wire        run,
@@ -79,6 +82,38 @@ module echo_control (
   // ==========================================================================
   // Taken together at the boundary, then delayed by whole slots to the stage
   // that uses them.
+`ifdef COCOON_LOW_POWER
+  wire settings_clk;
+
+  clock_gate u_gate_settings (
+    .clk         (clk),
+    .enable      (boundary | datapath_reset),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always @(posedge settings_clk) begin
+    if (datapath_reset) begin
+      sample_run           <= 1'b0;
+      sample_delay         <= 12'd4;
+      sample_step          <= 32'd0;
+      shift_sample         <= 5'd0;
+      run_delayed          <= 1'b0;
+      shift_delayed        <= 5'd0;
+      output_run           <= 1'b0;
+      sum_shift            <= 5'd0;
+    end else begin
+      sample_run           <= run;
+      sample_delay         <= (range_delay < 12'd4) ? 12'd4 : range_delay;
+      sample_step          <= doppler_step;
+      shift_sample         <= output_shift;
+      run_delayed          <= sample_run;
+      shift_delayed        <= shift_sample;
+      output_run           <= run_delayed;
+      sum_shift            <= shift_delayed;
+    end
+  end
+`else
   always @(posedge clk) begin
     if (datapath_reset) begin
       sample_run           <= 1'b0;
@@ -100,5 +135,6 @@ module echo_control (
       sum_shift            <= shift_delayed;
     end
   end
+`endif
 
 endmodule

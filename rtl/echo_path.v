@@ -74,6 +74,9 @@ module echo_path #(
   echo_control u_echo_control (
     .clk          (clk),
     .rst_n        (rst_n),
+`ifdef COCOON_LOW_POWER
+    .scan_en      (scan_en),
+`endif
     .sample_valid (sample_valid),
     .dp_reset     (dp_reset),
     .run          (run),
@@ -96,6 +99,9 @@ module echo_path #(
   profile_seq u_profile_seq (
     .clk           (clk),
     .rst_n         (rst_n),
+`ifdef COCOON_LOW_POWER
+    .scan_en       (scan_en),
+`endif
     .trigger       (trigger),
     .boundary      (boundary),
     .profile_first (profile_first),
@@ -113,6 +119,9 @@ module echo_path #(
     .clk            (clk),
     .rst_n          (rst_n),
     .reset          (datapath_reset),
+`ifdef COCOON_LOW_POWER
+    .scan_en        (scan_en),
+`endif
     .sample_valid   (sample_valid),
     .sample_data    (sample_data),
     .read_strobe    (read_strobe),
@@ -138,19 +147,28 @@ module echo_path #(
     for (engine = 0; engine < NUM_ENGINES; engine = engine + 1) begin : g_engine
       assign bank_request[engine] = coef_req & (coef_addr[11:9] == engine);
 
+`ifdef COCOON_LOW_POWER
+      wire [27:0] engine_coefficient;
+`endif
+
       coef_bank u_coef_bank (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .reset          (datapath_reset),
-        .start          (bank_start),
-        .profile        (profile_current),
-        .run            (sample_run),
-        .access_request (bank_request[engine]),
-        .access_write   (coef_write),
-        .access_address (coef_addr[8:0]),
-        .access_data    (coef_wdata),
-        .access_done    (bank_done[engine]),
-        .coefficient    (coefficient[engine])
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .reset              (datapath_reset),
+`ifdef COCOON_LOW_POWER
+        .dp_reset           (dp_reset),
+        .scan_en            (scan_en),
+        .engine_coefficient (engine_coefficient),
+`endif
+        .start              (bank_start),
+        .profile            (profile_current),
+        .run                (sample_run),
+        .access_request     (bank_request[engine]),
+        .access_write       (coef_write),
+        .access_address     (coef_addr[8:0]),
+        .access_data        (coef_wdata),
+        .access_done        (bank_done[engine]),
+        .coefficient        (coefficient[engine])
       );
 
       conv_engine u_conv_engine (
@@ -161,7 +179,11 @@ module echo_path #(
         .tap_in      (tap_chain[engine]),
         .tap_out     (tap_chain[engine+1]),
         .start       (engine_start),
+`ifdef COCOON_LOW_POWER
+        .coefficient ({4'd0, engine_coefficient}),
+`else
         .coefficient (coefficient[engine]),
+`endif
         .result_i    (results_i[28*engine +: 28]),
         .result_q    (results_q[28*engine +: 28])
       );
@@ -191,12 +213,30 @@ module echo_path #(
         coef_selected = coefficient[bank];
   end
 
+`ifdef COCOON_LOW_POWER
+  wire rdata_clk;
+
+  clock_gate u_gate_coef_rdata (
+    .clk         (clk),
+    .enable      (coef_missing | (|bank_done)),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always @(posedge rdata_clk) begin
+    if (coef_missing)
+      coef_rdata <= 32'd0;
+    else
+      coef_rdata <= coef_selected;
+  end
+`else
   always @(posedge clk) begin
     if (coef_missing)
       coef_rdata <= 32'd0;
     else if (|bank_done)
       coef_rdata <= coef_selected;
   end
+`endif
 
   // ==========================================================================
   // Sum, Doppler and transmit
@@ -222,6 +262,9 @@ module echo_path #(
   doppler u_doppler (
     .clk        (clk),
     .reset      (datapath_reset),
+`ifdef COCOON_LOW_POWER
+    .scan_en    (scan_en),
+`endif
     .boundary   (boundary),
     .run        (sample_run),
     .step       (sample_step),

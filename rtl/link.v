@@ -5,6 +5,9 @@
 module link (
   input  wire        clk,
   input  wire        rst_n,
+`ifdef COCOON_LOW_POWER
+  input  wire        scan_en,
+`endif
   input  wire [3:0]  rx_clk,
   input  wire [3:0]  rx_rst_n,
   input  wire [11:0] rx_data,
@@ -108,6 +111,9 @@ module link (
   deskew u_deskew (
     .clk                (clk),
     .rst_n              (rst_n),
+`ifdef COCOON_LOW_POWER
+    .scan_en            (scan_en),
+`endif
     .release_offset     (release_offset),
     .lane_mask          (lane_hold),
     .head_valid         (head_valid),

@@ -5,6 +5,9 @@
 module profile_seq (
   input  wire        clk,
   input  wire        rst_n,
+`ifdef COCOON_LOW_POWER
+  input  wire        scan_en,
+`endif
   input  wire        trigger,
   input  wire        boundary,
   input  wire [5:0]  profile_first,
@@ -33,6 +36,32 @@ module profile_seq (
   // ==========================================================================
   // Trigger edges
   // ==========================================================================
+`ifdef COCOON_LOW_POWER
+  wire count_clk;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      trigger_last <= 1'b0;
+    else
+      trigger_last <= trigger_sync;
+  end
+
+  // The reset also opens the gate, because a two-state simulation that
+  // starts with rst_n low sees no falling edge to reset the count.
+  clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (!rst_n || trigger_rise),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n)
+      trigger_count <= 16'd0;
+    else
+      trigger_count <= trigger_count + 16'd1;
+  end
+`else
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trigger_last  <= 1'b0;
@@ -42,11 +71,48 @@ module profile_seq (
       trigger_count <= trigger_count + {15'd0, trigger_rise};
     end
   end
+`endif
 
   // ==========================================================================
   // Profile at the boundary
   // ==========================================================================
   // A request in the boundary cycle itself counts for the next interval.
+`ifdef COCOON_LOW_POWER
+  wire profile_step = boundary & (written | step_pending);
+  wire profile_clk;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_pending <= 1'b0;
+      written      <= 1'b0;
+    end else if (boundary) begin
+      step_pending <= trigger_rise;
+      written      <= profile_write;
+    end else begin
+      step_pending <= step_pending | trigger_rise;
+      written      <= written | profile_write;
+    end
+  end
+
+  clock_gate u_gate_profile (
+    .clk         (clk),
+    .enable      (!rst_n || profile_step || profile_write),
+    .test_enable (scan_en),
+    .gated_clk   (profile_clk)
+  );
+
+  always @(posedge profile_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      profile       <= 6'd0;
+      written_value <= 6'd0;
+    end else begin
+      if (profile_step)
+        profile <= written ? written_value : next_profile;
+      if (profile_write)
+        written_value <= profile_value;
+    end
+  end
+`else
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       profile       <= 6'd0;
@@ -69,5 +135,6 @@ module profile_seq (
         written_value <= profile_value;
     end
   end
+`endif
 
 endmodule

@@ -8,6 +8,9 @@ module reg_file #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+`ifdef COCOON_LOW_POWER
+  input  wire        scan_en,
+`endif
 
   // ring crossing
   input  wire        request_toggle,
@@ -109,6 +112,33 @@ module reg_file #(
 
   // The held frame is stable from its ring_load to the next one, which comes
   // at least 49 ring clocks later, so it is sampled once the toggle arrives.
+`ifdef COCOON_LOW_POWER
+  // Every gate with an asynchronously reset register behind it is also open
+  // during reset. A two-state simulation starts with rst_n already low and
+  // sees no falling edge, so the reset then acts only at a clock edge.
+  wire request_clk;
+
+  clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (!rst_n || request_new),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_seen  <= 1'b0;
+      frame_write   <= 1'b0;
+      frame_address <= 15'd0;
+      frame_data    <= 32'd0;
+    end else begin
+      request_seen  <= request_sync;
+      frame_write   <= request_frame[47];
+      frame_address <= request_frame[46:32];
+      frame_data    <= request_frame[31:0];
+    end
+  end
+`else
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_seen  <= 1'b0;
@@ -122,6 +152,7 @@ module reg_file #(
       frame_data    <= request_frame[31:0];
     end
   end
+`endif
 
   // ============================================================================
   // Address decode
@@ -233,6 +264,35 @@ module reg_file #(
 
   // Every response field settles at the edge that leaves DECODE or WAIT, one
   // cycle ahead of the acknowledge toggle that qualifies them in the ring domain.
+`ifdef COCOON_LOW_POWER
+  wire response_clk;
+
+  clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (!rst_n || (decode_state && !memory_start) || ((state == STATE_WAIT) && memory_done)),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_ack     <= 1'b0;
+      response_refused <= 1'b0;
+      response_bad     <= 1'b0;
+      response_data    <= 32'd0;
+    end else if (decode_state) begin
+      response_ack     <= 1'b1;
+      response_refused <= memory_hit;
+      response_bad     <= !memory_hit && !register_hit;
+      response_data    <= (register_hit && !frame_write) ? register_data : 32'd0;
+    end else begin
+      response_ack     <= 1'b1;
+      response_refused <= 1'b0;
+      response_bad     <= 1'b0;
+      response_data    <= frame_write ? 32'd0 : memory_data;
+    end
+  end
+`else
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_ack     <= 1'b0;
@@ -251,6 +311,7 @@ module reg_file #(
       response_data    <= frame_write ? 32'd0 : memory_data;
     end
   end
+`endif
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -263,6 +324,94 @@ module reg_file #(
   // Configuration registers
   // ============================================================================
 
+`ifdef COCOON_LOW_POWER
+  wire release_clk;
+  wire range_clk;
+  wire step_clk;
+  wire profile_range_clk;
+  wire control_clk;
+
+  clock_gate u_gate_release (
+    .clk         (clk),
+    .enable      (!rst_n || (register_write && (frame_address == ADDR_RELEASE_OFFSET))),
+    .test_enable (scan_en),
+    .gated_clk   (release_clk)
+  );
+
+  clock_gate u_gate_range (
+    .clk         (clk),
+    .enable      (!rst_n || (register_write && (frame_address == ADDR_RANGE_DELAY))),
+    .test_enable (scan_en),
+    .gated_clk   (range_clk)
+  );
+
+  clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (!rst_n || (register_write && (frame_address == ADDR_DOPPLER_STEP))),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  clock_gate u_gate_profile_range (
+    .clk         (clk),
+    .enable      (!rst_n || (register_write && (frame_address == ADDR_PROFILE_RANGE))),
+    .test_enable (scan_en),
+    .gated_clk   (profile_range_clk)
+  );
+
+  // The control bits, the output shift and the profile value are too few
+  // for a gate each, so they share one that every register write opens.
+  clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (!rst_n || register_write),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always @(posedge release_clk or negedge rst_n) begin
+    if (!rst_n)
+      release_offset_reg <= RELEASE_OFFSET_DEFAULT;
+    else
+      release_offset_reg <= frame_data[7:0];
+  end
+
+  always @(posedge range_clk or negedge rst_n) begin
+    if (!rst_n)
+      range_delay_reg <= 12'd4;
+    else
+      range_delay_reg <= frame_data[11:0];
+  end
+
+  always @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n)
+      doppler_step_reg <= 32'd0;
+    else
+      doppler_step_reg <= frame_data;
+  end
+
+  always @(posedge profile_range_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      profile_first_reg <= 6'd0;
+      profile_last_reg  <= 6'd0;
+    end else begin
+      profile_first_reg <= frame_data[5:0];
+      profile_last_reg  <= frame_data[13:8];
+    end
+  end
+
+  always @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_run      <= 1'b0;
+      control_dp_reset <= 1'b0;
+      output_shift_reg <= 5'd0;
+    end else if (frame_address == ADDR_CONTROL) begin
+      control_run      <= frame_data[0];
+      control_dp_reset <= frame_data[1];
+    end else if (frame_address == ADDR_OUTPUT_SHIFT) begin
+      output_shift_reg <= frame_data[4:0];
+    end
+  end
+`else
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       control_run        <= 1'b0;
@@ -291,6 +440,7 @@ module reg_file #(
       endcase
     end
   end
+`endif
 
   // ============================================================================
   // Command pulses
@@ -311,12 +461,21 @@ module reg_file #(
     end
   end
 
+`ifdef COCOON_LOW_POWER
+  always @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n)
+      profile_value_reg <= 6'd0;
+    else if (frame_address == ADDR_PROFILE)
+      profile_value_reg <= frame_data[5:0];
+  end
+`else
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       profile_value_reg <= 6'd0;
     else if (register_write && (frame_address == ADDR_PROFILE))
       profile_value_reg <= frame_data[5:0];
   end
+`endif
 
   // ============================================================================
   // Sticky status

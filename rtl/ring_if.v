@@ -5,6 +5,9 @@
 module ring_if (
   input  wire        ring_clk,
   input  wire        ring_rst_n,
+`ifdef COCOON_LOW_POWER
+  input  wire        scan_en,
+`endif
   input  wire        ring_in,
   input  wire        ring_load,
   output wire        ring_out,
@@ -52,10 +55,27 @@ module ring_if (
   end
 
   // held frame, read by the core after the request toggle
+`ifdef COCOON_LOW_POWER
+  // ring_load reaches the gate straight from its pad, so the gate's enable
+  // check carries the input delay of the ring port.
+  wire hold_clk;
+
+  clock_gate u_gate_hold (
+    .clk         (ring_clk),
+    .enable      (ring_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always @(posedge hold_clk) begin
+    hold_reg <= shift_reg;
+  end
+`else
   always @(posedge ring_clk) begin
     if (ring_load)
       hold_reg <= shift_reg;
   end
+`endif
 
   assign ring_out       = shift_reg[47];
   assign request_toggle = request_flag;
