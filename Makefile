@@ -41,7 +41,7 @@ export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
-.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout power-table
+.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout power-table copy-tests
 all: place
 
 # ------------------------------------------------------------------------------
@@ -183,6 +183,11 @@ test: check-floorplan-cases
 	bash tests/run_bench.sh
 	$(MAKE) check-floorplan
 
+# The five-engine part's coefficient copies: three cases pass on the RTL, and
+# each fails on a copy of the RTL without its own invalidation.
+copy-tests:
+	BUILD=build/cocoon_rts40/copy_tests DESIGN_JSON=designs/cocoon_rts40.json SIM_VERILATE="$(SIM_VERILATE)" bash tests/copy/run.sh
+
 # Many more retrains and seeds than the bench entries, outside CI. The
 # settings come from RETRAIN_SEEDS, RETRAIN_FIRST_SEED and RETRAIN_COUNT.
 retrain-long:
@@ -201,11 +206,12 @@ ci:
 	for part in cocoon_rts cocoon_rts40; do
 	  $(MAKE) place equiv early check-floorplan PART=$$part || status=1
 	done
+	$(MAKE) copy-tests || status=1
 	$(MAKE) check-floorplan-cases || status=1
 	$(MAKE) check-floorplan-part-case PART=cocoon_rts40 || status=1
 	$(MAKE) checks-selftest checks || status=1
 	$(MAKE) checks PART=cocoon_rts40 || status=1
-	$(MAKE) release-1.0-layout release-1.0-hash-case release-1.1-layout || status=1
+	$(MAKE) release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout || status=1
 	exit $$status
 
 # ------------------------------------------------------------------------------
