@@ -49,11 +49,23 @@ proc report_stage {stage} {
   report_checks -path_delay max -digits 3 >> $report
   report_design_area >> $report
   puts "$stage: worst setup slack [format %.3f [worst_slack -max]] ns, tns [format %.3f [total_negative_slack -max]] ns"
+
+  # A latch that borrows shows a slack of 0 at its D pin, so the figure for
+  # each clock is taken at flops and ports, and the borrowing is reported
+  # apart.
+  set ends [concat [all_registers -edge_triggered -data_pins] [all_outputs]]
+  set latches [get_cells -quiet -filter "ref_name =~ sg13g2_dlh*" *]
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    set path [find_timing_paths -path_group $name -path_delay max -group_path_count 1 -sort_by_slack]
+    set path [find_timing_paths -path_group $name -path_delay max -group_path_count 1 -sort_by_slack -to $ends]
     if {[llength $path]} {
       puts [format "%s: %-8s worst setup slack %.3f ns" $stage $name [get_property [lindex $path 0] slack]]
     }
+  }
+  if {[llength $latches]} {
+    set path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack \
+      -to [get_pins -of_objects $latches -filter "direction == input"]]
+    puts [format "%s: %d latches, worst setup slack %.3f ns at their inputs" $stage [llength $latches] \
+      [get_property [lindex $path 0] slack]]
   }
 }

@@ -20,6 +20,9 @@ from collections import defaultdict
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 PLAIN_FLOP = re.compile(r"sg13g2_df\w+$")
 LATCH = re.compile(r"sg13g2_dl[lh]\w*$")
+# A lockup latch opens on the low phase of the launching clock. Latches that
+# open on the high phase are storage and never join a chain.
+LOCKUP_LATCH = re.compile(r"sg13g2_dll\w*$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate|dlyb)\w*$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
@@ -269,7 +272,7 @@ class Chains:
                 output = next((net for name, net in self.design.by_inst[inst].items() if name in self.outputs[master]), None)
                 if output:
                     found += self.scan_loads(output, inverted ^ bool(INVERTER.match(master)), seen)
-            elif SCAN_FLOP.match(master) and pin == "SCD" or LATCH.match(master) and pin == "D" or inst in self.ends:
+            elif SCAN_FLOP.match(master) and pin == "SCD" or LOCKUP_LATCH.match(master) and pin == "D" or inst in self.ends:
                 found.append((inst, pin, inverted))
         return found
 
