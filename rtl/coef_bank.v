@@ -55,9 +55,11 @@ module coef_bank (
   reg  [5:0]  refill_profile;
   reg         reuse_coefficient;
   reg  [2:0]  row_coefficient;
+  reg         refill_open;
   wire        refill_other = memory_refill & (memory_address[8:3] != profile_local);
   wire        copy_hit     = copy_valid & (copy_tag == profile_local) & ~refill_other;
   wire        reuse        = start ? copy_hit : reusing;
+  wire        refill_cut   = refill_open & ~(refill_ready & (row_ready == row_coefficient + 3'd1));
   wire        coefficient_clk;
   wire [27:0] copy_data;
 `endif
@@ -183,6 +185,9 @@ module coef_bank (
   // Reuse ends after the eighth read, and the extra reads of a slot longer
   // than eight cycles go to the macro. Otherwise a refill that follows could
   // open row 0 on the edge at which the engine takes it from the copy.
+  // A slot shorter than eight cycles, after a write of RELEASE_OFFSET, cuts
+  // a refill off before its last row. The rows then hold two profiles, so
+  // the cut clears valid.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reusing           <= 1'b0;
@@ -192,6 +197,7 @@ module coef_bank (
       reuse_ready       <= 1'b0;
       refill_last       <= 1'b0;
       reuse_coefficient <= 1'b0;
+      refill_open       <= 1'b0;
     end else if (reset) begin
       reusing           <= 1'b0;
       memory_refill     <= 1'b0;
@@ -200,6 +206,7 @@ module coef_bank (
       reuse_ready       <= 1'b0;
       refill_last       <= 1'b0;
       reuse_coefficient <= 1'b0;
+      refill_open       <= 1'b0;
     end else begin
       if (start)
         reusing <= copy_hit;
@@ -211,6 +218,7 @@ module coef_bank (
       reuse_ready       <= memory_reuse;
       refill_last       <= refill_ready & (row_ready == 3'd7) & ~memory_write;
       reuse_coefficient <= reuse_ready;
+      refill_open       <= refill_ready & (row_ready != 3'd7);
     end
   end
 
@@ -242,6 +250,8 @@ module coef_bank (
       if (dp_reset) {copy_valid, copy_tag} <= 7'd0;
       // bank write
       if (memory_write) copy_valid <= 1'b0;
+      // refill cut short
+      if (refill_cut) copy_valid <= 1'b0;
     end
   end
 

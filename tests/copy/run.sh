@@ -173,3 +173,11 @@ done
 
 echo "$((2 * ${#cases[@]} - failed)) passed, $failed failed"
 [ $failed -eq 0 ]
+copy_status=$?
+
+# ------------------------------------------------------------------------------
+# Lockstep runs against the released bank
+# ------------------------------------------------------------------------------
+BUILD=$build/lockstep SIM_VERILATE=$SIM_VERILATE SIM_THREADS=$threads \
+  bash tests/copy/lockstep.sh || copy_status=1
+exit $copy_status
