@@ -71,10 +71,14 @@ proc open_scenes {stage} {
   }
 }
 
+# Setup is taken at flops and ports, because a latch that borrows shows a
+# slack of 0 at its D pin.
 proc report_scenes {stage} {
+  set ends [concat [all_registers -edge_triggered -data_pins] [all_outputs]]
   foreach scene $::scenes {
+    set path [find_timing_paths -path_delay max -corner $scene -group_path_count 1 -sort_by_slack -to $ends]
     puts [format "%s: %-10s setup %.3f ns, tns %.3f ns, hold %.3f ns, tns %.3f ns" $stage $scene \
-      [worst_slack -max -corner $scene] [total_negative_slack -max -corner $scene] \
+      [get_property [lindex $path 0] slack] [total_negative_slack -max -corner $scene] \
       [worst_slack -min -corner $scene] [total_negative_slack -min -corner $scene]]
   }
 }
