@@ -14,7 +14,9 @@ are those under ``tests/unit/``. Every test, script and sign-off check named
 in the last column passed in the closing run R12 (commit ceb8e35, a whole
 sign-off run from a clean checkout with the own checks) and in the release
 run R13, unless the row says otherwise. Those of rows D passed in the
-five-engine part's closing run R20 (commit 0313921) and in CI.
+five-engine part's closing run R20 (commit 0313921) and in CI. Rows P come
+from a review of the plan of the five-engine part's power revision (release
+2.1), against the same part's released RTL, bench and the kit's views.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +256,56 @@ five-engine part's closing run R20 (commit 0313921) and in CI.
        core clock's skew against the aim of 0.5 ns.
      - The tree stage's report (R18: 0.291 ns, aim met) and the own clock
        report on the routed layout with sign-off's parasitics
+   * - P1
+     - The workload loads profile 0 at bring-up, sets RUN = 1, then writes
+       PROFILE to a profile between 1 and 58 while running. A copy that is
+       refilled only on a trigger step, a run start or a coefficient write
+       keeps profile 0, and every later output sample misses the
+       scoreboard. A datapath reset during a refill also cut the refill off
+       without marking the copy.
+     - serious
+     - Each bank's copy carries a profile tag and a valid bit, compared
+       with the profile applied at each sample's start. A mismatch or a
+       cleared valid bit refills the copy through the reads that feed that
+       sample. Valid is cleared by the chip reset, the datapath reset and
+       any write to the bank.
+     - The bench's ``workload`` and ``profile`` runs at five engines with
+       the copies (PROFILE writes and trigger steps while running), and the
+       own simulations of ``tests/copy/``
+   * - P2
+     - Release 2.0 places at 52.8% of a 2,834,773 um² core, so the band's
+       top of 55% leaves 62,400 um², not the 85,000 um² taken from 52%.
+       A copy in scan flops, with the banks' read and address registers
+       kept, costs about 90,000 um² (56.0%). The floorplan stage also sized
+       the core from the synthesized area, so the die would have grown to
+       2,480 x 2,457 um and failed the locked outline.
+     - serious
+     - The copy is a latch array of the kit's latch cells behind a wrapper,
+       and clock gating removes hold multiplexers. The floorplan stage
+       holds release 2.0's core for this part (``core_hold``).
+     - The floorplan check's utilization band and its ``core_hold`` rule on
+       the part's placed layout (``make check-floorplan-part-case`` shows
+       the rule failing on another core), and the locked die goal
+   * - P3
+     - Release 2.0's chains hold 4,799 flops, about 1,200 each. A flop copy
+       adds 1,120, about 1,430 a chain against the limit of 1,250, with the
+       scan pads fixed.
+     - medium
+     - The latch array is storage like the SRAMs and stays off the chains.
+       Only the tags and valid bits join them. The scan stage refuses any
+       other latch.
+     - The scan check on the placed layout (chain lengths) and the scan
+       shift simulation through every chain
+   * - P4
+     - A bank write is refused while RUN = 1, and a chip reset clears RUN.
+       With a refill at every run start, the write and reset invalidations
+       change no output, cannot fail a test when removed, and leave mutants
+       that only a proof can set aside.
+     - medium
+     - No refill at run start. With the tag rule of P1, each invalidation
+       has a case that fails without it: a coefficient of the current
+       profile rewritten between a stop and a start, a chip reset during a
+       refill of profile 0 followed by RUN = 1, and a datapath reset during
+       a refill.
+     - ``make copy-tests`` in CI: the three cases pass on the RTL, and each
+       fails on a copy of the RTL with its own invalidation removed

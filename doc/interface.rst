@@ -780,6 +780,41 @@ wrapping from 63 to 0, until it reaches LAST.
 All banks, four in ``cocoon_rts`` and five in ``cocoon_rts40``, change to the
 new profile on the same output sample and keep it for the whole sample.
 
+8.1 Coefficient copies
+----------------------
+
+From release 2.1, each bank of ``cocoon_rts40`` keeps a copy of the eight
+coefficients of the profile it used last, and reads its memory only when
+the applied profile differs from the copy's or the copy is invalid. Nothing
+at the ports or in the registers shows whether a sample used the copy or the
+memory, and every output sample equals that of release 2.0. The cases where
+the copy meets another request are listed below with their outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - PROFILE write or trigger step while RUN = 1
+     - All banks change to the new profile on the same output sample, as in
+       section 8. They read it from memory in that sample and the next.
+   * - Step that arrives while a copy is refilled
+     - The step applies at the next boundary, as in section 8. No output
+       sample mixes two profiles.
+   * - Coefficient write between RUN = 0 and RUN = 1
+     - The written coefficient is used from the first output sample after
+       RUN = 1. The write marks that bank's copy invalid.
+   * - Chip reset or datapath reset while a copy is refilled
+     - The copy is marked invalid. The first output sample after the reset
+       and RUN = 1 reads the memories, which keep their contents.
+   * - RUN = 1 after RUN = 0, with no coefficient written between
+     - A copy of the applied profile is used from the first output sample,
+       with the coefficients in memory.
+   * - Scan shift
+     - The copies' contents are lost. The chip reset that must follow test
+       marks them invalid.
+
 
 9 Resets
 ========

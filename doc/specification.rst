@@ -871,3 +871,280 @@ The core's own power from VDD, which the IR drop analysis takes, rises from
 its closing run R20 measured 66.8 mW at the workload, with 21.95 mW in the
 pads (Cocoon-RTS Integration Notes, section 13.4).
 
+
+
+13 Power revision of the five-engine part
+=========================================
+
+Release 2.1 lowers the core power of ``cocoon_rts40`` on the same part.
+Its ports, pads, die and core, macro placement, clocks, modes, function at
+the pins, latency (32 cycles) and throughput (8 cycles per sample) are those
+of release 2.0. The changes are selected by the define
+``COCOON_LOW_POWER`` in the part's design description and by the part's
+layout settings, so the four-engine part and the layouts of releases 1.0,
+1.1 and 2.0 are built as before.
+
+13.1 Where release 2.0's power goes
+-----------------------------------
+
+Sign-off's power check on release 2.0's layout (run R21, the final DEF of
+R20) gives 66.84 mW at the workload at the typical corner, 21.95 mW of it
+in the pads. The core takes the other 44.88 mW. The table below splits the
+core by the classes of sign-off's check. It is made by ``make power-table``
+(``scripts/power_table.py``) from the check's power of each instance, and
+every class equals sign-off's figure.
+
+=====================================  =========  =======
+Class                                  Power      Share
+=====================================  =========  =======
+SRAM macros, coefficient banks 0 to 4  11.17 mW   24.9%
+SRAM macro, capture memory             2.69 mW    6.0%
+Flops and latches                      16.93 mW   37.7%
+Clock tree                             5.16 mW    11.5%
+Combinational cells                    8.94 mW    19.9%
+Core                                   44.88 mW   100%
+=====================================  =========  =======
+
+The next table splits the core by unit. Flops and macros go by their
+hierarchical names. A cell without one goes to the unit of the registers
+that its output reaches first, and every cell found a unit.
+
+=======================================  =====  ==========  =====  =============  =====
+Unit                                     Macro  Sequential  Clock  Combinational  Total
+=======================================  =====  ==========  =====  =============  =====
+Coefficient banks 0 to 4                 11.17  1.50        0      0.13           12.80
+Engines 0 to 4                           0      10.56       0      7.93           18.49
+Capture line                             2.69   0.60        0      0.11           3.39
+``echo_sum``, ``doppler``, ``tx_lane``   0      1.93        0      0.42           2.35
+Link (lanes, buffers, deskew)            0      1.07        0      0.13           1.19
+Register file and ring interface         0      0.89        0      0.19           1.08
+Profile sequencer and echo control       0      0.37        0      0.02           0.40
+Clock tree                               0      0           5.16   0              5.16
+Reset tree, scan                         0      0.02        0      0.01           0.03
+Core                                     13.86  16.93       5.16   8.94           44.88
+=======================================  =====  ==========  =====  =============  =====
+
+All figures are in mW. A bank holds its macro and its address and read
+registers, and an engine its tap segment and multiply-accumulate. A bank macro draws 36.0 pJ per read in the kit's
+typical view and is read on every core cycle while the echo runs, 2.23 mW
+each. A flop that is clocked on every cycle draws about 3.4 µW from its
+clock pin alone, whether its data change or not, and about 6.3 µW when they
+change on most cycles, as in the engines. A flop behind a clock gate that
+opens once per output sample draws about 0.85 µW (the tap segments). The
+names of 905 flops show a hold multiplexer. Of these, 562 load once per
+output sample and 343 only on a ring access (1.90 mW and 1.05 mW).
+
+13.2 Target
+-----------
+
+The core power at the workload must be 35.9 mW or less, 20% below release
+2.0's 44.89 mW (R20, the same figure as above rounded). Sign-off computes
+it as a goal on the figure ``core_power_mw`` = ``power_mw`` -
+``pad_power_mw`` in the part's configuration. Corner, mode, workload run
+and window (``echo_start_ns`` to ``echo_end_ns`` of the bench's
+``workload`` run) are those of release 2.0. The pads draw their power into
+the 10 pF board loads at the transmit rate, which the function sets, and
+are left as they are.
+
+13.3 Fixes and their estimates
+------------------------------
+
+Three fixes are made. Their estimates below are taken from the tables of
+section 13.1.
+
+1. Coefficient reuse (section 13.4). The workload's 40 actions change the
+   applied profile about once in three actions and rewrite the banks about
+   once in 27, so about 15 of the window's 2,955 output samples need a
+   refill, 0.5%. The bank macros then save 11.11 mW and the banks' read
+   registers, which load only after a read, 0.96 mW. The latch array
+   draws little besides leakage, since its rows open only during refills,
+   but its read multiplexers switch on every cycle, about 0.35 mW for the
+   five banks. The net saving is about 11.8 mW.
+2. Clock gating by load enable (section 13.5). The 562 flops that load
+   once per output sample save seven eighths of their clock power, 1.59
+   mW, and the 343 that load only on a ring access nearly all of it, 1.05
+   mW. One gate for each group of registers costs about 2.5 µW. The net
+   saving is about 2.4 mW.
+3. The clock tree behind the new gates. The buffers below a gate toggle
+   only when it opens, about 0.85 mW counting the leaf buffers alone and
+   1.2 mW counting every level.
+
+Together they give an estimate of about 29.8 mW, 6 mW inside the target.
+The plan's own figures (about 10 mW for fix 1 and 3 to 5 mW for fixes 2 and
+3) agree in sum. The measured figures of the part's closing run are in
+section 13.8.
+
+13.4 Coefficient reuse
+----------------------
+
+Each ``coef_bank`` keeps a copy of the eight coefficients of one profile
+(28 bits each: I and Q mantissas and the shift, without the spare bits),
+with a 6-bit tag and a valid bit. At each output sample's start, the cycle
+in which the bank would issue its first read, it compares the profile
+applied to that sample with the tag.
+
+* On a hit (valid set, tag equal, and no refill of another profile still
+  writing the rows) the macro stays deselected for the sample's eight
+  reads, and the engine takes each bin's coefficient from the copy, in
+  the same cycle in which it would have taken it from the read register.
+* On a miss the bank reads the macro as in release 2.0 and the engine
+  takes the read register's words. The same reads refill the copy, one
+  row per bin, and two cycles after the eighth row is written the tag
+  takes the sample's profile and valid is set.
+
+The read that a slot longer than eight cycles adds at bin 0 goes to the
+macro, as before. Since valid is set two cycles after the next sample's
+start, a profile change costs two samples of reads in every bank, and the
+third sample on hits. Each row of the copy is written while the read
+register holds that bin's word, so the rows take exactly the words that the
+engine used. The output at the pins is that of release 2.0 in every cycle.
+
+Valid is cleared in four ways, each on its own:
+
+=========================================  ===================================
+Event                                      Effect on the copy
+=========================================  ===================================
+Chip reset (``rst_n`` low)                 Valid and tag cleared at once, the
+                                           refill in progress is cancelled
+Datapath reset (CONTROL.DP_RESET = 1)      Valid and tag held at 0 while the
+                                           bit is 1, the refill is cancelled
+Ring write to the bank                     Valid cleared, and a refill that
+                                           is still finishing is cancelled
+Refill cut off before its last row         Valid cleared in the cycle after
+                                           the row sequence breaks
+=========================================  ===================================
+
+Nothing else clears valid. A run start (RUN 0 to 1) keeps a valid copy, so
+a bank whose copy holds the applied profile reuses it from the first sample
+after the start. The memories keep their contents through both resets, as
+before.
+
+The hazards of the copy and their outcomes are listed below. Every outcome
+is the same at the pins as in release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Hazard
+     - Outcome
+   * - PROFILE write or trigger step while RUN = 1
+     - The new profile is applied at a boundary as in release 2.0. That
+       sample misses in all five banks together, which read the macro, so
+       every bank uses the new profile from the same output sample. The
+       next sample refills again and the third one hits.
+   * - Step that arrives during a refill
+     - The refill finishes with the profile applied at its own start. The
+       step applies at the next boundary and that sample misses. A step
+       back to the tagged profile while the rows are still being rewritten
+       also misses.
+   * - Coefficient write between a stop and a start
+     - The write clears the bank's valid bit. The first sample after RUN =
+       1 misses in that bank, which reads the new coefficient, while the
+       other banks may reuse their copies. Writes are refused while RUN =
+       1 or DP_RESET = 1, and a refused write changes nothing.
+   * - Chip reset in mid-refill
+     - Valid and tag are cleared and the refill is cancelled. After RUN =
+       1 the first sample misses and refills from the macros, whose
+       contents survive the reset.
+   * - Datapath reset in mid-refill
+     - As the chip reset. The profile sequencer and PROFILE are not reset,
+       so the first sample after the release reads the macro at the same
+       profile.
+   * - Slot shorter than eight cycles during a refill
+     - A write of RELEASE_OFFSET while running can move the sample phase
+       (Interface, section 10), and a refill then ends before its last
+       row. The rows hold two profiles under the old tag, so valid is
+       cleared and the next sample of that profile refills. The output
+       samples next to the phase step are not defined, as in release 2.0.
+   * - Ring read of a bank while RUN = 0
+     - Served from the macro as before. The copy and valid are not
+       touched.
+   * - Scan shift
+     - The row gates are open while ``scan_en`` = 1, so the rows take
+       whatever the read registers shift. Valid and tag are scan flops
+       and hold shifted data. A chip reset must follow test, as for every
+       other register, and it clears valid.
+
+13.5 Clock gating by load enable
+--------------------------------
+
+Registers that load once per output sample or only on a ring access run on
+a clock from the ``clock_gate`` wrapper (the kit's gate, with its test
+enable on ``scan_en``) in place of a hold multiplexer. Each gate feeds at
+least 8 flops. The synthesized netlist holds 35 such gates over 1,106 flops,
+besides the 5 gates of the tap segments (960 flops) and the 40 row gates of
+the copies. The groups are listed below.
+
+==========================  =====  =====  =====================================
+Unit                        Gates  Flops  Enable
+==========================  =====  =====  =====================================
+Register file               7      161    Frame taken, response ready, a write
+                                          of the register
+Ring interface (RCLK)       1      48     ``ring_load``
+Echo control                1      62     Boundary or datapath reset
+Doppler                     2      120    Boundary or reset, and the three
+                                          cycles after the angle moves
+Capture line                6      159    Ring request, memory access, write
+                                          location, delayed sample, read data
+Deskew                      5      56     A lane's marker seen (4 gates), the
+                                          sample rebuild phase
+Profile sequencer           2      28     Trigger edge, profile step or write
+Engines                     5      280    The last accumulate of a sample
+Coefficient banks           5      160    The cycle after a macro read
+Coefficient read-back       1      32     Ring access to a bank done
+==========================  =====  =====  =====================================
+
+A gate whose registers have an asynchronous reset also opens while the
+core's reset is asserted. The reset acts without a clock, but a simulation
+that starts with the reset already low sees no falling edge on which to
+apply it. ``echo_sum`` and the Doppler products keep a free clock, because
+their inputs change on the engines' timing and an enable would have to be
+rebuilt from it. The lane receivers and the synchronizers are not gated.
+
+13.6 Latch array, area and floorplan
+------------------------------------
+
+A copy in flops would not fit. Release 2.0 places at 52.8% of its 2,834,773
+um² core, so the floorplan check's band of 50% to 55% leaves 62,400 um² of
+cells, and 1,120 scan flops with read multiplexers take about 90,000 um².
+The copy is therefore a latch array behind the wrapper ``coef_copy``: eight
+rows of 28 ``sg13g2_dlhq_1`` cells (30.84 um² each) in ``latch_row``, each
+row written through its own clock gate and read through a multiplexer on the
+bin index. The five copies hold 1,120 latches, 34,545 um².
+
+A row's gate opens for the first half of the cycle in which the read register
+holds that row's word, and the row closes on the falling edge. A latch is
+therefore written through in the first half of a cycle and timed as a latch
+that borrows from its closing edge. The engine reads a row only on a hit,
+when no row is written. The latches are listed under sign-off's structure
+allowances with this reason. A refill opens one row gate in each of eight
+cycles, so the array draws only its leakage while it is reused.
+
+The floorplan stage holds release 2.0's core for this part (setting
+``core_hold``) instead of sizing it from the netlist, so the die stays 2,480
+x 2,370 um, the locked outline. The part's synthesis gives 633,060 um² of
+cells after scan replacement at the floorplan, 53.7% of the core with the
+macros, where the 52% rule that sized this outline for release 2.0 would ask
+for a core 1,684 um high. After placement the cells take 54.5% (the
+floorplan check's figure), inside the band of 50% to 55%.
+
+13.7 Scan
+---------
+
+Full scan stays for every flop, with four chains through the same pads. The
+copies add their valid bits, tags and refill control, 140 flops, and the
+part holds 4,942 flops. The latches are storage,
+like the SRAMs, and are not on a chain. The scan stage leaves latches of
+``u_coef_copy`` off the chains by name and stops on any other latch, and
+the scan check counts only lockup latches (which open on the low phase) as
+chain members.
+
+The array is written only through the functional refill path: a ring write
+loads the macro, and a running sample that misses copies the macro's eight
+words of the applied profile into the rows. It is tested the same way, by a
+functional pattern that loads coefficients, runs, and compares the output
+samples that follow a refill, since a wrong bit in a row changes the output
+of every sample that reuses it. During scan shift the row gates are open,
+so the rows take the shifted data of the read registers and hold nothing of
+use after test.

@@ -9,3 +9,20 @@ design  = "designs/cocoon_rts40.json"
 synth = "build/cocoon_rts40/synth/cocoon_rts.v"
 def   = "build/cocoon_rts40/final/cocoon_rts.def"
 gds   = "build/cocoon_rts40/final/cocoon_rts.gds"
+
+# ------------------------------------------------------------------------------
+# Coefficient copies
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["*u_coef_copy*"]
+reason = "each coefficient bank's copy of one profile is a latch array, eight 28-bit rows written through their own clock gates during a refill; storage like the SRAMs, not on the scan chains"
+
+# ------------------------------------------------------------------------------
+# Core power
+# ------------------------------------------------------------------------------
+# Workload power less the pads', 20% below release 2.0's 44.89 mW (run R20)
+[[goal]]
+figure = "core_power_mw"
+value  = "power_mw - pad_power_mw"
+max    = 35.9

@@ -1,0 +1,111 @@
+=======================
+Cocoon-RTS Build Guide
+=======================
+
+The repository builds every part of Cocoon-RTS from its sources with make.
+Every target takes ``PART=cocoon_rts40`` for the five-engine part, whose
+results go to ``build/cocoon_rts40`` and ``build/signoff/cocoon_rts40``.
+Without ``PART`` make builds the four-engine part ``cocoon_rts``. A stage
+is rebuilt only when the content of its inputs changes. ``build/`` holds
+every result and is never committed.
+
+
+1 Targets
+=========
+
+The main targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - The test command, run by ``.ci/run``. For both parts: sign-off's
+       source checks (lock, design, bench; coverage and mutants for the
+       four-engine part), the flow through placement, equivalence of the
+       placed netlist, early sign-off and the floorplan check. Then the
+       floorplan check failing on the four-engine layout with the
+       five-engine part selected, the coefficient copy simulations, the own
+       checks' self-tests and simulations, and the layouts of releases 1.0,
+       1.1 and 2.0 against their signed-off hashes
+   * - ``make test``
+     - Model self-tests, the testbench's twelve runs and the floorplan check
+   * - ``make place``
+     - Synthesis, floorplan with the pad ring, scan replacement, power grid,
+       placement
+   * - ``make layout``
+     - Clock and reset trees, transmit delay chains, repair, routing, bond
+       pads, GDS with seal ring and fill
+   * - ``make signoff``
+     - The part's whole flow, then sign-off in full and the own checks on
+       its layout, with its Gray bus table. ``SIGNOFF_FLAGS=--record``
+       writes the figures to ``runs/signoff.csv``, and
+       ``SIGNOFF_FLAGS=--release`` runs a release against them. For
+       ``cocoon_rts`` this is release 1.0
+   * - ``make power-table``
+     - Core power by class and by unit from the last sign-off run's power
+       check
+   * - ``make copy-tests``
+     - The five-engine part's coefficient copies: the invalidation cases,
+       the lockstep test of the bank against the released bank, and the
+       mutants that each must fail
+   * - ``make views``
+     - Hand-off views of the part in ``$(BUILD)/views``, named after the
+       part, after ``make signoff``
+   * - ``make eco-signoff``
+     - Release 1.1: the layout of release 1.0 checked against its
+       signed-off DEF, the metal-only ECO (``eco/``), its GDS, sign-off of
+       ``signoff/cocoon_rts-eco.toml``, the own checks on the ECO's layout
+       and its Gray bus report
+   * - ``make eco-views``
+     - Hand-off views of release 1.1 in ``build/eco_metal/views``, after
+       ``make eco-signoff``
+   * - ``make release-1.0-layout release-1.1-layout release-2.0-layout``
+     - The layouts of releases 1.0 and 1.1 from this checkout, and of
+       release 2.0 from its own commit in a fresh clone, held to the hashes
+       in ``eco/``
+   * - ``make noise-report``
+     - The router's list of reset nets that neighbours could flip, on the
+       part's final layout
+   * - ``make antenna-strict``, ``make eco-antenna-strict``
+     - The stricter antenna deck on the part's GDS, or on release 1.1's
+       (over 20 minutes)
+   * - ``make retrain-long``
+     - 16,000 link retrains over 16 seeds, outside CI (about 4 minutes)
+   * - ``make model``
+     - The protocol model of the lane buffer and the retrain handshake
+
+
+2 Tools
+=======
+
+The project needs the installed sign-off command ``signoff``, OpenROAD,
+KLayout, Verilator, ImageMagick for the README picture, and the IHP SG13G2
+kit at ``$PDK_ROOT``. Synthesis, layout, simulation and equivalence run on
+four tools that ``tools/README.rst`` names with their versions and the steps
+that each one runs. ``.ci/run`` installs what CI needs and calls ``make
+ci``.
+
+
+3 Documents
+===========
+
+* ``doc/specification.rst``: the specification, with floorplan, clocking
+  and the derivation of the main sizes. Section 12 gives the five-engine
+  part and section 13 its power revision.
+* ``doc/interface.rst``: ports, registers, ring frame, link and arithmetic
+  of both parts.
+* ``doc/integration.rst``: notes for chip integration and the board, with
+  the hand-off items. Section 13 gives the five-engine part and section 14
+  release 2.1.
+* ``doc/releases.rst``: the releases, their commits and the runs that
+  signed them off.
+* ``doc/gray_skew_report_cocoon_rts40.rst`` and
+  ``doc/gray_skew_report.rst``: every Gray pointer bus at both corners, on
+  the five-engine part's layout and on release 1.1's.
+* ``doc/design_review.rst``: findings against the plans, their fixes and
+  the runs that cover them.
+* ``tb/README.rst``: the testbench's runs.
+* ``runs/README.rst``: the runs and their records.
