@@ -275,7 +275,41 @@ proc centre_of {points} {
 create_ndr -name reset_spacing -spacing $reset_net_spacing
 create_ndr -name reset_repeater_spacing -spacing $reset_repeater_spacing
 
+# fold_inverter_pairs: loads that synthesis hung behind two inverters on a
+# root net go back onto the root, and the second inverter goes. Synthesis
+# splits a reset net in this way once it also feeds logic (the clock gates
+# that open during reset), and the loads behind the pair would get no tree.
+proc fold_inverter_pairs {root_net} {
+  set folded 0
+  foreach iterm [$root_net getITerms] {
+    set first [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_inv_* [[$first getMaster] getName]]} {
+      continue
+    }
+    set middle [output_net $first]
+    foreach middle_iterm [$middle getITerms] {
+      set second [$middle_iterm getInst]
+      if {![$middle_iterm isInputSignal] || ![string match sg13g2_inv_* [[$second getMaster] getName]]} {
+        continue
+      }
+      set below [output_net $second]
+      foreach load [$below getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $root_net
+        }
+      }
+      $middle_iterm disconnect
+      odb::dbInst_destroy $second
+      odb::dbNet_destroy $below
+      incr folded
+    }
+  }
+  return $folded
+}
+
 set removed       0
+set folded        0
 set added         0
 set repeaters     0
 set tree_nets     {}
@@ -285,12 +319,22 @@ foreach root_net $reset_roots {
   lassign [loads_below $root_net] loads buffers
 
   # Buffers left by earlier repairs go first, so that every load hangs on the
-  # root net again.
+  # root net again. Inverter pairs are folded after that, and the buffers
+  # behind them go too.
   if {[llength $buffers] > 0} {
     remove_buffers {*}[lmap inst $buffers {$inst getName}]
     incr removed [llength $buffers]
   }
   set root_net [$block findNet $root_name]
+  if {$reset_fold_inverters && [set pairs [fold_inverter_pairs $root_net]] > 0} {
+    incr folded $pairs
+    lassign [loads_below $root_net] loads buffers
+    if {[llength $buffers] > 0} {
+      remove_buffers {*}[lmap inst $buffers {$inst getName}]
+      incr removed [llength $buffers]
+    }
+    set root_net [$block findNet $root_name]
+  }
   lassign [loads_below $root_net] loads buffers
   if {[llength $buffers] > 0} {
     error "reset_tree: $root_name still has [llength $buffers] buffers"
@@ -343,4 +387,4 @@ foreach net $tree_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 set_dont_touch [get_cells reset_tree_*]
-puts "reset_tree: $removed buffers removed, $added placed ($repeaters repeaters), [llength $tree_nets] nets with wider spacing"
+puts "reset_tree: $removed buffers removed, $folded inverter pairs folded, $added placed ($repeaters repeaters), [llength $tree_nets] nets with wider spacing"

@@ -130,6 +130,7 @@ set reset_max_span          200.0
 set reset_max_reach         150.0
 set reset_row_end_gaps      1
 set reset_route_rules       0
+set reset_fold_inverters    0
 
 # ------------------------------------------------------------------------------
 # Transmit delay chains

@@ -27,5 +27,7 @@ set tx_branch_tap           aligned
 # ------------------------------------------------------------------------------
 set reset_row_end_gaps      0
 set reset_route_rules       1
+# Clock gates that open during reset make synthesis split the core reset
+set reset_fold_inverters    1
 set reset_way_margin        1.3
 set reset_route_layers      Metal2-Metal4
