@@ -257,8 +257,10 @@ module bank_lockstep_tb;
     if (failures > 0)
       $display("BENCH FAIL %0d mismatches, seed %0d jitter %0d stress %0d",
                failures, seed, jitter, stress);
-    else if (compared < MIN_COMPARED || hits == 0)
-      $display("BENCH FAIL too few comparisons or no copy hit");
+    else if (compared < MIN_COMPARED)
+      $display("BENCH FAIL too few comparisons");
+    else if (hits == 0)
+      $display("BENCH FAIL no copy hit in %0d samples", samples);
     else
       $display("BENCH PASS");
     $finish;

@@ -25,8 +25,12 @@ settings=(
   "4 0 0" "4 1 0" "4 0 1" "4 1 1"
 )
 
-# The datapath reset mutant is the one of the copy cases.
-patches=(lockstep_refill_other lockstep_write_cancel lockstep_eighth_read lockstep_refill_cut dp_reset)
+# The datapath reset mutant is the one of the copy cases. A mutant that
+# changes no coefficient, only the reuse, must end on the demand for copy
+# hits instead of a comparison.
+patches=(lockstep_refill_other lockstep_write_cancel lockstep_eighth_read lockstep_refill_cut dp_reset
+         lockstep_row_gate lockstep_refill_open lockstep_valid_set)
+declare -A expected=([lockstep_valid_set]=noreuse)
 
 bank_files=(coef_bank.v coef_copy.v latch_row.v clock_gate.v coef_memory.v)
 
@@ -139,6 +143,10 @@ run_setting() {
        && grep -m 1 '^BENCH FAIL' "$log" \
           | grep -Eq '^BENCH FAIL (engine coefficient|access done|ring read) mismatch at cycle [0-9]+: '; then
     result=mismatch
+  elif [ $status -eq 0 ] && [[ $last =~ ^BENCH\ FAIL\ no\ copy\ hit\ in\ [0-9]+\ samples$ ]] \
+       && ! grep -q '%Error\|Assertion failed' "$log" \
+       && [ "$(grep -c '^BENCH FAIL' "$log")" -eq 1 ]; then
+    result=noreuse
   else
     result=broken
   fi
@@ -231,6 +239,7 @@ for patch_name in "${patches[@]}"; do
   fi
 
   run_settings "$folder"
+  class=${expected[$patch_name]:-mismatch}
   mismatches=0
   caught=0
   broken=0
@@ -241,7 +250,7 @@ for patch_name in "${patches[@]}"; do
     result=broken
     [ -f "$log.result" ] && read -r result seconds < "$log.result"
     case $result in
-      mismatch)
+      "$class")
         mismatches=$((mismatches + 1))
         if [ -n "${rtl_passed[$setting]:-}" ]; then
           caught=$((caught + 1))
@@ -261,8 +270,8 @@ for patch_name in "${patches[@]}"; do
     verdict=FAIL
     failed=$((failed + 1))
   fi
-  printf '%s  mutant  %-12s %d of %d runs mismatch, %d of them pass on the RTL, %d broken\n' \
-    "$verdict" "$mutant" $mismatches ${#settings[@]} $caught $broken
+  printf '%s  mutant  %-12s %d of %d runs %s, %d of them pass on the RTL, %d broken\n' \
+    "$verdict" "$mutant" $mismatches ${#settings[@]} "$class" $caught $broken
   if [ -n "$first_broken" ]; then
     echo "      $(first_failure "$first_broken")"
   elif [ -n "$first_mismatch" ]; then
