@@ -194,15 +194,22 @@ retrain-long:
 	SIM_VERILATE="$(SIM_VERILATE)" bash tests/retrain_long.sh
 
 # What CI runs, for both parts: the sign-off checks that need only sources
-# (with coverage and mutants for the four-engine part), the flow through
-# placement, equivalence of the placed netlist, early sign-off and the
-# floorplan check. Then the self-tests of the own checks, and the layouts of
-# releases 1.0 and 1.1, whose final DEFs must keep the hashes that their
-# sign-off runs passed. Every step runs, and any failure fails the whole.
+# (lock, design, bench, coverage and mutants; the two parts side by side),
+# the flow through placement, equivalence of the placed netlist, early
+# sign-off and the floorplan check. Then the coefficient copy simulations,
+# the self-tests of the own checks, and the layouts of releases 1.0, 1.1 and
+# 2.0, whose final DEFs must keep the hashes that their sign-off runs
+# passed. Every step runs, and any failure fails the whole.
 ci:
 	status=0
-	signoff run signoff/cocoon_rts.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff || status=1
-	signoff run signoff/cocoon_rts40.toml --only lock,design,bench -j 8 --out build/ci/signoff_cocoon_rts40 || status=1
+	mkdir -p build/ci
+	signoff run signoff/cocoon_rts.toml --only lock,design,bench,coverage,mutants -j 7 --out build/ci/signoff \
+	  > build/ci/signoff.log 2>&1 & four=$$!
+	signoff run signoff/cocoon_rts40.toml --only lock,design,bench,coverage,mutants -j 7 --out build/ci/signoff_cocoon_rts40 \
+	  > build/ci/signoff_cocoon_rts40.log 2>&1 & five=$$!
+	wait $$four || status=1
+	wait $$five || status=1
+	cat build/ci/signoff.log build/ci/signoff_cocoon_rts40.log
 	for part in cocoon_rts cocoon_rts40; do
 	  $(MAKE) place equiv early check-floorplan PART=$$part || status=1
 	done

@@ -23,8 +23,8 @@ The main targets are listed below.
      - What it does
    * - ``make ci``
      - The test command, run by ``.ci/run``. For both parts: sign-off's
-       source checks (lock, design, bench; coverage and mutants for the
-       four-engine part), the flow through placement, equivalence of the
+       source checks (lock, design, bench, coverage and mutants, the two
+       parts side by side), the flow through placement, equivalence of the
        placed netlist, early sign-off and the floorplan check. Then the
        floorplan check failing on the four-engine layout with the
        five-engine part selected, the coefficient copy simulations, the own
