@@ -194,31 +194,34 @@ retrain-long:
 	SIM_VERILATE="$(SIM_VERILATE)" bash tests/retrain_long.sh
 
 # What CI runs, for both parts: the sign-off checks that need only sources
-# (lock, design, bench, coverage and mutants; the two parts side by side),
-# the flow through placement, equivalence of the placed netlist, early
-# sign-off and the floorplan check. Then the coefficient copy simulations,
-# the self-tests of the own checks, and the layouts of releases 1.0, 1.1 and
-# 2.0, whose final DEFs must keep the hashes that their sign-off runs
-# passed. Every step runs, and any failure fails the whole.
+# (lock, design, bench, coverage and mutants), the flow through placement,
+# equivalence of the placed netlist, early sign-off and the floorplan check,
+# and the layouts of releases 1.0, 1.1 and 2.0, whose final DEFs must keep
+# the hashes that their sign-off runs passed. These three groups run side by
+# side. Then the coefficient copy simulations and the own checks with their
+# self-tests. Every step runs, and any failure fails the whole.
 ci:
 	status=0
 	mkdir -p build/ci
-	signoff run signoff/cocoon_rts.toml --only lock,design,bench,coverage,mutants -j 7 --out build/ci/signoff \
+	signoff run signoff/cocoon_rts.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff \
 	  > build/ci/signoff.log 2>&1 & four=$$!
-	signoff run signoff/cocoon_rts40.toml --only lock,design,bench,coverage,mutants -j 7 --out build/ci/signoff_cocoon_rts40 \
+	signoff run signoff/cocoon_rts40.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_cocoon_rts40 \
 	  > build/ci/signoff_cocoon_rts40.log 2>&1 & five=$$!
+	( layout_status=0
+	  for part in cocoon_rts cocoon_rts40; do
+	    $(MAKE) place equiv early check-floorplan PART=$$part || layout_status=1
+	  done
+	  $(MAKE) release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout || layout_status=1
+	  exit $$layout_status ) > build/ci/layout.log 2>&1 & layouts=$$!
 	wait $$four || status=1
 	wait $$five || status=1
-	cat build/ci/signoff.log build/ci/signoff_cocoon_rts40.log
-	for part in cocoon_rts cocoon_rts40; do
-	  $(MAKE) place equiv early check-floorplan PART=$$part || status=1
-	done
+	wait $$layouts || status=1
+	cat build/ci/signoff.log build/ci/signoff_cocoon_rts40.log build/ci/layout.log
 	$(MAKE) copy-tests || status=1
 	$(MAKE) check-floorplan-cases || status=1
 	$(MAKE) check-floorplan-part-case PART=cocoon_rts40 || status=1
 	$(MAKE) checks-selftest checks || status=1
 	$(MAKE) checks PART=cocoon_rts40 || status=1
-	$(MAKE) release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout || status=1
 	exit $$status
 
 # ------------------------------------------------------------------------------

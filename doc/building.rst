@@ -22,14 +22,14 @@ The main targets are listed below.
    * - Command
      - What it does
    * - ``make ci``
-     - The test command, run by ``.ci/run``. For both parts: sign-off's
-       source checks (lock, design, bench, coverage and mutants, the two
-       parts side by side), the flow through placement, equivalence of the
-       placed netlist, early sign-off and the floorplan check. Then the
-       floorplan check failing on the four-engine layout with the
-       five-engine part selected, the coefficient copy simulations, the own
-       checks' self-tests and simulations, and the layouts of releases 1.0,
-       1.1 and 2.0 against their signed-off hashes
+     - The test command, run by ``.ci/run``. Side by side: sign-off's
+       source checks (lock, design, bench, coverage and mutants) of each
+       part, and for both parts the flow through placement, equivalence of
+       the placed netlist, early sign-off and the floorplan check, followed
+       by the layouts of releases 1.0, 1.1 and 2.0 against their signed-off
+       hashes. Then the floorplan check failing on the four-engine layout
+       with the five-engine part selected, the coefficient copy
+       simulations, and the own checks' self-tests and simulations
    * - ``make test``
      - Model self-tests, the testbench's twelve runs and the floorplan check
    * - ``make place``
@@ -85,8 +85,8 @@ The project needs the installed sign-off command ``signoff``, OpenROAD,
 KLayout, Verilator, ImageMagick for the README picture, and the IHP SG13G2
 kit at ``$PDK_ROOT``. Synthesis, layout, simulation and equivalence run on
 four tools that ``tools/README.rst`` names with their versions and the steps
-that each one runs. ``.ci/run`` installs what CI needs and calls ``make
-ci``.
+that each one runs. ``.ci/run`` calls ``make ci`` and uses only what is
+installed on the build machine.
 
 
 3 Documents
