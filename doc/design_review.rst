@@ -270,8 +270,9 @@ from a review of the plan of the five-engine part's power revision (release
        sample. Valid is cleared by the chip reset, the datapath reset and
        any write to the bank.
      - The bench's ``workload`` and ``profile`` runs at five engines with
-       the copies (PROFILE writes and trigger steps while running), and the
-       own simulations of ``tests/copy/``
+       the copies (PROFILE writes and trigger steps while running), passed
+       in sign-off's bench and gate simulation of R23 and R24, and the own
+       simulations of ``tests/copy/`` in CI
    * - P2
      - Release 2.0 places at 52.8% of a 2,834,773 um² core, so the band's
        top of 55% leaves 62,400 um², not the 85,000 um² taken from 52%.
@@ -285,7 +286,8 @@ from a review of the plan of the five-engine part's power revision (release
        holds release 2.0's core for this part (``core_hold``).
      - The floorplan check's utilization band and its ``core_hold`` rule on
        the part's placed layout (``make check-floorplan-part-case`` shows
-       the rule failing on another core), and the locked die goal
+       the rule failing on another core), and the locked die goal: 54.5%
+       after placement and the die goal met in R24
    * - P3
      - Release 2.0's chains hold 4,799 flops, about 1,200 each. A flop copy
        adds 1,120, about 1,430 a chain against the limit of 1,250, with the
@@ -295,7 +297,8 @@ from a review of the plan of the five-engine part's power revision (release
        Only the tags and valid bits join them. The scan stage refuses any
        other latch.
      - The scan check on the placed layout (chain lengths) and the scan
-       shift simulation through every chain
+       shift simulation through every chain: 1,236 flops at most, shift
+       simulation passed in R24
    * - P4
      - A bank write is refused while RUN = 1, and a chip reset clears RUN.
        With a refill at every run start, the write and reset invalidations
@@ -308,4 +311,6 @@ from a review of the plan of the five-engine part's power revision (release
        refill of profile 0 followed by RUN = 1, and a datapath reset during
        a refill.
      - ``make copy-tests`` in CI: the three cases pass on the RTL, and each
-       fails on a copy of the RTL with its own invalidation removed
+       fails on a copy of the RTL with its own invalidation removed. The
+       lockstep runs against the released bank also catch the copy's
+       mutants that survived the locked bench in R23

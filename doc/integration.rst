@@ -864,3 +864,140 @@ core clock's skew, which is 0.396 ns. The router still flags the port nets
 ``rst_n`` and ``test_mode`` from their bond pads, and no branch of the reset
 trees. The hold slack at the fast corner, +0.036 ns at bank 0's address
 input, is half the four-engine part's and rests on the SRAMs' -55 C view.
+
+
+14 Power Revision
+=================
+
+Release 2.1 is a power revision of the five-engine part ``cocoon_rts40``.
+Its pins, pad list, die, core, macro placement, clocks, modes, pin timing,
+registers, ring frame and latency are those of release 2.0 (section 13).
+Inside, each coefficient bank keeps a latch copy of one profile and leaves
+its SRAM deselected while the copy holds the applied profile, and the
+registers loaded once per output sample or only by ring writes run on gated
+clocks (Specification, section 13). The changes are selected by the define
+``COCOON_LOW_POWER`` in the part's design description and by the part's
+layout settings. The part's record run R24, ``make signoff PART=cocoon_rts40
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit 24699d6 with an empty
+HOME, gave every figure below.
+
+14.1 Differences from Release 2.0
+---------------------------------
+
+The items that differ between the two releases of the part are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 2.0 (R20)
+     - Release 2.1 (R24)
+   * - Core power at the workload, typical
+     - 44.89 mW
+     - 31.00 mW
+   * - Power at the workload, with the pads
+     - 66.84 mW
+     - 52.95 mW
+   * - Latches of the coefficient copies
+     - none
+     - 1,120, in 40 rows of 28
+   * - Clock gates
+     - 5 (tap segments)
+     - 80 (5 tap segments, 40 rows, 35 load gates)
+   * - Flops on the scan chains
+     - 4,799
+     - 4,942
+   * - Cells placed (sign-off), utilization after placement
+     - 37,975, 52.8%
+     - 40,956, 54.5%
+   * - CORE_CLK insertion and skew, slow (own)
+     - 2.249 ns and 0.396 ns
+     - 2.619 ns and 0.507 ns
+   * - Hold slack at the fast corner
+     - +0.036 ns
+     - +0.069 ns
+
+14.2 Power and IR Drop
+----------------------
+
+The power of R24 at the workload is listed below, taken as in section 7 at
+the typical corner from the ``workload`` run of the five-engine bench, on
+the final netlist.
+
+=============================  ==========
+Part                           Power
+=============================  ==========
+Total                          52.95 mW
+Pads                           21.95 mW
+Sequential cells               14.33 mW
+Combinational cells            8.79 mW
+Clock tree                     4.94 mW
+SRAM macros                    2.94 mW
+Leakage (in the total)         0.012 mW
+=============================  ==========
+
+The static IR drop of R24, with ideal supplies at the four VDD and the four
+VSS bond pad pins, is 2.93 mV (0.24%) at worst against the limit of 36 mV
+(3%) on each rail. The grid carries at most 18.6% (VDD) and 15.9% (VSS) of
+the DC current density limits of the technology LEF (own,
+``scripts/check_em.py``). The grid is that of release 2.0.
+
+14.3 Test
+---------
+
+The four chains hold 1,236, 1,236, 1,236 and 1,234 flops, against the limit
+of 1,250, through the same pads as before. The copies add their valid bits,
+tags and refill control to the chains. The scan shift simulation of the
+routed netlist (``scripts/scan_shift.sh``) passes every chain, and
+``scan_out`` is low outside test mode.
+
+The 1,120 latches of the copies are storage, like the SRAMs, and are not on
+a chain. They are written only through the functional refill path, and are
+tested by a functional pattern: load coefficients over the ring, run, and
+compare the output samples after the first refill, which reuse every row.
+During scan shift all row gates are open (``scan_en`` drives their test
+enable), so the rows take the shifted data of the banks' read registers and
+hold nothing of use after test. The chip reset that must follow test clears
+every valid bit, so the first sample after RUN = 1 refills the copies from
+the macros.
+
+Every clock gate has its test enable on ``scan_en``, so every gated register
+shifts in scan mode. The load gates of registers with an asynchronous reset
+also open while the core reset is low.
+
+14.4 Timing
+-----------
+
+A row of a copy opens for the first half of the cycle in which the read
+register holds its word, and closes on the falling edge, so sign-off times
+each latch as one that borrows from its closing edge. Sign-off's setup
+slack of 0 ns at every corner is that of a borrowing latch. In R24 the
+latch of sign-off's worst setup path at the slow corner (engine 1, row 2)
+borrows 1.256 ns of the 6.597 ns that its open phase allows. The worst setup
+slack at an output is that of ``tx_data[0]``, +0.568 ns, as in release 2.0.
+The setup and hold checks of the clock gates' enables are among sign-off's
+setup and hold checks, which pass at every corner. The worst hold slack is
++0.069 ns at the fast corner, from the ring's shift register into its hold
+register (RCLK).
+
+14.5 Hand-Off Views
+-------------------
+
+``make views PART=cocoon_rts40``, after ``make signoff PART=cocoon_rts40``,
+writes the views of section 13.6 for release 2.1 with the same names. They
+are made from the layout of the release run, which has not been made yet.
+
+14.6 Known Limits
+-----------------
+
+The limits of section 13.7 hold, except the following.
+
+* The core clock's skew is 0.507 ns, within the specification's 0.6 ns but
+  7 ps over the part's own aim of 0.5 ns. Its latest registers sit behind
+  the clock gate of the register file's ring requests.
+* A profile change costs two output samples of macro reads in every bank
+  before the copies are reused, and ``echo_sum`` keeps a free clock.
+* The copies' rows hold nothing of use after scan shift, so a chip reset
+  must follow test, as for every register.

@@ -37,6 +37,15 @@ release is named by its commit and not by a tag.
        2,480 x 2,370 um die, with the reset tree's routing rules and the
        transmit clock tap built into its flow. Release 1.1 stays the
        four-engine part
+   * - 2.1
+     - not yet released
+     - R24 at 24699d6 (``make signoff PART=cocoon_rts40``, ``--record``);
+       the release run with ``--release`` is still to be made
+     - Power revision of ``cocoon_rts40`` under the define
+       ``COCOON_LOW_POWER``: latch copies of the applied profile in every
+       coefficient bank, and load gating of the registers loaded once per
+       sample or by ring writes. Core power at the workload 31.00 mW
+       against release 2.0's 44.89 mW, on the same die, pins and function
 
 Release 2.0 is built and signed off by ``make signoff PART=cocoon_rts40``
 under ``signoff/cocoon_rts40.toml``, in its own build folder. Its flow
@@ -47,6 +56,15 @@ and final DEF and release 1.1's final DEF, and checks them against
 the five-engine part), ``eco/release-1.0.sha256`` (R12) and
 ``eco/release-1.1.sha256`` (R15). R21 checked the two final DEFs on commit
 58a9997.
+
+Release 2.1 is built by the same command from its own commit. Its changes
+are selected by the define ``COCOON_LOW_POWER`` in
+``designs/cocoon_rts40.json`` and by the part's layout settings, so the
+four-engine part keeps its hashes as above. Release 2.0 cannot be built from
+a later checkout, because its part's sources changed. ``make
+release-2.0-layout`` therefore clones commit 58a9997 into
+``build/release-2.0``, builds its layout there and checks the final DEF
+against R20's hash (``eco/release-2.0.sha256``). CI runs it.
 
 Release 1.0 is still built and signed off by ``make signoff``, which
 rebuilds its layout from the RTL, constraints and flow scripts that give the

@@ -1148,3 +1148,49 @@ samples that follow a refill, since a wrong bit in a row changes the output
 of every sample that reuses it. During scan shift the row gates are open,
 so the rows take the shifted data of the read registers and hold nothing of
 use after test.
+
+13.8 Measured power
+-------------------
+
+Sign-off's power check on the layout of the part's record run R24 gives
+52.95 mW at the workload, 21.95 mW of it in the pads as before, so the core
+takes 31.00 mW against the target of 35.9 mW, 30.9% below release 2.0. The
+table below sets the classes of ``make power-table`` beside those of
+section 13.1. The clock tree and combinational figures of the table differ
+from sign-off's by 1.2% and 0.7%, because a few cells in the clock network
+are counted by their place in it, and the core total is sign-off's.
+
+=====================================  =========  =========  ========
+Class                                  R21        R24        Change
+=====================================  =========  =========  ========
+SRAM macros, coefficient banks 0 to 4  11.17 mW   0.25 mW    -10.92
+SRAM macro, capture memory             2.69 mW    2.69 mW    0
+Flops and latches                      16.93 mW   14.33 mW   -2.60
+Clock tree                             5.16 mW    5.00 mW    -0.16
+Combinational cells                    8.94 mW    8.73 mW    -0.21
+Core                                   44.88 mW   31.00 mW   -13.88
+=====================================  =========  =========  ========
+
+By unit, in the grouping of section 13.1, the core's power is as below.
+
+=======================================  =====  ==========  =====  =============  =====  =====
+Unit                                     Macro  Sequential  Clock  Combinational  R24    R21
+=======================================  =====  ==========  =====  =============  =====  =====
+Coefficient banks 0 to 4                 0.25   1.12        0      0.11           1.48   12.80
+Engines 0 to 4                           0      10.09       0      7.95           18.04  18.49
+Capture line                             2.69   0.15        0      0.09           2.93   3.39
+``echo_sum``, ``doppler``, ``tx_lane``   0      1.69        0      0.41           2.10   2.35
+Link (lanes, buffers, deskew)            0      0.94        0      0.13           1.06   1.19
+Register file and ring interface         0      0.22        0      0.01           0.23   1.08
+Profile sequencer and echo control       0      0.11        0      0.01           0.11   0.40
+Clock tree                               0      0           5.00   0.02           5.02   5.16
+Reset tree, scan                         0      0.02        0      0.02           0.04   0.03
+Core                                     2.94   14.33       5.00   8.73           31.00  44.88
+=======================================  =====  ==========  =====  =============  =====  =====
+
+The copies save what section 13.3 foresaw in the macros, 10.9 mW, and each
+bank macro now draws 0.05 mW for its refills and leakage. The flops save 2.6
+mW, less than the 3.4 mW estimated for the gated registers and the banks'
+read registers, and the clock tree saves only 0.16 mW of the 0.85 to 1.2 mW
+estimated. The tree below the new gates is small, while the clock pins of
+the 75 new gates and the 140 added flops draw on every cycle.

@@ -10,7 +10,10 @@ Each run that decided something has a short record in this folder. The
 table lists them with the stage each reached and its main figures. Setup and
 hold slack are the flow's own at the slow corner (setup) and the fast corner
 (hold), in the functional mode, for R01 to R04 and R18, and sign-off's for
-the others. NE is the number of engines.
+the others. NE is the number of engines. From R23 on, the five-engine part's
+coefficient copies are latches that borrow, so sign-off's worst setup slack
+is 0 ns at a latch input. The worst setup slack at an output is then
++0.568 ns.
 
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 Run     NE     Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow    DRC    Area
@@ -37,6 +40,8 @@ R19     5      sign-off         +0.582    0         +0.036     --          0    
 R20     5      sign-off, PASS   +0.582    0         +0.036     --          0      37,975 cells
 R21     5      release, PASS    +0.582    0         +0.036     --          0      37,975 cells
 R22     4      release, PASS    +0.742    0         +0.074     --          0      32,783 cells
+R23     5      sign-off         0 latch   0         +0.069     --          0      40,956 cells
+R24     5      sign-off, PASS   0 latch   0         +0.069     --          0      40,956 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -90,6 +95,12 @@ Records:
   signed-off hashes.
 * ``r22_release_1_1_rebuilt.rst``: release 1.1 built and signed off again
   with ``--release`` after release 2.0, with R15's layout and record.
+* ``r23_power_revision.rst``: the first whole sign-off run of the power
+  revision (release 2.1), the reset tree fault that its clock gates caused
+  and its fix, and an attempt on the core clock's skew.
+* ``r24_power_revision_record.rst``: the record run of release 2.1 from a
+  clean checkout, with the power table before and after, the worst path of
+  each clock in each mode and the picture.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine
