@@ -301,7 +301,7 @@ cts_INPUTS          := $(BUILD)/detail_place/detail_place.odb flow/cts.tcl flow/
 repair_INPUTS       := $(BUILD)/tx_delay/tx_delay.odb flow/repair.tcl flow/cts_scenes.tcl
 global_route_INPUTS := $(BUILD)/repair/repair.odb flow/global_route.tcl flow/cts_scenes.tcl $(RESET_ROUTE_FILES)
 detail_route_INPUTS := $(BUILD)/global_route/global_route.odb flow/detail_route.tcl flow/cts_scenes.tcl $(RESET_ROUTE_FILES)
-eco_INPUTS          := $(BUILD)/detail_route/detail_route.odb flow/eco.tcl flow/cts_scenes.tcl $(RESET_ROUTE_FILES)
+eco_INPUTS          := $(BUILD)/detail_route/detail_route.odb flow/eco.tcl flow/clock_retap.tcl flow/cts_scenes.tcl $(RESET_ROUTE_FILES)
 
 BACK_STAGES := cts repair global_route detail_route eco
 $(foreach stage,$(BACK_STAGES),$(eval $(call stage_rules,$(stage))))

@@ -33,6 +33,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+if {$eco_clock_retap} {
+  source [file join [file dirname [info script]] clock_retap.tcl]
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 detailed_placement
 check_placement -verbose
@@ -85,6 +88,9 @@ foreach scene $scenes {
   read_spef -corner $scene $build_dir/eco/repaired.spef
 }
 puts "eco: after, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+if {$eco_clock_retap} {
+  report_clock_spread $retap_clock
+}
 
 save_stage eco
 report_stage eco

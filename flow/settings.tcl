@@ -159,6 +159,9 @@ set route_cap_margin        30
 # while sign-off times the slow corner with 12% more wire capacitance.
 set eco_slew_margin         20
 set eco_cap_margin          20
+set eco_clock_retap         0
+set eco_retap_wire          800.0
+set eco_retap_reach         400.0
 set antenna_diode           sg13g2_antennanp
 set antenna_ratio_margin    10
 set route_end_iteration     64

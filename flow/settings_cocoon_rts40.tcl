@@ -21,6 +21,8 @@ set scan_storage_latches    {*.u_coef_copy.*}
 # ------------------------------------------------------------------------------
 set cts_skew_aim            0.5
 set tx_branch_tap           aligned
+# Clock gates fed over long leaf wires move to nearer tree nets after routing
+set eco_clock_retap         1
 
 # ------------------------------------------------------------------------------
 # Reset trees
