@@ -255,7 +255,10 @@ from a review of the plan of the five-engine part's power revision (release
        other registers' median arrival, and the tree stage reports the
        core clock's skew against the aim of 0.5 ns.
      - The tree stage's report (R18: 0.291 ns, aim met) and the own clock
-       report on the routed layout with sign-off's parasitics
+       report on the routed layout with sign-off's parasitics. With the
+       power revision's clock gates the routed skew was 0.507 ns (R24),
+       and 0.452 ns once the ECO stage moved the one gate fed over a long
+       leaf wire (R26)
    * - P1
      - The workload loads profile 0 at bring-up, sets RUN = 1, then writes
        PROFILE to a profile between 1 and 58 while running. A copy that is
@@ -271,7 +274,7 @@ from a review of the plan of the five-engine part's power revision (release
        any write to the bank.
      - The bench's ``workload`` and ``profile`` runs at five engines with
        the copies (PROFILE writes and trigger steps while running), passed
-       in sign-off's bench and gate simulation of R23 and R24, and the own
+       in sign-off's bench and gate simulation of R23, R24 and R26, and the own
        simulations of ``tests/copy/`` in CI
    * - P2
      - Release 2.0 places at 52.8% of a 2,834,773 um² core, so the band's
@@ -287,7 +290,7 @@ from a review of the plan of the five-engine part's power revision (release
      - The floorplan check's utilization band and its ``core_hold`` rule on
        the part's placed layout (``make check-floorplan-part-case`` shows
        the rule failing on another core), and the locked die goal: 54.5%
-       after placement and the die goal met in R24
+       after placement and the die goal met in R24 and R26
    * - P3
      - Release 2.0's chains hold 4,799 flops, about 1,200 each. A flop copy
        adds 1,120, about 1,430 a chain against the limit of 1,250, with the
@@ -298,7 +301,7 @@ from a review of the plan of the five-engine part's power revision (release
        other latch.
      - The scan check on the placed layout (chain lengths) and the scan
        shift simulation through every chain: 1,236 flops at most, shift
-       simulation passed in R24
+       simulation passed in R24 and R26
    * - P4
      - A bank write is refused while RUN = 1, and a chip reset clears RUN.
        With a refill at every run start, the write and reset invalidations

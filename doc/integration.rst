@@ -877,8 +877,8 @@ its SRAM deselected while the copy holds the applied profile, and the
 registers loaded once per output sample or only by ring writes run on gated
 clocks (Specification, section 13). The changes are selected by the define
 ``COCOON_LOW_POWER`` in the part's design description and by the part's
-layout settings. The part's record run R24, ``make signoff PART=cocoon_rts40
-SIGNOFF_FLAGS=--record`` on a fresh clone of commit 24699d6 with an empty
+layout settings. The part's record run R26, ``make signoff PART=cocoon_rts40
+SIGNOFF_FLAGS=--record`` on a fresh clone of commit ec4d16e with an empty
 HOME, gave every figure below.
 
 14.1 Differences from Release 2.0
@@ -893,13 +893,13 @@ below.
 
    * - Item
      - Release 2.0 (R20)
-     - Release 2.1 (R24)
+     - Release 2.1 (R26)
    * - Core power at the workload, typical
      - 44.89 mW
-     - 31.00 mW
+     - 30.98 mW
    * - Power at the workload, with the pads
      - 66.84 mW
-     - 52.95 mW
+     - 52.93 mW
    * - Latches of the coefficient copies
      - none
      - 1,120, in 40 rows of 28
@@ -914,31 +914,31 @@ below.
      - 40,956, 54.5%
    * - CORE_CLK insertion and skew, slow (own)
      - 2.249 ns and 0.396 ns
-     - 2.619 ns and 0.507 ns
+     - 2.563 ns and 0.452 ns
    * - Hold slack at the fast corner
      - +0.036 ns
-     - +0.069 ns
+     - +0.065 ns
 
 14.2 Power and IR Drop
 ----------------------
 
-The power of R24 at the workload is listed below, taken as in section 7 at
+The power of R26 at the workload is listed below, taken as in section 7 at
 the typical corner from the ``workload`` run of the five-engine bench, on
 the final netlist.
 
 =============================  ==========
 Part                           Power
 =============================  ==========
-Total                          52.95 mW
+Total                          52.93 mW
 Pads                           21.95 mW
 Sequential cells               14.33 mW
 Combinational cells            8.79 mW
-Clock tree                     4.94 mW
+Clock tree                     4.92 mW
 SRAM macros                    2.94 mW
 Leakage (in the total)         0.012 mW
 =============================  ==========
 
-The static IR drop of R24, with ideal supplies at the four VDD and the four
+The static IR drop of R26, with ideal supplies at the four VDD and the four
 VSS bond pad pins, is 2.93 mV (0.24%) at worst against the limit of 36 mV
 (3%) on each rail. The grid carries at most 18.6% (VDD) and 15.9% (VSS) of
 the DC current density limits of the technology LEF (own,
@@ -973,14 +973,19 @@ also open while the core reset is low.
 A row of a copy opens for the first half of the cycle in which the read
 register holds its word, and closes on the falling edge, so sign-off times
 each latch as one that borrows from its closing edge. Sign-off's setup
-slack of 0 ns at every corner is that of a borrowing latch. In R24 the
+slack of 0 ns at every corner is that of a borrowing latch. In R26 the
 latch of sign-off's worst setup path at the slow corner (engine 1, row 2)
 borrows 1.256 ns of the 6.597 ns that its open phase allows. The worst setup
 slack at an output is that of ``tx_data[0]``, +0.568 ns, as in release 2.0.
 The setup and hold checks of the clock gates' enables are among sign-off's
 setup and hold checks, which pass at every corner. The worst hold slack is
-+0.069 ns at the fast corner, from the ring's shift register into its hold
++0.065 ns at the fast corner, from the ring's shift register into its hold
 register (RCLK).
+
+The core clock reaches its registers in 2.112 ns to 2.563 ns at the slow
+corner, a skew of 0.452 ns against the part's aim of 0.5 ns. The ECO stage
+has moved the ring request gate's clock pin off a 1,172 um leaf wire onto
+the tree net beside it (Specification, section 13.9).
 
 14.5 Hand-Off Views
 -------------------
@@ -994,9 +999,6 @@ are made from the layout of the release run, which has not been made yet.
 
 The limits of section 13.7 hold, except the following.
 
-* The core clock's skew is 0.507 ns, within the specification's 0.6 ns but
-  7 ps over the part's own aim of 0.5 ns. Its latest registers sit behind
-  the clock gate of the register file's ring requests.
 * A profile change costs two output samples of macro reads in every bank
   before the copies are reused, and ``echo_sum`` keeps a free clock.
 * The copies' rows hold nothing of use after scan shift, so a chip reset

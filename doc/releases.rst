@@ -39,12 +39,13 @@ release is named by its commit and not by a tag.
        four-engine part
    * - 2.1
      - not yet released
-     - R24 at 24699d6 (``make signoff PART=cocoon_rts40``, ``--record``);
-       the release run with ``--release`` is still to be made
+     - R26 at ec4d16e (``make signoff PART=cocoon_rts40``, ``--record``),
+       after R24 at 24699d6 without the clock retap; the release run with
+       ``--release`` is still to be made
      - Power revision of ``cocoon_rts40`` under the define
        ``COCOON_LOW_POWER``: latch copies of the applied profile in every
        coefficient bank, and load gating of the registers loaded once per
-       sample or by ring writes. Core power at the workload 31.00 mW
+       sample or by ring writes. Core power at the workload 30.98 mW
        against release 2.0's 44.89 mW, on the same die, pins and function
 
 Release 2.0 is built and signed off by ``make signoff PART=cocoon_rts40``

@@ -1152,29 +1152,29 @@ use after test.
 13.8 Measured power
 -------------------
 
-Sign-off's power check on the layout of the part's record run R24 gives
-52.95 mW at the workload, 21.95 mW of it in the pads as before, so the core
-takes 31.00 mW against the target of 35.9 mW, 30.9% below release 2.0. The
+Sign-off's power check on the layout of the part's record run R26 gives
+52.93 mW at the workload, 21.95 mW of it in the pads as before, so the core
+takes 30.98 mW against the target of 35.9 mW, 31.0% below release 2.0. The
 table below sets the classes of ``make power-table`` beside those of
 section 13.1. The clock tree and combinational figures of the table differ
 from sign-off's by 1.2% and 0.7%, because a few cells in the clock network
 are counted by their place in it, and the core total is sign-off's.
 
 =====================================  =========  =========  ========
-Class                                  R21        R24        Change
+Class                                  R21        R26        Change
 =====================================  =========  =========  ========
 SRAM macros, coefficient banks 0 to 4  11.17 mW   0.25 mW    -10.92
 SRAM macro, capture memory             2.69 mW    2.69 mW    0
 Flops and latches                      16.93 mW   14.33 mW   -2.60
-Clock tree                             5.16 mW    5.00 mW    -0.16
+Clock tree                             5.16 mW    4.98 mW    -0.18
 Combinational cells                    8.94 mW    8.73 mW    -0.21
-Core                                   44.88 mW   31.00 mW   -13.88
+Core                                   44.88 mW   30.98 mW   -13.90
 =====================================  =========  =========  ========
 
 By unit, in the grouping of section 13.1, the core's power is as below.
 
 =======================================  =====  ==========  =====  =============  =====  =====
-Unit                                     Macro  Sequential  Clock  Combinational  R24    R21
+Unit                                     Macro  Sequential  Clock  Combinational  R26    R21
 =======================================  =====  ==========  =====  =============  =====  =====
 Coefficient banks 0 to 4                 0.25   1.12        0      0.11           1.48   12.80
 Engines 0 to 4                           0      10.09       0      7.95           18.04  18.49
@@ -1183,14 +1183,36 @@ Capture line                             2.69   0.15        0      0.09         
 Link (lanes, buffers, deskew)            0      0.94        0      0.13           1.06   1.19
 Register file and ring interface         0      0.22        0      0.01           0.23   1.08
 Profile sequencer and echo control       0      0.11        0      0.01           0.11   0.40
-Clock tree                               0      0           5.00   0.02           5.02   5.16
+Clock tree                               0      0           4.98   0.02           5.00   5.16
 Reset tree, scan                         0      0.02        0      0.02           0.04   0.03
-Core                                     2.94   14.33       5.00   8.73           31.00  44.88
+Core                                     2.94   14.33       4.98   8.73           30.98  44.88
 =======================================  =====  ==========  =====  =============  =====  =====
 
 The copies save what section 13.3 foresaw in the macros, 10.9 mW, and each
 bank macro now draws 0.05 mW for its refills and leakage. The flops save 2.6
 mW, less than the 3.4 mW estimated for the gated registers and the banks'
-read registers, and the clock tree saves only 0.16 mW of the 0.85 to 1.2 mW
+read registers, and the clock tree saves only 0.18 mW of the 0.85 to 1.2 mW
 estimated. The tree below the new gates is small, while the clock pins of
 the 75 new gates and the 140 added flops draw on every cycle.
+
+13.9 Clock gates on the routed tree
+-----------------------------------
+
+The tree builder balances the gated branches against the flow's estimate
+of the wires, and it may cluster a gate's clock pin with sinks far from the
+gate. In the routed layout of R24 the register file's ring request gate
+hung on a tree buffer 1,172 um away, beside the Doppler unit's gates. That
+wire took 52 ps with the flow's nominal extraction and 88 ps at the slow
+corner's maximum RC, so the gate's 49 registers came 0.09 ns after the
+latest ungated register at sign-off, while the flow saw them level with
+it. The core clock's skew was 0.507 ns against the aim of 0.5 ns.
+
+The ECO stage therefore moves the clock pin of every gate fed over more than
+800 um of leaf wire to the ungated tree net within 400 um whose arrival at
+its load nearest the gate comes closest to the gate's own arrival, and
+routes both nets again (setting ``eco_clock_retap``). The gate keeps the
+balance that the tree builder gave it and loses the long wire. In this
+part only the request gate qualifies, since the next longest gate wire is
+410 um, and it moves to the net of the ring response gate, 9 um away. With
+sign-off's parasitics at the slow corner the core clock's skew is then
+0.452 ns and its insertion delay 2.563 ns (R26).

@@ -42,6 +42,8 @@ R21     5      release, PASS    +0.582    0         +0.036     --          0    
 R22     4      release, PASS    +0.742    0         +0.074     --          0      32,783 cells
 R23     5      sign-off         0 latch   0         +0.069     --          0      40,956 cells
 R24     5      sign-off, PASS   0 latch   0         +0.069     --          0      40,956 cells
+R25     5      GDS, stopped     --        --        --         --          --     R24's final DEF
+R26     5      sign-off, PASS   0 latch   0         +0.065     --          0      40,956 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -101,8 +103,12 @@ Records:
 * ``r24_power_revision_record.rst``: the record run of release 2.1 from a
   clean checkout, with the power table before and after, the worst path of
   each clock in each mode and the picture.
+* ``r26_clock_retap_record.rst``: the clock gate on a long leaf wire that
+  set the core clock's skew, its retap in the ECO stage, and the record run
+  of release 2.1 with it. It also notes R25, a release run of the layout of
+  R24 that was stopped for it.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine
 part's picture ``layout_cocoon_rts40.png`` is drawn from its routed layout by
-``make readme-picture PART=cocoon_rts40``.
+``make readme-picture PART=cocoon_rts40``, last in R26.

@@ -19,12 +19,12 @@ make variable `PART` selects one, and without it make builds `cocoon_rts`.
 
 | Part | Engines | Bins | SRAM macros | Die | Release | Commit |
 |---|---|---|---|---|---|---|
-| `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.1, power revision (record run R24; release run not made yet) | 24699d6 (record run) |
+| `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.1, power revision (record run R26; release run not made yet) | ec4d16e (record run) |
 | `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.0 | 58a9997 |
 | `cocoon_rts` | 4 | 32 | 5 | 2,480 x 2,192 um | 1.1 (1.0 before the ECO) | 65a4fce (1.0: 2c63a9b) |
 
 Release 2.1 lowers the core power of the five-engine part at the workload
-from 44.89 mW to 31.00 mW, inside its target of 35.9 mW, on the same die,
+from 44.89 mW to 30.98 mW, inside its target of 35.9 mW, on the same die,
 pins and function. Each coefficient bank keeps a latch copy of the applied
 profile and leaves its SRAM idle while the copy holds it, and registers
 loaded once per output sample or by ring writes run on gated clocks. The
@@ -32,8 +32,8 @@ changes are selected by the define `COCOON_LOW_POWER` in the part's design
 description and by its layout settings, so releases 1.0, 1.1 and 2.0 still
 build with their signed-off hashes (CI, and `make release-2.0-layout`).
 
-The record run R24, `make signoff PART=cocoon_rts40 SIGNOFF_FLAGS=--record`
-on a fresh clone of commit 24699d6 with an empty HOME, ended in **SIGNOFF
+The record run R26, `make signoff PART=cocoon_rts40 SIGNOFF_FLAGS=--record`
+on a fresh clone of commit ec4d16e with an empty HOME, ended in **SIGNOFF
 PASS** with the core power goal met, and every own check on its layout
 passed but the open one listed below. The release run with `--release` on
 the release commit, which also remakes the views and rebuilds the released
@@ -43,22 +43,22 @@ part until it passes. `doc/releases.rst` lists every release.
 ## Targets
 
 The table gives each target of the specification with the figure of release
-2.1 in R24 next to release 2.0's in R20. Timing is sign-off's, with
+2.1 in R26 next to release 2.0's in R20. Timing is sign-off's, with
 extracted parasitics and 5% on-chip variation. Figures marked "own" come
 from the project's scripts (`scripts/run_checks.sh --layout`) on the same
 layout.
 
-| Target (specification) | Limit | Release 2.1 (R24) | Release 2.0 (R20) | Source |
+| Target (specification) | Limit | Release 2.1 (R26) | Release 2.0 (R20) | Source |
 |---|---|---|---|---|
-| Core power at the workload, typical corner (own target of 2.1) | 35.9 mW or less | 31.00 mW | 44.89 mW | sign-off goals |
+| Core power at the workload, typical corner (own target of 2.1) | 35.9 mW or less | 30.98 mW | 44.89 mW | sign-off goals |
 | Core clock at the slow corner (1.08 V, 125 C), 5% OCV | 87.5 MHz | setup slack 0 ns at the copies' latches, which borrow (1.256 ns of 6.597 ns in the worst path); +0.568 ns at `tx_data[0]` | +0.582 ns | sign-off slack |
-| Hold at the slow and fast corners | 0 ns or more | +0.069 ns (fast), +0.184 ns (slow) | +0.036 ns, +0.212 ns | sign-off slack |
-| CORE_CLK insertion from the pad | 3.5 ns or less | 2.619 ns | 2.249 ns | own, `scripts/clock_report.tcl` |
-| CORE_CLK skew | 0.6 ns or less (tree built for 0.5 ns) | 0.507 ns (aim of 0.5 ns missed, open) | 0.396 ns | own |
+| Hold at the slow and fast corners | 0 ns or more | +0.065 ns (fast), +0.125 ns (slow) | +0.036 ns, +0.212 ns | sign-off slack |
+| CORE_CLK insertion from the pad | 3.5 ns or less | 2.563 ns | 2.249 ns | own, `scripts/clock_report.tcl` |
+| CORE_CLK skew | 0.6 ns or less (tree built for 0.5 ns) | 0.452 ns | 0.396 ns | own |
 | RXCLK0 to 3 insertion | 3.5 ns or less | 1.998 ns worst (falling-edge flops), 0.911 ns (rising) | 2.062 ns, 0.917 ns | own |
 | RXCLK0 to 3 skew | 0.5 ns or less | 0.179 ns worst | 0.146 ns | own |
-| RCLK skew | 0.8 ns or less | 0.266 ns | 0.139 ns | own |
-| Gray pointer buses, bit-to-bit skew | 1.5 ns or less | 0.151 ns (slow), 0.064 ns (fast) | 0.154 ns, 0.056 ns | own, Gray bus reports |
+| RCLK skew | 0.8 ns or less | 0.281 ns | 0.139 ns | own |
+| Gray pointer buses, bit-to-bit skew | 1.5 ns or less | 0.152 ns (slow), 0.064 ns (fast) | 0.154 ns, 0.056 ns | own, Gray bus reports |
 | Gray pointer buses, each bit launch to capture | 8.0 ns or less | 0.422 ns (slow), 0.171 ns (fast) | 0.431 ns, 0.175 ns | own, Gray bus reports |
 | Capture-memory read to TX pads | 40 core cycles or fewer | 32 | 32 | own, `scripts/latency_probe.sh` |
 | Static IR drop per rail | 3% or less | 0.24% (2.93 mV) | 0.34% (4.06 mV) | sign-off ir |
@@ -79,15 +79,10 @@ layout.
 
 * The release run of 2.1 (`--release` on the release commit, the views and
   the rebuild of releases 1.0, 1.1 and 2.0 in its clone) has not been made.
-* The core clock's skew, 0.507 ns, is 7 ps over the part's own aim of 0.5
-  ns, within the specification's 0.6 ns. Moving the clock gates to their
-  registers made it worse after routing, and a retap of late gates at the
-  tree stage found none, since those registers become the latest only with
-  the routed wires (`runs/r23_power_revision.rst`).
 * The router flags the port nets `rst_n` and `test_mode` at 0.72 of the
   supply from their bond pads alone, with no routed wire and no coupling
   (`reset_noise`, a 'tool:' row in `signoff/pending`; `reset_noise_uncoupled`
-  stands in). Tried again in R23 with the same result.
+  stands in). Tried again in R23, R24 and R26 with the same result.
 * The locked bench's `workload +seed=3`, which is not one of its runs, misses
   its own minimum of nonzero samples in the four-engine part, a fault of the
   bench (`tests/bench_patches/workload_seed3.patch`, row in
