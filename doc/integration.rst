@@ -991,8 +991,10 @@ the tree net beside it (Specification, section 13.9).
 -------------------
 
 ``make views PART=cocoon_rts40``, after ``make signoff PART=cocoon_rts40``,
-writes the views of section 13.6 for release 2.1 with the same names. They
-are made from the layout of the release run, which has not been made yet.
+writes the views of section 13.6 for release 2.1 with the same names. The
+release run R27 made them from its layout, whose final DEF is R26's
+(SHA-256 35b7606a...), and from sign-off's parasitics of that run. Their
+``MANIFEST`` names commit 60d2f5b and the verdict PASS.
 
 14.6 Known Limits
 -----------------

@@ -38,10 +38,10 @@ release is named by its commit and not by a tag.
        transmit clock tap built into its flow. Release 1.1 stays the
        four-engine part
    * - 2.1
-     - not yet released
+     - 60d2f5b
      - R26 at ec4d16e (``make signoff PART=cocoon_rts40``, ``--record``),
-       after R24 at 24699d6 without the clock retap; the release run with
-       ``--release`` is still to be made
+       after R24 at 24699d6 without the clock retap, and R27 at 60d2f5b
+       (``make signoff PART=cocoon_rts40``, ``--release``)
      - Power revision of ``cocoon_rts40`` under the define
        ``COCOON_LOW_POWER``: latch copies of the applied profile in every
        coefficient bank, and load gating of the registers loaded once per

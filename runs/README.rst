@@ -44,6 +44,7 @@ R23     5      sign-off         0 latch   0         +0.069     --          0    
 R24     5      sign-off, PASS   0 latch   0         +0.069     --          0      40,956 cells
 R25     5      GDS, stopped     --        --        --         --          --     R24's final DEF
 R26     5      sign-off, PASS   0 latch   0         +0.065     --          0      40,956 cells
+R27     5      release, PASS    0 latch   0         +0.065     --          0      40,956 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -107,6 +108,9 @@ Records:
   set the core clock's skew, its retap in the ECO stage, and the record run
   of release 2.1 with it. It also notes R25, a release run of the layout of
   R24 that was stopped for it.
+* ``r27_release_2_1.rst``: the release run of release 2.1 on its release
+  commit, which reproduced R26's layout and figures, rebuilt the layouts of
+  releases 1.0, 1.1 and 2.0 with their hashes, and wrote the hand-off views.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine

@@ -19,7 +19,7 @@ make variable `PART` selects one, and without it make builds `cocoon_rts`.
 
 | Part | Engines | Bins | SRAM macros | Die | Release | Commit |
 |---|---|---|---|---|---|---|
-| `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.1, power revision (record run R26; release run not made yet) | ec4d16e (record run) |
+| `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.1, power revision | 60d2f5b |
 | `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.0 | 58a9997 |
 | `cocoon_rts` | 4 | 32 | 5 | 2,480 x 2,192 um | 1.1 (1.0 before the ECO) | 65a4fce (1.0: 2c63a9b) |
 
@@ -35,10 +35,10 @@ build with their signed-off hashes (CI, and `make release-2.0-layout`).
 The record run R26, `make signoff PART=cocoon_rts40 SIGNOFF_FLAGS=--record`
 on a fresh clone of commit ec4d16e with an empty HOME, ended in **SIGNOFF
 PASS** with the core power goal met, and every own check on its layout
-passed but the open one listed below. The release run with `--release` on
-the release commit, which also remakes the views and rebuilds the released
-layouts, has not been made, so release 2.0 stays the released five-engine
-part until it passes. `doc/releases.rst` lists every release.
+passed but the open one listed below. The release run R27 with `--release`
+on the release commit 60d2f5b also passed, reproduced R26's layout, remade
+the hand-off views and rebuilt the layouts of releases 1.0, 1.1 and 2.0
+with their signed-off hashes. `doc/releases.rst` lists every release.
 
 ## Targets
 
@@ -77,8 +77,6 @@ layout.
 
 ## Open
 
-* The release run of 2.1 (`--release` on the release commit, the views and
-  the rebuild of releases 1.0, 1.1 and 2.0 in its clone) has not been made.
 * The router flags the port nets `rst_n` and `test_mode` at 0.72 of the
   supply from their bond pads alone, with no routed wire and no coupling
   (`reset_noise`, a 'tool:' row in `signoff/pending`; `reset_noise_uncoupled`
