@@ -91,6 +91,14 @@ detail_place_INPUTS := $(BUILD)/global_place/global_place.odb flow/detail_place.
 
 STAGES := floorplan scan pdn global_place detail_place
 
+# The five-engine part places its spare cells between global and detailed
+# placement (setting place_spares).
+ifeq ($(PART),cocoon_rts40)
+spares_INPUTS       := $(BUILD)/global_place/global_place.odb flow/spares.tcl
+detail_place_INPUTS := $(BUILD)/spares/spares.odb flow/detail_place.tcl
+STAGES := floorplan scan pdn global_place spares detail_place
+endif
+
 define stage_rules
 $(BUILD)/$(1)/inputs.sha: $$(filter $(BUILD)/%,$$($(1)_INPUTS)) FORCE
 	$$(call stamp,$$($(1)_INPUTS) $(FLOW_COMMON),$(TOP))
@@ -160,12 +168,14 @@ check-floorplan-part-case:
 	  echo "PASS floorplan part case: $$(grep -m1 "^FAIL $$rule:" $$log)"
 	done
 
-# Equivalence of the last placed netlist with the RTL
-EQUIV_NETLIST  ?= $(BUILD)/global_place/$(TOP).v
+# Equivalence of the last placed netlist with the RTL, spare cells included
+# where the part has them
+EQUIV_STAGE    := $(if $(filter spares,$(STAGES)),spares,global_place)
+EQUIV_NETLIST  ?= $(BUILD)/$(EQUIV_STAGE)/$(TOP).v
 export CLOCK_PORTS    := core_clk rx0_clk rx1_clk rx2_clk rx3_clk ring_clk
 export HOLD_LOW_PORTS := scan_en
 
-equiv: global_place
+equiv: $(EQUIV_STAGE)
 	$(call equiv_run,$(EQUIV_NETLIST),$(BUILD)/equiv)
 
 # Early sign-off on the placed DEF

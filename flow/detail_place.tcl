@@ -4,7 +4,12 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage global_place
+# The spare cells' stage, where the part has one, comes between.
+if {$place_spares} {
+  open_stage spares
+} else {
+  open_stage global_place
+}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 detailed_placement

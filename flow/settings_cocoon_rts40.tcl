@@ -33,3 +33,25 @@ set reset_route_rules       1
 set reset_fold_inverters    1
 set reset_way_margin        1.3
 set reset_route_layers      Metal2-Metal4
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Clusters of gates and one flop for metal-only changes, added after global
+# placement. The unit clusters sit at the nearest clear place to the centre
+# of each unit's registers or of their distant next-state logic, the rest on
+# a grid clear of the macros, the lane band and the transmit delay chains.
+set place_spares            1
+set spare_gates             {sg13g2_inv_1 3 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 2 sg13g2_o21ai_1 2 sg13g2_xnor2_1 1 sg13g2_mux2_1 1}
+set spare_flop              sg13g2_sdfrbpq_1
+set spare_row_width         24.0
+set spare_cluster_half      15.0
+set spare_clearance         10.0
+set spare_min_separation    50.0
+set spare_tx_keepout        200.0
+set spare_grid_pitch        200.0
+set spare_cluster_min       36
+set spare_unit_clusters     {u_core.u_echo_path.u_profile_seq. 4 u_core.u_reg_file. 2 u_core.u_ring_if. 2 u_core.u_echo_path.u_echo_control. 2}
+set spare_search_step       25.0
+set spare_search_reach      300.0
+set spare_logic_reach       100.0

@@ -29,6 +29,9 @@ CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 INPUT_PAD = "sg13g2_IOPadIn"
 PAD_OUTPUTS = {"p2c"}
 PAD_INPUTS = {"c2p"}
+# Spare flops wait, unstitched, for a metal-only change, which stitches any
+# that it uses into the nearest chain.
+SPARE_FLOP = re.compile(r"spare_c\d+_")
 SYNC_FIRST = ".stage_meta"
 SYNC_SECOND = ".stage_sync"
 DEFAULT_LEFS = [
@@ -341,6 +344,8 @@ def check(design, outputs, chain_count, max_length):
         chains.errors.append("test_mode: no pad drives a net")
     chains.output_gates(chain_count, test_mode_net)
     flops = {inst for inst, master in design.masters.items() if SCAN_FLOP.match(master)}
+    spares = {inst for inst in flops if SPARE_FLOP.match(plain(inst))}
+    flops -= spares
     plain_flops = sorted(inst for inst, master in design.masters.items() if PLAIN_FLOP.match(master))
     if plain_flops:
         chains.errors.append(f"{len(plain_flops)} flops have no scan input, such as {plain_flops[0]}")
@@ -404,7 +409,7 @@ def check(design, outputs, chain_count, max_length):
         chains.errors.append(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
     if twice:
         chains.errors.append(f"{len(twice)} flops are on two chains, such as {twice[0]}")
-    return chains.errors, lengths, lockups
+    return chains.errors, lengths, lockups, len(spares - on_chains.keys())
 
 
 # ------------------------------------------------------------------------------
@@ -432,9 +437,9 @@ def main():
         print(f"check_scan: FAIL: cannot read: {error}")
         return 1
 
-    errors, lengths, lockups = check(design, outputs, options.chains, options.max_length)
+    errors, lengths, lockups, spares = check(design, outputs, options.chains, options.max_length)
     print(f"check_scan: {options.design}")
-    print(f"check_scan: chain lengths {lengths}, {lockups} lockup latches")
+    print(f"check_scan: chain lengths {lengths}, {lockups} lockup latches, {spares} spare flops off the chains")
     for error in errors:
         print(f"check_scan: error: {error}")
     print(f"check_scan: {'FAIL' if errors else 'PASS'}")

@@ -310,6 +310,9 @@ self_test() {
     scripts/scan_shift.sh --netlist tests/cases/scan_shift_enable_low.v --out "$checks/selftest/scan_shift"
   expect_fail scan_no_simulator "^FAIL scan_shift: no figure" \
     env SIM=false scripts/scan_shift.sh --netlist tests/cases/scan_shift_enable_low.v --out "$checks/selftest/scan_no_simulator"
+  expect_pass scan_chains_spare python3 scripts/check_scan.py tests/cases/scan_chains_spare.v
+  expect_fail scan_chains_spare_unnamed "^check_scan: error: 1 scan flops are on no chain, such as u_spare.flop" \
+    python3 scripts/check_scan.py tests/cases/scan_chains_spare_unnamed.v
 }
 
 # ------------------------------------------------------------------------------

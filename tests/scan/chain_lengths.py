@@ -32,7 +32,7 @@ def main():
         print(f"chain_lengths: cannot read: {error}")
         return 1
 
-    errors, lengths, _ = check_scan.check(design, outputs, options.chains, 1 << 30)
+    errors, lengths, _, _ = check_scan.check(design, outputs, options.chains, 1 << 30)
     for error in errors:
         print(f"chain_lengths: error: {error}")
     if errors:
