@@ -239,8 +239,11 @@ ci:
 # ------------------------------------------------------------------------------
 # The own checks cover the targets that sign-off does not measure. Without
 # --layout they run what the sources allow and name what was not run.
+# The five-engine part's checks include its spare cells.
+CHECK_SPARES := $(if $(filter cocoon_rts40,$(PART)),--spares)
+
 checks:
-	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh
+	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh $(CHECK_SPARES)
 
 checks-selftest:
 	bash scripts/run_checks.sh --selftest
@@ -250,7 +253,7 @@ power-table:
 	python3 scripts/power_table.py $(SIGNOFF_DIR) | tee $(SIGNOFF_DIR)/power_table.rst
 
 checks-layout: final
-	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh --layout
+	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh --layout $(CHECK_SPARES)
 
 # Rebuilds every stage that changed, then runs sign-off in full and the own
 # checks on the part's layout. For the four-engine part that is the layout of
@@ -275,7 +278,7 @@ endif
 signoff: layout $(SIGNOFF_NOISE)
 	status=0
 	signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_FLAGS) || status=1
-	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh --layout $(if $(SIGNOFF_NOISE),--noise $(SIGNOFF_NOISE)) || status=1
+	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh --layout $(CHECK_SPARES) $(if $(SIGNOFF_NOISE),--noise $(SIGNOFF_NOISE)) || status=1
 	$(MAKE) check-floorplan || status=1
 	$(MAKE) gray-report GRAY_REPORT=$(SIGNOFF_GRAY) GRAY_LAYOUT="$(SIGNOFF_GRAY_LAYOUT)" || status=1
 	exit $$status
@@ -418,7 +421,7 @@ $(VIEWS)/inputs.sha: $(FINAL_DEF) FORCE
 	  echo "views: the sign-off run in $(SIGNOFF_DIR) is of another layout than $(FINAL_DEF), run make signoff again"
 	  exit 1
 	fi
-	$(call stamp,$(FINAL_DEF) $(VIEW_SPEFS) flow/views.tcl $(SDC_FILES),$(TOP) $(VIEW_CORNERS))
+	$(call stamp,$(FINAL_DEF) $(VIEW_SPEFS) flow/views.tcl scripts/spare_map.py $(SDC_FILES),$(TOP) $(VIEW_CORNERS))
 
 $(VIEWS)/$(VIEW_NAME).lef: $(VIEWS)/inputs.sha
 	find $(@D) -maxdepth 1 -type f ! -name inputs.sha -delete
@@ -431,6 +434,8 @@ $(VIEWS)/$(VIEW_NAME).lef: $(VIEWS)/inputs.sha
 	test -s $(FINAL_GDS) || { echo "views: no GDS $(FINAL_GDS), run make signoff first"; exit 1; }
 	cp $(FINAL_GDS) $(@D)/$(VIEW_NAME).gds
 	cp $(FINAL_DEF) $(@D)/$(VIEW_NAME).def
+	$(if $(CHECK_SPARES),python3 scripts/spare_map.py $(FINAL_DEF) --out $(@D)/$(VIEW_NAME)_spares.csv \
+	  --source "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" > $(@D)/spare_map.log)
 	verdict=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_DIR)/report.json)
 	(
 	  echo "Hand-off views of $(VIEW_NAME) (top $(TOP)), made at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
@@ -438,7 +443,7 @@ $(VIEWS)/$(VIEW_NAME).lef: $(VIEWS)/inputs.sha
 	  echo "Parasitics: $(VIEW_PARASITICS), sign-off verdict $$verdict"
 	  echo
 	  cd $(@D) && sha256sum $(VIEW_NAME).gds $(VIEW_NAME).def $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_power.v \
-	    $(VIEW_NAME)_func.sdc $(VIEW_NAME)_scan.sdc \
+	    $(VIEW_NAME)_func.sdc $(VIEW_NAME)_scan.sdc $(if $(CHECK_SPARES),$(VIEW_NAME)_spares.csv) \
 	    $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).spef $(VIEW_NAME)_$(corner).lib)
 	) > $(@D)/MANIFEST.new
 	mv $(@D)/MANIFEST.new $(@D)/MANIFEST
@@ -459,6 +464,19 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	echo "picture: $@"
 
 routed-picture: $(ROUTED_PICTURE)
+
+# The spare-cell clusters marked over the final placement
+SPARE_PICTURE := $(BUILD)/picture/spares.png
+
+$(SPARE_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1600 PICTURE_MARK='spare_*' QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(@D)/spares.log 2>&1 || { tail -20 $(@D)/spares.log; exit 1; }
+	test -s $@
+	echo "picture: $@"
+
+spare-picture: $(SPARE_PICTURE)
+	$(MAGICK) $< -resize 800x runs/spares_$(PART).png
 
 # The small picture at the top of the README, committed with the run records.
 MAGICK ?= magick

@@ -21,6 +21,9 @@ set draw {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::fit
+  if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+    select -type Inst -name $::env(PICTURE_MARK) -highlight 1
+  }
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 gui::show $draw false

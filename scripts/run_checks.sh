@@ -2,7 +2,7 @@
 # ==============================================================================
 # run_checks.sh : the project's own checks on what exists
 # ==============================================================================
-# Usage: run_checks.sh [--layout] [--placed] [--selftest] [--noise REPORT]
+# Usage: run_checks.sh [--layout] [--placed] [--selftest] [--noise REPORT] [--spares]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -20,12 +20,14 @@ need_layout=0
 placed=0
 selftest=0
 noise_report=""
+spares=0
 while [ $# -gt 0 ]; do
   case $1 in
     --layout)   need_layout=1 ;;   # missing layout files fail
     --placed)   placed=1 ;;        # clock and Gray checks on the placed database too
     --selftest) selftest=1 ;;      # bad cases only, each must fail
     --noise)    noise_report=${2:-}; shift ;;   # the router's crosstalk report of reset nets
+    --spares)   spares=1 ;;        # the part places spare cells
     *) echo "FAIL run_checks: unknown option $1"; exit 1 ;;
   esac
   shift
@@ -212,6 +214,24 @@ scan_checks() {
   verdict scan_shift "$checks/scan_shift.txt"
 }
 
+# Spare cells of the final layout, or of the placed one where no final layout
+# exists and none is required
+spare_checks() {
+  local def=$build/final/cocoon_rts.def netlist=$final_netlist label=spares
+  if [ ! -r "$def" ] && [ $need_layout -eq 0 ]; then
+    def=$build/detail_place/detail_place.def
+    netlist=$build/detail_place/cocoon_rts.v
+    label="spares placed"
+  fi
+  if [ ! -r "$def" ] || [ ! -r "$netlist" ]; then
+    record "NOT RUN" "$label" "no layout $def with its netlist $netlist"
+    return
+  fi
+  echo "== spare cells"
+  python3 scripts/check_spares.py --def "$def" --netlist "$netlist" | tee "$checks/spares.txt"
+  verdict "$label" "$checks/spares.txt"
+}
+
 # ------------------------------------------------------------------------------
 # Self-test
 # ------------------------------------------------------------------------------
@@ -270,6 +290,11 @@ em_case() {
   python3 scripts/check_em.py --def tests/cases/checks_em.def --tech-lef "$tech_limits" "$@"
 }
 
+# spares_case CASE [NETLIST_CASE]: the DEF and netlist of tests/cases/spares_*
+spares_case() {
+  python3 scripts/check_spares.py --def "tests/cases/spares_$1.def" --netlist "tests/cases/spares_${2:-$1}.v" --clusters 3
+}
+
 self_test() {
   mkdir -p "$checks/selftest"
   echo "== self-test on the bad cases"
@@ -313,6 +338,22 @@ self_test() {
   expect_pass scan_chains_spare python3 scripts/check_scan.py tests/cases/scan_chains_spare.v
   expect_fail scan_chains_spare_unnamed "^check_scan: error: 1 scan flops are on no chain, such as u_spare.flop" \
     python3 scripts/check_scan.py tests/cases/scan_chains_spare_unnamed.v
+  expect_pass spares_good spares_case good
+  expect_fail spares_missing_kind "^FAIL check_spares: count: cluster c01 has 0 sg13g2_xnor2_1, not 1" \
+    spares_case missing_kind
+  expect_fail spares_foreign_tie "^FAIL check_spares: ties: spare_c01_nand2_0 A is tied by spare_c00_tielo_3 of cluster c00" \
+    spares_case foreign_tie
+  expect_fail spares_loaded_output "^FAIL check_spares: outputs: spare_c00_nand2_1 Y drives net eco_spare_0" \
+    spares_case loaded_output
+  expect_fail spares_clock_net "^FAIL check_spares: clocks: spare_c01_sdfrbpq_0 CLK is on the clock tree" \
+    spares_case clock_net
+  expect_fail spares_tie_fanout "^FAIL check_spares: ties: tie net spare_c02_lo_0 has 9 loads, more than 8" \
+    spares_case tie_fanout
+  expect_fail spares_far "^FAIL check_spares: near: 2 sg13g2_sdfrbpq_1 within 150 um .*, fewer than 1 \+ 2" \
+    spares_case far good
+  expect_fail spares_missing "^FAIL check_spares: missing file" spares_case no_such_case
+  expect_pass spare_map_good python3 scripts/spare_map.py tests/cases/spares_good.def \
+    --out "$checks/selftest/spare_map.csv" --source "a test case"
 }
 
 # ------------------------------------------------------------------------------
@@ -325,6 +366,7 @@ else
   [ $placed -eq 0 ] || placed_checks
   routed_checks
   scan_checks
+  [ $spares -eq 0 ] || spare_checks
   [ -z "$noise_report" ] || noise_checks
 fi
 
