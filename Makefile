@@ -494,9 +494,30 @@ readme-picture: $(README_PICTURE)
 route: final
 layout: gds routed-picture
 
-.PHONY: $(BACK_STAGES) tx_delay final gds views routed-picture readme-picture route layout clean-back
+.PHONY: $(BACK_STAGES) tx_delay final gds views routed-picture spare-picture readme-picture route layout clean-back
 clean-back:
 	rm -rf $(addprefix $(BUILD)/,$(BACK_STAGES) tx_delay final views picture/routed.png)
+
+# ------------------------------------------------------------------------------
+# Trial of the planned metal-only change
+# ------------------------------------------------------------------------------
+# The five-engine part's range-write rule wired into one spare cluster of a
+# copy of the routed database, routed and timed at each corner in a session
+# of its own. The released layout does not change.
+TRIAL_DIR := $(BUILD)/spare_trial
+
+spare-trial: $(FINAL_DEF) eco/spare_trial.tcl
+	rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)
+	export TRIAL_DIR=$(TRIAL_DIR) TRIAL_START_DB=$(BUILD)/final/$(TOP).odb
+	for step in map slow fast; do
+	  export TRIAL_STEP=$$step
+	  $(call pnr_run,eco/spare_trial.tcl,$(TRIAL_DIR)/$$step.log)
+	  grep -E '^(trial|PASS|FAIL)' $(TRIAL_DIR)/$$step.log || true
+	done
+	grep -v -E '^\s*bondpad_\w+\s' $(TRIAL_DIR)/trial.v > $(TRIAL_DIR)/traced.v
+	python3 scripts/check_scan.py $(TRIAL_DIR)/traced.v --lef $(STD_LEF) --lef $(IO_LEF) | tail -3
+
+.PHONY: spare-trial
 
 # ==============================================================================
 # Metal-only ECO, release 1.1
