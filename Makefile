@@ -41,7 +41,7 @@ export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
-.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout power-table copy-tests
+.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout release-2.1-layout power-table copy-tests
 all: place
 
 # ------------------------------------------------------------------------------
@@ -206,7 +206,7 @@ retrain-long:
 # What CI runs, for both parts: the sign-off checks that need only sources
 # (lock, design, bench, coverage and mutants), the flow through placement,
 # equivalence of the placed netlist, early sign-off and the floorplan check,
-# and the layouts of releases 1.0, 1.1 and 2.0, whose final DEFs must keep
+# and the layouts of releases 1.0, 1.1, 2.0 and 2.1, whose final DEFs must keep
 # the hashes that their sign-off runs passed. These three groups run side by
 # side. Then the coefficient copy simulations and the own checks with their
 # self-tests. Every step runs, and any failure fails the whole.
@@ -221,7 +221,7 @@ ci:
 	  for part in cocoon_rts cocoon_rts40; do
 	    $(MAKE) place equiv early check-floorplan PART=$$part || layout_status=1
 	  done
-	  $(MAKE) release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout || layout_status=1
+	  $(MAKE) release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout release-2.1-layout || layout_status=1
 	  exit $$layout_status ) > build/ci/layout.log 2>&1 & layouts=$$!
 	wait $$four || status=1
 	wait $$five || status=1
@@ -635,19 +635,22 @@ release-1.0-layout: $(FINAL_DEF)
 release-1.1-layout: $(ECO_DEF)
 	sha256sum --check eco/release-1.1.sha256
 
-# Release 2.0's final DEF, built from its own commit in a fresh clone, against
-# the hash of R20's. Later revisions of the five-engine part change its
-# sources, so the release cannot be rebuilt from this checkout.
-RELEASE_2_0_COMMIT := 58a9997
-RELEASE_2_0_DIR    := build/release-2.0
-
-release-2.0-layout:
-	rm -rf $(RELEASE_2_0_DIR)
-	git clone --quiet --no-checkout $(CURDIR) $(RELEASE_2_0_DIR)
-	git -C $(RELEASE_2_0_DIR) checkout --quiet $(RELEASE_2_0_COMMIT)
-	$(MAKE) -C $(RELEASE_2_0_DIR) final PART=cocoon_rts40 > $(RELEASE_2_0_DIR).log 2>&1 || { tail -20 $(RELEASE_2_0_DIR).log; exit 1; }
-	(cd $(RELEASE_2_0_DIR) && sha256sum --check $(CURDIR)/eco/release-2.0.sha256)
-	rm -rf $(RELEASE_2_0_DIR)/build/cocoon_rts40/{cts,detail_route,eco,global_route,repair}
+# Releases 2.0 and 2.1, each built from its own commit in a fresh clone
+# against the hash of its record run's final DEF (R20, R26). Later revisions
+# of the five-engine part change its sources and flow, so these releases
+# cannot be rebuilt from this checkout.
+# release_layout: $(1) release, $(2) commit
+define release_layout
+release-$(1)-layout:
+	rm -rf build/release-$(1)
+	git clone --quiet --no-checkout $$(CURDIR) build/release-$(1)
+	git -C build/release-$(1) checkout --quiet $(2)
+	$$(MAKE) -C build/release-$(1) final PART=cocoon_rts40 > build/release-$(1).log 2>&1 || { tail -20 build/release-$(1).log; exit 1; }
+	(cd build/release-$(1) && sha256sum --check $$(CURDIR)/eco/release-$(1).sha256)
+	rm -rf build/release-$(1)/build/cocoon_rts40/{cts,detail_route,eco,global_route,repair}
+endef
+$(eval $(call release_layout,2.0,58a9997))
+$(eval $(call release_layout,2.1,60d2f5b))
 
 # The hash step must fail on a changed DEF: a copy with one line added
 release-1.0-hash-case: $(FINAL_DEF)
