@@ -41,7 +41,7 @@ export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
-.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout release-2.1-layout power-table copy-tests
+.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report slack-table release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout release-2.1-layout power-table copy-tests
 all: place
 
 # ------------------------------------------------------------------------------
@@ -251,6 +251,11 @@ checks-selftest:
 # Core power by class and unit from a finished sign-off run's power check
 power-table:
 	python3 scripts/power_table.py $(SIGNOFF_DIR) | tee $(SIGNOFF_DIR)/power_table.rst
+
+# Worst setup slack of each clock at flops and at output ports, and the
+# largest latch borrow, from a finished sign-off run's timing reports
+slack-table:
+	python3 scripts/slack_table.py $(SIGNOFF_DIR) $(BUILD)/final/$(TOP).v | tee $(SIGNOFF_DIR)/slack_table.txt
 
 checks-layout: final
 	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh --layout $(CHECK_SPARES)

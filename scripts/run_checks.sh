@@ -338,6 +338,8 @@ self_test() {
   expect_pass scan_chains_spare python3 scripts/check_scan.py tests/cases/scan_chains_spare.v
   expect_fail scan_chains_spare_unnamed "^check_scan: error: 1 scan flops are on no chain, such as u_spare.flop" \
     python3 scripts/check_scan.py tests/cases/scan_chains_spare_unnamed.v
+  expect_fail slack_table_missing "^FAIL slack_table: cannot read" \
+    python3 scripts/slack_table.py "$build/no_such_signoff" tests/cases/scan_chains_good.v
   expect_pass spares_good spares_case good
   expect_fail spares_missing_kind "^FAIL check_spares: count: cluster c01 has 0 sg13g2_xnor2_1, not 1" \
     spares_case missing_kind
