@@ -508,10 +508,13 @@ clean-back:
 # ------------------------------------------------------------------------------
 # The five-engine part's range-write rule wired into one spare cluster of a
 # copy of the routed database, routed and timed at each corner in a session
-# of its own. The released layout does not change.
+# of its own. Sign-off's equivalence and RTL checks then prove its netlist
+# equal to a copy of the RTL with the rule (eco/spare_trial_rtl.patch) and
+# its synthesis, and its equivalence check must fail it against the released
+# synthesis. The released layout and RTL do not change.
 TRIAL_DIR := $(BUILD)/spare_trial
 
-spare-trial: $(FINAL_DEF) eco/spare_trial.tcl
+spare-trial: $(FINAL_DEF) eco/spare_trial.tcl eco/spare_trial_rtl.patch eco/spare_trial_config.py
 	rm -rf $(TRIAL_DIR) && mkdir -p $(TRIAL_DIR)
 	export TRIAL_DIR=$(TRIAL_DIR) TRIAL_START_DB=$(BUILD)/final/$(TOP).odb
 	for step in map slow fast; do
@@ -521,6 +524,20 @@ spare-trial: $(FINAL_DEF) eco/spare_trial.tcl
 	done
 	grep -v -E '^\s*bondpad_\w+\s' $(TRIAL_DIR)/trial.v > $(TRIAL_DIR)/traced.v
 	python3 scripts/check_scan.py $(TRIAL_DIR)/traced.v --lef $(STD_LEF) --lef $(IO_LEF) | tail -3
+	mkdir -p $(TRIAL_DIR)/source $(TRIAL_DIR)/synth && cp -r rtl $(TRIAL_DIR)/source/
+	patch -s -p1 -d $(TRIAL_DIR)/source < eco/spare_trial_rtl.patch
+	export RTL_FILES="$(patsubst rtl/%,$(TRIAL_DIR)/source/rtl/%,$(RTL_FILES))"
+	$(call synth_run,$(TRIAL_DIR)/synth)
+	python3 eco/spare_trial_config.py $(TRIAL_DIR)
+	signoff run $(TRIAL_DIR)/trial.toml --only equiv,rtl -j 4 --out $(TRIAL_DIR)/signoff > $(TRIAL_DIR)/signoff.log 2>&1 \
+	  || { tail -20 $(TRIAL_DIR)/signoff.log; exit 1; }
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF) ' $(TRIAL_DIR)/signoff.log
+	if signoff run $(TRIAL_DIR)/released.toml --only equiv -j 4 --out $(TRIAL_DIR)/signoff_released \
+	  > $(TRIAL_DIR)/signoff_released.log 2>&1; then
+	  echo "FAIL trial: the changed netlist passed against the released synthesis"; exit 1
+	fi
+	grep -E '^(FAIL|ERROR) +equiv' $(TRIAL_DIR)/signoff_released.log
+	echo "PASS trial: the changed netlist equals the RTL with the range-write rule, and not the released one"
 
 .PHONY: spare-trial
 

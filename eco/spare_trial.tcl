@@ -168,7 +168,23 @@ if {$step eq "map"} {
   }
   set range_write [[$inst findITerm GATE] getNet]
 
-  set datapath_reset [[[find_inst u_core.u_echo_path.u_echo_control.datapath_reset\$] findITerm Q] getNet]
+  # The datapath reset register is set by the chip reset. The kit's scan flop
+  # has a reset pin alone, so synthesis stores its complement and an inverter
+  # on its output gives the true signal.
+  set register [find_inst u_core.u_echo_path.u_echo_control.datapath_reset\$]
+  set datapath_reset [[$register findITerm Q] getNet]
+  if {[regexp {_P[NP]1_$} [$register getName]]} {
+    set inverted $datapath_reset
+    set datapath_reset ""
+    foreach iterm [$inverted getITerms] {
+      if {![$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+        set datapath_reset [output_net [$iterm getInst]]
+      }
+    }
+    if {$datapath_reset eq ""} {
+      error "trial: no inverter on the stored complement [$inverted getName] of the datapath reset"
+    }
+  }
 
   foreach name {not_step not_equal range_write datapath_reset} {
     puts [format "trial: %-15s %s" $name [[set $name] getName]]
