@@ -14,3 +14,10 @@ proc keep_short {net length layers} {
 proc route_first_options {nets} {
   return [list -first_nets $nets -bridge_antennas]
 }
+
+# balance_routed_clocks: the router's own evening-out of the built clock
+# trees on the routed database, which reroutes and extracts each round and
+# keeps a round only where a clock's skew improves without a new violation
+proc balance_routed_clocks {max_skew route_options extract_options} {
+  repair_clock_tree -max_skew $max_skew -route_args $route_options -extract_args $extract_options
+}
