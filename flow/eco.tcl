@@ -22,6 +22,23 @@ foreach scene $scenes {
 }
 puts "eco: before, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 
+remove_fillers
+
+# ------------------------------------------------------------------------------
+# Clock trees on the routed wires
+# ------------------------------------------------------------------------------
+if {$eco_clock_balance} {
+  source $::env(PNR_ECO_HOOK)
+  balance_routed_clocks $eco_clock_skew \
+    [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -droute_end_iter $route_end_iteration] \
+    [concat -ext_model_file $::env(RCX_RULES) $extract_options]
+  extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_options
+  write_spef $build_dir/eco/balanced.spef
+  foreach scene $scenes {
+    read_spef -corner $scene $build_dir/eco/balanced.spef
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -31,12 +48,45 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-remove_fillers
+# Every mode holds scan_en and test_mode by case analysis, so their nets
+# carry no transition and repair_design passes them by, while sign-off holds
+# their slew to the limits too. Where the part asks for it, the cases are
+# lifted for the repair and put back after it.
+proc mode_cases {} {
+  set cases {}
+  foreach sdc $::env(MODE_SDC_FILES) {
+    set mode [regsub {^.*_(\w+)\.sdc$} $sdc {\1}]
+    set file [open $sdc]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+(\S+)\]} $line -> value port]} {
+        lappend cases [list $mode $value $port]
+      }
+    }
+    close $file
+  }
+  return $cases
+}
+
 global_route -start_incremental
 if {$eco_clock_retap} {
   source [file join [file dirname [info script]] clock_retap.tcl]
 }
+set lifted {}
+if {$eco_repair_held_nets} {
+  set lifted [mode_cases]
+  foreach case $lifted {
+    lassign $case mode value port
+    set_mode $mode
+    unset_case_analysis [get_ports $port]
+  }
+  puts "eco: [llength $lifted] case analysis settings lifted for the repair, [sta::max_slew_violation_count] slew violations"
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+foreach case $lifted {
+  lassign $case mode value port
+  set_mode $mode
+  set_case_analysis $value [get_ports $port]
+}
 detailed_placement
 check_placement -verbose
 

@@ -23,6 +23,13 @@ set cts_skew_aim            0.5
 set tx_branch_tap           aligned
 # Clock gates fed over long leaf wires move to nearer tree nets after routing
 set eco_clock_retap         1
+# The tree is built on placement estimates, which miss the detours of its
+# nets round the macro rows, so the routed tree is evened out again with the
+# extracted wires. The flow's nominal extraction gave 0.538 ns where sign-off
+# gave 0.694 ns on one layout, so the aim here is 0.35 ns for sign-off's 0.5.
+set eco_clock_balance       1
+# The scan enable tree, held constant in both modes, is repaired for slew
+set eco_repair_held_nets    1
 
 # ------------------------------------------------------------------------------
 # Reset trees
