@@ -6,8 +6,9 @@
 
 Reads sign-off's timing facts (timing/MODE/CORNER/sta.tsv and setup.rpt)
 and the final netlist, and prints for each corner and clock the worst setup
-slack at flops and at output ports, and the largest latch borrow in
-sign-off's report against its limit. Exits 1 when a report is missing or
+slack at flops and at output ports, leaving out the paths that a
+set_max_delay bounds, and the largest latch borrow in sign-off's report
+against its limit. Exits 1 when a report is missing or
 cannot be read.
 """
 
@@ -26,9 +27,6 @@ CLOCK_THROUGH = [
 OUTPUTS = {"X", "Y", "GCLK", "p2c", "Q", "Q_N"}
 CLOCK_PINS = ["CLK", "GATE", "GATE_N", "A_CLK"]
 
-# Paths from these inputs are bounded by set_max_delay, not timed against a
-# clock, so they stay out of the clock's figures.
-BOUNDED_INPUTS = re.compile(r"(rst_n|trigger|scan_in\[\d\]|scan_en|test_mode)$")
 
 
 class Unreadable(Exception):
@@ -88,8 +86,39 @@ def clock_port(name, cells, pins, drivers):
 # ------------------------------------------------------------------------------
 # Sign-off's reports
 # ------------------------------------------------------------------------------
+def sdc_objects(fields):
+    """Names of the objects in fields such as {cells:a} pins:b/D ports:c."""
+    names = set()
+    for field in fields:
+        for word in field.replace("{", " ").replace("}", " ").split():
+            if ":" in word:
+                names.add(word.split(":", 1)[1])
+    return names
+
+
+def read_bounds(fields):
+    """(from names, to names or None) of one set_max_delay line."""
+    if "-from" not in fields:
+        return None
+    start = fields.index("-from") + 1
+    stop = fields.index("-to") if "-to" in fields else len(fields) - 1
+    to = sdc_objects(fields[fields.index("-to") + 1:-1]) if "-to" in fields else None
+    return sdc_objects(fields[start:stop]), to
+
+
+def bounded(startpoint, endpoint, bounds):
+    """The path lies under a set_max_delay: its start is named in -from and
+    its end, if the bound has a -to, in -to."""
+    start_names = {startpoint, startpoint.rsplit("/", 1)[0]}
+    end_names = {endpoint, endpoint.rsplit("/", 1)[0]}
+    for froms, tos in bounds:
+        if start_names & froms and (tos is None or end_names & tos):
+            return True
+    return False
+
+
 def read_facts(path):
-    clocks, outputs, setups = {}, {}, []
+    clocks, outputs, setups, bounds = {}, {}, [], []
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -102,13 +131,17 @@ def read_facts(path):
             clocks[fields[-1].removeprefix("ports:")] = fields[fields.index("-name") + 1]
         elif fields[:2] == ["sdc", "set_output_delay"] and "-clock" in fields:
             outputs[fields[-1].removeprefix("ports:")] = fields[fields.index("-clock") + 1].removeprefix("clocks:")
+        elif fields[:2] == ["sdc", "set_max_delay"]:
+            bound = read_bounds(fields)
+            if bound:
+                bounds.append(bound)
         elif fields[:3] in (["slack", "max", "setup"], ["slack", "max", "output setup"]):
             if len(fields) < 7:
                 raise Unreadable(f"{path}: short slack line: {line}")
             setups.append((float(fields[4]), fields[5], fields[6]))
     if not setups or not clocks:
         raise Unreadable(f"{path}: no setup slack or no clock")
-    return clocks, outputs, setups
+    return clocks, outputs, setups, bounds
 
 
 def read_borrow(path):
@@ -155,14 +188,14 @@ def main():
     borrows = []
     for corner in corners:
         try:
-            clocks, outputs, setups = read_facts(os.path.join(mode_dir, corner, "sta.tsv"))
+            clocks, outputs, setups, bounds = read_facts(os.path.join(mode_dir, corner, "sta.tsv"))
             borrow = read_borrow(os.path.join(mode_dir, corner, "setup.rpt"))
         except Unreadable as error:
             print(f"FAIL slack_table: cannot read: {error}")
             return 1
         worst_flop, worst_port, unknown = {}, {}, []
         for slack, endpoint, startpoint in setups:
-            if BOUNDED_INPUTS.match(startpoint):
+            if bounded(startpoint, endpoint, bounds):
                 continue
             if "/" not in endpoint:
                 clock = outputs.get(endpoint)
