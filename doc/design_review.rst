@@ -16,7 +16,12 @@ sign-off run from a clean checkout with the own checks) and in the release
 run R13, unless the row says otherwise. Those of rows D passed in the
 five-engine part's closing run R20 (commit 0313921) and in CI. Rows P come
 from a review of the plan of the five-engine part's power revision (release
-2.1), against the same part's released RTL, bench and the kit's views.
+2.1), against the same part's released RTL, bench and the kit's views. Rows
+S come from a review of the plan of the spare-cell base (release 2.2) and of
+the metal-only change planned on it (release 2.3), against the released
+flow and settings, the floorplan and scan checks, the profile sequencer, the
+locked bench and the kit's views. S3 and S4 bear on release 2.3 and stay
+open until it is made.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +322,76 @@ from a review of the plan of the five-engine part's power revision (release
        fails on a copy of the RTL with its own invalidation removed. The
        lockstep runs against the released bank also catch the copy's
        mutants that survived the locked bench in R23
+   * - S1
+     - One tie-low and one tie-high cell for a cluster's 33 inputs drive 17
+       to 32 pins each, against the kit's default fanout limit of 8, which
+       sign-off's electrical check applies. Left to the repairs, those nets
+       would be buffered, and spare inputs would end behind buffers away
+       from their cluster.
+     - serious
+     - Each cluster has its own ties in groups of 8 pins or fewer (four
+       tie-low and one tie-high cells), and the gates, ties and tie nets are
+       dont_touch, so no repair buffers them.
+     - Sign-off's electrical check on the 2.2 layout (R30), and the own
+       spare check, which fails unless every spare input reaches a tie cell
+       of its own cluster directly with 8 loads or fewer, and fails on the
+       cases ``spares_tie_fanout`` and ``spares_foreign_tie``
+   * - S2
+     - The scan check counts every scan flop and reports those on no chain.
+       Spares added after global placement are in the placed DEF that the
+       floorplan check reads, so its chain rule fails on 40 flops, and the
+       scan shift simulation stops because the chains do not trace.
+     - serious
+     - The scan checks exempt flops named ``spare_c<N>_``, and the
+       specification states that spares are the only flops off the chains.
+       A spare flop that a later change takes joins the nearest chain in the
+       same metal change.
+     - The floorplan check failed on the first placed layout with spares
+       before the exemption (40 scan flops on no chain) and passes after
+       it. The self-test case ``scan_chains_spare_unnamed`` fails and
+       ``scan_chains_spare`` passes. The scan shift simulation passes on the
+       2.2 layout (R30)
+   * - S3
+     - Releases 2.2 and 2.3 built from the part's one design description: a
+       2.3 define there reaches 2.2's build, changes its netlist and final
+       DEF, and puts the new function into the base layers that the
+       metal-only change starts from.
+     - blocker for 2.3
+     - Release 2.3 is a configuration of its own, ``cocoon_rts40-eco``, with
+       its own design description carrying the define, its own sign-off
+       configuration with the part's locked limits, and its frozen start at
+       2.2's final DEF.
+     - Open until release 2.3. Release 2.2 carries no define of the change,
+       and its final DEF hash is recorded by its release run
+   * - S4
+     - The locked bench's profile run sets the range 1 to 3 and PROFILE to
+       63 and expects two steps to give 0 and then 1. The 2.3 rule gives
+       other profiles, so the bench, gate simulation and lock checks would
+       fail on 2.3.
+     - serious for 2.3
+     - The bench and the model take the stepping rule from the 2.3
+       configuration's define, with the released rule as default. Both rules
+       are given in the specification.
+     - Open until release 2.3. Release 2.2 runs the locked bench unchanged
+   * - S5
+     - The first 2.3 change considered, three 6-bit magnitude compares,
+       needs about 18 AOI or OAI gates, 30 to 36 NAND2 or NOR2 gates and 12
+       inverters, while three clusters within 150 um hold 12, 12 and 9.
+       Gates from the grid would hang hundreds of um of wire on ``_1``
+       cells, and once 2.2's masks exist this cannot change.
+     - blocker for 2.3
+     - The 2.3 change is one flag set by a PROFILE_RANGE write, one spare
+       flop and six gates. 2.2's spares near the profile sequencer are
+       checked by kind against that change with a margin of two, and the
+       change is mapped and timed on 2.2's routed spares as a trial before
+       2.2 is released.
+     - ``make spare-trial``. Its first mapping took a grid cluster 140 to
+       170 um from the sequencer's step logic, which the placer had put
+       above the south macro row, away from its registers. Two of the
+       sequencer's clusters then moved to that logic, and the mapping took
+       cluster c01 with new wires of 53 um or less, setup slack 3.725 ns
+       and hold slack 0.197 ns (fast) through the change on the layout of
+       R30, and sign-off's
+       equivalence and RTL checks proved its netlist equal to a copy of the
+       RTL with the change (R28). The own spare check counts the kinds near
+       the sequencer

@@ -1005,3 +1005,142 @@ The limits of section 13.7 hold, except the following.
   before the copies are reused, and ``echo_sum`` keeps a free clock.
 * The copies' rows hold nothing of use after scan shift, so a chip reset
   must follow test, as for every register.
+
+
+15 Spare-Cell Base
+==================
+
+Release 2.2 is release 2.1 of the five-engine part with spare cells in its
+base layers, so that a fault found after the masks are made can be fixed in
+metal alone. Its pins, pad list, die, core, macro placement, clocks, modes,
+pin timing, registers, ring frame, latency and function are those of
+release 2.1 (section 14). Forty clusters of 13 gates, one scan flop and five
+tie cells are placed after global placement, and the rest of the layout is
+built again around them (Specification, section 14). The part's record run
+R30, ``make signoff PART=cocoon_rts40 SIGNOFF_FLAGS=--record`` on a fresh
+clone of commit d8dc7a9 with an empty HOME, gave every figure below.
+
+15.1 Differences from Release 2.1
+---------------------------------
+
+The items that differ between the two layouts of the part are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 2.1 (R26)
+     - Release 2.2 (R30)
+   * - Spare cells
+     - none
+     - 40 clusters: 520 gates, 40 scan flops, 200 tie cells
+   * - Cells placed (sign-off), utilization after placement
+     - 40,956, 54.5%
+     - 41,435, 54.8%
+   * - Core power at the workload, typical
+     - 30.98 mW
+     - 30.48 mW
+   * - CORE_CLK insertion and skew, slow (own)
+     - 2.563 ns and 0.452 ns
+     - 2.965 ns and 0.457 ns
+   * - Hold slack at the fast corner
+     - +0.065 ns
+     - +0.046 ns
+   * - Flops off the scan chains
+     - none
+     - the 40 spare flops
+   * - Final DEF (SHA-256)
+     - 35b7606a...
+     - cf96bc62...
+
+Sign-off's worst setup slack at the slow corner in the functional mode,
+without the paths that a set_max_delay bounds, is +0.814 ns at the core
+clock's flops, +0.614 ns at ``tx_data[0]`` (TXCLK), +14.552 ns at the ring
+clock's flops and +11.758 ns at ``ring_out``, and +21.441 ns or more at the
+lane clocks' flops (``make slack-table PART=cocoon_rts40``). The copies'
+latches borrow at most 1.283 ns of the 6.574 ns that their open phase
+allows.
+
+15.2 Metal-Only Changes
+-----------------------
+
+A change on the spares keeps the base layers of release 2.2: no cell is
+added, removed, resized or moved, and the fill of the base layers stays.
+Only wires and vias on the signal layers change, Metal1 to Metal5 and Via1
+to Via4, with the metal fill on those layers made again around them. The
+power grid on TopMetal1 and TopMetal2 stays as it is. A spare pin is
+freed by cutting its wire to the cluster's tie cell, and a tie whose loads
+are all taken is left open. Any cell of the design can be reached, but an
+output of an existing cell can drive a spare only where its load allows.
+
+A spare flop that a change uses takes the following connections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Pin
+     - Connection
+   * - CLK
+     - An ungated leaf net of the core clock tree near the flop, whose
+       other loads are flops clocked every cycle. The core clock's skew
+       must be reported again against the part's aim of 0.5 ns.
+   * - RESET_B
+     - The nearest leaf of the core reset tree, whose source is the core
+       reset synchronizer. The leaf keeps its routing rules (length limit,
+       Metal2 to Metal4).
+   * - SCD, SCE
+     - The chain place ahead of the flop nearest it on the same clock leaf
+       (Specification, section 14.3): SCD takes that flop's former scan
+       input, that flop's SCD takes the spare's Q, and SCE takes its scan
+       enable net. The chain grows by one flop.
+   * - D, Q
+     - The function of the change.
+
+A change must show the following before its masks are ordered.
+
+* The final netlist is proved equal to the changed RTL, synthesized from a
+  design description of its own that carries the change's define, so that
+  release 2.2 still builds with its hash.
+* Sign-off's frozen check holds the change to release 2.2's final DEF: the
+  same cells in the same places and the same base layers.
+* Setup and hold pass in both modes at the slow and the fast corner with
+  sign-off's parasitics, each corner's views written in a run of its own.
+* Routing, antennas (mended with metal alone, since no diode can be added),
+  DRC and LVS pass on the changed GDS.
+* The scan shift simulation passes through the lengthened chain, and the
+  bench passes on the changed RTL and the final netlist, with the rule of
+  the change.
+
+The trial of the change planned for release 2.3 (Specification, section
+14.6) on a copy of release 2.2's routed database used cluster c01 beside
+the profile sequencer's step logic: three inverters, two NOR2, one AOI21
+and the flop, which took the leaf ``clknet_leaf_114__00231_`` and stood
+ahead of a coefficient bank's flop in chain 0, then 1,237 flops long. The
+router added or rerouted the nets with no violation. Its new nets are 53 um
+long or shorter, and the longest rerouted net is the existing write enable
+of PROFILE_RANGE, 617 um, which was long before. Through the change the
+setup slack is 3.725 ns at the slow corner, and the hold slack 0.553 ns at
+the slow and 0.197 ns at the fast corner, with the flow's own extraction.
+Sign-off's equivalence and RTL checks proved the trial's netlist equal to a
+copy of the RTL with the change (R28, on the layout of R30). The trial is not part of release
+2.2.
+
+15.3 Hand-Off Views
+-------------------
+
+``make views PART=cocoon_rts40`` writes the views of section 13.6 for
+release 2.2 with the same names, and the map of spares,
+``cocoon_rts40_spares.csv``: one line for each of the 760 spare cells with
+its cell, cluster and placement, written from the final DEF by
+``scripts/spare_map.py``. ``make spare-picture PART=cocoon_rts40`` marks
+the clusters over the final placement.
+
+15.4 Known Limits
+-----------------
+
+The limits of section 14.6 hold. The spare flops hold an unknown value and
+are not tested by scan until a change takes them. The spare gates are
+tested only by the change that uses them.
+

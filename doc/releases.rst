@@ -67,6 +67,14 @@ release-2.0-layout`` therefore clones commit 58a9997 into
 ``build/release-2.0``, builds its layout there and checks the final DEF
 against R20's hash (``eco/release-2.0.sha256``). CI runs it.
 
+Release 2.2 is built by the same command from its own commit. Its spare
+cells and the ECO stage's clock and scan enable repairs are selected by the
+part's layout settings, so the four-engine part keeps its hashes as above.
+Release 2.1 cannot be built from a later checkout either, so ``make
+release-2.1-layout`` clones commit 60d2f5b into ``build/release-2.1`` and
+checks its final DEF against R26's hash (``eco/release-2.1.sha256``), as
+``make release-2.0-layout`` does for release 2.0. CI runs both.
+
 Release 1.0 is still built and signed off by ``make signoff``, which
 rebuilds its layout from the RTL, constraints and flow scripts that give the
 four-engine part the same netlist and final DEF as before.

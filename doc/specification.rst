@@ -1132,7 +1132,8 @@ floorplan check's figure), inside the band of 50% to 55%.
 13.7 Scan
 ---------
 
-Full scan stays for every flop, with four chains through the same pads. The
+Full scan stays for every flop but the spares of release 2.2 (section 14.3),
+with four chains through the same pads. The
 copies add their valid bits, tags and refill control, 140 flops, and the
 part holds 4,942 flops. The latches are storage,
 like the SRAMs, and are not on a chain. The scan stage leaves latches of
@@ -1216,3 +1217,164 @@ part only the request gate qualifies, since the next longest gate wire is
 410 um, and it moves to the net of the ring response gate, 9 um away. With
 sign-off's parasitics at the slow corner the core clock's skew is then
 0.452 ns and its insertion delay 2.563 ns (R26).
+
+
+14 Spare cells of the five-engine part
+======================================
+
+Release 2.2 adds spare cells to the layout of release 2.1 so that a small
+functional change can be made in metal alone, after the base layers are
+made. The RTL (``COCOON_LOW_POWER`` as released), function, pins, die, core,
+macro places, clocks, modes and every target of release 2.1 stay as they
+are. Only the layout changes. The spares are added after global placement
+by the stage ``flow/spares.tcl``, which runs for this part alone (setting
+``place_spares``), and every later stage is redone.
+
+14.1 Clusters and ties
+----------------------
+
+A cluster holds the cells below, 214 um² with its ties. Forty clusters add
+520 gates, 40 flops and 200 tie cells, 8,560 um² in all.
+
+======================  =====  ======================================
+Cell                    Count  Inputs tied
+======================  =====  ======================================
+``sg13g2_inv_1``        3      low
+``sg13g2_nand2_1``      2      low
+``sg13g2_nor2_1``       2      low
+``sg13g2_a21oi_1``      2      low
+``sg13g2_o21ai_1``      2      low
+``sg13g2_xnor2_1``      1      low
+``sg13g2_mux2_1``       1      low
+``sg13g2_sdfrbpq_1``    1      CLK, D, SCD and SCE low, RESET_B high
+``sg13g2_tielo``        4      none (tie cell)
+``sg13g2_tiehi``        1      none (tie cell)
+======================  =====  ======================================
+
+Every spare input is tied to a tie cell of its own cluster, and no tie cell
+drives more than 8 pins, the kit's default fanout limit that sign-off's
+electrical check applies. The 32 low pins of a cluster take four tie-low
+cells and the flop's RESET_B one tie-high cell. Every spare output is left
+open. The flop's clock pin is tied low and is not on the clock tree, so the
+spare flop holds an unknown value and draws only leakage. The gates, the
+tie cells and the tie nets are dont_touch, so no repair buffers or resizes
+them. The flops are kept by their names, without dont_touch, because the
+tree builder stops on a dont_touch flop. Instances are named
+``spare_c<NN>_<kind>_<i>`` (``spare_c01_nor2_1`` is the second NOR2 of
+cluster c01) and tie nets ``spare_c<NN>_lo_<i>`` and ``spare_c<NN>_hi_0``.
+
+14.2 Places
+-----------
+
+Ten clusters stand beside the control units, where functional fixes usually
+land, and thirty on a grid over the rest of the standard-cell area.
+
+================  ========  ===============================================
+Unit              Clusters  Anchors
+================  ========  ===============================================
+``profile_seq``   4         its registers, its step logic above the south row
+``reg_file``      2         its registers, its distant next-state logic
+``ring_if``       2         its registers, its distant next-state logic
+``echo_control``  2         its registers, its distant next-state logic
+grid              30        200 um pitch
+================  ========  ===============================================
+
+Synthesis keeps the names of a unit's registers only, and the placer may put
+part of their next-state logic far from them. The profile sequencer's
+registers sit in the south band, while the logic that selects the next
+profile sits above the south macro row, beside the banks' address registers
+that it feeds. A unit's clusters therefore go in turn to the centre of its
+registers and to the centre of the gates that drive their D pins from more
+than 100 um away, each at the nearest place, on a 25 um search grid, whose
+30 um square keeps clear of every macro's halo by 10 um, of the north lane
+band, of the transmit delay chains (200 um from the east core edge beside
+the transmit pads) and of the clusters placed before. The grid points that
+meet the same rules take the other thirty. A cluster inside a placement
+region joins its group, so that the legalizer keeps it there. Detailed
+placement then legalizes the cells of each cluster around its centre.
+
+14.3 Test
+---------
+
+The spare flops are the only flops off the scan chains. The chain checks
+(``scripts/check_scan.py``, which the floorplan check and the scan shift
+simulation use) exempt flops named ``spare_c<NN>_`` and report how many
+stand off the chains. The chains keep four of 1,250 flops or fewer.
+
+A change that takes a spare flop joins it to the chain of its clock leaf in
+the same metal change. The flop's SCD takes the net that fed the SCD of the
+chain flop nearest it on the same ungated core clock leaf, that flop's SCD
+takes the spare's Q, and the spare's SCE takes that flop's scan enable net.
+Both flops then share one leaf, so the shift path needs no lockup latch, and
+the chain grows by one flop.
+
+14.4 Area and checks
+--------------------
+
+The cells take 54.8% of the core after detailed placement with the spares
+(54.5% without them in release 2.1), inside the floorplan check's band of
+50% to 55%. The 52% rule sized this outline for release 2.0, and release
+2.2 keeps that die.
+
+The own check ``scripts/check_spares.py`` reads the final DEF and netlist
+and fails unless every cluster holds the cells of section 14.1, every spare
+input sits directly on a tie of its own cluster with 8 loads or fewer, no
+spare output is loaded and no spare clock is on any other net than its tie.
+It also counts the spare cells whose centres lie within 150 um (Manhattan)
+of a placed cell of ``profile_seq`` and fails unless each kind that the
+change of section 14.6 takes is there at least twice more than it takes.
+The map of spares, one line for each spare cell with its cluster and place,
+is written from the final DEF into the hand-off views by
+``scripts/spare_map.py``.
+
+14.5 Clock tree on the routed wires
+-----------------------------------
+
+The tree builder balances the core clock's tree on placement estimates,
+which take a straight way between cells. With the spares in place it put
+the south-west branch point in the south band, and that branch's nets
+crossed the south macro row twice round its ends, so engine 4 and the south
+band came about 0.3 ns after the rest once the wires were routed. Sign-off's
+parasitics gave a skew of 0.694 ns (R29). The ECO stage therefore evens out
+the routed trees again on the extracted wires (setting
+``eco_clock_balance``), with an aim of 0.35 ns in the flow's nominal
+extraction, which sign-off's slow corner at maximum RC turns into some
+0.45 ns. The balancing holds back the early branches, so the insertion delay
+grows to about 2.97 ns, inside the target of 3.5 ns.
+
+Both modes hold ``scan_en`` and ``test_mode`` by case analysis, so the
+flow's timer gives their nets no transition and the repairs pass them by,
+while sign-off holds their slew to the limits as well. The ECO stage lifts
+these cases for its electrical repair and puts them back after it (setting
+``eco_repair_held_nets``).
+
+14.6 Planned change of the profile step
+---------------------------------------
+
+Release 2.2 steps the profile as release 2.1 does (section 12.3 and the
+Cocoon-RTS Interface): a step at a boundary gives FIRST when the profile
+equals LAST and the profile plus one otherwise, so after PROFILE_RANGE is
+reprogrammed while running, a profile outside the new range walks up
+through unrelated profiles, wrapping at 63, before it reaches LAST. The
+change planned for release 2.3 adds one flag to ``profile_seq``, not present
+in release 2.2:
+
+* A write to PROFILE_RANGE sets the flag at the end of the cycle in which
+  the register takes the write.
+* The chip reset, the datapath reset and any boundary at which a step or a
+  PROFILE write is applied clear it. A PROFILE_RANGE write in the same cycle
+  as such a boundary sets the flag, so the new range is not lost.
+* A step applied with the flag set gives FIRST. A PROFILE write pending at
+  the same boundary takes precedence, as it does over a step today.
+
+In gates the change takes one spare flop for the flag, on an ungated leaf
+of the core clock and on the core reset, and six spare gates: three
+inverters, two NOR2 and one AOI21. The flag's next state is the write
+enable of PROFILE_RANGE ORed with the flag held by neither a step nor the
+datapath reset, and the compare with LAST that selects FIRST is ORed with
+the flag. ``make spare-trial PART=cocoon_rts40`` maps this change onto a
+copy of release 2.2's routed database as a trial, routes it, times it at
+both corners and proves it with sign-off's equivalence and RTL checks
+against a copy of the RTL with the change (``eco/spare_trial_rtl.patch``).
+Its result is in the record of release 2.2's runs.
+

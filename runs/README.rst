@@ -13,7 +13,7 @@ hold slack are the flow's own at the slow corner (setup) and the fast corner
 the others. NE is the number of engines. From R23 on, the five-engine part's
 coefficient copies are latches that borrow, so sign-off's worst setup slack
 is 0 ns at a latch input. The worst setup slack at an output is then
-+0.568 ns.
++0.568 ns, and +0.613 ns and +0.614 ns in R29 and R30.
 
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 Run     NE     Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow    DRC    Area
@@ -45,6 +45,9 @@ R24     5      sign-off, PASS   0 latch   0         +0.069     --          0    
 R25     5      GDS, stopped     --        --        --         --          --     R24's final DEF
 R26     5      sign-off, PASS   0 latch   0         +0.065     --          0      40,956 cells
 R27     5      release, PASS    0 latch   0         +0.065     --          0      40,956 cells
+R28     5      partial, trial   0 latch   0         +0.018     --          --     spares placed
+R29     5      sign-off, skew   0 latch   0         +0.018     --          0      41,433 cells
+R30     5      sign-off, PASS   0 latch   0         +0.046     --          0      41,435 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -111,8 +114,19 @@ Records:
 * ``r27_release_2_1.rst``: the release run of release 2.1 on its release
   commit, which reproduced R26's layout and figures, rebuilt the layouts of
   releases 1.0, 1.1 and 2.0 with their hashes, and wrote the hand-off views.
+* ``r28_spare_cells.rst``: the first layouts with spare cells, the scan
+  check before and after the exemption, partial sign-off runs of the logic
+  and timing groups, and the trials of the change planned for release 2.3.
+* ``r29_spare_base_record.rst``: the first record run of release 2.2, which
+  sign-off passed and the own clock report failed on the core clock's skew,
+  the cause in the tree's south-west branch and the ECO stage's fixes.
+* ``r30_spare_base_record.rst``: the record run of release 2.2 from a clean
+  checkout, with the figures before and after, the setup slack by clock and
+  the worst hold paths.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine
 part's picture ``layout_cocoon_rts40.png`` is drawn from its routed layout by
-``make readme-picture PART=cocoon_rts40``, last in R26.
+``make readme-picture PART=cocoon_rts40``, and ``spares_cocoon_rts40.png``
+marks its spare clusters by ``make spare-picture PART=cocoon_rts40``, both
+last from R30's layout.

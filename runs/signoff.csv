@@ -42,18 +42,18 @@ cocoon_rts40,bench_echo_end_ns,714116
 cocoon_rts40,bench_echo_start_ns,443960
 cocoon_rts40,bench_latency_spread_cycles,0
 cocoon_rts40,bench_pad_to_pad_cycles,115
-cocoon_rts40,cell_area_um2,691662
+cocoon_rts40,cell_area_um2,696831
 cocoon_rts40,core_area_um2,2.83477e+06
-cocoon_rts40,core_power_mw,30.9824
+cocoon_rts40,core_power_mw,30.4845
 cocoon_rts40,die_area_um2,5.8776e+06
-cocoon_rts40,excepted_endpoints,544
+cocoon_rts40,excepted_endpoints,542
 cocoon_rts40,exceptions,36
-cocoon_rts40,hold_slack_ns,0.065108
+cocoon_rts40,hold_slack_ns,0.045724
 cocoon_rts40,max_delays_ns,8
 cocoon_rts40,multicycles,3
 cocoon_rts40,period_ns,11.4286
-cocoon_rts40,power_mw,52.9332
+cocoon_rts40,power_mw,52.4339
 cocoon_rts40,setup_slack_ns,0
 cocoon_rts40,synth_cells,35364
-cocoon_rts40,timed_endpoints,18742
-cocoon_rts40,wire_length_um,2.75519e+06
+cocoon_rts40,timed_endpoints,18741
+cocoon_rts40,wire_length_um,2.79531e+06
