@@ -1135,7 +1135,10 @@ release 2.2 with the same names, and the map of spares,
 ``cocoon_rts40_spares.csv``: one line for each of the 760 spare cells with
 its cell, cluster and placement, written from the final DEF by
 ``scripts/spare_map.py``. ``make spare-picture PART=cocoon_rts40`` marks
-the clusters over the final placement.
+the clusters over the final placement. The release run R31 made them from
+its layout, whose final DEF is R30's (SHA-256 cf96bc62...), and from
+sign-off's parasitics of that run. Their ``MANIFEST`` names commit f17302b
+and the verdict PASS.
 
 15.4 Known Limits
 -----------------

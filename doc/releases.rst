@@ -47,6 +47,15 @@ release is named by its commit and not by a tag.
        coefficient bank, and load gating of the registers loaded once per
        sample or by ring writes. Core power at the workload 30.98 mW
        against release 2.0's 44.89 mW, on the same die, pins and function
+   * - 2.2
+     - f17302b
+     - R30 at d8dc7a9 (``make signoff PART=cocoon_rts40``, ``--record``),
+       after R29 at 953b24d, which the own clock report failed, and R31 at
+       f17302b (``make signoff PART=cocoon_rts40``, ``--release``)
+     - Spare-cell base of ``cocoon_rts40``: 40 clusters of 13 gates, one
+       scan flop and their ties in the base layers for metal-only changes,
+       and the ECO stage's balancing of the routed clock trees and repair of
+       the scan enable nets. Same RTL, function, pins and die as release 2.1
 
 Release 2.0 is built and signed off by ``make signoff PART=cocoon_rts40``
 under ``signoff/cocoon_rts40.toml``, in its own build folder. Its flow

@@ -48,6 +48,7 @@ R27     5      release, PASS    0 latch   0         +0.065     --          0    
 R28     5      partial, trial   0 latch   0         +0.018     --          --     spares placed
 R29     5      sign-off, skew   0 latch   0         +0.018     --          0      41,433 cells
 R30     5      sign-off, PASS   0 latch   0         +0.046     --          0      41,435 cells
+R31     5      release, PASS    0 latch   0         +0.046     --          0      41,435 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -123,6 +124,10 @@ Records:
 * ``r30_spare_base_record.rst``: the record run of release 2.2 from a clean
   checkout, with the figures before and after, the setup slack by clock and
   the worst hold paths.
+* ``r31_release_2_2.rst``: the release run of release 2.2 on its release
+  commit, which reproduced R30's layout and figures, rebuilt the layouts of
+  releases 1.0, 1.1, 2.0 and 2.1 with their hashes, and wrote the hand-off
+  views with the map of spares.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine

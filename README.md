@@ -19,7 +19,7 @@ make variable `PART` selects one, and without it make builds `cocoon_rts`.
 
 | Part | Engines | Bins | SRAM macros | Die | Release | Commit |
 |---|---|---|---|---|---|---|
-| `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.2, spare-cell base | the commit of R30's record (release run R31) |
+| `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.2, spare-cell base | f17302b |
 | `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.1, power revision | 60d2f5b |
 | `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.0 | 58a9997 |
 | `cocoon_rts` | 4 | 32 | 5 | 2,480 x 2,192 um | 1.1 (1.0 before the ECO) | 65a4fce (1.0: 2c63a9b) |
@@ -37,9 +37,11 @@ and repairs the scan enable nets, which the spares had made necessary.
 The record run R30, `make signoff PART=cocoon_rts40 SIGNOFF_FLAGS=--record`
 on a fresh clone of commit d8dc7a9 with an empty HOME, ended in **SIGNOFF
 PASS** with the core power goal met, and every own check on its layout
-passed but the open one listed below. Releases 1.0, 1.1, 2.0 and 2.1 still
-build with their signed-off hashes (CI, `make release-2.0-layout
-release-2.1-layout`). `doc/releases.rst` lists every release.
+passed but the open one listed below. The release run R31 with `--release`
+on the release commit f17302b also passed, reproduced R30's layout, remade
+the hand-off views with the map of spares, and rebuilt the layouts of
+releases 1.0, 1.1, 2.0 and 2.1 with their signed-off hashes, which CI also
+checks. `doc/releases.rst` lists every release.
 
 ## Targets
 
