@@ -4,10 +4,12 @@
 # ==============================================================================
 """Usage: check_spares.py --def DEF --netlist NETLIST [--clusters N]
        [--near-unit PREFIX] [--near-um UM] [--margin N] [--lef LEF]...
+       [--used LIST]
 
 DEF and NETLIST are the final layout and the router's flat Verilog of it.
-Exits 1 after a FAIL line when a rule is broken, and when a file is missing
-or cannot be read.
+LIST names the spare cells that a metal-only change wired in, one instance
+and its role a line. Exits 1 after a FAIL line when a rule is broken, and
+when a file is missing or cannot be read.
 """
 
 import argparse
@@ -50,6 +52,8 @@ PLANNED_CHANGE_NEEDS = {
 }
 
 DEFAULT_NEAR_UNIT = "u_core.u_echo_path.u_profile_seq."
+TIE_CELLS = {cell: pin for cell, pin in TIES.values()}
+CONSTANT = re.compile(r"\d*'[bB][01]$")
 KIT_LEF = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"
 SPARE_NAME = re.compile(r"spare_(c\d{2,})_([a-z0-9]+)_(\d+)$")
 ROTATED = ("E", "W", "FE", "FW")
@@ -83,6 +87,25 @@ def read_text(path):
         raise Unreadable(f"missing file {path}")
     except OSError as error:
         raise Unreadable(f"cannot read {path} ({error.strerror})")
+
+
+def read_used(path):
+    """{instance: role} of the spare cells that a metal-only change wired in."""
+    used = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 2:
+            raise Unreadable(f"{path} line {number}: cannot read '{line.strip()[:60]}', "
+                             f"an instance and a role wanted")
+        name = plain(words[0])
+        if name in used:
+            raise Unreadable(f"{path} line {number}: {name} is listed twice")
+        used[name] = words[1]
+    if not used:
+        raise Unreadable(f"{path} lists no cell")
+    return used
 
 
 # ------------------------------------------------------------------------------
@@ -387,13 +410,13 @@ def is_spare_input(layout, instance, pin):
     return bool(found) and found[1] in GATES and pin in GATES[found[1]][2]
 
 
-def check_ties(layout):
+def check_ties(layout, used=()):
     """Every spare input but the flop clock, which the clock rule covers."""
     errors = []
     drivers = tie_drivers(layout)
     low = high = 0
     for name, (cluster, kind) in sorted(layout.spares.items()):
-        if kind not in GATES:
+        if kind not in GATES or name in used:
             continue
         for pin in GATES[kind][2]:
             if kind == FLOP and pin == "CLK":
@@ -433,19 +456,25 @@ def check_ties(layout):
             f"of at most {worst} loads ({layout.label})"), errors
 
 
-def check_outputs(layout):
+def output_loads(layout, name, pin):
+    """The net on an output pin and what else it reaches."""
+    net = layout.pins[name].get(pin)
+    others = [f"{instance} {other}" for instance, other in layout.nets.get(net, [])
+              if (instance, other) != (name, pin)]
+    if net in layout.external:
+        others.append("a port or an assign")
+    return net, others
+
+
+def check_outputs(layout, used=()):
     errors = []
     open_count = total = 0
     for name, (cluster, kind) in sorted(layout.spares.items()):
-        if kind not in GATES:
+        if kind not in GATES or name in used:
             continue
         for pin in GATES[kind][3]:
             total += 1
-            net = layout.pins[name].get(pin)
-            others = [f"{instance} {other}" for instance, other in layout.nets.get(net, [])
-                      if (instance, other) != (name, pin)]
-            if net in layout.external:
-                others.append("a port or an assign")
+            net, others = output_loads(layout, name, pin)
             if net is not None and others:
                 errors.append(f"{name} {pin} drives net {net}, which also reaches {some(others)} ({layout.label})")
             else:
@@ -453,12 +482,12 @@ def check_outputs(layout):
     return f"{open_count} of {total} spare outputs open ({layout.label})", errors
 
 
-def check_clocks(layout, clock_nets):
+def check_clocks(layout, clock_nets, used=()):
     errors = []
     drivers = tie_drivers(layout)
     flops = on_tree = tied = 0
     for name, (cluster, kind) in sorted(layout.spares.items()):
-        if kind != FLOP:
+        if kind != FLOP or name in used:
             continue
         flops += 1
         net = layout.pins[name].get("CLK")
@@ -479,6 +508,66 @@ def check_clocks(layout, clock_nets):
             f"({layout.label})"), errors
 
 
+def tie_nets(layout):
+    """Nets that a tie cell of any cluster or of the design drives, and constants."""
+    found = set()
+    for net, pins in layout.nets.items():
+        if CONSTANT.match(net) or any(TIE_CELLS.get(layout.masters.get(instance)) == pin for instance, pin in pins):
+            found.add(net)
+    return found
+
+
+def check_used(layout, used):
+    """Listed cells wired in, unlisted ones not, all of one cluster."""
+    errors = []
+    ties = tie_nets(layout)
+    clusters = Counter()
+    wired = 0
+    for name, role in sorted(used.items()):
+        found = layout.spares.get(name)
+        if name not in layout.masters:
+            errors.append(f"{name} ({role}) is not in the {layout.label}")
+            continue
+        if not found:
+            errors.append(f"{name} ({role}) is no spare cell ({layout.label})")
+            continue
+        cluster, kind = found
+        if kind not in GATES:
+            errors.append(f"{name} ({role}) is a tie cell, not a spare gate or flop ({layout.label})")
+            continue
+        clusters[cluster] += 1
+        faults = []
+        for pin in GATES[kind][2]:
+            net = layout.pins[name].get(pin)
+            if net is None:
+                faults.append(f"{pin} unconnected")
+            elif net in ties:
+                faults.append(f"{pin} on tie net {net}")
+        for pin in GATES[kind][3]:
+            net, others = output_loads(layout, name, pin)
+            if net is None or not others:
+                faults.append(f"{pin} drives nothing")
+        if faults:
+            errors.append(f"{name} ({role}) is listed as used but not wired in: {', '.join(faults)} ({layout.label})")
+        else:
+            wired += 1
+
+    for name, (cluster, kind) in sorted(layout.spares.items()):
+        if kind not in GATES or name in used:
+            continue
+        for pin in GATES[kind][3]:
+            net, others = output_loads(layout, name, pin)
+            if net is not None and others:
+                errors.append(f"{name} is a used cell still counted as spare: {pin} drives net {net}, "
+                              f"which reaches {some(others)} ({layout.label})")
+
+    if len(clusters) > 1:
+        errors.append("the used cells lie in " + ", ".join(f"{count} of cluster {cluster}" for cluster, count
+                                                           in sorted(clusters.items())) + f" ({layout.label})")
+    where = f"clusters {', '.join(sorted(clusters))}" if len(clusters) > 1 else f"cluster {next(iter(clusters), 'none')}"
+    return f"{wired} of {len(used)} listed cells wired in, {where} ({layout.label})", errors
+
+
 def centre(place, size):
     x, y, orientation = place
     width, height = size
@@ -487,7 +576,9 @@ def centre(place, size):
     return x + width / 2, y + height / 2
 
 
-def check_near(layout, sizes, prefix, reach, margin):
+def check_near(layout, sizes, prefix, reach, margin, used=None):
+    """Without a used list, the planned change's kinds near the unit against
+    its need and margin. With one, the intact spare gates near the unit."""
     errors = []
     missing = sorted({master for name, master in layout.masters.items()
                       if (name.startswith(prefix) or name in layout.spares) and master not in sizes})
@@ -506,12 +597,21 @@ def check_near(layout, sizes, prefix, reach, margin):
     near = Counter()
     clusters = set()
     for name, (cluster, kind) in layout.spares.items():
-        if name not in layout.places:
+        if name not in layout.places or (used is not None and (name in used or kind not in GATES)):
             continue
         x, y = centre(layout.places[name], sizes[layout.masters[name]])
         if min(abs(x - unit_x) + abs(y - unit_y) for unit_x, unit_y in unit) <= reach:
             near[layout.masters[name]] += 1
             clusters.add(cluster)
+
+    if used is not None:
+        print(f"check_spares: {len(clusters)} clusters have intact spare gates within {reach:g} um of the "
+              f"{len(unit)} placed cells of {prefix}")
+        print(f"check_spares:   {'cell':<18} {'near':>5}")
+        for cell, _, _, _ in GATES.values():
+            print(f"check_spares:   {cell:<18} {near[cell]:>5}")
+        return (f"{sum(near.values())} intact spare gates in {len(clusters)} clusters within {reach:g} um "
+                f"of {prefix}"), errors
 
     print(f"check_spares: {len(clusters)} clusters have cells within {reach:g} um of the {len(unit)} "
           f"placed cells of {prefix}")
@@ -541,6 +641,7 @@ def main():
     parser.add_argument("--near-um", type=float, default=150.0, help="Manhattan reach from the unit's cells")
     parser.add_argument("--margin", type=int, default=2, help="spares near the unit beyond the planned need")
     parser.add_argument("--lef", action="append", help="cell LEF for sizes (default: the kit's)")
+    parser.add_argument("--used", help="spare cells that a metal-only change wired in, instance and role a line")
     options = parser.parse_args()
 
     try:
@@ -551,6 +652,7 @@ def main():
                 raise Unreadable("PDK_ROOT is not set and no --lef is given")
             lefs = [os.path.join(root, KIT_LEF)]
         sizes = read_sizes(lefs)
+        used = read_used(options.used) if options.used else None
         design = read_def(options.def_path)
         netlist = read_verilog(options.netlist)
     except Unreadable as error:
@@ -559,6 +661,8 @@ def main():
 
     print(f"check_spares: DEF {design.path}, {len(design.spares)} spare cells")
     print(f"check_spares: netlist {netlist.path}, {len(netlist.spares)} spare cells")
+    if used is not None:
+        print(f"check_spares: used list {options.used}, {len(used)} cells")
     errors = []
     for layout in (design, netlist):
         if not layout.spares:
@@ -577,18 +681,35 @@ def main():
         errors.extend(f"{name}: {error}" for error in found)
 
     report("count", *check_counts((design, netlist), options.clusters))
+    if used is not None:
+        print(f"check_spares:   {'instance':<22} {'role':<16} {'cell':<18} {'output net':<24} loads")
+        for name, role in sorted(used.items()):
+            found = design.spares.get(name)
+            pin = GATES[found[1]][3][0] if found and found[1] in GATES else None
+            net, others = output_loads(design, name, pin) if pin else (None, [])
+            print(f"check_spares:   {name:<22} {role:<16} {design.masters.get(name, 'missing'):<18} "
+                  f"{net or '-':<24} {len(others)}")
+        for layout in (design, netlist):
+            report("used", *check_used(layout, used))
+    skipped = used or ()
     for layout in (design, netlist):
-        report("ties", *check_ties(layout))
+        report("ties", *check_ties(layout, skipped))
     for layout in (design, netlist):
-        report("outputs", *check_outputs(layout))
+        report("outputs", *check_outputs(layout, skipped))
     for layout in (design, netlist):
-        report("clocks", *check_clocks(layout, design.clock_nets))
-    near = check_near(design, sizes, options.near_unit, options.near_um, options.margin)
+        report("clocks", *check_clocks(layout, design.clock_nets, skipped))
+    near = check_near(design, sizes, options.near_unit, options.near_um, options.margin, used)
     report("near", *near)
 
     if errors:
         print(f"FAIL check_spares: {errors[0]}")
         return 1
+    if used is not None:
+        clusters = design.clusters()
+        cluster = design.spares[next(iter(used))][0]
+        print(f"PASS check_spares: {len(clusters) - 1} intact clusters and the used cluster {cluster}, "
+              f"{len(used)} used cells wired in, ties, outputs and clocks of the other spare cells clean, {near[0]}")
+        return 0
     print(f"PASS check_spares: {len(design.clusters())} clusters of {len(design.spares)} spare cells, "
           f"ties, outputs and clocks clean, {near[0]}")
     return 0

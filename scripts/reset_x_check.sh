@@ -2,7 +2,7 @@
 # ==============================================================================
 # reset_x_check.sh : chip outputs known after reset in four-state simulation
 # ==============================================================================
-# Usage: reset_x_check.sh [--out DIR] [--swap RTL_FILE=CASE_FILE]...
+# Usage: reset_x_check.sh [--out DIR] [--bench FILE] [--swap RTL_FILE=CASE_FILE]...
 # A swap compiles CASE_FILE in place of RTL_FILE, for the bad cases.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -22,10 +22,12 @@ make_var() {
 # ------------------------------------------------------------------------------
 declare -A swaps=()
 build=${BUILD:-build}/checks/xcheck
+bench=tests/xcheck/xcheck_tb.sv
 while [ $# -gt 0 ]; do
   case $1 in
-    --out)  build=$2; shift 2 ;;
-    --swap) swaps[${2%%=*}]=${2#*=}; shift 2 ;;
+    --out)   build=$2; shift 2 ;;
+    --bench) bench=$2; shift 2 ;;
+    --swap)  swaps[${2%%=*}]=${2#*=}; shift 2 ;;
     *) fail "unknown argument $1" ;;
   esac
 done
@@ -59,7 +61,7 @@ for file in $rtl_files; do
   unset "swaps[$file]"
 done
 [ ${#swaps[@]} -eq 0 ] || fail "no RTL file to swap: ${!swaps[*]}"
-sources+=(tests/xcheck/xcheck_tb.sv)
+sources+=("$bench")
 
 : > "$build/files.f"
 for file in "${sources[@]}"; do
@@ -85,7 +87,19 @@ if [ -z "$figure" ]; then
 fi
 echo "FIGURE reset_x_unknown_samples $figure"
 [ "$figure" -eq 0 ] || fail "$figure samples with an unknown output after reset, see $log"
+
+# A bench may also watch registers inside the chip, each with a figure
+# named after it, which must then be in the log.
+watched=""
+for name in $(grep -o -E "FIGURE reset_x_unknown_[a-z_]+" "$bench" | cut -d' ' -f2 | sort -u); do
+  [ "$name" != reset_x_unknown_samples ] || continue
+  count=$(grep -m1 -E "^FIGURE $name [0-9]+$" "$log" | cut -d' ' -f3)
+  [ -n "$count" ] || fail "no figure $name (exit $status), see $log"
+  echo "FIGURE $name $count"
+  [ "$count" -eq 0 ] || fail "$count samples with ${name#reset_x_unknown_} unknown after the reset release, see $log"
+  watched="$watched, ${name#reset_x_unknown_} known from the reset release"
+done
 if [ $status -ne 0 ] || [ "$(tail -1 "$log")" != "BENCH PASS" ]; then
   fail "the bench failed (exit $status), see $log"
 fi
-echo "PASS reset_x_check: no unknown output from reset to the end of the run"
+echo "PASS reset_x_check: no unknown output from reset to the end of the run$watched"

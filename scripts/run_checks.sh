@@ -3,6 +3,8 @@
 # run_checks.sh : the project's own checks on what exists
 # ==============================================================================
 # Usage: run_checks.sh [--layout] [--placed] [--selftest] [--noise REPORT] [--spares]
+# SPARES_USED names the list of spare cells that a metal-only change wired
+# in, and XCHECK_BENCH a four-state bench in place of the released one.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -112,8 +114,10 @@ verdict() {
 # Simulation checks
 # ------------------------------------------------------------------------------
 simulation_checks() {
+  local bench_options=()
+  [ -z "${XCHECK_BENCH:-}" ] || bench_options=(--bench "$XCHECK_BENCH")
   echo "== reset from an all-X start"
-  scripts/reset_x_check.sh | tee "$checks/reset_x.txt"
+  scripts/reset_x_check.sh "${bench_options[@]}" | tee "$checks/reset_x.txt"
   verdict reset_x_check "$checks/reset_x.txt"
 
   echo "== capture read to transmit pads"
@@ -209,8 +213,19 @@ scan_checks() {
     record "NOT RUN" scan_shift "no routed netlist $final_netlist"
     return
   fi
+  local show_options=()
+  if [ -n "${SPARES_USED:-}" ]; then
+    local flag
+    flag=$(awk '$1 !~ /^#/ && $2 == "flag" { print $1 }' "$SPARES_USED" 2>/dev/null)
+    if [ "$(wc -w <<< "$flag")" -ne 1 ]; then
+      record FAIL scan_shift "no single cell of role flag in the used spares $SPARES_USED"
+      return
+    fi
+    show_options=(--show "$flag")
+  fi
   echo "== scan shift through every chain"
-  scripts/scan_shift.sh --netlist "$final_netlist" --out "$checks/scan_shift" | tee "$checks/scan_shift.txt"
+  scripts/scan_shift.sh --netlist "$final_netlist" --out "$checks/scan_shift" "${show_options[@]}" |
+    tee "$checks/scan_shift.txt"
   verdict scan_shift "$checks/scan_shift.txt"
 }
 
@@ -227,8 +242,10 @@ spare_checks() {
     record "NOT RUN" "$label" "no layout $def with its netlist $netlist"
     return
   fi
+  local used_options=()
+  [ -z "${SPARES_USED:-}" ] || used_options=(--used "$SPARES_USED")
   echo "== spare cells"
-  python3 scripts/check_spares.py --def "$def" --netlist "$netlist" | tee "$checks/spares.txt"
+  python3 scripts/check_spares.py --def "$def" --netlist "$netlist" "${used_options[@]}" | tee "$checks/spares.txt"
   verdict "$label" "$checks/spares.txt"
 }
 
@@ -295,6 +312,13 @@ spares_case() {
   python3 scripts/check_spares.py --def "tests/cases/spares_$1.def" --netlist "tests/cases/spares_${2:-$1}.v" --clusters 3
 }
 
+# spares_used_case CASE LIST: the layout of tests/cases/spares_used_CASE.* with
+# the used list spares_used_LIST.txt
+spares_used_case() {
+  python3 scripts/check_spares.py --def "tests/cases/spares_used_$1.def" --netlist "tests/cases/spares_used_$1.v" \
+    --clusters 3 --used "tests/cases/spares_used_$2.txt"
+}
+
 self_test() {
   mkdir -p "$checks/selftest"
   echo "== self-test on the bad cases"
@@ -356,6 +380,23 @@ self_test() {
   expect_fail spares_missing "^FAIL check_spares: missing file" spares_case no_such_case
   expect_pass spare_map_good python3 scripts/spare_map.py tests/cases/spares_good.def \
     --out "$checks/selftest/spare_map.csv" --source "a test case"
+  expect_pass spares_used_good spares_used_case good good
+  expect_fail spares_used_unlisted "^FAIL check_spares: used: spare_c01_inv_0 is a used cell still counted as spare" \
+    spares_used_case good unlisted
+  expect_fail spares_used_untied "^FAIL check_spares: ties: spare_c01_inv_1 A is unconnected" spares_used_case untied good
+  expect_fail spares_used_not_wired "^FAIL check_spares: used: spare_c01_inv_1 \(step\) is listed as used but not wired in" \
+    spares_used_case good not_wired
+  expect_fail spares_used_two_clusters "^FAIL check_spares: used: the used cells lie in 4 of cluster c01, 1 of cluster c02" \
+    spares_used_case two_clusters two_clusters
+  expect_fail spares_used_no_list "^FAIL check_spares: missing file" spares_used_case good no_such_list
+  expect_pass spare_map_used python3 scripts/spare_map.py tests/cases/spares_used_good.def \
+    --used tests/cases/spares_used_good.txt --out "$checks/selftest/spare_map_used.csv" --source "a test case"
+  expect_fail scan_show_held '^FAIL scan_shift: u_core\.count\[1\]\$_DFF_P_ does not carry its bit at stage 2 of chain 1' \
+    scripts/scan_shift.sh --netlist tests/cases/scan_shift_enable_low.v --out "$checks/selftest/scan_show_held" \
+    --show 'u_core.count[1]$_DFF_P_'
+  expect_fail scan_show_no_chain "^FAIL scan_shift: u_core_clock_inv is on no chain" \
+    scripts/scan_shift.sh --netlist tests/cases/scan_shift_enable_low.v --out "$checks/selftest/scan_show_no_chain" \
+    --show u_core_clock_inv
 }
 
 # ------------------------------------------------------------------------------
@@ -368,7 +409,7 @@ else
   [ $placed -eq 0 ] || placed_checks
   routed_checks
   scan_checks
-  [ $spares -eq 0 ] || spare_checks
+  [ $spares -eq 0 ] && [ -z "${SPARES_USED:-}" ] || spare_checks
   [ -z "$noise_report" ] || noise_checks
 fi
 

@@ -31,6 +31,13 @@ module scan_shift_tb;
 
   always #(PERIOD / 2) scan_clk = ~scan_clk;
 
+  // The script writes the include, which names the shown flop's Q pin.
+`ifdef SHOW_FLOP
+  `include "show_flop.svh"
+`else
+  wire shown = 1'bx;
+`endif
+
   cocoon_rts dut (
     .core_clk  (scan_clk),
     .rx0_clk   (scan_clk),
@@ -67,12 +74,59 @@ module scan_shift_tb;
   int         measured [0:CHAINS-1];
   int         errors = 0;
 
+  int         show_chain = -1;
+  int         show_stage = -1;
+  int         show_errors = 0;
+
   function automatic bit follows(int chain, int lag);
     for (int cycle = lag; cycle < lag + PATTERN; cycle++)
       if (shifted_out[cycle][chain] !== shifted_in[cycle - lag][chain])
         return 0;
     return 1;
   endfunction
+
+  // One marker bit follows a chain full of its complement. It must stand in
+  // the shown flop after the flop's stage and nowhere else, and leave at
+  // scan_out after the chain's length.
+  task automatic show_marker(input logic marker);
+    int length = expected[show_chain];
+    int start = length + 1;
+    int held_at = -1;
+    int out_at = -1;
+    logic out_bit = 1'bx;
+
+    for (int cycle = 0; cycle <= start + length + 2; cycle++) begin
+      @(posedge scan_clk);
+      #(DRIVE_AT);
+      if (cycle > start) begin
+        if (shown === marker) begin
+          if (held_at >= 0 || cycle - start != show_stage)
+            show_errors++;
+          held_at = cycle - start;
+        end else if (shown !== ~marker) begin
+          show_errors++;
+        end
+        if (scan_out[show_chain] === marker) begin
+          if (out_at >= 0 || cycle - start != length)
+            show_errors++;
+          out_at = cycle - start;
+        end else if (scan_out[show_chain] !== ~marker) begin
+          show_errors++;
+        end
+        if (cycle - start == length)
+          out_bit = scan_out[show_chain];
+      end
+      scan_in = 4'd0;
+      scan_in[show_chain] = cycle == start ? marker : ~marker;
+    end
+
+    if (held_at != show_stage)
+      $display("ERROR shown flop: marker %b held after %0d cycles, not after its stage %0d", marker, held_at, show_stage);
+    if (out_at != length)
+      $display("ERROR shown flop: marker %b at scan_out[%0d] after %0d cycles, not %0d", marker, show_chain, out_at, length);
+    $display("SHOW marker %b: held by the flop after %0d cycles (stage %0d), scan_out[%0d] gave %b after %0d cycles",
+             marker, held_at, show_stage, show_chain, out_bit, length);
+  endtask
 
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -104,6 +158,14 @@ module scan_shift_tb;
       end
     end
     $display("FIGURE scan_chain_lengths %0d %0d %0d %0d", measured[0], measured[1], measured[2], measured[3]);
+
+    // Shown flop
+    if ($value$plusargs("show_chain=%d", show_chain) && $value$plusargs("show_stage=%d", show_stage)) begin
+      show_marker(1'b1);
+      show_marker(1'b0);
+      $display("FIGURE scan_show_errors %0d", show_errors);
+      errors += show_errors;
+    end
 
     // Gated outputs
     test_mode = 1'b0;
