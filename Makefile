@@ -10,9 +10,11 @@ SHELL := /bin/bash
 # Part
 # ------------------------------------------------------------------------------
 # PART selects the part that is built: cocoon_rts, the four-engine part of
-# releases 1.0 and 1.1, or cocoon_rts40, the five-engine part. Each part has
-# its own design description, sign-off configuration and build folder, and
-# the derivative's layout settings follow the shared ones.
+# releases 1.0 and 1.1, cocoon_rts40, the five-engine part of releases 2.0
+# to 2.2, or cocoon_rts40-eco, release 2.3, a metal-only change of release
+# 2.2's layout. Each has its own design description, sign-off configuration
+# and build folder. The derivative's layout settings follow the shared ones,
+# and its ECO keeps them.
 PART ?= cocoon_rts
 
 ifeq ($(PART),cocoon_rts)
@@ -21,13 +23,17 @@ BUILD       := build
 else ifeq ($(PART),cocoon_rts40)
 DESIGN_JSON := designs/cocoon_rts40.json
 BUILD       := build/cocoon_rts40
+else ifeq ($(PART),cocoon_rts40-eco)
+DESIGN_JSON := designs/cocoon_rts40-eco.json
+BUILD       := build/cocoon_rts40-eco
 else
-$(error PART must be cocoon_rts or cocoon_rts40, not $(PART))
+$(error PART must be cocoon_rts, cocoon_rts40 or cocoon_rts40-eco, not $(PART))
 endif
 
+BASE_PART      := $(patsubst %-eco,%,$(PART))
 SIGNOFF_CONFIG := signoff/$(PART).toml
 SIGNOFF_DIR    := build/signoff/$(PART)
-PART_SETTINGS  := $(wildcard flow/settings_$(PART).tcl)
+PART_SETTINGS  := $(wildcard flow/settings_$(BASE_PART).tcl)
 VIEW_NAME      := $(PART)
 export PART DESIGN_JSON PART_SETTINGS VIEW_NAME
 
@@ -41,7 +47,7 @@ export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
-.PHONY: checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report slack-table release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout release-2.1-layout power-table copy-tests
+.PHONY: range-rule-tests checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report slack-table release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout release-2.1-layout release-2.2-layout power-table copy-tests
 all: place
 
 # ------------------------------------------------------------------------------
@@ -92,11 +98,13 @@ detail_place_INPUTS := $(BUILD)/global_place/global_place.odb flow/detail_place.
 STAGES := floorplan scan pdn global_place detail_place
 
 # The five-engine part places its spare cells between global and detailed
-# placement (setting place_spares).
+# placement (setting place_spares). Its ECO has no layout stage of its own.
 ifeq ($(PART),cocoon_rts40)
 spares_INPUTS       := $(BUILD)/global_place/global_place.odb flow/spares.tcl
 detail_place_INPUTS := $(BUILD)/spares/spares.odb flow/detail_place.tcl
 STAGES := floorplan scan pdn global_place spares detail_place
+else ifeq ($(PART),cocoon_rts40-eco)
+STAGES :=
 endif
 
 define stage_rules
@@ -170,7 +178,7 @@ check-floorplan-part-case:
 
 # Equivalence of the last placed netlist with the RTL, spare cells included
 # where the part has them
-EQUIV_STAGE    := $(if $(filter spares,$(STAGES)),spares,global_place)
+EQUIV_STAGE    := $(if $(filter cocoon_rts40-eco,$(PART)),final,$(if $(filter spares,$(STAGES)),spares,global_place))
 EQUIV_NETLIST  ?= $(BUILD)/$(EQUIV_STAGE)/$(TOP).v
 export CLOCK_PORTS    := core_clk rx0_clk rx1_clk rx2_clk rx3_clk ring_clk
 export HOLD_LOW_PORTS := scan_en
@@ -198,40 +206,58 @@ test: check-floorplan-cases
 copy-tests:
 	BUILD=build/cocoon_rts40/copy_tests DESIGN_JSON=designs/cocoon_rts40.json SIM_VERILATE="$(SIM_VERILATE)" bash tests/copy/run.sh
 
+# Both profile-step rules on both RTLs: the patched model's tests, the
+# patched bench of release 2.3 at its own rule and at the released one, and
+# the locked bench on the patched RTL. The patched model must still give the
+# committed vectors.
+range-rule-tests:
+	$(MAKE) eco-source PART=cocoon_rts40-eco
+	python3 build/cocoon_rts40-eco/source/model/test_model.py
+	SIM_THREADS=$(SIM_THREADS) bash tests/range_rule/run.sh
+
 # Many more retrains and seeds than the bench entries, outside CI. The
 # settings come from RETRAIN_SEEDS, RETRAIN_FIRST_SEED and RETRAIN_COUNT.
 retrain-long:
 	SIM_VERILATE="$(SIM_VERILATE)" bash tests/retrain_long.sh
 
-# What CI runs, for both parts: the sign-off checks that need only sources
-# (lock, design, bench, coverage and mutants), the flow through placement,
-# equivalence of the placed netlist, early sign-off and the floorplan check,
-# and the layouts of releases 1.0, 1.1, 2.0 and 2.1, whose final DEFs must keep
-# the hashes that their sign-off runs passed. These three groups run side by
-# side. Then the coefficient copy simulations and the own checks with their
-# self-tests. Every step runs, and any failure fails the whole.
+# What CI runs, for both parts and release 2.3's change: the sign-off checks
+# that need only sources (lock, design, bench, coverage and mutants), the flow
+# through placement, equivalence of the placed netlist, early sign-off and the
+# floorplan check, the change on release 2.2's layout with the equivalence of
+# its netlist, and the layouts of releases 1.0, 1.1, 2.0 and 2.1, whose final
+# DEFs must keep the hashes that their sign-off runs passed. These four groups
+# run side by side. Then both profile-step rules on both RTLs, the
+# coefficient copy simulations and the own checks with their self-tests.
+# Every step runs, and any failure fails the whole.
 ci:
 	status=0
 	mkdir -p build/ci
+	$(MAKE) eco-source PART=cocoon_rts40-eco
 	signoff run signoff/cocoon_rts.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff \
 	  > build/ci/signoff.log 2>&1 & four=$$!
 	signoff run signoff/cocoon_rts40.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_cocoon_rts40 \
 	  > build/ci/signoff_cocoon_rts40.log 2>&1 & five=$$!
+	signoff run signoff/cocoon_rts40-eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_cocoon_rts40-eco \
+	  > build/ci/signoff_cocoon_rts40-eco.log 2>&1 & change=$$!
 	( layout_status=0
 	  for part in cocoon_rts cocoon_rts40; do
 	    $(MAKE) place equiv early check-floorplan PART=$$part || layout_status=1
 	  done
+	  $(MAKE) final equiv PART=cocoon_rts40-eco || layout_status=1
 	  $(MAKE) release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout release-2.1-layout || layout_status=1
 	  exit $$layout_status ) > build/ci/layout.log 2>&1 & layouts=$$!
 	wait $$four || status=1
 	wait $$five || status=1
+	wait $$change || status=1
 	wait $$layouts || status=1
-	cat build/ci/signoff.log build/ci/signoff_cocoon_rts40.log build/ci/layout.log
+	cat build/ci/signoff.log build/ci/signoff_cocoon_rts40.log build/ci/signoff_cocoon_rts40-eco.log build/ci/layout.log
+	$(MAKE) range-rule-tests || status=1
 	$(MAKE) copy-tests || status=1
 	$(MAKE) check-floorplan-cases || status=1
 	$(MAKE) check-floorplan-part-case PART=cocoon_rts40 || status=1
 	$(MAKE) checks-selftest checks || status=1
 	$(MAKE) checks PART=cocoon_rts40 || status=1
+	$(MAKE) checks eco-checks-case PART=cocoon_rts40-eco || status=1
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -240,7 +266,7 @@ ci:
 # The own checks cover the targets that sign-off does not measure. Without
 # --layout they run what the sources allow and name what was not run.
 # The five-engine part's checks include its spare cells.
-CHECK_SPARES := $(if $(filter cocoon_rts40,$(PART)),--spares)
+CHECK_SPARES := $(if $(filter cocoon_rts40%,$(PART)),--spares)
 
 checks:
 	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh $(CHECK_SPARES)
@@ -284,8 +310,9 @@ signoff: layout $(SIGNOFF_NOISE)
 	status=0
 	signoff run $(SIGNOFF_CONFIG) -j 10 $(SIGNOFF_FLAGS) || status=1
 	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh --layout $(CHECK_SPARES) $(if $(SIGNOFF_NOISE),--noise $(SIGNOFF_NOISE)) || status=1
-	$(MAKE) check-floorplan || status=1
+	$(MAKE) check-floorplan PART=$(BASE_PART) || status=1
 	$(MAKE) gray-report GRAY_REPORT=$(SIGNOFF_GRAY) GRAY_LAYOUT="$(SIGNOFF_GRAY_LAYOUT)" || status=1
+	$(if $(filter cocoon_rts40-eco,$(PART)),$(MAKE) eco-paths eco-equiv-released eco-picture || status=1)
 	exit $$status
 
 # The stricter antenna deck on the final GDS, outside make signoff because it
@@ -321,7 +348,7 @@ global_route_INPUTS := $(BUILD)/repair/repair.odb flow/global_route.tcl flow/cts
 detail_route_INPUTS := $(BUILD)/global_route/global_route.odb flow/detail_route.tcl flow/cts_scenes.tcl $(RESET_ROUTE_FILES)
 eco_INPUTS          := $(BUILD)/detail_route/detail_route.odb flow/eco.tcl flow/clock_retap.tcl flow/cts_scenes.tcl $(RESET_ROUTE_FILES)
 
-BACK_STAGES := cts repair global_route detail_route eco
+BACK_STAGES := $(if $(filter cocoon_rts40-eco,$(PART)),,cts repair global_route detail_route eco)
 $(foreach stage,$(BACK_STAGES),$(eval $(call stage_rules,$(stage))))
 
 # ------------------------------------------------------------------------------
@@ -351,6 +378,7 @@ tx_delay: $(BUILD)/tx_delay/tx_delay.odb
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 
+ifneq ($(PART),cocoon_rts40-eco)
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb FORCE
 	$(call stamp,$(BUILD)/eco/eco.odb flow/final.tcl flow/cts_scenes.tcl $(FLOW_COMMON),$(TOP))
 
@@ -361,6 +389,7 @@ $(FINAL_DEF): $(BUILD)/final/inputs.sha
 	$(call pnr_run,flow/final.tcl,$(@D)/final.log)
 	grep '^final:' $(@D)/final.log || true
 	echo "final: $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+endif
 
 final: $(FINAL_DEF)
 
@@ -439,7 +468,7 @@ $(VIEWS)/$(VIEW_NAME).lef: $(VIEWS)/inputs.sha
 	test -s $(FINAL_GDS) || { echo "views: no GDS $(FINAL_GDS), run make signoff first"; exit 1; }
 	cp $(FINAL_GDS) $(@D)/$(VIEW_NAME).gds
 	cp $(FINAL_DEF) $(@D)/$(VIEW_NAME).def
-	$(if $(CHECK_SPARES),python3 scripts/spare_map.py $(FINAL_DEF) --out $(@D)/$(VIEW_NAME)_spares.csv \
+	$(if $(CHECK_SPARES),python3 scripts/spare_map.py $(FINAL_DEF) $(if $(SPARES_USED),--used $(SPARES_USED)) --out $(@D)/$(VIEW_NAME)_spares.csv \
 	  --source "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" > $(@D)/spare_map.log)
 	verdict=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_DIR)/report.json)
 	(
@@ -673,6 +702,7 @@ release-$(1)-layout:
 endef
 $(eval $(call release_layout,2.0,58a9997))
 $(eval $(call release_layout,2.1,60d2f5b))
+$(eval $(call release_layout,2.2,f17302b))
 
 # The hash step must fail on a changed DEF: a copy with one line added
 release-1.0-hash-case: $(FINAL_DEF)
@@ -684,3 +714,121 @@ release-1.0-hash-case: $(FINAL_DEF)
 	fi
 	echo "PASS release 1.0 hash case: $$(grep -m1 FAILED $$case/check.log)"
 	rm -rf $$case/build
+
+# ==============================================================================
+# Metal-only ECO of the five-engine part, release 2.3
+# ==============================================================================
+# PART=cocoon_rts40-eco. The range-write rule of the profile sequencer is made
+# in metal alone on the spare cells of release 2.2's routed database, which
+# the five-engine part's own stages rebuild unchanged. Its RTL, bench, model
+# and four-state bench are a copy of the released sources with
+# eco/range_write.patch applied, and its design description names that copy.
+ifeq ($(PART),cocoon_rts40-eco)
+ECO_SOURCE       := $(BUILD)/source
+ECO_PATCH        := eco/range_write.patch
+BASE_BUILD       := build/$(BASE_PART)
+BASE_ODB         := $(BASE_BUILD)/final/$(TOP).odb
+RELEASED_SOURCES := $(wildcard rtl/*.v tb/* model/*.py tests/xcheck/*)
+export SPARES_USED  := $(BUILD)/eco/used_spares.txt
+export XCHECK_BENCH := $(ECO_SOURCE)/tests/xcheck/xcheck_tb.sv
+
+$(ECO_SOURCE)/inputs.sha: FORCE
+	$(call stamp,$(ECO_PATCH) $(RELEASED_SOURCES),$(TOP))
+
+$(ECO_SOURCE)/patched: $(ECO_SOURCE)/inputs.sha
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests
+	mkdir -p $(ECO_SOURCE)/model $(ECO_SOURCE)/tests
+	cp -r rtl tb $(ECO_SOURCE)/
+	cp model/*.py $(ECO_SOURCE)/model/
+	cp -r tests/xcheck $(ECO_SOURCE)/tests/
+	ln -s $(CURDIR)/tests/cases $(ECO_SOURCE)/tests/cases
+	patch -s -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
+	touch $@
+
+$(filter $(ECO_SOURCE)/%,$(RTL_FILES)) $(XCHECK_BENCH): $(ECO_SOURCE)/patched ;
+$(BUILD)/synth/inputs.sha: $(ECO_SOURCE)/patched
+equiv: $(ECO_SOURCE)/patched
+
+eco-source: $(ECO_SOURCE)/patched
+
+# The layout of release 2.2 must be the one that its sign-off passed before
+# the first edit, so its final DEF is held to R30's hash.
+eco-base:
+	$(MAKE) final PART=$(BASE_PART)
+	sha256sum --check eco/release-2.2.sha256
+
+$(BUILD)/eco/inputs.sha: eco-base FORCE
+	$(call stamp,$(BASE_ODB) eco/range_write.tcl eco/layout.tcl $(PNR_ECO_HOOK) $(FLOW_COMMON),$(TOP))
+
+# The change, then the timing of its paths at each corner in a session of its
+# own, on the flow's extraction
+$(FINAL_DEF): $(BUILD)/eco/inputs.sha
+	mkdir -p $(BUILD)/eco $(@D)
+	start=$$(date +%s)
+	trap 'rm -f $@' ERR
+	export ECO_DIR=$(BUILD)/eco ECO_START_DB=$(BASE_ODB)
+	ECO_STEP=map $(call pnr_run,eco/range_write.tcl,$(BUILD)/eco/map.log)
+	grep '^eco' $(BUILD)/eco/map.log || true
+	export ECO_TIMED_DB=$(BUILD)/final/$(TOP).odb ECO_SPEF=$(BUILD)/final/$(TOP).spef
+	for corner in slow fast; do
+	  ECO_STEP=$$corner $(call pnr_run,eco/range_write.tcl,$(BUILD)/eco/$$corner.log)
+	  grep -E '^(eco: \S+ worst|PASS|FAIL)' $(BUILD)/eco/$$corner.log
+	done
+	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
+
+final: $(FINAL_DEF)
+
+# The paths through the change at each corner on sign-off's parasitics, for
+# the record of a finished sign-off run
+eco-paths:
+	export ECO_DIR=$(BUILD)/eco ECO_TIMED_DB=$(BUILD)/final/$(TOP).odb
+	for corner in slow fast; do
+	  export ECO_SPEF=$(SIGNOFF_DIR)/parasitics/$$(python3 -c 'import sys,tomllib; print([c["name"] for c in tomllib.load(open("signoff/cocoon_rts.common.toml","rb"))["corner"] if c["role"]==sys.argv[1]][0])' $$corner).spef
+	  test -s $$ECO_SPEF || { echo "eco-paths: no sign-off parasitics $$ECO_SPEF"; exit 1; }
+	  ECO_STEP=$$corner $(call pnr_run,eco/range_write.tcl,$(BUILD)/eco/signoff_$$corner.log)
+	  cp $(BUILD)/eco/timing_$$corner.rpt $(SIGNOFF_DIR)/eco_paths_$$corner.rpt
+	  grep -E '^(eco: |PASS|FAIL)' $(BUILD)/eco/signoff_$$corner.log
+	done
+
+# The final netlist must fail equivalence with release 2.2's synthesis, on
+# the profile sequencer's registers.
+eco-equiv-released: $(FINAL_DEF)
+	log=$(BUILD)/equiv_released.log
+	if signoff run $(SIGNOFF_CONFIG) -D synth=$(BASE_BUILD)/synth/$(TOP).v --only equiv -j 4 \
+	  --out $(BUILD)/equiv_released > $$log 2>&1; then
+	  echo "FAIL eco-equiv-released: the changed netlist passed against release 2.2's synthesis"; exit 1
+	fi
+	grep -a -q -E '^FAIL +equiv' $$log && ! grep -a -q '^SIGNOFF ERROR' $$log \
+	  || { tail -20 $$log; echo "FAIL eco-equiv-released: no failing equiv check in $$log"; exit 1; }
+	grep -a -E '^FAIL +equiv|fail registers' $$log
+	echo "PASS eco-equiv-released: the changed netlist differs from release 2.2's synthesis"
+
+# The changed nets over the macros around the used cluster, and the whole
+# layout with them
+ECO40_PICTURE_AREA := 750 400 1400 1000
+
+$(BUILD)/picture/change.png: $(FINAL_DEF) eco/picture.tcl
+	mkdir -p $(@D)
+	export PICTURE_NETS="$$(awk '$$1 == "eco:" && $$3 !~ /^spare_/ {print $$3}' $(BUILD)/eco/wires.txt)"
+	export PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF)
+	PICTURE_AREA="$(ECO40_PICTURE_AREA)" PICTURE_PNG=$(abspath $(@D))/change_area.png \
+	  $(OPENROAD) -no_splash -exit eco/picture.tcl > $(@D)/change.log 2>&1 || { tail -20 $(@D)/change.log; exit 1; }
+	test -s $(@D)/change_area.png
+	cp $(@D)/change_area.png $@
+
+eco-picture: $(BUILD)/picture/change.png
+	$(MAGICK) $< -resize 800x runs/change_$(PART).png
+
+# The four-state check of the flag must fail on a flag that no reset clears.
+eco-checks-case: $(ECO_SOURCE)/patched
+	mkdir -p $(BUILD)/checks
+	log=$(BUILD)/checks/xcheck_flag_case.log
+	if scripts/reset_x_check.sh --bench $(XCHECK_BENCH) --out $(BUILD)/checks/xcheck_flag_case \
+	  --swap $(ECO_SOURCE)/rtl/profile_seq.v=tests/cases/checks_xcheck_flag_unreset.v > $$log 2>&1; then
+	  echo "FAIL eco-checks-case: the four-state check passed a flag that no reset clears"; exit 1
+	fi
+	line=$$(grep -m1 '^FAIL reset_x_check: .*range_written unknown' $$log) || { tail -5 $$log; exit 1; }
+	echo "PASS eco-checks-case: failed as it must: $$line"
+
+.PHONY: eco-source eco-base eco-paths eco-equiv-released eco-picture eco-checks-case
+endif
