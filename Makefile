@@ -225,8 +225,8 @@ retrain-long:
 # through placement, equivalence of the placed netlist, early sign-off and the
 # floorplan check, the change on release 2.2's layout with the equivalence of
 # its netlist, and the layouts of releases 1.0, 1.1, 2.0 and 2.1, whose final
-# DEFs must keep the hashes that their sign-off runs passed. These four groups
-# run side by side. Then both profile-step rules on both RTLs, the
+# DEFs must keep the hashes that their sign-off runs passed. These five groups
+# run side by side, the layouts of releases 2.0 and 2.1 in clones of their own. Then both profile-step rules on both RTLs, the
 # coefficient copy simulations and the own checks with their self-tests.
 # Every step runs, and any failure fails the whole.
 ci:
@@ -244,13 +244,15 @@ ci:
 	    $(MAKE) place equiv early check-floorplan PART=$$part || layout_status=1
 	  done
 	  $(MAKE) final equiv PART=cocoon_rts40-eco || layout_status=1
-	  $(MAKE) release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout release-2.1-layout || layout_status=1
+	  $(MAKE) release-1.0-layout release-1.0-hash-case release-1.1-layout || layout_status=1
 	  exit $$layout_status ) > build/ci/layout.log 2>&1 & layouts=$$!
+	$(MAKE) release-2.0-layout release-2.1-layout > build/ci/releases.log 2>&1 & releases=$$!
 	wait $$four || status=1
 	wait $$five || status=1
 	wait $$change || status=1
 	wait $$layouts || status=1
-	cat build/ci/signoff.log build/ci/signoff_cocoon_rts40.log build/ci/signoff_cocoon_rts40-eco.log build/ci/layout.log
+	wait $$releases || status=1
+	cat build/ci/signoff.log build/ci/signoff_cocoon_rts40.log build/ci/signoff_cocoon_rts40-eco.log build/ci/layout.log build/ci/releases.log
 	$(MAKE) range-rule-tests || status=1
 	$(MAKE) copy-tests || status=1
 	$(MAKE) check-floorplan-cases || status=1
@@ -747,7 +749,7 @@ $(ECO_SOURCE)/patched: $(ECO_SOURCE)/inputs.sha
 
 $(filter $(ECO_SOURCE)/%,$(RTL_FILES)) $(XCHECK_BENCH): $(ECO_SOURCE)/patched ;
 $(BUILD)/synth/inputs.sha: $(ECO_SOURCE)/patched
-equiv: $(ECO_SOURCE)/patched
+equiv: $(ECO_SOURCE)/patched $(SYNTH_NETLIST)
 
 eco-source: $(ECO_SOURCE)/patched
 
