@@ -776,9 +776,14 @@ $(FINAL_DEF): $(BUILD)/eco/inputs.sha
 	  ECO_STEP=$$corner $(call pnr_run,eco/range_write.tcl,$(BUILD)/eco/$$corner.log)
 	  grep -E '^(eco: \S+ worst|PASS|FAIL)' $(BUILD)/eco/$$corner.log
 	done
+	grep -v -E '^\s*bondpad_\w+\s' $(@D)/$(TOP).v > $(@D)/$(TOP)_logic.v
 	echo "eco: $$(( $$(date +%s) - start )) s" | tee $(@D)/runtime.txt
 
 final: $(FINAL_DEF)
+
+# The bond pads carry no logic and have no model, so equivalence reads the
+# final netlist without them.
+EQUIV_NETLIST := $(BUILD)/final/$(TOP)_logic.v
 
 # The paths through the change at each corner on sign-off's parasitics, for
 # the record of a finished sign-off run
