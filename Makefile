@@ -751,6 +751,10 @@ $(filter $(ECO_SOURCE)/%,$(RTL_FILES)) $(XCHECK_BENCH): $(ECO_SOURCE)/patched ;
 $(BUILD)/synth/inputs.sha: $(ECO_SOURCE)/patched
 equiv: $(ECO_SOURCE)/patched $(SYNTH_NETLIST)
 
+# Sign-off reads the patched copy and its synthesis, which the layout of the
+# change does not need.
+signoff: $(ECO_SOURCE)/patched $(SYNTH_NETLIST)
+
 eco-source: $(ECO_SOURCE)/patched
 
 # The layout of release 2.2 must be the one that its sign-off passed before
