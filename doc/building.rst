@@ -4,7 +4,9 @@ Cocoon-RTS Build Guide
 
 The repository builds every part of Cocoon-RTS from its sources with make.
 Every target takes ``PART=cocoon_rts40`` for the five-engine part, whose
-results go to ``build/cocoon_rts40`` and ``build/signoff/cocoon_rts40``.
+results go to ``build/cocoon_rts40`` and ``build/signoff/cocoon_rts40``,
+and ``PART=cocoon_rts40-eco`` for release 2.3, the metal-only change of the
+five-engine part, whose results go to ``build/cocoon_rts40-eco``.
 Without ``PART`` make builds the four-engine part ``cocoon_rts``. A stage
 is rebuilt only when the content of its inputs changes. ``build/`` holds
 every result and is never committed.
@@ -24,11 +26,13 @@ The main targets are listed below.
    * - ``make ci``
      - The test command, run by ``.ci/run``. Side by side: sign-off's
        source checks (lock, design, bench, coverage and mutants) of each
-       part, and for both parts the flow through placement, equivalence of
-       the placed netlist, early sign-off and the floorplan check, followed
-       by the layouts of releases 1.0, 1.1 and 2.0 against their signed-off
-       hashes. Then the floorplan check failing on the four-engine layout
-       with the five-engine part selected, the coefficient copy
+       part and of release 2.3, and for both parts the flow through
+       placement, equivalence of the placed netlist, early sign-off and the
+       floorplan check, then release 2.3's change on release 2.2's layout
+       with the equivalence of its netlist, with the layouts of releases
+       1.0 to 2.1 against their signed-off hashes. Then both profile-step
+       rules on both RTLs, the floorplan check failing on the four-engine
+       layout with the five-engine part selected, the coefficient copy
        simulations, and the own checks' self-tests and simulations
    * - ``make test``
      - Model self-tests, the testbench's twelve runs and the floorplan check
@@ -59,13 +63,25 @@ The main targets are listed below.
        signed-off DEF, the metal-only ECO (``eco/``), its GDS, sign-off of
        ``signoff/cocoon_rts-eco.toml``, the own checks on the ECO's layout
        and its Gray bus report
+   * - ``make signoff PART=cocoon_rts40-eco``
+     - Release 2.3: release 2.2's layout checked against R30's hash, the
+       patched copy of the sources (``eco/range_write.patch``) and its
+       synthesis, the change on the spares (``eco/range_write.tcl``), its
+       GDS, sign-off of ``signoff/cocoon_rts40-eco.toml``, the own checks,
+       the change's paths on sign-off's parasitics, the failing equivalence
+       against release 2.2's synthesis and the picture of the changed nets
+   * - ``make range-rule-tests``
+     - The patched model's tests, the patched bench at both profile-step
+       rules on the RTL of releases 2.2 and 2.3, and the locked bench on
+       2.3's RTL
    * - ``make eco-views``
      - Hand-off views of release 1.1 in ``build/eco_metal/views``, after
        ``make eco-signoff``
-   * - ``make release-1.0-layout release-1.1-layout release-2.0-layout``
+   * - ``make release-1.0-layout release-1.1-layout release-2.0-layout
+       release-2.1-layout release-2.2-layout``
      - The layouts of releases 1.0 and 1.1 from this checkout, and of
-       release 2.0 from its own commit in a fresh clone, held to the hashes
-       in ``eco/``
+       releases 2.0, 2.1 and 2.2 each from its own commit in a fresh clone,
+       held to the hashes in ``eco/``
    * - ``make noise-report``
      - The router's list of reset nets that neighbours could flip, on the
        part's final layout
@@ -94,7 +110,8 @@ installed on the build machine.
 
 * ``doc/specification.rst``: the specification, with floorplan, clocking
   and the derivation of the main sizes. Section 12 gives the five-engine
-  part and section 13 its power revision.
+  part, section 13 its power revision, section 14 its spare cells and
+  section 15 release 2.3.
 * ``doc/interface.rst``: ports, registers, ring frame, link and arithmetic
   of both parts.
 * ``doc/integration.rst``: notes for chip integration and the board, with

@@ -20,8 +20,11 @@ from a review of the plan of the five-engine part's power revision (release
 S come from a review of the plan of the spare-cell base (release 2.2) and of
 the metal-only change planned on it (release 2.3), against the released
 flow and settings, the floorplan and scan checks, the profile sequencer, the
-locked bench and the kit's views. S3 and S4 bear on release 2.3 and stay
-open until it is made.
+locked bench and the kit's views. S3 and S4 bear on release 2.3, whose
+record run R34 and release run R35 close them. Before 2.3 was made, both
+fixes were amended for the rule that an ECO leaves the frozen design's
+sources as they are and carries any RTL or test change as a patch that make
+applies to a copy.
 
 .. list-table::
    :header-rows: 1
@@ -357,22 +360,32 @@ open until it is made.
        DEF, and puts the new function into the base layers that the
        metal-only change starts from.
      - blocker for 2.3
-     - Release 2.3 is a configuration of its own, ``cocoon_rts40-eco``, with
-       its own design description carrying the define, its own sign-off
-       configuration with the part's locked limits, and its frozen start at
-       2.2's final DEF.
-     - Open until release 2.3. Release 2.2 carries no define of the change,
-       and its final DEF hash is recorded by its release run
+     - Release 2.3 is a configuration of its own, ``cocoon_rts40-eco``,
+       with its own design description, which names a copy of the sources
+       patched by ``eco/range_write.patch`` (no define enters the released
+       sources), its own sign-off configuration with the part's locked
+       limits, and its frozen start at 2.2's final DEF.
+     - Closed. The ECO's make target checks 2.2's final DEF against R30's
+       hash before its first edit, sign-off's frozen check passed in R34,
+       and R35 rebuilt release 2.2 from a fresh clone of f17302b with that
+       hash
    * - S4
      - The locked bench's profile run sets the range 1 to 3 and PROFILE to
        63 and expects two steps to give 0 and then 1. The 2.3 rule gives
        other profiles, so the bench, gate simulation and lock checks would
        fail on 2.3.
      - serious for 2.3
-     - The bench and the model take the stepping rule from the 2.3
-       configuration's define, with the released rule as default. Both rules
-       are given in the specification.
-     - Open until release 2.3. Release 2.2 runs the locked bench unchanged
+     - The rule of release 2.3 reaches the bench and the model through the
+       patch on a copy, so the locked bench stays unchanged. Both rules are
+       in the Interface (section 8). The patched bench expects either rule
+       (``+range_rule=released``).
+     - Closed, with one part open. The failing case does not arise: the
+       PROFILE write of 63 clears the flag, so the locked bench passes on
+       2.3's RTL, and no run of it can tell the rules apart. The patched
+       bench fails on 2.2's RTL and, at the released rule, on 2.3's
+       (``make range-rule-tests``, CI and R34). That the locked bench
+       cannot fail on 2.3 stays open as ``range_rule_locked_bench`` in
+       ``signoff/pending``
    * - S5
      - The first 2.3 change considered, three 6-bit magnitude compares,
        needs about 18 AOI or OAI gates, 30 to 36 NAND2 or NOR2 gates and 12

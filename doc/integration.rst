@@ -1147,3 +1147,67 @@ The limits of section 14.6 hold. The spare flops hold an unknown value and
 are not tested by scan until a change takes them. The spare gates are
 tested only by the change that uses them.
 
+
+
+16 Range-Write Change, Release 2.3
+==================================
+
+Release 2.3 (configuration ``cocoon_rts40-eco``) is release 2.2 with the
+range-write rule of the profile sequencer made in metal alone
+(Specification, section 15, and Interface, section 8.2). Die, pads, pins,
+cells and their places, fill cells, supply grid, clocks, modes, latency and
+throughput are release 2.2's, so the die and package drawings, the board
+and the hand-off views other than the netlist, the parasitics and the
+Liberty timing stay valid. Software that writes PROFILE_RANGE while running
+and relies on the old walk from the profile in use must change: on 2.3 the
+next step gives FIRST.
+
+16.1 The Change
+---------------
+
+The change follows the rules of section 15.2 with one difference: the
+changed RTL, bench and model are a patch (``eco/range_write.patch``) that
+make applies to a copy of the released sources, and the change's own design
+description names that copy, so no define of the change enters the
+released sources and release 2.2 still builds with its hash. It takes the
+cells below from cluster c01, which lies beside the profile sequencer's
+step logic above the south macro row.
+
+============  ========================  ==============================================
+Cell          Instance                  Connection
+============  ========================  ==============================================
+scan flop     ``spare_c01_sdfrbpq_0``   flag, CLK on ``clknet_leaf_114__00231_``,
+                                        chain 0 ahead of a coefficient bank flop
+AOI21         ``spare_c01_a21oi_0``     flag hold
+NOR2          ``spare_c01_nor2_0``      flag next state with the datapath reset
+inverter      ``spare_c01_inv_0``       compare with LAST, true polarity
+NOR2          ``spare_c01_nor2_1``      first-profile select
+============  ========================  ==============================================
+
+16.2 Spares Left
+----------------
+
+Every other cluster is intact, and cluster c01 keeps its other gates: two
+inverters, two NAND2, one AOI21, two O21AI, one XNOR2 and one MUX2, with
+their inputs still tied. Cluster c01 lies about 260 um from the profile
+sequencer's own registers, beside its step logic above the south row, so
+it is not among the clusters that the spare check counts near the unit.
+The intact spares within 150 um of the unit's placed cells, in 7 clusters,
+are listed below (spare check on R34's layout).
+
+====================  =====
+Cell                  Count
+====================  =====
+``sg13g2_inv_1``      21
+``sg13g2_nand2_1``    13
+``sg13g2_nor2_1``     12
+``sg13g2_a21oi_1``    12
+``sg13g2_o21ai_1``    12
+``sg13g2_xnor2_1``    7
+``sg13g2_mux2_1``     7
+``sg13g2_sdfrbpq_1``  7
+====================  =====
+
+A next change of the profile sequencer's registers finds its flop and
+about 90 gates there, and one of its step logic finds the rest of cluster
+c01 and the grid clusters around it.

@@ -569,7 +569,9 @@ to 0x1FFF (banks 4 to 7) in ``cocoon_rts`` and 0x1A00 to 0x1FFF (banks 5 to
      - FIRST
      - RW
      - 0
-     - First profile of the step sequence
+     - First profile of the step sequence. From release 2.3 a write of
+       this register also makes the next applied step give FIRST
+       (section 8.2).
    * -
      -
      - 13:8
@@ -780,6 +782,20 @@ wrapping from 63 to 0, until it reaches LAST.
 All banks, four in ``cocoon_rts`` and five in ``cocoon_rts40``, change to the
 new profile on the same output sample and keep it for the whole sample.
 
+Rule 2 differs between releases. The rule above is that of releases 1.0 to
+2.2. Release 2.3 (``cocoon_rts40-eco``) adds the range-write rule of
+section 8.2, so that a profile left outside a new range does not walk
+through unrelated profiles after PROFILE_RANGE is written while running.
+
+================  ======================  ==============================================
+Release           Configuration           Step with a request pending
+================  ======================  ==============================================
+1.0, 1.1          ``cocoon_rts``          FIRST when profile = LAST, else profile + 1
+2.0, 2.1, 2.2     ``cocoon_rts40``        FIRST when profile = LAST, else profile + 1
+2.3               ``cocoon_rts40-eco``    FIRST when profile = LAST or after a
+                                          PROFILE_RANGE write, else profile + 1
+================  ======================  ==============================================
+
 8.1 Coefficient copies
 ----------------------
 
@@ -816,6 +832,82 @@ the copy meets another request are listed below with their outcomes.
        marks them invalid.
 
 
+8.2 Range-write rule
+--------------------
+
+In release 2.3 the profile sequencer holds one flag that is not readable.
+It is set by every write of PROFILE_RANGE, also one that writes the values
+already held. A boundary that applies a step or a PROFILE write clears it,
+and so do the chip reset and the datapath reset. Rule 2 then reads: if a
+step request is pending, the profile becomes FIRST when the flag is set or
+the profile equals LAST, and profile + 1 modulo 64 otherwise. Rule 1 is
+unchanged, so a PROFILE write still wins over a step and clears the flag.
+
+The flag is updated once per core cycle in the priority below.
+
+========  ==============================================================  ========
+Priority  Condition in the cycle                                          Flag
+========  ==============================================================  ========
+1         datapath reset held (DP_RESET = 1, from the cycle after the     cleared
+          write that sets it, and the first cycle after the chip reset)
+2         PROFILE_RANGE write taking effect                               set
+3         boundary that applies a step or a PROFILE write                 cleared
+4         any other cycle, and a boundary with nothing to apply           kept
+========  ==============================================================  ========
+
+A boundary uses FIRST, LAST and the flag as they stood before its own
+cycle. A PROFILE_RANGE write that takes effect in the boundary cycle counts
+for the next interval, as trigger edges and PROFILE writes do, and its new
+FIRST and LAST and the set flag serve the next step. The cases where the
+rule meets other requests are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests
+     - Outcome in release 2.3
+   * - PROFILE_RANGE write while RUN = 1, then a trigger
+     - The profile becomes FIRST at the boundary that applies the step,
+       whether it was inside or outside the new range. Later steps follow
+       rule 2 with a clear flag.
+   * - Step request already pending when PROFILE_RANGE is written
+     - The step is applied at a later boundary with the flag set and gives
+       FIRST.
+   * - Boundaries with no request between the write and the step
+     - The flag is kept, and the first step gives FIRST.
+   * - PROFILE write after the PROFILE_RANGE write
+     - The written profile is applied and the flag is cleared. The next
+       step counts from the written profile.
+   * - Write of the same FIRST and LAST again
+     - The flag is set. With profile 2 in the range 1 .. 3, the next step
+       gives 1.
+   * - FIRST = LAST
+     - Every step gives FIRST.
+   * - FIRST greater than LAST
+     - The first step gives FIRST, the next ones FIRST + 1 up to 63, then
+       0 up to LAST, then FIRST again.
+   * - PROFILE_RANGE write while RUN = 0
+     - Boundaries run whenever the link delivers samples, so steps are
+       applied while the echo is stopped as well. The first step after the
+       write gives FIRST, stopped or running.
+   * - PROFILE_RANGE write while DP_RESET = 1
+     - FIRST and LAST change and the flag stays clear. After the release,
+       steps follow rule 2 with a clear flag until the next PROFILE_RANGE
+       write.
+   * - Datapath reset after a PROFILE_RANGE write
+     - The flag is cleared, and the next step counts from the profile.
+   * - PROFILE_RANGE write in the same cycle as a PROFILE or CONTROL write
+     - Cannot happen. Loads of ring frames are at least 49 RCLK cycles
+       apart (section 4.1), so two register writes never fall in the same
+       interval of 8 core cycles.
+   * - Trigger and PROFILE_RANGE write before one boundary
+     - When both are taken before the boundary, the step gives the new
+       FIRST. When the write is taken in the boundary cycle or later, the
+       step is applied with the former FIRST, LAST and flag, and the next
+       step gives the new FIRST. For a trigger edge within the
+       synchronizer's uncertainty of the write, either outcome is free.
+
 9 Resets
 ========
 
@@ -844,7 +936,8 @@ There are three resets. Each one and what it covers is listed below.
      - CONTROL.DP_RESET = 1
      - Capture line, tap line, engines, bin sum, Doppler rotator and
        transmit lane, synchronously, for as long as DP_RESET is 1. The
-       link, the profile sequencer and the registers keep running.
+       link, the profile sequencer and the registers keep running. In
+       release 2.3 it also holds the range-write flag clear (section 8.2).
 
 While the datapath reset is held, ``tx_data`` and ``tx_frame`` are 0 and the
 memory accesses are refused. After its release the sample count n restarts
@@ -920,7 +1013,8 @@ that the order is free, is given below.
        samples differs from 8 cycles and the output samples next to it are
        not defined. Write R before RUN is set.
    * - Write of PROFILE_RANGE
-     - Used at the next step. The profile in use is not changed.
+     - Used at the next step. The profile in use is not changed. In release
+       2.3 the next step gives FIRST (section 8.2).
    * - Write to a read-only register or bit
      - Ignored, with ACK = 1, REFUSED = 0 and BAD_ADDRESS = 0.
    * - W1C clear and a new event in one cycle

@@ -56,6 +56,17 @@ release is named by its commit and not by a tag.
        scan flop and their ties in the base layers for metal-only changes,
        and the ECO stage's balancing of the routed clock trees and repair of
        the scan enable nets. Same RTL, function, pins and die as release 2.1
+   * - 2.3
+     - the commit of R34's record
+     - R34 at bdf068a (``make signoff PART=cocoon_rts40-eco``,
+       ``--record``), after the partial runs of R32 and R33 at f119dae,
+       which ran sign-off without the patched copy, and R35 at
+       that commit (``make signoff PART=cocoon_rts40-eco``, ``--release``)
+     - Configuration ``cocoon_rts40-eco``: the range-write rule of the
+       profile sequencer, made in metal alone on five spare cells of release
+       2.2's cluster c01 (``eco/range_write.tcl``), with the RTL, bench and
+       model changed by ``eco/range_write.patch`` in a copy. Same cells,
+       places, base layers, pins and die as release 2.2
 
 Release 2.0 is built and signed off by ``make signoff PART=cocoon_rts40``
 under ``signoff/cocoon_rts40.toml``, in its own build folder. Its flow
@@ -83,6 +94,17 @@ Release 2.1 cannot be built from a later checkout either, so ``make
 release-2.1-layout`` clones commit 60d2f5b into ``build/release-2.1`` and
 checks its final DEF against R26's hash (``eco/release-2.1.sha256``), as
 ``make release-2.0-layout`` does for release 2.0. CI runs both.
+
+Release 2.3 is built and signed off by ``make signoff
+PART=cocoon_rts40-eco`` under ``signoff/cocoon_rts40-eco.toml``. It
+rebuilds release 2.2's layout with ``make final PART=cocoon_rts40``, checks
+its final DEF against R30's hash (``eco/release-2.2.sha256``) before the
+first edit, and makes the change on that database in
+``build/cocoon_rts40-eco``. The released sources stay as they are, so the
+releases before keep their hashes: ``make release-2.2-layout`` also clones
+commit f17302b into ``build/release-2.2`` and checks its final DEF against
+the same hash. Release 2.2's netlist steps the profile by the released
+rule, and release 2.3's by the range-write rule (Interface, section 8).
 
 Release 1.0 is still built and signed off by ``make signoff``, which
 rebuilds its layout from the RTL, constraints and flow scripts that give the

@@ -1376,5 +1376,117 @@ the flag. ``make spare-trial PART=cocoon_rts40`` maps this change onto a
 copy of release 2.2's routed database as a trial, routes it, times it at
 both corners and proves it with sign-off's equivalence and RTL checks
 against a copy of the RTL with the change (``eco/spare_trial_rtl.patch``).
-Its result is in the record of release 2.2's runs.
+Its result is in the record of release 2.2's runs. Release 2.3 makes the
+change in a revised form, with the datapath reset ahead of the write and
+four gates (section 15).
 
+
+
+15 Range-Write Rule of Release 2.3
+==================================
+
+Release 2.3 is configuration ``cocoon_rts40-eco``: the layout of release
+2.2 with one functional change made in metal alone on its spare cells.
+After PROFILE_RANGE is written, the next applied step gives FIRST. Release
+2.2 compares the profile with LAST only, so a profile outside a range that
+was written while running walks up through unrelated profiles, wrapping at
+63, before it reaches LAST. The rule with its cycles and every case where it
+meets another request is in section 8.2 of the Cocoon-RTS Interface. The
+die, pins, cells, clocks, modes, latency, throughput and every target and
+own aim of release 2.2 are kept.
+
+15.1 Sources
+------------
+
+The released RTL, testbench, model and scripts stay as they are, so make
+rebuilds release 2.2's final DEF with the hash that R30 signed off. The
+change is the patch ``eco/range_write.patch``, which make applies to a copy
+of the RTL, the testbench, the model and the four-state bench in
+``build/cocoon_rts40-eco/source`` (``make eco-source
+PART=cocoon_rts40-eco``). The design description
+``designs/cocoon_rts40-eco.json`` names that copy, and the copy is
+synthesized for the equivalence check alone.
+
+The patch adds the flag ``range_written`` to ``profile_seq``, on the free
+core clock with the chip reset, and brings it the register file's write
+enable of PROFILE_RANGE and the datapath reset. Its next state is
+
+   range_written' = not datapath_reset and (range_write or (range_written and not applied))
+
+where ``applied`` is a boundary at which a step or a PROFILE write is
+applied. The compare that selects FIRST takes ``range_written or profile =
+LAST``. The datapath reset takes precedence over the write, so the flag is
+held clear for as long as the reset is. The trial of release 2.2 (section
+14.6) let the write win, which left one cycle after a write during the
+datapath reset in which a boundary would still give FIRST. The form chosen
+here has no such cycle and takes two gates fewer.
+
+15.2 Spare cells used
+---------------------
+
+The ECO script ``eco/range_write.tcl`` finds every object by query on
+release 2.2's routed database: the gate of ``written``, ``step_pending``
+and the boundary that gives not-applied, the compare with LAST at the
+first-profile select, the enable of the PROFILE_RANGE register's clock gate
+and the true datapath reset behind the inverter on its register's stored
+complement. It takes the cluster whose flop lies nearest in sum to the
+drivers of these nets and the select's loads. The cells used are listed
+below.
+
+========================  =====================  ==========  ================================================
+Instance                  Cell                   Role        Connection
+========================  =====================  ==========  ================================================
+``spare_c01_sdfrbpq_0``   ``sg13g2_sdfrbpq_1``   flag        D from flag_next, Q to the select and the chain
+``spare_c01_a21oi_0``     ``sg13g2_a21oi_1``     flag_hold   not (flag and not-applied, or range write)
+``spare_c01_nor2_0``      ``sg13g2_nor2_1``      flag_next   not (flag_hold or datapath reset)
+``spare_c01_inv_0``       ``sg13g2_inv_1``       equal       profile = LAST
+``spare_c01_nor2_1``      ``sg13g2_nor2_1``      select      not (equal or flag), to the compare's loads
+========================  =====================  ==========  ================================================
+
+The flop takes the ungated core clock leaf of the nearest scan flop on such
+a leaf (``clknet_leaf_114__00231_``), the nearest leaf of the core reset
+tree, and that flop's place in its chain: its SCD takes the net that fed the
+neighbour's SCD, the neighbour's SCD takes its Q, and its SCE takes the
+neighbour's scan enable. Both flops share one leaf, so the shift path needs
+no lockup latch, and chain 0 grows from 1,236 to 1,237 flops. The tie-high
+cell of cluster c01 keeps its place and drives nothing now. No cell is
+added, removed, resized or moved, and no supply wire is touched. Routing
+keeps to Metal2 to Metal5 and mends antennas with metal alone.
+
+15.3 Proof
+----------
+
+``make signoff PART=cocoon_rts40-eco`` rebuilds release 2.2's layout,
+checks its final DEF against R30's hash before the first edit, makes the
+change, writes the GDS with seal ring, fill and bond pads, and signs off
+with ``signoff/cocoon_rts40-eco.toml``. That configuration includes the
+part's locked limits and adds a frozen table (start at release 2.2's final
+DEF, base layers, clock tree, pins and outline kept, the spare flop as the
+clock tree's one exception, TopVia1 to TopMetal2 frozen) and goals of zero
+cells added, removed, resized and moved, with core power at 35.9 mW or
+less. Equivalence compares the final netlist with the synthesis of the
+patched copy, and the RTL check with the patched RTL. The same netlist
+against release 2.2's synthesis fails on the six profile registers, which
+``make eco-equiv-released`` shows. The own checks run on the change's
+layout, the scan shift showing the used flop's bit and the four-state
+check showing the flag known from the reset release.
+
+Both rules are tested. The patched bench expects the rule of release 2.3 by
+default and the released rule with ``+range_rule=released``, and its
+profile run reaches every set and clear of the flag and each case of the
+Interface's section 8.2. ``make range-rule-tests`` runs it both ways on
+both RTLs. The locked bench passes on both RTLs, because none of its runs
+steps the profile after a PROFILE_RANGE write without a PROFILE write in
+between, so it cannot tell the two rules apart (section 15.4).
+
+15.4 Known limits
+-----------------
+
+* The locked bench cannot fail on the rule of release 2.3, as stated
+  above. The patched bench at the released rule stands in for it, and the
+  row ``range_rule_locked_bench`` in ``signoff/pending`` keeps the item
+  open.
+* The spare check proves that every other spare is intact and that the used
+  cells are wired in. It does not check where the used flop's clock, reset
+  and scan enable come from. The equivalence, frozen and scan shift checks
+  cover those.

@@ -128,10 +128,26 @@ Records:
   commit, which reproduced R30's layout and figures, rebuilt the layouts of
   releases 1.0, 1.1, 2.0 and 2.1 with their hashes, and wrote the hand-off
   views with the map of spares.
+* ``r32_range_write_change.rst``: the first layout of release 2.3, the
+  range-write rule made on release 2.2's spares, its partial sign-off runs,
+  its equivalence against release 2.2's synthesis, the own checks and both
+  profile-step rules on both RTLs.
+* ``r33_range_write_record_failed.rst``: the first record run of release
+  2.3, whose sign-off ran without the patched copy and its synthesis.
+* ``r34_range_write_record.rst``: the record run of release 2.3 from a clean
+  checkout, with the change's paths, the setup slack by clock and the
+  spares left near the profile sequencer.
+* ``r35_release_2_3.rst``: the release run of release 2.3 on its release
+  commit, which reproduced R34's layout and figures, rebuilt the layouts of
+  releases 1.0 to 2.2 with their hashes, and wrote the hand-off views.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine
 part's picture ``layout_cocoon_rts40.png`` is drawn from its routed layout by
 ``make readme-picture PART=cocoon_rts40``, and ``spares_cocoon_rts40.png``
 marks its spare clusters by ``make spare-picture PART=cocoon_rts40``, both
-last from R30's layout.
+last from R30's layout. Release 2.3's ``layout_cocoon_rts40-eco.png`` comes
+from ``make readme-picture PART=cocoon_rts40-eco``, and
+``change_cocoon_rts40-eco.png``, the changed nets over the south macro row
+around cluster c01, from ``make eco-picture PART=cocoon_rts40-eco``, both
+from R34's layout.
