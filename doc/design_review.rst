@@ -21,7 +21,7 @@ S come from a review of the plan of the spare-cell base (release 2.2) and of
 the metal-only change planned on it (release 2.3), against the released
 flow and settings, the floorplan and scan checks, the profile sequencer, the
 locked bench and the kit's views. S3 and S4 bear on release 2.3, whose
-record run R34 and release run R35 close them. Before 2.3 was made, both
+record run R34 and release run R36 close them. Before 2.3 was made, both
 fixes were amended for the rule that an ECO leaves the frozen design's
 sources as they are and carries any RTL or test change as a patch that make
 applies to a copy.
@@ -367,7 +367,7 @@ applies to a copy.
        limits, and its frozen start at 2.2's final DEF.
      - Closed. The ECO's make target checks 2.2's final DEF against R30's
        hash before its first edit, sign-off's frozen check passed in R34,
-       and R35 rebuilt release 2.2 from a fresh clone of f17302b with that
+       and R36 rebuilt release 2.2 from a fresh clone of f17302b with that
        hash
    * - S4
      - The locked bench's profile run sets the range 1 to 3 and PROFILE to

@@ -57,11 +57,11 @@ release is named by its commit and not by a tag.
        and the ECO stage's balancing of the routed clock trees and repair of
        the scan enable nets. Same RTL, function, pins and die as release 2.1
    * - 2.3
-     - the commit of R34's record
+     - d16e4b7
      - R34 at bdf068a (``make signoff PART=cocoon_rts40-eco``,
        ``--record``), after the partial runs of R32 and R33 at f119dae,
-       which ran sign-off without the patched copy, and R35 at
-       that commit (``make signoff PART=cocoon_rts40-eco``, ``--release``)
+       which ran sign-off without the patched copy, and R36 at d16e4b7
+       (``make signoff PART=cocoon_rts40-eco``, ``--release``)
      - Configuration ``cocoon_rts40-eco``: the range-write rule of the
        profile sequencer, made in metal alone on five spare cells of release
        2.2's cluster c01 (``eco/range_write.tcl``), with the RTL, bench and

@@ -13,7 +13,9 @@ hold slack are the flow's own at the slow corner (setup) and the fast corner
 the others. NE is the number of engines. From R23 on, the five-engine part's
 coefficient copies are latches that borrow, so sign-off's worst setup slack
 is 0 ns at a latch input. The worst setup slack at an output is then
-+0.568 ns, and +0.613 ns and +0.614 ns in R29 and R30.
++0.568 ns, and +0.613 ns and +0.614 ns in R29 and R30 to R36. R32 to R36 are
+release 2.3, the change made on release 2.2's layout. R35 was cut off by
+its machine's shutdown and left no log.
 
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 Run     NE     Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow    DRC    Area
@@ -49,6 +51,11 @@ R28     5      partial, trial   0 latch   0         +0.018     --          --   
 R29     5      sign-off, skew   0 latch   0         +0.018     --          0      41,433 cells
 R30     5      sign-off, PASS   0 latch   0         +0.046     --          0      41,435 cells
 R31     5      release, PASS    0 latch   0         +0.046     --          0      41,435 cells
+R32     5      partial, ECO     0 latch   0         +0.056     --          0      0 cells changed
+R33     5      sign-off, stop   --        --        --         --          --     0 cells changed
+R34     5      sign-off, PASS   0 latch   0         +0.056     --          0      41,435 cells
+R35     5      release, cut     --        --        --         --          --     --
+R36     5      release, PASS    0 latch   0         +0.056     --          0      41,435 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -137,9 +144,10 @@ Records:
 * ``r34_range_write_record.rst``: the record run of release 2.3 from a clean
   checkout, with the change's paths, the setup slack by clock and the
   spares left near the profile sequencer.
-* ``r35_release_2_3.rst``: the release run of release 2.3 on its release
+* ``r36_release_2_3.rst``: the release run of release 2.3 on its release
   commit, which reproduced R34's layout and figures, rebuilt the layouts of
-  releases 1.0 to 2.2 with their hashes, and wrote the hand-off views.
+  releases 1.0 to 2.2 with their hashes, and wrote the hand-off views. It
+  also notes R35, a release run of the same commit that was cut off.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine

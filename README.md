@@ -20,7 +20,7 @@ selects one, and without it make builds `cocoon_rts`.
 
 | Part | Engines | Bins | SRAM macros | Die | Release | Commit |
 |---|---|---|---|---|---|---|
-| `cocoon_rts40-eco` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.3, range-write rule in metal | the commit of R34's record (release run R35) |
+| `cocoon_rts40-eco` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.3, range-write rule in metal | d16e4b7 |
 | `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.2, spare-cell base | f17302b |
 | `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.1, power revision | 60d2f5b |
 | `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.0 | 58a9997 |
@@ -43,8 +43,10 @@ The record run R34, `make signoff PART=cocoon_rts40-eco
 SIGNOFF_FLAGS=--record` on a fresh clone of commit bdf068a with an empty
 HOME, ended in **SIGNOFF PASS** with the frozen check, zero cells changed
 and the core power goal met, and every own check on its layout passed but
-the open ones listed below. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 still
-build with their signed-off hashes (`make release-2.2-layout` and the
+the open ones listed below. The release run R36, with `--release` on a
+fresh clone of d16e4b7, passed with R34's layout and figures and wrote the
+hand-off views. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 still build with their
+signed-off hashes (R36) (`make release-2.2-layout` and the
 other release targets; every build of the change checks release 2.2's).
 `doc/releases.rst` lists every release.
 
@@ -93,7 +95,7 @@ layout.
 * The router flags the port nets `rst_n` and `test_mode` at 0.72 of the
   supply from their bond pads alone, with no routed wire and no coupling
   (`reset_noise`, a 'tool:' row in `signoff/pending`; `reset_noise_uncoupled`
-  stands in). Tried again in R29 to R34 with the same result.
+  stands in). Tried again in R29 to R36 with the same result.
 * The locked bench's `workload +seed=3`, which is not one of its runs, misses
   its own minimum of nonzero samples in the four-engine part, a fault of the
   bench (`tests/bench_patches/workload_seed3.patch`, row in
