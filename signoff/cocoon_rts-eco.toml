@@ -2,7 +2,7 @@
 # cocoon_rts-eco.toml : sign-off configuration of the metal-only ECO
 # ==============================================================================
 
-include = ["signoff/cocoon_rts.limits.toml", "signoff/cocoon_rts.common.toml"]
+include = ["signoff/cocoon_rts.limits.toml", "signoff/cocoon_rts.common.toml", "signoff/cocoon_rts.modes.toml"]
 design  = "design.json"
 
 [files]

@@ -8,17 +8,6 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
        "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 # ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/cocoon_rts_func.sdc"]
-
-[[mode]]
-name = "scan"
-sdc  = ["constraints/cocoon_rts_scan.sdc"]
-
-# ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
 # The kit's corners, each with the pad library of the same process corner,

@@ -2,7 +2,7 @@
 # cocoon_rts40-eco.toml : sign-off configuration of release 2.3
 # ==============================================================================
 
-include = ["signoff/cocoon_rts40.limits.toml", "signoff/cocoon_rts.common.toml"]
+include = ["signoff/cocoon_rts40.limits.toml", "signoff/cocoon_rts.common.toml", "signoff/cocoon_rts.modes.toml"]
 design  = "designs/cocoon_rts40-eco.json"
 
 # The equivalence check against release 2.2's synthesis must fail, which

@@ -2,7 +2,7 @@
 # cocoon_rts40.toml : sign-off configuration of the five-engine part
 # ==============================================================================
 
-include = ["signoff/cocoon_rts40.limits.toml", "signoff/cocoon_rts.common.toml"]
+include = ["signoff/cocoon_rts40.limits.toml", "signoff/cocoon_rts.common.toml", "signoff/cocoon_rts.modes.toml"]
 design  = "designs/cocoon_rts40.json"
 
 [files]
