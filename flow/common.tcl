@@ -4,9 +4,11 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# A part's own settings, where it has any, follow the shared ones.
-if {[info exists ::env(PART_SETTINGS)] && $::env(PART_SETTINGS) ne ""} {
-  source $::env(PART_SETTINGS)
+# A part's own settings, where it has any, follow the shared ones in order.
+if {[info exists ::env(PART_SETTINGS)]} {
+  foreach part_settings $::env(PART_SETTINGS) {
+    source $part_settings
+  }
 }
 
 set build_dir $::env(BUILD)

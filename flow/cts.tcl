@@ -59,6 +59,32 @@ set tx_clock_pin [$block findITerm u_pad_tx_clk/c2p]
 $tx_clock_pin disconnect
 
 # ------------------------------------------------------------------------------
+# Core reset synchronizer
+# ------------------------------------------------------------------------------
+# Where the part times rst_n against the core clock, the core reset
+# synchronizer stands in the first rows beside the rst_n pad, and the reset
+# tree leaves it on the pad's own net, so that the release reaches it with
+# the pad's delay alone.
+if {$reset_sync_at_pad ne ""} {
+  lassign [pin_centre [$block findITerm u_pad_rst_n/p2c]] pad_x pad_y
+  set y [expr {[$core yMin] / double($dbu) + $reset_sync_pad_inset}]
+  set x $pad_x
+  set names [lsort [lmap inst [$block getInsts] {
+    expr {[string match "${reset_sync_at_pad}*" [$inst getName]] ? [$inst getName] : [continue]}
+  }]]
+  foreach name $names {
+    set inst [$block findInst $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set x [expr {$x + [[$inst getMaster] getWidth] / double($dbu) + 1.0}]
+    puts [format "cts: %-50s beside the rst_n pad" [$inst getName]]
+  }
+  if {![llength $names]} {
+    error "cts: no instance matches $reset_sync_at_pad"
+  }
+}
+
+# ------------------------------------------------------------------------------
 # CORE_CLK trunk
 # ------------------------------------------------------------------------------
 # The trunk runs from the pad east to the west strip of the core, north past

@@ -308,6 +308,7 @@ proc fold_inverter_pairs {root_net} {
   return $folded
 }
 
+set rst_n_name [[[[$block findInst u_pad_rst_n] findITerm p2c] getNet] getName]
 set removed       0
 set folded        0
 set added         0
@@ -340,6 +341,10 @@ foreach root_net $reset_roots {
     error "reset_tree: $root_name still has [llength $buffers] buffers"
   }
 
+  # A synchronizer placed beside its pad stays on the pad's own net.
+  if {$reset_sync_at_pad ne "" && $root_name eq $rst_n_name} {
+    set loads [lmap iterm $loads {expr {[string match "${reset_sync_at_pad}*" [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+  }
   set points [lmap iterm $loads {concat [list $iterm] [pin_location $iterm]}]
   set stem [regsub -all {\W} $root_name _]
   set span $reset_max_span

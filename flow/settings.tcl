@@ -99,6 +99,7 @@ set timing_driven           1
 # Spare cells
 # ------------------------------------------------------------------------------
 set place_spares            0
+set spare_cluster_count     {}
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -136,6 +137,8 @@ set reset_max_reach         150.0
 set reset_row_end_gaps      1
 set reset_route_rules       0
 set reset_fold_inverters    0
+set reset_sync_at_pad       {}
+set reset_sync_pad_inset    8.0
 
 # ------------------------------------------------------------------------------
 # Transmit delay chains
@@ -146,6 +149,14 @@ set tx_probe_cells          4
 set tx_max_cells            16
 set tx_pad_driver           sg13g2_buf_8
 set tx_min_margin           0.3
+set tx_fine_cell            {}
+set tx_hold_offset          0.0
+set tx_setup_offset         0.0
+
+# ------------------------------------------------------------------------------
+# Final database
+# ------------------------------------------------------------------------------
+set final_order_wires       0
 
 # ------------------------------------------------------------------------------
 # Repair

@@ -57,7 +57,7 @@ lappend keepouts [list [expr {$core_urx - $spare_tx_keepout}] [expr {$tx_low - $
 # clear: a cluster centred at x y, of half size spare_cluster_half, touches no
 # keep-out, stays inside the core and keeps its distance from the clusters
 # placed so far
-proc clear {x y} {
+proc clear {x y {separate 1}} {
   global keepouts spare_cluster_half spare_min_separation centres
   global core_llx core_lly core_urx core_ury
   set half $spare_cluster_half
@@ -70,7 +70,7 @@ proc clear {x y} {
       return 0
     }
   }
-  foreach centre $centres {
+  foreach centre [expr {$separate ? $centres : {}}] {
     lassign $centre cx cy
     if {abs($x - $cx) < $spare_min_separation && abs($y - $cy) < $spare_min_separation} {
       return 0
@@ -186,6 +186,7 @@ set rows    [expr {int(($core_ury - $core_lly) / $spare_grid_pitch)}]
 set grid_x0 [expr {($core_llx + $core_urx - ($columns - 1) * $spare_grid_pitch) / 2.0}]
 set grid_y0 [expr {($core_lly + $core_ury - ($rows - 1) * $spare_grid_pitch) / 2.0}]
 set grid_count 0
+set crowded {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$grid_x0 + $column * $spare_grid_pitch}]
@@ -194,10 +195,32 @@ for {set row 0} {$row < $rows} {incr row} {
       lappend centres [list $x $y]
       lappend labels grid
       incr grid_count
+    } elseif {[clear $x $y 0]} {
+      lappend crowded [list $x $y]
     }
   }
 }
 puts "spares: grid of $columns x $rows at $spare_grid_pitch um pitch, $grid_count clusters clear"
+
+# Where the part holds a cluster count, grid points that only a unit cluster
+# crowds move to the nearest clear place, in grid order, until the count is
+# reached, so the count does not follow the units' placement.
+foreach point $crowded {
+  if {$spare_cluster_count eq "" || [llength $centres] >= $spare_cluster_count} {
+    break
+  }
+  lassign $point x y
+  foreach offset $offsets {
+    lassign $offset rank dx dy
+    if {[clear [expr {$x + $dx}] [expr {$y + $dy}]]} {
+      lappend centres [list [expr {$x + $dx}] [expr {$y + $dy}]]
+      lappend labels grid
+      incr grid_count
+      puts [format "spares: grid point %.1f %.1f moved by %.1f %.1f, clear of the unit clusters" $x $y $dx $dy]
+      break
+    }
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Clusters

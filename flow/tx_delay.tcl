@@ -120,15 +120,34 @@ if {$step eq "probe"} {
     add_chain $pad $tx_trim_cell $tx_probe_cells $tx_probe_cells
   }
   estimate_parasitics -placement
+  foreach port $ports {
+    dict set slacks $port trim [port_slack $port $delay]
+  }
+
+  # A part may add a third, finer kind, whose steps fall between the others'.
+  if {$tx_fine_cell ne ""} {
+    foreach pad $pads {
+      add_chain $pad $tx_fine_cell $tx_probe_cells [expr {2 * $tx_probe_cells}]
+    }
+    estimate_parasitics -placement
+  }
   set probe [open $stage_dir/probe_$corner.txt w]
   foreach port $ports {
     set base [dict get $slacks $port base]
     set chain [dict get $slacks $port chain]
+    set trim [dict get $slacks $port trim]
     set cell_delay [expr {abs($chain - $base) / $tx_probe_cells}]
-    set trim_delay [expr {abs([port_slack $port $delay] - $chain) / $tx_probe_cells}]
-    puts $probe [list $port $base $cell_delay $trim_delay]
-    puts [format "tx_delay: %-12s %s slack %.3f ns without chain, %.3f ns a cell, %.3f ns a trim cell at %s" \
-      $port $delay $base $cell_delay $trim_delay $corner]
+    set trim_delay [expr {abs($trim - $chain) / $tx_probe_cells}]
+    set line [list $port $base $cell_delay $trim_delay]
+    set text [format "tx_delay: %-12s %s slack %.3f ns without chain, %.3f ns a cell, %.3f ns a trim cell" \
+      $port $delay $base $cell_delay $trim_delay]
+    if {$tx_fine_cell ne ""} {
+      set fine_delay [expr {abs([port_slack $port $delay] - $trim) / $tx_probe_cells}]
+      lappend line $fine_delay
+      append text [format ", %.3f ns a fine cell" $fine_delay]
+    }
+    puts $probe $line
+    puts "$text at $corner"
   }
   close $probe
 }
@@ -138,42 +157,53 @@ if {$step eq "probe"} {
 # ------------------------------------------------------------------------------
 # Each chain takes the count of chain and trim cells for which the smaller of
 # the hold margin at the fast corner and the setup margin at the slow corner
-# is largest.
+# is largest, each with the part's offset from the placement estimate to
+# sign-off's extraction.
 if {$step eq "build"} {
   foreach corner_name {slow fast} {
     set probe [open $stage_dir/probe_$corner_name.txt]
     foreach line [split [string trim [read $probe]] \n] {
-      lassign $line port slack cell_delay trim_delay
-      dict set probes $corner_name $port [list $slack $cell_delay $trim_delay]
+      dict set probes $corner_name [lindex $line 0] [lrange $line 1 end]
     }
     close $probe
   }
 
   set chain_cells {}
+  set max_fines [expr {$tx_fine_cell eq "" ? 0 : $tx_probe_cells}]
   foreach port $ports pad $pads {
-    lassign [dict get $probes slow $port] setup_slow cell_slow trim_slow
-    lassign [dict get $probes fast $port] hold_fast cell_fast trim_fast
+    lassign [dict get $probes slow $port] setup_slow cell_slow trim_slow fine_slow
+    lassign [dict get $probes fast $port] hold_fast cell_fast trim_fast fine_fast
     set best {}
     for {set cells 0} {$cells <= $tx_max_cells} {incr cells} {
       for {set trims 0} {$trims <= $tx_probe_cells} {incr trims} {
-        set hold_margin  [expr {$hold_fast + $cells * $cell_fast + $trims * $trim_fast}]
-        set setup_margin [expr {$setup_slow - $cells * $cell_slow - $trims * $trim_slow}]
-        set margin [expr {min($hold_margin, $setup_margin)}]
-        if {![llength $best] || $margin > [lindex $best 0]} {
-          set best [list $margin $cells $trims $hold_margin $setup_margin]
+        for {set fines 0} {$fines <= $max_fines} {incr fines} {
+          set hold_margin  [expr {$hold_fast + $cells * $cell_fast + $trims * $trim_fast}]
+          set setup_margin [expr {$setup_slow - $cells * $cell_slow - $trims * $trim_slow}]
+          if {$fines} {
+            set hold_margin  [expr {$hold_margin + $fines * $fine_fast}]
+            set setup_margin [expr {$setup_margin - $fines * $fine_slow}]
+          }
+          set margin [expr {min($hold_margin + $tx_hold_offset, $setup_margin + $tx_setup_offset)}]
+          if {![llength $best] || $margin > [lindex $best 0]} {
+            set best [list $margin $cells $trims $fines $hold_margin $setup_margin]
+          }
         }
       }
     }
-    lassign $best margin cells trims hold_margin setup_margin
+    lassign $best margin cells trims fines hold_margin setup_margin
     if {$margin < $tx_min_margin} {
-      error [format "tx_delay: %s has no chain with %.2f ns on both sides (best %d and %d cells: hold %.3f, setup %.3f)" \
-        $port $tx_min_margin $cells $trims $hold_margin $setup_margin]
+      error [format "tx_delay: %s has no chain with %.2f ns on both sides (best %d, %d and %d cells: hold %.3f, setup %.3f)" \
+        $port $tx_min_margin $cells $trims $fines $hold_margin $setup_margin]
     }
-    puts [format "tx_delay: %-12s %d and %d trim cells, %.2f ns fast, %.2f ns slow, expected hold %.3f ns fast, setup %.3f ns slow" \
-      $port $cells $trims [expr {$cells * $cell_fast + $trims * $trim_fast}] [expr {$cells * $cell_slow + $trims * $trim_slow}] \
-      $hold_margin $setup_margin]
+    set fast_delay [expr {$cells * $cell_fast + $trims * $trim_fast + ($fines ? $fines * $fine_fast : 0)}]
+    set slow_delay [expr {$cells * $cell_slow + $trims * $trim_slow + ($fines ? $fines * $fine_slow : 0)}]
+    puts [format "tx_delay: %-12s %d and %d trim cells%s, %.2f ns fast, %.2f ns slow, expected hold %.3f ns fast, setup %.3f ns slow" \
+      $port $cells $trims [expr {$max_fines ? ", $fines fine cells" : ""}] $fast_delay $slow_delay $hold_margin $setup_margin]
     set chain_cells [concat $chain_cells [add_driver $pad] [add_chain $pad $tx_chain_cell $cells 0] \
       [add_chain $pad $tx_trim_cell $trims $cells]]
+    if {$fines} {
+      set chain_cells [concat $chain_cells [add_chain $pad $tx_fine_cell $fines [expr {$cells + $trims}]]]
+    }
   }
   join_regions
   detailed_placement

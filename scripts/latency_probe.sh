@@ -71,7 +71,10 @@ done
 # Run
 # ------------------------------------------------------------------------------
 log=$build/latency.log
-timeout 1200 $SIM_RUN latency_tb 1 "$SIM_THREADS" "${defines[@]}" -f "$build/files.f" > "$log" 2>&1
+period=$(python3 -c 'import json,sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk"][0])' \
+  "${DESIGN_JSON:-design.json}") || fail "no core clock period in ${DESIGN_JSON:-design.json}"
+echo "core clock period $period ns"
+timeout 1200 $SIM_RUN latency_tb 1 "$SIM_THREADS" "${defines[@]}" -f "$build/files.f" +period_ns="$period" > "$log" 2>&1
 status=$?
 [ $status -ne 124 ] || fail "time-out after 1200 s, see $log"
 

@@ -69,6 +69,9 @@ EOF
 }
 
 pnr=$(make_var PNR)
+
+# The clock and Gray scripts time the part's own functional constraints.
+export CHECK_SDC=${CHECK_SDC:-$(make_var FLOW_SDC_FILE)}
 export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 tech_limits=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -181,6 +184,16 @@ routed_checks() {
     done
   else
     record "NOT RUN" "routed timing" "no sign-off layout $def, and no $final_odb with $final_spef"
+  fi
+
+  # Nets that sign-off's extraction reads in pieces must be whole in the
+  # router's extraction of the same layout.
+  if [ -r "$signoff_out/report.json" ]; then
+    echo "== nets in pieces in sign-off's extraction"
+    python3 scripts/check_split_nets.py --report "$signoff_out/report.json" --spef "$final_spef" | tee "$checks/split_nets.txt"
+    verdict split_nets "$checks/split_nets.txt"
+  else
+    record "NOT RUN" split_nets "no sign-off report $signoff_out/report.json"
   fi
 
   local currents=("$signoff_out"/ir/*.current.csv)
@@ -364,6 +377,12 @@ self_test() {
     python3 scripts/check_scan.py tests/cases/scan_chains_spare_unnamed.v
   expect_fail slack_table_missing "^FAIL slack_table: cannot read" \
     python3 scripts/slack_table.py "$build/no_such_signoff" tests/cases/scan_chains_good.v
+  expect_pass split_nets_whole python3 scripts/check_split_nets.py --report tests/cases/split_nets_report.json \
+    --spef tests/cases/split_nets_whole.spef
+  expect_fail split_nets_pieces "^FAIL split_nets: 1 of 1 nets are in pieces in the router's extraction too: tie_lo_0" \
+    python3 scripts/check_split_nets.py --report tests/cases/split_nets_report.json --spef tests/cases/split_nets_pieces.spef
+  expect_fail split_nets_open "^FAIL split_nets: sign-off's routing check did not pass" \
+    python3 scripts/check_split_nets.py --report tests/cases/split_nets_open.json --spef tests/cases/split_nets_whole.spef
   expect_pass spares_good spares_case good
   expect_fail spares_missing_kind "^FAIL check_spares: count: cluster c01 has 0 sg13g2_xnor2_1, not 1" \
     spares_case missing_kind

@@ -8,8 +8,7 @@ module latency_tb;
   // ---------------------------------------------------------------------------
   // Settings
   // ---------------------------------------------------------------------------
-  localparam real CORE_PERIOD = 11.4286;
-  localparam real LANE_PERIOD = 91.4286;
+  localparam real RELEASED_PERIOD = 11.4286;
   localparam real RING_PERIOD = 40.0;
   localparam real PAD_DELAY   = 4.0;
   localparam int  LIMIT       = 40;
@@ -39,12 +38,19 @@ module latency_tb;
   wire        ring_out;
   wire  [3:0] scan_out;
 
-  always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+  // Clocks at the part's rates, the lane clock at one eighth of the core's
+  real core_period = RELEASED_PERIOD;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
   always #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_clock
     initial begin
       #(7.0 * lane + 3.0);
-      forever #(LANE_PERIOD / 2.0) rx_clk[lane] = ~rx_clk[lane];
+      forever #(4.0 * core_period) rx_clk[lane] = ~rx_clk[lane];
     end
   end
 
@@ -178,7 +184,7 @@ module latency_tb;
   // The last word leaves its flop at edge last_cycle and reaches the pins
   // PAD_DELAY later, which the count rounds up to the next edge.
   task automatic report(input longint last_cycle);
-    longint pad_cycles = longint'($ceil(PAD_DELAY / CORE_PERIOD));
+    longint pad_cycles = longint'($ceil(PAD_DELAY / core_period));
     longint count = last_cycle + pad_cycles - read_cycle;
     $display("impulse at location %0d, read issued at edge %0d, last word at edge %0d, output sample %06h",
              impulse_location, read_cycle, last_cycle, output_sample);
