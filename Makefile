@@ -11,10 +11,11 @@ SHELL := /bin/bash
 # ------------------------------------------------------------------------------
 # PART selects the part that is built: cocoon_rts, the four-engine part of
 # releases 1.0 and 1.1, cocoon_rts40, the five-engine part of releases 2.0
-# to 2.2, or cocoon_rts40-eco, release 2.3, a metal-only change of release
-# 2.2's layout. Each has its own design description, sign-off configuration
-# and build folder. The derivative's layout settings follow the shared ones,
-# and its ECO keeps them.
+# to 2.2, cocoon_rts40-eco, release 2.3, a metal-only change of release
+# 2.2's layout, or cocoon_rts40-100, release 3.0, the five-engine part's
+# 100 MHz speed grade. Each has its own design description, sign-off
+# configuration and build folder. The derivative's layout settings follow
+# the shared ones, its ECO keeps them, and the speed grade's own follow both.
 PART ?= cocoon_rts
 
 ifeq ($(PART),cocoon_rts)
@@ -26,14 +27,18 @@ BUILD       := build/cocoon_rts40
 else ifeq ($(PART),cocoon_rts40-eco)
 DESIGN_JSON := designs/cocoon_rts40-eco.json
 BUILD       := build/cocoon_rts40-eco
+else ifeq ($(PART),cocoon_rts40-100)
+DESIGN_JSON := designs/cocoon_rts40-100.json
+BUILD       := build/cocoon_rts40-100
 else
-$(error PART must be cocoon_rts, cocoon_rts40 or cocoon_rts40-eco, not $(PART))
+$(error PART must be cocoon_rts, cocoon_rts40, cocoon_rts40-eco or cocoon_rts40-100, not $(PART))
 endif
 
 BASE_PART      := $(patsubst %-eco,%,$(PART))
+LAYOUT_FAMILY  := $(patsubst %-100,%,$(BASE_PART))
 SIGNOFF_CONFIG := signoff/$(PART).toml
 SIGNOFF_DIR    := build/signoff/$(PART)
-PART_SETTINGS  := $(wildcard flow/settings_$(BASE_PART).tcl)
+PART_SETTINGS  := $(wildcard flow/settings_$(LAYOUT_FAMILY).tcl $(if $(filter-out $(LAYOUT_FAMILY),$(BASE_PART)),flow/settings_$(BASE_PART).tcl))
 VIEW_NAME      := $(PART)
 export PART DESIGN_JSON PART_SETTINGS VIEW_NAME
 
@@ -47,7 +52,7 @@ export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
-.PHONY: range-rule-tests checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report slack-table release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout release-2.1-layout release-2.2-layout power-table copy-tests
+.PHONY: range-rule-tests checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report slack-table release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout release-2.1-layout release-2.2-layout release-2.3-layout power-table copy-tests
 all: place
 
 # ------------------------------------------------------------------------------
@@ -99,7 +104,7 @@ STAGES := floorplan scan pdn global_place detail_place
 
 # The five-engine part places its spare cells between global and detailed
 # placement (setting place_spares). Its ECO has no layout stage of its own.
-ifeq ($(PART),cocoon_rts40)
+ifneq ($(filter cocoon_rts40 cocoon_rts40-100,$(PART)),)
 spares_INPUTS       := $(BUILD)/global_place/global_place.odb flow/spares.tcl
 detail_place_INPUTS := $(BUILD)/spares/spares.odb flow/detail_place.tcl
 STAGES := floorplan scan pdn global_place spares detail_place
@@ -176,6 +181,54 @@ check-floorplan-part-case:
 	  echo "PASS floorplan part case: $$(grep -m1 "^FAIL $$rule:" $$log)"
 	done
 
+# The 100 MHz grade keeps release 2.2's die, core, macro places and pad order,
+# so its floorplan check also compares them (rule outline) with the outline
+# of 2.2's final DEF that scripts/outline_reference.py wrote into
+# designs/cocoon_rts40_outline.txt. check-outline-reference writes it again
+# from that DEF, held to R30's hash, and must find the committed one. The
+# grade's bad cases are copies of the five-engine part's placed layout, made
+# in the build folder by scripts/floorplan_grade_cases.py, since no small DEF
+# carries the cells of a 57.5% placement: the copy must pass, the copy at
+# 57.5% must fail on utilization, and the copy with its die moved one row
+# north on outline. Both targets read files only and run no layout stage.
+OUTLINE_REFERENCE := designs/cocoon_rts40_outline.txt
+OUTLINE_DEF       := build/cocoon_rts40/final/$(TOP).def
+GRADE_CASE_DEF    ?= build/cocoon_rts40/detail_place/detail_place.def
+OUTLINE_LEFS      := $(foreach lef,$(TECH_LEF) $(STD_LEF) $(IO_LEF) $(BOND_LEF) $(SRAM_LEFS),--lef $(lef))
+
+ifeq ($(PART),cocoon_rts40-100)
+FLOORPLAN_CHECK += --outline $(OUTLINE_REFERENCE)
+
+check-outline-reference: $(OUTLINE_DEF) $(OUTLINE_REFERENCE) scripts/outline_reference.py scripts/check_floorplan.py
+	sha256sum --check eco/release-2.2.sha256
+	mkdir -p $(BUILD)/outline
+	python3 scripts/outline_reference.py $(OUTLINE_DEF) $(OUTLINE_LEFS) --out $(BUILD)/outline/$(notdir $(OUTLINE_REFERENCE))
+	diff $(OUTLINE_REFERENCE) $(BUILD)/outline/$(notdir $(OUTLINE_REFERENCE)) \
+	  || { echo "FAIL outline reference: $(OUTLINE_REFERENCE) is not the outline of $(OUTLINE_DEF)"; exit 1; }
+	echo "PASS outline reference: $(OUTLINE_REFERENCE) is the outline of $(OUTLINE_DEF)"
+
+check-floorplan-grade-cases: $(GRADE_CASE_DEF) $(OUTLINE_REFERENCE) scripts/floorplan_grade_cases.py scripts/check_floorplan.py
+	cases=$(BUILD)/outline/cases
+	rm -rf $$cases && mkdir -p $$cases
+	$(FLOORPLAN_CHECK) $(GRADE_CASE_DEF) > $$cases/base.log 2>&1 \
+	  || { grep '^FAIL' $$cases/base.log; echo "FAIL floorplan grade cases: the grade's check fails $(GRADE_CASE_DEF)"; exit 1; }
+	echo "PASS floorplan grade cases: $(GRADE_CASE_DEF) passes, $$(tail -1 $$cases/base.log)"
+	python3 scripts/floorplan_grade_cases.py $(GRADE_CASE_DEF) $(OUTLINE_LEFS) --out $$cases
+	for rule in utilization outline; do
+	  def=$$cases/floorplan_$$rule.def log=$$cases/floorplan_$$rule.log
+	  if $(FLOORPLAN_CHECK) $$def > $$log 2>&1; then
+	    echo "FAIL floorplan grade case $$def: the check passed it"; exit 1
+	  fi
+	  grep -q "^FAIL $$rule:" $$log || { echo "FAIL floorplan grade case $$def: no FAIL on $$rule, see $$log"; exit 1; }
+	  echo "PASS floorplan grade case $$def: $$(grep -m1 "^FAIL $$rule:" $$log)"
+	done
+	rm -f $$cases/*.def
+else
+check-outline-reference check-floorplan-grade-cases:
+	echo "$@: the outline belongs to the 100 MHz grade, run it with PART=cocoon_rts40-100"; exit 1
+endif
+.PHONY: check-outline-reference check-floorplan-grade-cases
+
 # Equivalence of the last placed netlist with the RTL, spare cells included
 # where the part has them
 EQUIV_STAGE    := $(if $(filter cocoon_rts40-eco,$(PART)),final,$(if $(filter spares,$(STAGES)),spares,global_place))
@@ -220,13 +273,16 @@ range-rule-tests:
 retrain-long:
 	SIM_VERILATE="$(SIM_VERILATE)" bash tests/retrain_long.sh
 
-# What CI runs, for both parts and release 2.3's change: the sign-off checks
-# that need only sources (lock, design, bench, coverage and mutants), the flow
-# through placement, equivalence of the placed netlist, early sign-off and the
-# floorplan check, the change on release 2.2's layout with the equivalence of
-# its netlist, and the layouts of releases 1.0, 1.1, 2.0 and 2.1, whose final
-# DEFs must keep the hashes that their sign-off runs passed. These five groups
-# run side by side, the layouts of releases 2.0 and 2.1 in clones of their own. Then both profile-step rules on both RTLs, the
+# What CI runs, for both parts, release 2.3's change and the 100 MHz grade:
+# the sign-off checks that need only sources (lock, design, bench, with
+# coverage and mutants where the RTL is not another part's), the flow
+# through placement, equivalence of the placed netlist, early sign-off and
+# the floorplan check with the grade's bad cases, the change on release
+# 2.2's layout with the equivalence of its netlist, and the layouts of
+# releases 1.0, 1.1, 2.0 and 2.1, whose final DEFs must keep the hashes that
+# their sign-off runs passed. These groups run side by side, the layouts of
+# releases 2.0 and 2.1 in clones of their own. Then the grade's outline
+# against release 2.2's final DEF, both profile-step rules on both RTLs, the
 # coefficient copy simulations and the own checks with their self-tests.
 # Every step runs, and any failure fails the whole.
 ci:
@@ -247,12 +303,20 @@ ci:
 	  $(MAKE) release-1.0-layout release-1.0-hash-case release-1.1-layout || layout_status=1
 	  exit $$layout_status ) > build/ci/layout.log 2>&1 & layouts=$$!
 	$(MAKE) release-2.0-layout release-2.1-layout > build/ci/releases.log 2>&1 & releases=$$!
+	signoff run signoff/cocoon_rts40-100.toml --only lock,design,bench -j 4 --out build/ci/signoff_cocoon_rts40-100 \
+	  > build/ci/signoff_cocoon_rts40-100.log 2>&1 & grade=$$!
+	$(MAKE) place equiv early check-floorplan check-floorplan-grade-cases PART=cocoon_rts40-100 \
+	  GRADE_CASE_DEF=build/cocoon_rts40-100/detail_place/detail_place.def > build/ci/grade.log 2>&1 & grade_layout=$$!
 	wait $$four || status=1
 	wait $$five || status=1
 	wait $$change || status=1
 	wait $$layouts || status=1
 	wait $$releases || status=1
+	wait $$grade || status=1
+	wait $$grade_layout || status=1
 	cat build/ci/signoff.log build/ci/signoff_cocoon_rts40.log build/ci/signoff_cocoon_rts40-eco.log build/ci/layout.log build/ci/releases.log
+	cat build/ci/signoff_cocoon_rts40-100.log build/ci/grade.log
+	$(MAKE) check-outline-reference PART=cocoon_rts40-100 || status=1
 	$(MAKE) range-rule-tests || status=1
 	$(MAKE) copy-tests || status=1
 	$(MAKE) check-floorplan-cases || status=1
@@ -260,6 +324,7 @@ ci:
 	$(MAKE) checks-selftest checks || status=1
 	$(MAKE) checks PART=cocoon_rts40 || status=1
 	$(MAKE) checks eco-checks-case PART=cocoon_rts40-eco || status=1
+	$(MAKE) checks PART=cocoon_rts40-100 || status=1
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -284,6 +349,52 @@ power-table:
 # largest latch borrow, from a finished sign-off run's timing reports
 slack-table:
 	python3 scripts/slack_table.py $(SIGNOFF_DIR) $(BUILD)/final/$(TOP).v | tee $(SIGNOFF_DIR)/slack_table.txt
+
+# ------------------------------------------------------------------------------
+# Reset release window
+# ------------------------------------------------------------------------------
+# Recovery and removal at the core reset synchronizer of a released layout,
+# with rst_n released 5.0 ns to 9.0 ns after the CORE_CLK edge as the 100 MHz
+# grade's board does, at the part's own period. The target reads files only,
+# so it never rebuilds a stage, and its final DEF must hold the release's
+# hash. Sign-off's parasitics of that DEF are made in the target's own folder
+# when they are missing or belong to another layout.
+RESET_WINDOW  := $(BUILD)/reset_window
+RESET_RELEASE := $(if $(filter cocoon_rts,$(PART)),eco/release-1.0.sha256,$(if $(filter cocoon_rts40,$(PART)),eco/release-2.2.sha256))
+
+reset-window: PNR_THREADS := 4
+reset-window: scripts/reset_window.tcl $(FLOW_SDC_FILE)
+	test -n "$(RESET_RELEASE)" || { echo "reset-window: no released layout of $(PART)"; exit 1; }
+	test -s $(FINAL_DEF) || { echo "reset-window: no final DEF $(FINAL_DEF), run make final first"; exit 1; }
+	sha256sum --check $(RESET_RELEASE)
+	mkdir -p $(RESET_WINDOW)
+	signed() { python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
+	  $(RESET_WINDOW)/signoff/report.json $(FINAL_DEF) 2>/dev/null || true; }
+	spef() { echo $(RESET_WINDOW)/signoff/parasitics/$$(python3 -c 'import sys,tomllib; print([c["name"] for c in tomllib.load(open("signoff/cocoon_rts.common.toml","rb"))["corner"] if c["role"]==sys.argv[1]][0])' $$1).spef; }
+	layout=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1)
+	if [ "$$(signed)" != "$$layout" ] || [ ! -s "$$(spef slow)" ] || [ ! -s "$$(spef fast)" ]; then
+	  signoff run $(SIGNOFF_CONFIG) --only parasitics -j 4 --out $(RESET_WINDOW)/signoff > $(RESET_WINDOW)/signoff.log 2>&1 \
+	    || { tail -20 $(RESET_WINDOW)/signoff.log; exit 1; }
+	fi
+	[ "$$(signed)" = "$$layout" ] || { echo "reset-window: the parasitics in $(RESET_WINDOW)/signoff are of another layout"; exit 1; }
+	export RESET_PART=$(PART) RESET_DEF=$(FINAL_DEF) RESET_SDC=$(FLOW_SDC_FILE)
+	for corner in slow fast; do
+	  export RESET_CORNER=$$corner RESET_SPEF=$$(spef $$corner) RESET_REPORT=$(RESET_WINDOW)/$$corner.rpt
+	  rm -f $$RESET_REPORT
+	  $(call pnr_run,scripts/reset_window.tcl,$(RESET_WINDOW)/$$corner.log)
+	done
+	{
+	  echo "rst_n release at u_core.u_reset_sync_core, $(PART), $(FINAL_DEF) (sha256 $$layout, $(RESET_RELEASE))"
+	  grep -h '^reset_window:' $(RESET_WINDOW)/slow.log $(RESET_WINDOW)/fast.log
+	} > $(RESET_WINDOW)/summary.txt
+	if [ "$$(grep -c ' release taken on the next edge$$' $(RESET_WINDOW)/summary.txt)" = 2 ]; then
+	  echo "reset_window: $(PART) release taken on the next edge at both corners" >> $(RESET_WINDOW)/summary.txt
+	else
+	  echo "reset_window: $(PART) release MISSED, not taken on the next edge at every corner" >> $(RESET_WINDOW)/summary.txt
+	fi
+	cat $(RESET_WINDOW)/summary.txt
+
+.PHONY: reset-window
 
 checks-layout: final
 	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh --layout $(CHECK_SPARES)
@@ -572,6 +683,41 @@ spare-trial: $(FINAL_DEF) eco/spare_trial.tcl eco/spare_trial_rtl.patch eco/spar
 
 .PHONY: spare-trial
 
+# ------------------------------------------------------------------------------
+# Speed trial of the 100 MHz grade
+# ------------------------------------------------------------------------------
+# Sign-off times release 2.2's routed layout, held to R30's hash, against the
+# grade's limits. The failing endpoints are then sorted into classes at each
+# corner, and a setup repair at 10 ns is estimated on the layout in memory.
+# The trial is expected to fail, so sign-off's verdict stops nothing.
+ifeq ($(PART),cocoon_rts40-100)
+SPEED_TRIAL_LAYOUT := build/cocoon_rts40
+SPEED_TRIAL_DIR    := $(BUILD)/trial
+
+speed-trial: $(SPEED_TRIAL_LAYOUT)/final/$(TOP).def $(SPEED_TRIAL_LAYOUT)/final/$(TOP).odb scripts/speed_trial.tcl
+	sha256sum --check eco/release-2.2.sha256
+	mkdir -p $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(SPEED_TRIAL_LAYOUT) -j 8 --out $(SPEED_TRIAL_DIR) \
+	  --only slack,clocks,sdc,constrained,exceptions,parasitics,corners,electrical > $(BUILD)/speed_trial.log 2>&1 || true
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF) ' $(BUILD)/speed_trial.log || true
+	export TRIAL_DIR=$(SPEED_TRIAL_DIR) TRIAL_DB=$(SPEED_TRIAL_LAYOUT)/final/$(TOP).odb
+	for corner in slow fast; do
+	  TRIAL_CORNER=$$corner TRIAL_REPORT=$(SPEED_TRIAL_DIR)/classes_$$corner.txt \
+	    $(call pnr_run,scripts/speed_trial.tcl,$(SPEED_TRIAL_DIR)/classes_$$corner.log)
+	  grep '^speed_trial' $(SPEED_TRIAL_DIR)/classes_$$corner.log
+	done
+	for parasitics in placement extracted; do
+	  TRIAL_STEP=repair TRIAL_CORNER=slow TRIAL_PARASITICS=$$parasitics TRIAL_REPORT=$(SPEED_TRIAL_DIR)/repair_$$parasitics.txt \
+	    $(call pnr_run,scripts/speed_trial.tcl,$(SPEED_TRIAL_DIR)/repair_$$parasitics.log)
+	  grep '^speed_trial' $(SPEED_TRIAL_DIR)/repair_$$parasitics.log
+	done
+else
+speed-trial:
+	echo "speed-trial times release 2.2 at the 100 MHz grade: make speed-trial PART=cocoon_rts40-100"; exit 1
+endif
+
+.PHONY: speed-trial
+
 # ==============================================================================
 # Metal-only ECO, release 1.1
 # ==============================================================================
@@ -688,23 +834,24 @@ release-1.0-layout: $(FINAL_DEF)
 release-1.1-layout: $(ECO_DEF)
 	sha256sum --check eco/release-1.1.sha256
 
-# Releases 2.0 and 2.1, each built from its own commit in a fresh clone
-# against the hash of its record run's final DEF (R20, R26). Later revisions
-# of the five-engine part change its sources and flow, so these releases
-# cannot be rebuilt from this checkout.
-# release_layout: $(1) release, $(2) commit
+# Releases 2.0 to 2.3, each built from its own commit in a fresh clone
+# against the hash of its record run's final DEF (R20, R26, R30, R34). Later
+# revisions of the five-engine part change its sources and flow, so these
+# releases cannot be rebuilt from this checkout.
+# release_layout: $(1) release, $(2) commit, $(3) part
 define release_layout
 release-$(1)-layout:
 	rm -rf build/release-$(1)
 	git clone --quiet --no-checkout $$(CURDIR) build/release-$(1)
 	git -C build/release-$(1) checkout --quiet $(2)
-	$$(MAKE) -C build/release-$(1) final PART=cocoon_rts40 > build/release-$(1).log 2>&1 || { tail -20 build/release-$(1).log; exit 1; }
+	$$(MAKE) -C build/release-$(1) final PART=$(3) > build/release-$(1).log 2>&1 || { tail -20 build/release-$(1).log; exit 1; }
 	(cd build/release-$(1) && sha256sum --check $$(CURDIR)/eco/release-$(1).sha256)
 	rm -rf build/release-$(1)/build/cocoon_rts40/{cts,detail_route,eco,global_route,repair}
 endef
-$(eval $(call release_layout,2.0,58a9997))
-$(eval $(call release_layout,2.1,60d2f5b))
-$(eval $(call release_layout,2.2,f17302b))
+$(eval $(call release_layout,2.0,58a9997,cocoon_rts40))
+$(eval $(call release_layout,2.1,60d2f5b,cocoon_rts40))
+$(eval $(call release_layout,2.2,f17302b,cocoon_rts40))
+$(eval $(call release_layout,2.3,d16e4b7,cocoon_rts40-eco))
 
 # The hash step must fail on a changed DEF: a copy with one line added
 release-1.0-hash-case: $(FINAL_DEF)

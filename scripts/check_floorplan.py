@@ -2,10 +2,12 @@
 # ==============================================================================
 # check_floorplan.py : placed layout against the floorplan rules
 # ==============================================================================
-"""Usage: check_floorplan.py --settings FILE... --engines N --lef FILE... [--scan-check FILE] DEF
+"""Usage: check_floorplan.py --settings FILE... --engines N --lef FILE... [--scan-check FILE] [--outline FILE] DEF
 
 Exits 1 when a rule is broken, and when a file is missing or holds a line
-that the reader does not know.
+that the reader does not know. With --outline, the die, the core, every
+macro's box and orientation and the order of the pads on each edge must be
+those of the reference, which scripts/outline_reference.py writes.
 """
 
 import argparse
@@ -17,6 +19,10 @@ import sys
 
 class Unreadable(Exception):
     pass
+
+
+class NoOutline(Exception):
+    """The layout lacks what its outline needs, such as rows or placed pads."""
 
 
 # ------------------------------------------------------------------------------
@@ -186,6 +192,33 @@ def outline(layout, masters, name):
     return [x / units, y / units, x / units + width, y / units + height]
 
 
+def core_box(layout, masters):
+    """The core from the rows, each spanning its steps plus one site, or
+    (None, site) for the first row whose site has no LEF view."""
+    units = layout["units"]
+    core = [float("inf"), float("inf"), float("-inf"), float("-inf")]
+    for site, x, y, count_x, count_y, step_x, step_y in layout["rows"]:
+        if site not in masters:
+            return None, site
+        _, site_width, site_height = masters[site]
+        core = [min(core[0], x / units), min(core[1], y / units),
+                max(core[2], (x + (count_x - 1) * step_x) / units + site_width),
+                max(core[3], (y + (count_y - 1) * step_y) / units + site_height)]
+    return core, None
+
+
+def placed_areas(layout, masters):
+    """Area of the standard cells without fill and decap, and of the macros."""
+    cell_area = macro_area = 0.0
+    for name, (master, _) in layout["components"].items():
+        kind, width, height = masters[master]
+        if kind.startswith("BLOCK"):
+            macro_area += width * height
+        elif kind.startswith("CORE") and not re.match(r"sg13g2_(fill|decap)", master):
+            cell_area += width * height
+    return cell_area, macro_area
+
+
 def separation(first, second):
     horizontal = max(second[0] - first[2], first[0] - second[2])
     vertical = max(second[1] - first[3], first[1] - second[3])
@@ -209,7 +242,6 @@ class Report:
 
 
 def check_layout(layout, masters, layers, settings, report):
-    units = layout["units"]
     components = layout["components"]
 
     unknown = sorted({master for master, _ in components.values() if master not in masters})
@@ -227,24 +259,13 @@ def check_layout(layout, masters, layers, settings, report):
         report.check("rows", False, "no placement rows")
         return
     # Rows give the core: each spans its steps plus one site.
-    core = [float("inf"), float("inf"), float("-inf"), float("-inf")]
-    for site, x, y, count_x, count_y, step_x, step_y in layout["rows"]:
-        if site not in masters:
-            report.check("rows", False, "no LEF view of site %s" % site)
-            return
-        _, site_width, site_height = masters[site]
-        core = [min(core[0], x / units), min(core[1], y / units),
-                max(core[2], (x + (count_x - 1) * step_x) / units + site_width),
-                max(core[3], (y + (count_y - 1) * step_y) / units + site_height)]
+    core, site = core_box(layout, masters)
+    if core is None:
+        report.check("rows", False, "no LEF view of site %s" % site)
+        return
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
-    cell_area = macro_area = 0.0
-    for name, (master, _) in components.items():
-        kind, width, height = masters[master]
-        if kind.startswith("BLOCK"):
-            macro_area += width * height
-        elif kind.startswith("CORE") and not re.match(r"sg13g2_(fill|decap)", master):
-            cell_area += width * height
+    cell_area, macro_area = placed_areas(layout, masters)
     utilization = (cell_area + macro_area) / (core_width * core_height)
     low = float(settings["utilization_min"])
     high = float(settings["utilization_max"])
@@ -370,6 +391,161 @@ def check_pads(layout, masters, settings, report):
                  "%d pads on their edges in order" % len(tabled) if not problems else "; ".join(problems[:6]))
 
 
+# ------------------------------------------------------------------------------
+# Outline against a reference
+# ------------------------------------------------------------------------------
+# The outline of a layout is its die, its core from the rows, the box and
+# orientation of each macro, and the pads of each edge in their order as
+# placed: north and south west to east, east and west south to north. Pads
+# are the components of LEF class PAD, but for spacers (corners and fillers);
+# each belongs to the die edge nearest its centre. Boxes are in um.
+EDGES = ("north", "east", "south", "west")
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+def outline_facts(layout, masters):
+    """{"die": box, "core": box, "macros": {name: (box, orientation)},
+    "pads": {edge: [name, ...]}} of a layout."""
+    units = layout["units"]
+    x1, y1, x2, y2 = [value / units for value in layout["die"]]
+    die = [min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)]
+    if not layout["rows"]:
+        raise NoOutline("no placement rows, so no core")
+    core, site = core_box(layout, masters)
+    if core is None:
+        raise NoOutline("no LEF view of site %s, so no core" % site)
+    macros = {}
+    pads = {edge: [] for edge in EDGES}
+    for name, (master, placement) in sorted(layout["components"].items()):
+        if master not in masters:
+            raise NoOutline("no LEF view for %s of %s" % (master, name))
+        kind = masters[master][0]
+        is_macro = kind.startswith("BLOCK")
+        is_pad = kind.startswith("PAD") and not kind.startswith("PAD SPACER")
+        if not (is_macro or is_pad):
+            continue
+        if placement is None:
+            raise NoOutline("%s is not placed" % name)
+        box = outline(layout, masters, name)
+        if is_macro:
+            macros[name] = (box, placement[3])
+            continue
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        distances = {"north": die[3] - y, "south": y - die[1], "east": die[2] - x, "west": x - die[0]}
+        edge = min(EDGES, key=distances.get)
+        pads[edge].append((x if edge in ("north", "south") else y, name))
+    return {"die": die, "core": core, "macros": macros,
+            "pads": {edge: [name for _, name in sorted(pads[edge])] for edge in EDGES}}
+
+
+def outline_digits(units):
+    """Decimals that give every database unit exactly in um."""
+    for digits in range(7):
+        if (10 ** digits) % int(units) == 0:
+            return digits
+    return 6
+
+
+def format_box(box, digits):
+    return " ".join("%.*f" % (digits, value) for value in box)
+
+
+def outline_lines(facts, units):
+    """The body of an outline reference, one fact a line."""
+    digits = outline_digits(units)
+    lines = ["die %s" % format_box(facts["die"], digits), "core %s" % format_box(facts["core"], digits)]
+    for name, (box, orientation) in sorted(facts["macros"].items()):
+        lines.append("macro %s %s %s" % (name, format_box(box, digits), orientation))
+    for edge in EDGES:
+        lines.extend("pad %s %s" % (edge, name) for name in facts["pads"][edge])
+    return lines
+
+
+def read_outline(path):
+    """Facts of an outline reference, as outline_facts gives them."""
+    try:
+        with open(path) as handle:
+            lines = handle.readlines()
+    except UnicodeDecodeError:
+        raise Unreadable("%s: not a text file" % path)
+    except OSError as error:
+        raise Unreadable("%s: %s" % (path, error.strerror))
+    facts = {"die": None, "core": None, "macros": {}, "pads": {edge: [] for edge in EDGES}}
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        where = "%s:%d" % (path, number)
+        try:
+            if words[0] in ("die", "core") and len(words) == 5:
+                if facts[words[0]] is not None:
+                    raise Unreadable("%s: a second %s" % (where, words[0]))
+                facts[words[0]] = [float(word) for word in words[1:]]
+            elif words[0] == "macro" and len(words) == 7 and words[6] in ORIENTATIONS:
+                if words[1] in facts["macros"]:
+                    raise Unreadable("%s: macro %s a second time" % (where, words[1]))
+                facts["macros"][words[1]] = ([float(word) for word in words[2:6]], words[6])
+            elif words[0] == "pad" and len(words) == 3 and words[1] in EDGES:
+                if any(words[2] in names for names in facts["pads"].values()):
+                    raise Unreadable("%s: pad %s a second time" % (where, words[2]))
+                facts["pads"][words[1]].append(words[2])
+            else:
+                raise Unreadable("%s: line not understood: %s" % (where, " ".join(words[:8])))
+        except ValueError:
+            raise Unreadable("%s: not a number in: %s" % (where, " ".join(words[:8])))
+    for kind in ("die", "core"):
+        if facts[kind] is None:
+            raise Unreadable("%s: no %s line" % (path, kind))
+    return facts
+
+
+def same_box(first, second):
+    return all(abs(a - b) < 1e-6 for a, b in zip(first, second))
+
+
+def outline_difference(facts, reference, units):
+    """The first difference of a layout's outline from the reference, or None."""
+    digits = outline_digits(units)
+    for kind in ("die", "core"):
+        if not same_box(facts[kind], reference[kind]):
+            return "%s %s, the reference's %s" % (kind, format_box(facts[kind], digits),
+                                                  format_box(reference[kind], digits))
+    for name in sorted(set(facts["macros"]) | set(reference["macros"])):
+        if name not in facts["macros"]:
+            return "macro %s of the reference is missing" % name
+        if name not in reference["macros"]:
+            return "macro %s is not in the reference" % name
+        (box, orientation), (want_box, want_orientation) = facts["macros"][name], reference["macros"][name]
+        if not same_box(box, want_box) or orientation != want_orientation:
+            return "macro %s at %s %s, the reference's %s %s" % (name, format_box(box, digits), orientation,
+                                                                 format_box(want_box, digits), want_orientation)
+    for edge in EDGES:
+        names, wanted = facts["pads"][edge], reference["pads"][edge]
+        for index in range(max(len(names), len(wanted))):
+            have = names[index] if index < len(names) else "none"
+            want = wanted[index] if index < len(wanted) else "none"
+            if have != want:
+                return "pad %d of the %s edge is %s, the reference's %s (%d pads, the reference %d)" % (
+                    index + 1, edge, have, want, len(names), len(wanted))
+    return None
+
+
+def check_outline(layout, masters, reference, path, report):
+    try:
+        facts = outline_facts(layout, masters)
+    except NoOutline as error:
+        report.check("outline", False, "no outline to compare with %s: %s" % (path, error))
+        return
+    difference = outline_difference(facts, reference, layout["units"])
+    pad_count = sum(len(names) for names in facts["pads"].values())
+    report.check("outline", difference is None,
+                 "die, core, %d macros and the order of %d pads (%s) as in %s"
+                 % (len(facts["macros"]), pad_count,
+                    " ".join("%s %d" % (edge, len(facts["pads"][edge])) for edge in EDGES), path)
+                 if difference is None else "%s (reference %s)" % (difference, path))
+
+
 def check_chains(path, layout, lefs, scan_check, report):
     scan_flops = sum(1 for master, _ in layout["components"].values() if master.startswith("sg13g2_sdf"))
     if not scan_flops:
@@ -396,11 +572,14 @@ def main():
     parser.add_argument("--engines", type=int, required=True, help="the part's engine count")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell, pad and macro LEF")
     parser.add_argument("--scan-check", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_scan.py"))
+    parser.add_argument("--outline", help="reference of the die, core, macros and pad order, "
+                        "written by outline_reference.py, that the layout must keep")
     arguments = parser.parse_args()
 
     report = Report()
     try:
-        for path in [arguments.design] + arguments.settings + arguments.lef:
+        references = [arguments.outline] if arguments.outline else []
+        for path in [arguments.design] + arguments.settings + arguments.lef + references:
             if not os.path.isfile(path):
                 raise Unreadable("%s: no such file" % path)
         settings = {}
@@ -409,11 +588,14 @@ def main():
         settings["engines"] = arguments.engines
         masters, layers = read_lefs(arguments.lef)
         layout = read_def(arguments.design)
+        reference = read_outline(arguments.outline) if arguments.outline else None
     except (Unreadable, ValueError, IndexError, KeyError) as error:
         report.check("read", False, str(error))
     else:
         try:
             check_layout(layout, masters, layers, settings, report)
+            if reference is not None:
+                check_outline(layout, masters, reference, arguments.outline, report)
             cell_lefs = [lef for lef in arguments.lef if not lef.endswith("_tech.lef")]
             check_chains(arguments.design, layout, cell_lefs, arguments.scan_check, report)
         except KeyError as error:
