@@ -1021,3 +1021,39 @@ that the order is free, is given below.
      - The bit stays set.
    * - Retrain write while the lane's retrain is running
      - Ignored.
+
+
+11 Speed Grades
+===============
+
+The five-engine part is made in two speed grades with the same pins, pads,
+registers, modes and function. Release 3.0 (``cocoon_rts40-100``) runs the
+core at 100 MHz, and everything counted in core cycles above holds for it
+unchanged: one output sample every 8 core cycles, 32 cycles from the capture
+read to the transmit pins, 115 cycles pad to pad with the reset values of
+RELEASE_OFFSET and RANGE_DELAY, and the same retrain behaviour. Its range
+rule is the released one of section 8 (release 2.3's rule of section 8.2 is
+not part of it). The figures that follow from the clock are listed below.
+
+==================================  ======================  ======================
+Figure                              87.5 MHz (2.0 to 2.3)   100 MHz (3.0)
+==================================  ======================  ======================
+Core clock period                   11.4286 ns              10.0 ns
+Lane clocks                         10.9375 MHz             12.5 MHz
+Sample rate, in and out             10.9375 MS/s            12.5 MS/s
+Range bin (one sample)              91.43 ns, 13.71 m       80.0 ns, 12.00 m
+Longest capture delay (4,095)       374.4 us                327.6 us
+Doppler frequency per DOPPLER_STEP  2.5466 mHz              2.9104 mHz
+Pad-to-pad delay (115 cycles)       1.314 us                1.150 us
+==================================  ======================  ======================
+
+The range bin is c·T/2 for one sample period T. The Doppler frequency of a
+step is DOPPLER_STEP · f\ :sub:`s` / 2\ :sup:`32`, with f\ :sub:`s` the sample
+rate, since the phase advances once per output sample.
+
+Pin timing in nanoseconds is the same in both grades (section 1.2), and so
+is the ``rst_n`` window of 5 ns to 9 ns (section 3.1). At 100 MHz the release
+must still be taken on the core clock edge after the multiframe launch, so
+the window leaves 1.0 ns before that edge (2.43 ns at 87.5 MHz), and the
+grade is timed for it at both corners. The register ring clock stays at
+25 MHz.

@@ -1490,3 +1490,166 @@ between, so it cannot tell the two rules apart (section 15.4).
   cells are wired in. It does not check where the used flop's clock, reset
   and scan enable come from. The equivalence, frozen and scan shift checks
   cover those.
+
+16 Speed Grade of 100 MHz, Release 3.0
+======================================
+
+Release 3.0 is configuration ``cocoon_rts40-100``, a second speed grade of
+the five-engine part for receive channels of up to 12.5 MS/s. The core clock
+runs at 100 MHz, one echo sample leaves every 8 core cycles (80 ns) and the
+lane clocks run at 12.5 MHz. Function, register map, ports, pins, pads, pad
+order, die, core, macro places, the 40 spare clusters and the latency in core
+cycles are those of release 2.2, with the released profile rule. The
+range-write rule of release 2.3 is not part of this grade. What changes is
+timing: the constraints, the layout's closure and the settings that 10 ns
+needs. The part is selected by ``PART=cocoon_rts40-100``, which picks the
+design description ``designs/cocoon_rts40-100.json``, the constraints
+``constraints/cocoon_rts40-100_func.sdc``, the settings
+``flow/settings_cocoon_rts40-100.tcl`` after those of the five-engine part,
+and the build folder ``build/cocoon_rts40-100``. The RTL and its defines are
+those of release 2.2, so every other part's netlist and final DEF keep their
+hashes.
+
+16.1 Clocks and budgets
+-----------------------
+
+The grade's clocks in ``func`` are listed below. ``scan`` is unchanged at
+50 ns on every clock pad. Every port budget keeps its value in nanoseconds,
+because the deserializer's, the transmit receiver's and the register ring's
+figures are board figures.
+
+============  ==================  ===================  ========================
+Clock         Period              Setup uncertainty    Source
+============  ==================  ===================  ========================
+CORE_CLK      10.0 ns (100 MHz)   0.3 ns               ``core_clk``
+TXCLK         10.0 ns             0.3 ns               generated on ``tx_clk``
+RXCLK0 to 3   80.0 ns (12.5 MHz)  2.4 ns               ``rx0_clk`` .. ``rx3_clk``
+RCLK          40.0 ns             1.2 ns               ``ring_clk``
+============  ==================  ===================  ========================
+
+A core-clock path has 9.7 ns where it had 11.086 ns. The lane inputs keep
+40.0 - 20.5 - 2.4 = 17.1 ns of setup less the lane clock's insertion, and
+the crossings' bound of 8.0 ns stays below one core period. The latch borrow
+limit of the coefficient copies falls with the half period to about
+5.86 ns.
+
+16.2 Reset window
+-----------------
+
+The board releases ``rst_n`` 5.0 ns to 9.0 ns after the core clock edge that
+launches a multiframe, and the core reset synchronizer must take the release
+on the next edge at every corner. Otherwise the frame counter, and with it
+the pad-to-pad delay of 115 cycles, moves by one cycle. At 10 ns only 1.0 ns
+remains before that edge, plus the core clock's insertion at the
+synchronizer. The grade therefore times ``rst_n`` as an input of CORE_CLK in
+``func``, with an input delay of 5.0 ns minimum and 9.0 ns maximum at the
+pin, so sign-off checks recovery and removal at both flops of
+``u_core.u_reset_sync_core`` at both corners.
+
+On release 2.2's layout the release reaches that synchronizer through the
+reset tree in about 3.3 ns at the slow corner, 0.12 ns too late at 10 ns.
+The grade's clock tree stage places the synchronizer's flops and bypass in
+the first rows beside the ``rst_n`` pad, and the reset tree leaves them on
+the pad's own net, so the release reaches them with the pad's delay alone.
+
+The lane and ring reset synchronizers release on clocks that have no relation
+to the core clock, so only the delay from the pin to them is bounded, at
+8.0 ns. A bound from an input port counts from the clock edge and includes
+the port's input delay, so the constraint reads 9.0 + 8.0 = 17.0 ns. The
+locked limit on the longest ``set_max_delay`` (8.0 ns) counts that figure,
+so sign-off's constraint check fails on it. The item stands in
+``signoff/pending`` as a limit that misstates the specification for a
+clocked input, and the release notes say so.
+
+16.3 Transmit window
+--------------------
+
+At the pins each ``tx_data`` and ``tx_frame`` transition must land between
+0.8 + 0.05 = 0.85 ns and 10.0 - 5.1 - 0.3 = 4.60 ns after the TXCLK rising
+edge, a window of 3.75 ns (5.14 ns at 87.5 MHz). The transmit stage is
+designed for at least 0.15 ns at each end at both corners, so the data must
+land between 1.00 ns at the fast corner and 4.45 ns at the slow corner.
+
+The forwarded clock and the launching flops hang on one branch buffer
+(``tx_clock_branch``), so everything up to its output is shared and its
+on-chip variation is taken back. The segments that are not shared are
+listed below, with their delays on release 2.2's layout under sign-off's
+extraction and 5% derates (slow: data late, clock early; fast: data early,
+clock late), from the trial of section 16.5.
+
+==========================================  ========  ========  ===============
+Segment after the branch buffer's output    Slow      Fast      Variation share
+==========================================  ========  ========  ===============
+Clock: branch net and ``tx_clk`` pad        3.920     1.917     0.21 / 0.09
+Data: flop clock to output, with its wire   0.399     0.147     0.02 / 0.01
+Data: delay chain (2.2: 7 + 1 cells)        4.644     1.756     0.22 / 0.09
+Data: pad driver                            0.144     0.053     0.01 / 0.00
+Data: ``tx_data`` pad into 10 pF            4.106     1.376     0.20 / 0.07
+Landing time (data less clock)              5.372     1.415
+==========================================  ========  ========  ===============
+
+The variation share is the 5% of each segment's nominal delay that the
+derates add to the slow end or take from the fast end. The pads give 0.41 ns
+of the slow end's 0.66 ns and cannot be removed. Without a chain the data
+land 0.728 ns (slow) and -0.341 ns (fast) after the edge.
+
+The plan took the chain as about 2.9 ns slow and 1.3 ns fast, a ratio of
+2.2, which left 0.07 ns at each end and 0.25 ns to be found elsewhere. The
+chain on release 2.2's layout is 4.64 ns slow and 1.76 ns fast, a ratio of
+2.64 with the derates, and it is this ratio that gives the 0.25 ns: holding
+the fast end at 1.00 ns needs 1.341 ns of chain at the fast corner, which is
+3.54 ns at the slow corner and lands the slow end at 4.27 ns. Balanced, the
+chain leaves about 0.20 ns at each end. Every cell of the kit has a ratio
+between 2.3 and 2.5 without the derates, so no other cell does better, and
+the ratio of the whole chain sets the margin:
+
+   m = (r·(F0 - 0.85) + (4.60 - S0)) / (1 + r)
+
+with F0 and S0 the landing times without a chain and r the chain's ratio.
+
+The chain is built from three kinds of delay cell, ``sg13g2_dlygate4sd3_1``
+(about 0.24 ns fast, 0.59 ns slow), ``sg13g2_dlygate4sd1_1`` (0.08 ns,
+0.20 ns) and ``sg13g2_dlygate4sd2_1`` (0.12 ns, 0.32 ns), since the first two
+alone step the fast end by 0.08 ns and leave at best 0.155 ns. The flow's
+sizing reads the placement estimate, which on release 2.2's layout read the
+transmit hold 0.04 ns higher and the setup 0.05 ns lower than sign-off, so
+the chain is sized for the larger of the two ends after those offsets.
+
+16.4 Closure
+------------
+
+The trial times release 2.2's routed layout with the grade's constraints and
+sign-off's extraction, and sorts the failing paths into classes by start and
+end unit, logic depth and wire share (``make speed-trial
+PART=cocoon_rts40-100``, run R37). A class that is deep in logic is fixed by
+retiming inside the 8-cycle sample schedule, under a define that only this
+part selects. A class whose delay is in weak drive and wire is left to
+placement and repair at 10 ns. The RTL of release 2.2 needed no retiming
+(section 16.5), so the grade's synthesis reads the same sources and defines
+as release 2.2.
+
+The die, core and macro places are held for the board, so the repair at
+10 ns must fit the fixed core of 2,834,773 um2. The grade's band of placed
+utilization is 50% to 57% (the other parts 50% to 55%), with routability
+shown by the global route's overflow. The floorplan check also compares the
+die, core, every macro's box and orientation and the pad order on each edge
+with the outline of release 2.2's final DEF
+(``designs/cocoon_rts40_outline.txt``, written by
+``scripts/outline_reference.py``), and fails on any difference.
+
+The 40 spare clusters are placed by the rules of release 2.2. A grid point
+that only a unit cluster crowds moves to the nearest clear place until the
+count of 40 is reached, since at 10 ns the units land elsewhere and one more
+grid point met a unit cluster.
+
+16.5 Trial
+----------
+
+The trial's classes and counts are recorded with run R37 in ``runs/``.
+
+16.6 Power
+----------
+
+Core power at the workload (``power_mw - pad_power_mw``) has a goal of
+41.0 mW or less in ``signoff/cocoon_rts40-100.toml``, the energy per echo
+sample of release 2.1's 35.9 mW at 87.5 MHz.
