@@ -67,17 +67,6 @@ if {$placed_pins != [llength [$block getBTerms]]} {
 puts "final: $placed_pins terminals on bond pads"
 
 # ------------------------------------------------------------------------------
-# Route order
-# ------------------------------------------------------------------------------
-# Where the part asks for it, every route is written as one ordered tree. The
-# router writes a branch that starts where a later segment ends, and a tie
-# net of release 3.0's layout read back from such a DEF came apart into two
-# pieces in sign-off's extraction, although the wires touch.
-if {$final_order_wires} {
-  odb::orderWires $block
-}
-
-# ------------------------------------------------------------------------------
 # Hand-off files
 # ------------------------------------------------------------------------------
 # Written ahead of the extraction, which drops the router's patches.

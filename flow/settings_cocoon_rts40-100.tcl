@@ -35,8 +35,3 @@ set tx_min_margin           0.15
 set tx_fine_cell            sg13g2_dlygate4sd2_1
 set tx_hold_offset          -0.04
 set tx_setup_offset         0.05
-
-# ------------------------------------------------------------------------------
-# Final database
-# ------------------------------------------------------------------------------
-set final_order_wires       1
