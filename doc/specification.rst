@@ -1548,9 +1548,14 @@ pin, so sign-off checks recovery and removal at both flops of
 
 On release 2.2's layout the release reaches that synchronizer through the
 reset tree in about 3.3 ns at the slow corner, 0.12 ns too late at 10 ns.
-The grade's clock tree stage places the synchronizer's flops and bypass in
-the first rows beside the ``rst_n`` pad, and the reset tree leaves them on
-the pad's own net, so the release reaches them with the pad's delay alone.
+The grade's clock tree stage places the synchronizer's two flops in the
+first rows beside the ``rst_n`` pad, and the reset tree hangs them on its
+root buffer there, ahead of the repeaters, so the release reaches them with
+the pad's and one buffer's delay. The bypass multiplexer, which drives the
+core reset tree, stays where placement put it. With the multiplexer at the
+pad as well, the whole core reset tree started at the pad, and one branch
+was routed round the south macro row's end (1,595 um of wire, flagged by
+the router's crosstalk list).
 
 The lane and ring reset synchronizers release on clocks that have no relation
 to the core clock, so only the delay from the pin to them is bounded, at

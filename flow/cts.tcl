@@ -61,10 +61,10 @@ $tx_clock_pin disconnect
 # ------------------------------------------------------------------------------
 # Core reset synchronizer
 # ------------------------------------------------------------------------------
-# Where the part times rst_n against the core clock, the core reset
-# synchronizer stands in the first rows beside the rst_n pad, and the reset
-# tree leaves it on the pad's own net, so that the release reaches it with
-# the pad's delay alone.
+# Where the part times rst_n against the core clock, the flops of the core
+# reset synchronizer stand in the first rows beside the rst_n pad, and the
+# reset tree hangs them on its root buffer there, so that the release
+# reaches them without the tree's repeaters.
 if {$reset_sync_at_pad ne ""} {
   lassign [pin_centre [$block findITerm u_pad_rst_n/p2c]] pad_x pad_y
   set y [expr {[$core yMin] / double($dbu) + $reset_sync_pad_inset}]

@@ -87,6 +87,13 @@ foreach case $lifted {
   set_mode $mode
   set_case_analysis $value [get_ports $port]
 }
+
+# Where the part asks for it, hold is repaired again on the extracted wires,
+# since the placement estimate read the fast corner's hold higher than
+# sign-off does.
+if {$eco_hold_margin ne ""} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 detailed_placement
 check_placement -verbose
 

@@ -341,9 +341,12 @@ foreach root_net $reset_roots {
     error "reset_tree: $root_name still has [llength $buffers] buffers"
   }
 
-  # A synchronizer placed beside its pad stays on the pad's own net.
+  # A synchronizer placed beside its pad hangs on the tree's root buffer,
+  # ahead of the repeaters.
+  set root_loads {}
   if {$reset_sync_at_pad ne "" && $root_name eq $rst_n_name} {
-    set loads [lmap iterm $loads {expr {[string match "${reset_sync_at_pad}*" [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+    set root_loads [lmap iterm $loads {expr {[string match "${reset_sync_at_pad}*" [[$iterm getInst] getName]] ? $iterm : [continue]}}]
+    set loads [lmap iterm $loads {expr {$iterm in $root_loads ? [continue] : $iterm}}]
   }
   set points [lmap iterm $loads {concat [list $iterm] [pin_location $iterm]}]
   set stem [regsub -all {\W} $root_name _]
@@ -381,7 +384,11 @@ foreach root_net $reset_roots {
     }
   }
   set pin [reach [lindex $top 0] [centre_of [list $top]] $driver_location reset_tree_repeater_top_$stem]
-  add_buffer $reset_root_buffer [list $pin] $driver_location reset_tree_root_$stem
+  set root_buffer [add_buffer $reset_root_buffer [list $pin] $driver_location reset_tree_root_$stem]
+  foreach iterm $root_loads {
+    $iterm disconnect
+    $iterm connect [output_net $root_buffer]
+  }
   lappend tree_nets $root_net
   puts [format "reset_tree: %-12s %5d loads, %d levels" $root_name [llength $loads] $level]
 }

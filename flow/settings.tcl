@@ -176,6 +176,7 @@ set eco_retap_reach         400.0
 set eco_clock_balance       0
 set eco_clock_skew          0.35
 set eco_repair_held_nets    0
+set eco_hold_margin         {}
 set antenna_diode           sg13g2_antennanp
 set antenna_ratio_margin    10
 set route_end_iteration     64

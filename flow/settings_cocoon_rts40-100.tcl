@@ -20,8 +20,11 @@ set spare_cluster_count     40
 # ------------------------------------------------------------------------------
 # Reset trees
 # ------------------------------------------------------------------------------
-# rst_n is timed against the core clock, so its synchronizer sits at the pad.
-set reset_sync_at_pad       u_core.u_reset_sync_core.
+# rst_n is timed against the core clock, so the core reset synchronizer's
+# flops sit at the pad. Its bypass multiplexer, the root of the core reset
+# tree, stays where placement put it, or the whole tree would start at the
+# pad and one branch would be routed round the south macro row.
+set reset_sync_at_pad       u_core.u_reset_sync_core.stage_
 
 # ------------------------------------------------------------------------------
 # Transmit delay chains
@@ -35,3 +38,10 @@ set tx_min_margin           0.15
 set tx_fine_cell            sg13g2_dlygate4sd2_1
 set tx_hold_offset          -0.04
 set tx_setup_offset         0.05
+
+# ------------------------------------------------------------------------------
+# Repair on the routed wires
+# ------------------------------------------------------------------------------
+# The fast corner's hold read +0.018 ns in the flow and +0.001 ns at sign-off
+# on the first routed layout of the grade.
+set eco_hold_margin         0.05
