@@ -277,6 +277,31 @@ $tx_clock_pin connect $branch_net
 # registers, and so set its skew. Candidates are ranked by the arrival at
 # their load nearest the branch plus the branch's own delay, and the best few
 # are tried with the branch on them.
+# behind_clock_gate: whether a clock net is fed through a clock gate, found
+# by walking up its buffers and inverters
+proc behind_clock_gate {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "cts: no clock root above [$net getName]"
+}
+
 proc tx_arrival {} {
   clock_arrival [get_pins [lindex $::tx_clock_pins 0]]
 }
@@ -300,9 +325,15 @@ if {$tx_branch_tap eq "aligned"} {
 
   # Candidates drive a clock net of CORE_CLK that reaches within the tap reach
   # of the branch and has room for one more load under the fanout limit.
+  # Where the part asks for it, a net behind a clock gate is no candidate,
+  # since the transmit flops and TXCLK would then run only while the gate is
+  # open.
   set candidates {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || $net eq $branch_net || $net eq $first_net} {
+      continue
+    }
+    if {$tx_tap_ungated && [behind_clock_gate $net]} {
       continue
     }
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]

@@ -120,6 +120,7 @@ set cts_skew_aim            none
 set tx_branch_tap           fixed
 set tx_tap_reach            400.0
 set tx_tap_trials           8
+set tx_tap_ungated          0
 
 # ------------------------------------------------------------------------------
 # Reset trees

@@ -27,6 +27,13 @@ set spare_cluster_count     40
 set reset_sync_at_pad       u_core.u_reset_sync_core.stage_
 
 # ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# The transmit branch taps an ungated net. The tree at 10 ns offered the
+# Doppler phase gate's output as the nearest arrival, which stopped TXCLK.
+set tx_tap_ungated          1
+
+# ------------------------------------------------------------------------------
 # Transmit delay chains
 # ------------------------------------------------------------------------------
 # The window at 10 ns is 3.75 ns wide, so the chain is sized for 0.15 ns at

@@ -97,12 +97,3 @@ reason = "scan flops, chains, lockup latches and scan output gates are added in 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches between clock domains in the scan chains"
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-# The workload run's steady echo, between the figures that it prints.
-[power]
-workload = "test=workload"
-from_ns  = "echo_start_ns"
-to_ns    = "echo_end_ns"

@@ -27,6 +27,15 @@ name = "scan"
 sdc  = ["constraints/cocoon_rts_scan.sdc"]
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The workload run at 10 ns, between the figures that it prints
+[power]
+workload = "test=workload,period_ns=10.0"
+from_ns  = "echo_start_ns"
+to_ns    = "echo_end_ns"
+
+# ------------------------------------------------------------------------------
 # Coefficient copies
 # ------------------------------------------------------------------------------
 [[allow]]
