@@ -355,18 +355,18 @@ slack-table:
 # ------------------------------------------------------------------------------
 # Recovery and removal at the core reset synchronizer of a released layout,
 # with rst_n released 5.0 ns to 9.0 ns after the CORE_CLK edge as the 100 MHz
-# grade's board does, at the part's own period. The target reads files only,
-# so it never rebuilds a stage, and its final DEF must hold the release's
-# hash. Sign-off's parasitics of that DEF are made in the target's own folder
+# grade's board does, at the part's own period, or of the grade's own layout.
+# The target reads files only, so it never rebuilds a stage, and a released
+# part's final DEF must hold the release's hash. Sign-off's parasitics of that DEF are made in the target's own folder
 # when they are missing or belong to another layout.
 RESET_WINDOW  := $(BUILD)/reset_window
 RESET_RELEASE := $(if $(filter cocoon_rts,$(PART)),eco/release-1.0.sha256,$(if $(filter cocoon_rts40,$(PART)),eco/release-2.2.sha256))
 
 reset-window: PNR_THREADS := 4
 reset-window: scripts/reset_window.tcl $(FLOW_SDC_FILE)
-	test -n "$(RESET_RELEASE)" || { echo "reset-window: no released layout of $(PART)"; exit 1; }
+	test -n "$(RESET_RELEASE)$(filter cocoon_rts40-100,$(PART))" || { echo "reset-window: no released layout of $(PART)"; exit 1; }
 	test -s $(FINAL_DEF) || { echo "reset-window: no final DEF $(FINAL_DEF), run make final first"; exit 1; }
-	sha256sum --check $(RESET_RELEASE)
+	$(if $(RESET_RELEASE),sha256sum --check $(RESET_RELEASE))
 	mkdir -p $(RESET_WINDOW)
 	signed() { python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["inputs"].get(sys.argv[2], ""))' \
 	  $(RESET_WINDOW)/signoff/report.json $(FINAL_DEF) 2>/dev/null || true; }
@@ -384,7 +384,7 @@ reset-window: scripts/reset_window.tcl $(FLOW_SDC_FILE)
 	  $(call pnr_run,scripts/reset_window.tcl,$(RESET_WINDOW)/$$corner.log)
 	done
 	{
-	  echo "rst_n release at u_core.u_reset_sync_core, $(PART), $(FINAL_DEF) (sha256 $$layout, $(RESET_RELEASE))"
+	  echo "rst_n release at u_core.u_reset_sync_core, $(PART), $(FINAL_DEF) (sha256 $$layout, $(or $(RESET_RELEASE),the grade's own layout))"
 	  grep -h '^reset_window:' $(RESET_WINDOW)/slow.log $(RESET_WINDOW)/fast.log
 	} > $(RESET_WINDOW)/summary.txt
 	if [ "$$(grep -c ' release taken on the next edge$$' $(RESET_WINDOW)/summary.txt)" = 2 ]; then

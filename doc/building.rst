@@ -5,8 +5,10 @@ Cocoon-RTS Build Guide
 The repository builds every part of Cocoon-RTS from its sources with make.
 Every target takes ``PART=cocoon_rts40`` for the five-engine part, whose
 results go to ``build/cocoon_rts40`` and ``build/signoff/cocoon_rts40``,
-and ``PART=cocoon_rts40-eco`` for release 2.3, the metal-only change of the
-five-engine part, whose results go to ``build/cocoon_rts40-eco``.
+``PART=cocoon_rts40-eco`` for release 2.3, the metal-only change of the
+five-engine part, whose results go to ``build/cocoon_rts40-eco``, and
+``PART=cocoon_rts40-100`` for release 3.0, the five-engine part's 100 MHz
+grade, whose results go to ``build/cocoon_rts40-100``.
 Without ``PART`` make builds the four-engine part ``cocoon_rts``. A stage
 is rebuilt only when the content of its inputs changes. ``build/`` holds
 every result and is never committed.
@@ -30,10 +32,13 @@ The main targets are listed below.
        placement, equivalence of the placed netlist, early sign-off and the
        floorplan check, then release 2.3's change on release 2.2's layout
        with the equivalence of its netlist, with the layouts of releases
-       1.0 to 2.1 against their signed-off hashes. Then both profile-step
-       rules on both RTLs, the floorplan check failing on the four-engine
-       layout with the five-engine part selected, the coefficient copy
-       simulations, and the own checks' self-tests and simulations
+       1.0 to 2.1 against their signed-off hashes, and the 100 MHz grade's
+       bench at 10 ns, flow through placement, equivalence, early sign-off,
+       floorplan check and its bad cases. Then the grade's outline against
+       release 2.2's final DEF, both profile-step rules on both RTLs, the
+       floorplan check failing on the four-engine layout with the
+       five-engine part selected, the coefficient copy simulations, and the
+       own checks' self-tests and simulations of each part
    * - ``make test``
      - Model self-tests, the testbench's twelve runs and the floorplan check
    * - ``make place``
@@ -70,6 +75,23 @@ The main targets are listed below.
        GDS, sign-off of ``signoff/cocoon_rts40-eco.toml``, the own checks,
        the change's paths on sign-off's parasitics, the failing equivalence
        against release 2.2's synthesis and the picture of the changed nets
+   * - ``make signoff PART=cocoon_rts40-100``
+     - Release 3.0: the grade's whole flow at 10 ns, sign-off of
+       ``signoff/cocoon_rts40-100.toml``, the own checks with the outline
+       against release 2.2's, and its Gray bus table
+   * - ``make speed-trial PART=cocoon_rts40-100``
+     - Release 2.2's routed layout timed against the grade's limits, its
+       failing endpoints in classes, its transmit window and the area of a
+       repair (``build/cocoon_rts40-100/trial``)
+   * - ``make reset-window``, with ``PART=cocoon_rts40``
+     - The ``rst_n`` release window (5 to 9 ns after the core clock edge) at
+       the core reset synchronizer of release 1.0 or 2.2, from their
+       sign-off parasitics at both corners
+   * - ``make check-floorplan-grade-cases check-outline-reference
+       PART=cocoon_rts40-100``
+     - The grade's floorplan check on a copy at 57.5% and on one with the
+       die a row north, each of which must fail, and the committed outline
+       written again from release 2.2's final DEF
    * - ``make range-rule-tests``
      - The patched model's tests, the patched bench at both profile-step
        rules on the RTL of releases 2.2 and 2.3, and the locked bench on
@@ -78,10 +100,10 @@ The main targets are listed below.
      - Hand-off views of release 1.1 in ``build/eco_metal/views``, after
        ``make eco-signoff``
    * - ``make release-1.0-layout release-1.1-layout release-2.0-layout
-       release-2.1-layout release-2.2-layout``
+       release-2.1-layout release-2.2-layout release-2.3-layout``
      - The layouts of releases 1.0 and 1.1 from this checkout, and of
-       releases 2.0, 2.1 and 2.2 each from its own commit in a fresh clone,
-       held to the hashes in ``eco/``
+       releases 2.0 to 2.3 each from its own commit in a fresh clone, held
+       to the hashes in ``eco/``
    * - ``make noise-report``
      - The router's list of reset nets that neighbours could flip, on the
        part's final layout
@@ -110,13 +132,13 @@ installed on the build machine.
 
 * ``doc/specification.rst``: the specification, with floorplan, clocking
   and the derivation of the main sizes. Section 12 gives the five-engine
-  part, section 13 its power revision, section 14 its spare cells and
-  section 15 release 2.3.
+  part, section 13 its power revision, section 14 its spare cells,
+  section 15 release 2.3 and section 16 the 100 MHz grade.
 * ``doc/interface.rst``: ports, registers, ring frame, link and arithmetic
   of both parts.
 * ``doc/integration.rst``: notes for chip integration and the board, with
-  the hand-off items. Section 13 gives the five-engine part and section 14
-  release 2.1.
+  the hand-off items. Section 13 gives the five-engine part, sections 14
+  to 16 releases 2.1 to 2.3 and section 17 the 100 MHz grade.
 * ``doc/releases.rst``: the releases, their commits and the runs that
   signed them off.
 * ``doc/gray_skew_report_cocoon_rts40.rst`` and

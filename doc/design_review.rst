@@ -24,7 +24,10 @@ locked bench and the kit's views. S3 and S4 bear on release 2.3, whose
 record run R34 and release run R36 close them. Before 2.3 was made, both
 fixes were amended for the rule that an ECO leaves the frozen design's
 sources as they are and carries any RTL or test change as a patch that make
-applies to a copy.
+applies to a copy. Rows G come from a review of the plan of the 100 MHz
+grade (release 3.0), which recomputed its budgets at 10 ns against the
+grade's locked limits. They are covered by the trial R37 and the grade's
+record run R40, after the failed record runs R38 and R39.
 
 .. list-table::
    :header-rows: 1
@@ -408,3 +411,65 @@ applies to a copy.
        equivalence and RTL checks proved its netlist equal to a copy of the
        RTL with the change (R28). The own spare check counts the kinds near
        the sequencer
+   * - G1
+     - The core of 2,834,773 um2 holds 54.8% in release 2.2, so 5,670 um2
+       remain to 55%. The planned 43,500 cells at 16.0 um2 each place at
+       56.0%, and three 24-bit retiming registers alone use the headroom.
+     - serious
+     - The trial measures what the repair and any retiming take, area is
+       recovered at its cause first, and the grade's band is 50% to 57%
+       after detailed placement, since its outline is held for the board.
+       No spare cluster or unit is dropped for area.
+     - R37: no class needed retiming, and a repair on sign-off's
+       parasitics resized six cells (+15 um2). R40 placed at 54.9%. The
+       floorplan check holds the grade to 57% and fails on a copy at
+       57.5% (``make check-floorplan-grade-cases``, in CI)
+   * - G2
+     - ``rst_n`` is released 5 to 9 ns after the multiframe edge and must be
+       taken on the next edge. At the fast corner the path to the core
+       reset synchronizer may take about 1.9 ns less the recovery time, but
+       the 8.0 ns maximum delay with the hold check cut allows 4 ns, so a
+       release at 5 ns and one at 9 ns can be taken one cycle apart with no
+       removal check.
+     - serious
+     - The grade times ``rst_n`` against CORE_CLK with an input delay of
+       5.0 to 9.0 ns, so recovery and removal are checked at the core reset
+       synchronizer at both corners, and places that synchronizer's flops
+       beside the pad on the reset tree's root buffer. A maximum delay
+       stays on the paths into the lane and ring reset synchronizers.
+       Releases 2.2 and 1.0 keep their constraints, and their path is
+       reported against the same window.
+     - R37 (2.2's layout misses recovery by 0.118 ns at 10 ns, and releases
+       2.2 and 1.0 take the release on the next edge at both corners at
+       their own period, ``make reset-window``) and R40 (sign-off's
+       recovery and removal at both corners). The bound on the lane and
+       ring paths reads 17.0 ns from the clock edge, which the locked
+       8.0 ns limit on ``set_max_delay`` counts, so that item stays in
+       ``signoff/pending``
+   * - G3
+     - With R30's arrivals, 5.38 - D = 4.60 - m and 1.31 - D / 2.2 = 0.85 +
+       m give m = 0.07 ns at each end of the transmit window, and 0.15 ns at
+       the fast end leaves 0.25 ns to be found at the slow end.
+     - minor
+     - The Specification (section 16.3) names the unshared clock and data
+       segments with their share of the variation before layout. The chain
+       measured on 2.2's layout has a slow-to-fast ratio of 2.64 with the
+       derates, not 2.2, which gives the 0.25 ns, and a third, finer delay
+       cell lets the chain reach the balance.
+     - R37 (segments and landing times on 2.2's layout) and R40 (sign-off's
+       output setup and hold at ``tx_data`` and ``tx_frame``: +0.217 ns at
+       the slow end and +0.157 ns at the fast end)
+   * - G4
+     - The locked goal bounds the die's area only, so a 2,500 x 2,350 um
+       die passes it and breaks the pin and board compatibility of the
+       grade.
+     - minor
+     - The grade's floorplan check compares the die, core, macro boxes and
+       orientations and the pad order with the outline of release 2.2's
+       final DEF (``designs/cocoon_rts40_outline.txt``), and fails on any
+       difference.
+     - The check passes on R40's layout and fails on a copy with the die one
+       row north (``make check-floorplan-grade-cases``, in CI). ``make
+       check-outline-reference`` writes the outline again from 2.2's final
+       DEF and finds the committed one (CI)
+

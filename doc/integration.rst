@@ -1211,3 +1211,85 @@ Cell                  Count
 A next change of the profile sequencer's registers finds its flop and
 about 90 gates there, and one of its step logic finds the rest of cluster
 c01 and the grid clusters around it.
+
+
+17 Speed Grade of 100 MHz, Release 3.0
+======================================
+
+Release 3.0 (configuration ``cocoon_rts40-100``) is the five-engine part
+with its core clock at 100 MHz (Specification, section 16, and Interface,
+section 11). Die, pads, pad order, pins, core and macro places, register
+map, function with the released profile rule, and latency and throughput in
+core cycles are those of release 2.2, so the die and package drawings and
+the board stay valid. The board must drive ``core_clk`` at 100 MHz and the
+deserializer's lanes at 12.5 MHz, and can read the transmit lane with the
+same pin timing in nanoseconds. Everything else is a layout of its own: cell
+places, the spare clusters' places, the clock and reset trees and the
+hand-off views.
+
+17.1 Board Timing
+-----------------
+
+The port budgets in nanoseconds are those of section 1.2 of the Interface.
+The margins that the grade's record run R40 gives at the pins are listed
+below.
+
+====================================  =================================  =====================
+Interface                             Check                              Margin
+====================================  =================================  =====================
+``tx_data[2:0]``, ``tx_frame``        output setup, slow corner          +0.217 ns
+``tx_data[2:0]``, ``tx_frame``        output hold, fast corner           +0.157 ns
+``rst_n`` release, 5 to 9 ns          recovery at the core reset         +2.435 ns slow,
+after the core clock edge             synchronizer                       +1.466 ns fast
+``rst_n`` release                     removal at the same flops          +2.921 ns slow,
+                                                                         +4.060 ns fast
+``rxN_data``                          setup, slow corner                 +16.215 ns
+``ring_out``                          output setup, slow corner          +12.111 ns
+====================================  =================================  =====================
+
+The board must release ``rst_n`` inside its window of 5 ns to 9 ns after
+the core clock edge that launches a multiframe, as for every release, since
+the synchronizer then takes it on the next edge and the frame counter keeps
+its phase to the source. At 100 MHz the window ends 1.0 ns before that
+edge at the pins. The synchronizer's flops stand beside the ``rst_n`` pad
+so that the release reaches them in one buffer.
+
+17.2 Power
+----------
+
+At the workload, typical corner, the grade draws 56.28 mW, of which 21.89 mW
+is in the pads and 34.39 mW in the core, against the grade's goal of
+41.0 mW (R40). The static IR drop is 0.29% (3.49 mV) and the grid's worst
+current density is 20.6% of the technology LEF's limit on VDD and 20.1% on
+VSS, with the supply pads of release 2.2.
+
+17.3 Spare Cells
+----------------
+
+The grade has release 2.2's 40 clusters by the same rules, at places of its
+own, since its cells are placed again at 10 ns. A grid point that only a
+unit cluster crowded moved to the nearest clear place, so the count stays
+40. A metal-only change of the grade is mapped on its own layout and its
+own spare map (``cocoon_rts40-100_spares.csv``), not on release 2.2's.
+
+17.4 Hand-Off Views
+-------------------
+
+``make views PART=cocoon_rts40-100``, after ``make signoff
+PART=cocoon_rts40-100``, writes the views of section 13.6 named after the
+grade (``cocoon_rts40-100.gds`` and so on) into
+``build/cocoon_rts40-100/views/``, with the spare map and a ``MANIFEST``
+that names the commit, the final DEF and the sign-off verdict. The Gray bus
+report of the grade is ``doc/gray_skew_report_cocoon_rts40-100.rst``.
+
+17.5 Known Limits
+-----------------
+
+* The bound on the paths from ``rst_n`` to the lane and ring reset
+  synchronizers reads 17.0 ns from the core clock edge (8.0 ns from the
+  pin), and the locked limit on the longest maximum delay counts 8.0 ns,
+  so sign-off's constraint check stays open on that item.
+* On earlier layouts of the grade (R38, R39), sign-off's extraction read one
+  spare tie net in two pieces, although its wires touched. The own check
+  ``split_nets`` is kept for it. R40's layout has no such net.
+* The fast-corner figures rest on the SRAMs' only fast view, at -55 C.

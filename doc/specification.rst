@@ -1650,7 +1650,19 @@ grid point met a unit cluster.
 16.5 Trial
 ----------
 
-The trial's classes and counts are recorded with run R37 in ``runs/``.
+On release 2.2's layout at 10 ns, 19 endpoints failed at the slow corner in
+five classes (run R37): the transmit outputs (landing up to 5.372 ns after
+the edge), the register file's read from the frame address to the response
+data (13 to 16 cells, but 1.4 ns in one flop driving 241 fF and 1.8 ns in a
+small gate driving 154 fF), the core reset synchronizer's recovery
+(-0.118 ns through the reset tree), and the Doppler phase accumulator
+(47 cells, -0.019 ns). None failed at the fast corner. The first three are
+fixed in layout, as sections 16.2 and 16.3 give, and a repair on sign-off's
+parasitics resized six cells of the register file class (+15 um2). The
+phase accumulator is the one class deep in logic. The grade's own synthesis
+maps it for 10 ns, and on the grade's layout (R40) it is no longer among the
+paths with less than 0.3 ns, so no retiming was made and the RTL is release
+2.2's.
 
 16.6 Power
 ----------

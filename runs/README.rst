@@ -15,7 +15,12 @@ coefficient copies are latches that borrow, so sign-off's worst setup slack
 is 0 ns at a latch input. The worst setup slack at an output is then
 +0.568 ns, and +0.613 ns and +0.614 ns in R29 and R30 to R36. R32 to R36 are
 release 2.3, the change made on release 2.2's layout. R35 was cut off by
-its machine's shutdown and left no log.
+its machine's shutdown and left no log. R37 to R40 are the 100 MHz grade,
+timed at 10 ns: R37 is release 2.2's layout against the grade's limits,
+and R38 stopped before sign-off, with the figures of the same layout's
+partial runs. Their worst setup slack at an output is +0.217 ns in R40.
+Overflow "none" means that every gcell edge over its adjusted capacity in
+the global route still had free tracks.
 
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 Run     NE     Stage reached    WNS (ns)  TNS (ns)  Hold (ns)  Overflow    DRC    Area
@@ -56,6 +61,10 @@ R33     5      sign-off, stop   --        --        --         --          --   
 R34     5      sign-off, PASS   0 latch   0         +0.056     --          0      41,435 cells
 R35     5      release, cut     --        --        --         --          --     --
 R36     5      release, PASS    0 latch   0         +0.056     --          0      41,435 cells
+R37     5      trial, 10 ns     -0.772    -4.867    +0.046     --          --     41,435 cells
+R38     5      sign-off, stop   0 latch   0         +0.001     --          --     --
+R39     5      sign-off, FAIL   0 latch   0         +0.088     none        0      41,189 cells
+R40     5      sign-off, OPEN   0 latch   0         +0.044     none        0      41,609 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -148,6 +157,18 @@ Records:
   commit, which reproduced R34's layout and figures, rebuilt the layouts of
   releases 1.0 to 2.2 with their hashes, and wrote the hand-off views. It
   also notes R35, a release run of the same commit that was cut off.
+* ``r37_speed_trial.rst``: release 2.2's layout timed at 100 MHz, the
+  failing endpoints in classes, the transmit window, the area of a repair,
+  and the ``rst_n`` window of releases 2.2 and 1.0.
+* ``r38_grade_first_record.rst``: the first record run of the grade, which
+  stopped at the router's crosstalk report on a reset tree branch routed
+  round the south macro row, and the hold repair on the routed wires.
+* ``r39_grade_second_record.rst``: the second record run, whose transmit
+  branch hung on a gated clock and whose power check could not find the
+  workload run.
+* ``r40_grade_record.rst``: the record run of the grade, SIGNOFF OPEN on the
+  locked maximum-delay limit alone, with its figures at both corners and
+  the trial's classes judged again.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine
@@ -158,4 +179,6 @@ last from R30's layout. Release 2.3's ``layout_cocoon_rts40-eco.png`` comes
 from ``make readme-picture PART=cocoon_rts40-eco``, and
 ``change_cocoon_rts40-eco.png``, the changed nets over the south macro row
 around cluster c01, from ``make eco-picture PART=cocoon_rts40-eco``, both
-from R34's layout.
+from R34's layout. The 100 MHz grade's ``layout_cocoon_rts40-100.png``, the
+README's picture, comes from ``make readme-picture PART=cocoon_rts40-100``
+on R40's layout.

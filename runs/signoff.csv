@@ -57,6 +57,26 @@ cocoon_rts40,setup_slack_ns,0
 cocoon_rts40,synth_cells,35364
 cocoon_rts40,timed_endpoints,18741
 cocoon_rts40,wire_length_um,2.79531e+06
+cocoon_rts40-100,bench_cycles_per_sample,8
+cocoon_rts40-100,bench_echo_end_ns,769930
+cocoon_rts40-100,bench_echo_start_ns,429500
+cocoon_rts40-100,bench_latency_spread_cycles,0
+cocoon_rts40-100,bench_pad_to_pad_cycles,115
+cocoon_rts40-100,cell_area_um2,696624
+cocoon_rts40-100,core_area_um2,2.83477e+06
+cocoon_rts40-100,core_power_mw,34.3919
+cocoon_rts40-100,die_area_um2,5.8776e+06
+cocoon_rts40-100,excepted_endpoints,528
+cocoon_rts40-100,exceptions,36
+cocoon_rts40-100,hold_slack_ns,0.044008
+cocoon_rts40-100,max_delays_ns,25
+cocoon_rts40-100,multicycles,3
+cocoon_rts40-100,period_ns,10
+cocoon_rts40-100,power_mw,56.2832
+cocoon_rts40-100,setup_slack_ns,0
+cocoon_rts40-100,synth_cells,35288
+cocoon_rts40-100,timed_endpoints,18736
+cocoon_rts40-100,wire_length_um,2.81937e+06
 cocoon_rts40-eco,bench_cycles_per_sample,8
 cocoon_rts40-eco,bench_echo_end_ns,714116
 cocoon_rts40-eco,bench_echo_start_ns,443960

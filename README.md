@@ -6,20 +6,22 @@ chip in IHP SG13G2 with its own pad ring. Four deserializer lanes deliver
 range delay in a 4,096-sample capture memory, convolved over the range bins
 with a fading profile from one coefficient bank for each convolution engine,
 rotated for Doppler and sent out on a three-pin transmit lane, one echo
-sample every 8 cycles of the 87.5 MHz core clock. Registers and coefficients
-load over a serial register ring. The link has deterministic latency across
-retrains.
+sample every 8 cycles of the 87.5 MHz core clock, or of the 100 MHz clock
+of the five-engine part's faster grade. Registers and coefficients load over
+a serial register ring. The link has deterministic latency across retrains.
 
-<img src="runs/layout_cocoon_rts40-eco.png" width="420" alt="Routed layout of cocoon_rts40-eco, release 2.3">
+<img src="runs/layout_cocoon_rts40-100.png" width="420" alt="Routed layout of cocoon_rts40-100, release 3.0">
 
 ## Parts and releases
 
-The repository builds two parts from the same RTL, constraints and flow, and
-one metal-only change of the five-engine part. The make variable `PART`
-selects one, and without it make builds `cocoon_rts`.
+The repository builds two parts from the same RTL, constraints and flow, a
+second speed grade of the five-engine part and one metal-only change of
+it. The make variable `PART` selects one, and without it make builds
+`cocoon_rts`.
 
 | Part | Engines | Bins | SRAM macros | Die | Release | Commit |
 |---|---|---|---|---|---|---|
+| `cocoon_rts40-100` | 5 | 40 | 6 | 2,480 x 2,370 um | 3.0, 100 MHz grade | see `doc/releases.rst` |
 | `cocoon_rts40-eco` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.3, range-write rule in metal | d16e4b7 |
 | `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.2, spare-cell base | f17302b |
 | `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.1, power revision | 60d2f5b |
@@ -50,7 +52,59 @@ signed-off hashes (R36) (`make release-2.2-layout` and the
 other release targets; every build of the change checks release 2.2's).
 `doc/releases.rst` lists every release.
 
-## Targets
+Release 3.0 is release 2.2's function, pins, pads, die, core and macro
+places at a core clock of 100 MHz (12.5 MS/s, lane clocks of 12.5 MHz),
+with its own constraints (`constraints/cocoon_rts40-100_func.sdc`), layout
+settings and sign-off configuration (`doc/specification.rst`, section 16).
+The trial R37 timed release 2.2's layout at 10 ns and found no class of
+failing paths that needed retiming, so the RTL is release 2.2's. `rst_n`
+is timed against the core clock, so sign-off checks the release window at
+the core reset synchronizer, which now stands beside the `rst_n` pad, and
+the transmit chain is built for at least 0.15 ns at each end of the
+narrower window. The record run R40, `make signoff PART=cocoon_rts40-100
+SIGNOFF_FLAGS=--record` on a fresh clone of commit faebb3a with an empty
+HOME, passed every check (28) and every own check but two open items: the
+locked limit of 8.0 ns on the longest `set_max_delay`, which counts the
+17.0 ns that the bound on the lane and ring reset paths reads from the
+clock edge (its pending row says why the limit misstates the specification
+for a clocked input), and the router's flag on the `rst_n` and `test_mode`
+port nets, as for every part. Release 3.0 is therefore **not signed off**
+(SIGNOFF OPEN). R38 and R39, the earlier record runs, failed and are
+recorded in `runs/`.
+
+## Targets of release 3.0
+
+The table gives each target of the specification with the figure of
+release 3.0 in R40, timed at 100 MHz. Timing is sign-off's, with extracted
+parasitics and 5% on-chip variation. Figures marked "own" come from the
+project's scripts (`scripts/run_checks.sh --layout`) on the same layout.
+
+| Target (specification) | Limit | Release 3.0 (R40) | Source |
+|---|---|---|---|
+| Core clock at the slow corner, 5% OCV | 100 MHz | setup slack +0.106 ns at flops (register file), 0 ns at the copies' latches, which borrow 1.432 ns of 5.798 ns at most | sign-off slack, `make slack-table` |
+| Setup at the other clocks, slow corner | 0 ns or more | TXCLK +0.217 ns at `tx_data[1]`; RCLK +15.211 ns at flops, +12.111 ns at `ring_out`; RXCLK0 to 3 +16.215 ns or more | sign-off slack |
+| Transmit window, 0.85 to 4.60 ns after TXCLK (own aim 0.15 ns at each end) | inside | 1.007 ns (fast) to 4.383 ns (slow): +0.157 ns and +0.217 ns | sign-off output hold and setup |
+| `rst_n` released 5 to 9 ns after the edge, taken on the next edge | recovery and removal 0 ns or more | recovery +2.435 ns (slow), +1.466 ns (fast); removal +2.921 ns, +4.060 ns | sign-off slack, `make reset-window` |
+| Hold at the slow and fast corners | 0 ns or more | +0.287 ns (slow), +0.044 ns (fast) | sign-off slack |
+| CORE_CLK insertion from the pad | 3.5 ns or less | 2.595 ns | own, `scripts/clock_report.tcl` |
+| CORE_CLK skew | 0.6 ns or less (tree built for 0.5 ns) | 0.457 ns | own |
+| RXCLK0 to 3 insertion, skew | 3.5 ns, 0.5 ns or less | 2.192 ns (falling-edge flops), 0.062 ns | own |
+| RCLK skew | 0.8 ns or less | 0.127 ns | own |
+| Gray pointer buses, skew and each bit | 1.5 ns and 8.0 ns or less | 0.117 ns and 0.516 ns (slow), 0.041 ns and 0.203 ns (fast) | own, `doc/gray_skew_report_cocoon_rts40-100.rst` |
+| Capture-memory read to TX pads | 40 core cycles or fewer | 32 | own, `scripts/latency_probe.sh` at 10 ns |
+| Static IR drop per rail | 3% or less | 0.29% (3.49 mV) | sign-off ir |
+| DC current density of the grid | technology LEF limits | VDD 20.6%, VSS 20.1% of the limit | own, `scripts/check_em.py` |
+| Core power at the workload (own goal of the grade) | 41.0 mW or less | 34.39 mW (56.28 mW less 21.89 mW in the pads) | sign-off power, goals |
+| One echo sample every 8 core cycles | 8 | 8.0 at 10 ns | sign-off bench |
+| Pad-to-pad delay across retrains | identical | spread 0 cycles (115 cycles) | sign-off bench |
+| Utilization after placement (grade's band) | 50% to 57% | 54.9% | floorplan check |
+| Die, core, macros and pad order | release 2.2's | equal | floorplan check, outline |
+| Scan chains | 4 of 1,250 flops or fewer | 1,236, 1,236, 1,236, 1,234 | own, `scripts/scan_shift.sh` |
+| Spare cells | 40 clusters intact | 40 clusters, 7 within 150 um of `profile_seq` | own, `scripts/check_spares.py` |
+| Reset nets on the router's crosstalk list | none (own target) | 2 port nets, `rst_n` and `test_mode` (open); no tree branch | own, `scripts/check_reset_noise.py` |
+| Longest `set_max_delay` (locked limit) | 8.0 ns | 17.0 ns from the clock edge, 8.0 ns from the pin (open) | sign-off sdc |
+
+## Targets of release 2.3
 
 The table gives each target of the specification with the figure of release
 2.3 in R34 next to release 2.2's in R30. Timing is sign-off's, with
@@ -92,6 +146,17 @@ layout.
 
 ## Open
 
+* Release 3.0: the locked limit on the longest `set_max_delay` (8.0 ns)
+  counts the grade's bound on the paths from `rst_n` to the lane and ring
+  reset synchronizers, 17.0 ns from the core clock edge, since `rst_n` is
+  timed against that clock with a 9.0 ns input delay. The row in
+  `signoff/pending` gives the reason; the limit misstates the specification
+  for a clocked input.
+* Release 3.0's earlier layouts showed sign-off's extraction reading one
+  spare tie net in two pieces, whose wires touch; the own check
+  `split_nets` stays in the own checks for it.
+* Release 3.0's mutant draw left nine survivors in the five-engine RTL
+  (R40), which were not given new tests in this release.
 * The router flags the port nets `rst_n` and `test_mode` at 0.72 of the
   supply from their bond pads alone, with no routed wire and no coupling
   (`reset_noise`, a 'tool:' row in `signoff/pending`; `reset_noise_uncoupled`
@@ -126,11 +191,12 @@ layout.
   `tools/README.rst` names with their versions and the steps each runs.
 * `doc/specification.rst`: the specification with floorplan, clocking and
   sizes; section 12 gives the five-engine part, section 13 its power
-  revision, section 14 its spare cells and section 15 release 2.3.
+  revision, section 14 its spare cells, section 15 release 2.3 and section
+  16 the 100 MHz grade.
 * `doc/interface.rst`: ports, registers, ring frame, link and arithmetic.
 * `doc/integration.rst`: notes for chip integration and the board; sections
-  13 to 16 give the five-engine part, its power revision, its spare-cell
-  base with the rules for metal-only changes, and release 2.3 with the
-  spares it leaves.
+  13 to 17 give the five-engine part, its power revision, its spare-cell
+  base with the rules for metal-only changes, release 2.3 with the spares
+  it leaves, and the 100 MHz grade.
 * `doc/releases.rst`, `doc/design_review.rst`, `tb/README.rst`,
   `runs/README.rst`, and the Gray bus reports in `doc/`.
