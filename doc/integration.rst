@@ -1279,8 +1279,12 @@ own spare map (``cocoon_rts40-100_spares.csv``), not on release 2.2's.
 PART=cocoon_rts40-100``, writes the views of section 13.6 named after the
 grade (``cocoon_rts40-100.gds`` and so on) into
 ``build/cocoon_rts40-100/views/``, with the spare map and a ``MANIFEST``
-that names the commit, the final DEF and the sign-off verdict. The Gray bus
-report of the grade is ``doc/gray_skew_report_cocoon_rts40-100.rst``.
+that names the commit, the final DEF and the sign-off verdict. The release
+run R41 made them at commit cb6d233 from R40's layout (final DEF
+85ef25e0...), and their MANIFEST gives the verdict FAIL of the release bar,
+whose one failing item is the locked maximum-delay limit of section 17.5.
+The Gray bus report of the grade is
+``doc/gray_skew_report_cocoon_rts40-100.rst``.
 
 17.5 Known Limits
 -----------------

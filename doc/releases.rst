@@ -67,6 +67,19 @@ release is named by its commit and not by a tag.
        2.2's cluster c01 (``eco/range_write.tcl``), with the RTL, bench and
        model changed by ``eco/range_write.patch`` in a copy. Same cells,
        places, base layers, pins and die as release 2.2
+   * - 3.0
+     - cb6d233
+     - R40 at faebb3a (``make signoff PART=cocoon_rts40-100``,
+       ``--record``), after R38 at ac58d2f and R39 at 8074a9e, which
+       failed, and R41 at cb6d233 (``make signoff PART=cocoon_rts40-100``,
+       ``--release``). Not signed off: SIGNOFF OPEN on the locked limit
+       of the longest maximum delay
+     - Configuration ``cocoon_rts40-100``: the five-engine part with its
+       core clock at 100 MHz, release 2.2's RTL, pins, die, core and macro
+       places, with ``rst_n`` timed against the core clock, the core reset
+       synchronizer at its pad, a transmit chain for the narrower window,
+       hold repaired on the routed wires and its own spare places. The
+       released profile rule, not release 2.3's
 
 Release 2.0 is built and signed off by ``make signoff PART=cocoon_rts40``
 under ``signoff/cocoon_rts40.toml``, in its own build folder. Its flow
@@ -105,6 +118,15 @@ releases before keep their hashes: ``make release-2.2-layout`` also clones
 commit f17302b into ``build/release-2.2`` and checks its final DEF against
 the same hash. Release 2.2's netlist steps the profile by the released
 rule, and release 2.3's by the range-write rule (Interface, section 8).
+
+Release 3.0 is built and signed off by ``make signoff
+PART=cocoon_rts40-100`` under ``signoff/cocoon_rts40-100.toml``, in its own
+build folder. Its RTL is release 2.2's, and its constraints, layout settings
+and sign-off configuration are its own or selected by its settings, so the
+four-engine part and release 2.2 keep their hashes, which CI and the release
+run check. ``make release-2.3-layout`` clones commit d16e4b7 into
+``build/release-2.3`` and checks release 2.3's final DEF against R34's hash
+(``eco/release-2.3.sha256``).
 
 Release 1.0 is still built and signed off by ``make signoff``, which
 rebuilds its layout from the RTL, constraints and flow scripts that give the

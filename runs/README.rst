@@ -18,7 +18,9 @@ release 2.3, the change made on release 2.2's layout. R35 was cut off by
 its machine's shutdown and left no log. R37 to R40 are the 100 MHz grade,
 timed at 10 ns: R37 is release 2.2's layout against the grade's limits,
 and R38 stopped before sign-off, with the figures of the same layout's
-partial runs. Their worst setup slack at an output is +0.217 ns in R40.
+partial runs. Their worst setup slack at an output is +0.217 ns in R40
+and R41. R41 fails only on the limit that R40 keeps open, since a release
+allows no open item.
 Overflow "none" means that every gcell edge over its adjusted capacity in
 the global route still had free tracks.
 
@@ -65,6 +67,7 @@ R37     5      trial, 10 ns     -0.772    -4.867    +0.046     --          --   
 R38     5      sign-off, stop   0 latch   0         +0.001     --          --     --
 R39     5      sign-off, FAIL   0 latch   0         +0.088     none        0      41,189 cells
 R40     5      sign-off, OPEN   0 latch   0         +0.044     none        0      41,609 cells
+R41     5      release, FAIL    0 latch   0         +0.044     none        0      41,609 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -169,6 +172,10 @@ Records:
 * ``r40_grade_record.rst``: the record run of the grade, SIGNOFF OPEN on the
   locked maximum-delay limit alone, with its figures at both corners and
   the trial's classes judged again.
+* ``r41_release_3_0.rst``: the release run of release 3.0 on its release
+  commit, which reproduced R40's layout and figures, failed the release bar
+  on the same open limit, rebuilt releases 1.0 to 2.3 with their hashes and
+  wrote the hand-off views.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine

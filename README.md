@@ -21,7 +21,7 @@ it. The make variable `PART` selects one, and without it make builds
 
 | Part | Engines | Bins | SRAM macros | Die | Release | Commit |
 |---|---|---|---|---|---|---|
-| `cocoon_rts40-100` | 5 | 40 | 6 | 2,480 x 2,370 um | 3.0, 100 MHz grade | see `doc/releases.rst` |
+| `cocoon_rts40-100` | 5 | 40 | 6 | 2,480 x 2,370 um | 3.0, 100 MHz grade, not signed off | cb6d233 |
 | `cocoon_rts40-eco` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.3, range-write rule in metal | d16e4b7 |
 | `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.2, spare-cell base | f17302b |
 | `cocoon_rts40` | 5 | 40 | 6 | 2,480 x 2,370 um | 2.1, power revision | 60d2f5b |
@@ -70,7 +70,11 @@ clock edge (its pending row says why the limit misstates the specification
 for a clocked input), and the router's flag on the `rst_n` and `test_mode`
 port nets, as for every part. Release 3.0 is therefore **not signed off**
 (SIGNOFF OPEN). R38 and R39, the earlier record runs, failed and are
-recorded in `runs/`.
+recorded in `runs/`. The release run R41, with `--release` on a fresh clone
+of the release commit cb6d233, reproduced R40's layout and figures, failed
+the release bar on the same open limit alone (29 checks passed), rebuilt
+releases 1.0 to 2.3 with their hashes and wrote the hand-off views, which
+are released from this layout.
 
 ## Targets of release 3.0
 
