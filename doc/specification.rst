@@ -1618,7 +1618,10 @@ The chain is built from three kinds of delay cell, ``sg13g2_dlygate4sd3_1``
 alone step the fast end by 0.08 ns and leave at best 0.155 ns. The flow's
 sizing reads the placement estimate, which on release 2.2's layout read the
 transmit hold 0.04 ns higher and the setup 0.05 ns lower than sign-off, so
-the chain is sized for the larger of the two ends after those offsets.
+the chain is sized to make the smaller of the two margins as large as it
+can be after those offsets, and the stage stops if that margin is under
+0.15 ns. On the grade's layout (R40) sign-off gave +0.157 ns at the fast end
+and +0.217 ns at the slow end.
 
 16.4 Closure
 ------------
