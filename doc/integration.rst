@@ -321,7 +321,7 @@ Interface, section 5.
    data at a multiframe boundary.
 3. Read MARKER_POSITION and check that every lane's marker lies in the
    window of the default release offset. Change RELEASE_OFFSET only if the
-   board's lane delays need it, and wait for the lock again.
+   board's lane delays need it, and wait until STATUS shows LINK_LOCKED = 1.
 4. With RUN = 0, write the coefficients of every profile that will be used,
    then PROFILE_RANGE, PROFILE, RANGE_DELAY, OUTPUT_SHIFT and DOPPLER_STEP.
 5. Clear the sticky STATUS bits by writing 1 to them, then set CONTROL.RUN.
@@ -375,7 +375,8 @@ A test uses the pins as listed below.
    * - ``rst_n``
      - 1 during shift.
    * - Clocks
-     - All six clock pads from one source at 20 MHz (50 ns) or less.
+     - All six clock pads from one source at 20 MHz (50 ns) or less for
+       the shift.
    * - ``scan_in[3:0]``
      - Change 0 to 15 ns after the rising edge of the scan clock at the pins.
    * - ``scan_out[3:0]``
@@ -385,9 +386,13 @@ A test uses the pins as listed below.
 The scan mode of the constraints times the shift alone, with ``scan_en``,
 ``test_mode`` and ``rst_n`` held at 1. R12 signed it off with a setup slack
 of +7.96 ns at the slow corner and a hold slack of +0.074 ns at the fast
-corner. A capture cycle (``scan_en`` = 0 with ``test_mode`` = 1) is not timed
-as such. Its paths are the functional ones, which the functional mode times
-at 87.5 MHz with ``test_mode`` = 0.
+corner.
+
+A capture cycle (``scan_en`` = 0 with ``test_mode`` = 1) pulses one clock
+domain at a time: CORE_CLK with TXCLK, one RXCLK, or RCLK. Within a domain,
+the capture paths are the functional ones, which the functional mode times.
+Crossings between domains are timed only as crossings, bounded and with no
+hold check, so two domains are never pulsed in one capture.
 
 
 7 Power and IR Drop
@@ -697,8 +702,8 @@ The points below were not checked, or were checked in part.
 * Power is known at the typical corner only and leaves glitch power out. The
   IR drop leaves the pads' own current out and does not analyse IOVDD and
   IOVSS.
-* Only the 50% duty cycle of the clocks was timed, and the scan capture
-  cycle is not timed as such (section 6).
+* Only the 50% duty cycle of the clocks was timed, and a scan capture cycle
+  only within one clock domain (section 6).
 * The Liberty views leave out exceptions with ``-through`` or ``-to``
   (section 9).
 

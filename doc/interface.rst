@@ -168,9 +168,11 @@ output sample starts every 8 core cycles, so ``tx_frame`` is 1 in exactly one
 cycle of every 8 while the datapath is out of reset, also while the echo is
 stopped (the words are then zero).
 
-After the chip reset ``tx_frame`` stays low until the link has handed over
-its first sample (section 3.7), and the first frame follows that sample by
-the fixed pipeline. The first output slot is therefore a full 8 cycles.
+``tx_data`` and ``tx_frame`` are 0 while ``rst_n`` is low and until the
+first frame. After the chip reset ``tx_frame`` stays low until the link has
+handed over its first sample (section 3.7). The first two frames then carry
+zero, and the third carries output sample 0 of section 7. The first output
+slot is a full 8 cycles.
 
 
 3 Link
@@ -252,6 +254,9 @@ Errors are detected on both sides:
   again and does not end that lock. This happens after a read from an empty
   buffer, when the unlocked link reads on past the write pointer and the
   next marker is held 8 entries later.
+
+With every marker in the window (section 3.5) and the pin timing of
+sections 1.2 and 3.9, no BUFFER_ERROR occurs, also while the link hunts.
 
 A lane whose buffer has overflowed must be retrained (section 3.8) before
 the link is locked and used again. Without the retrain the link gives no
@@ -364,21 +369,24 @@ A lane whose first half-word is launched after the falling edge (an inverted
 lane clock) is received in the other half-word alignment and delivers its
 words 4 core cycles later. Those 4 cycles count as lane delay, so such a lane
 must keep d\ :sub:`N` + 4 at 31 core cycles or less.
-With zero lane delay the marker becomes visible at F = E0, so every marker
-lies at P = E0 .. E0 + 31, with one cycle of synchronizer uncertainty either
-side. Every marker is then in the window for R = E0 + 35 to E0 + 41. The
-reset value of RELEASE_OFFSET is the centre of that range, E0 + 38.
+With zero lane delay the marker becomes visible at F = E0, and with lane
+delay d\ :sub:`N`, taken with its wander at that moment, within one core
+cycle of F = E0 + d\ :sub:`N`. Every marker therefore lies at
+P = E0 .. E0 + 31, with one cycle of synchronizer uncertainty either side.
+Every marker is then in the window for R = E0 + 35 to E0 + 41. The reset
+value of RELEASE_OFFSET is the centre of that range, E0 + 38.
 
 The pad-to-pad delay is measured from the core clock edge at which the source
 launches a sample (the time at which that sample reaches the lane pins with
-zero lane delay) to the rising edge of ``tx_clk`` at the pins that carries
-word 0 of the output sample holding its echo. For a single-bin profile at
-bin b and a delay D (section 7.1), the echo of input sample s leaves in
-output sample s + D + b plus a fixed pipeline. The pad-to-pad delay grows by
-one core cycle for every cycle added to R, and by 8 core cycles for every
-sample added to D or b. It does not depend on the lane delays. With the
-reset values of RELEASE_OFFSET and RANGE_DELAY and a one-bin profile at
-bin 0, it is 115 core cycles in both parts.
+zero lane delay) to the rising edge of ``tx_clk`` at the pins that launches
+word 0 of the output sample holding its echo (the board captures it on the
+next one). For a single-bin profile at bin b and a delay D (section 7.1), the
+echo of input sample s leaves in output sample s + D + b plus a fixed
+pipeline. The pad-to-pad delay grows by one core cycle for every cycle added
+to R, and by 8 core cycles for every sample added to D or b. It does not
+depend on the lane delays. With the reset values of RELEASE_OFFSET and
+RANGE_DELAY and a one-bin profile at bin 0, it is 115 core cycles in both
+parts.
 
 
 4 Register ring
@@ -409,8 +417,9 @@ frame is shifted in. A device in a daisy chain therefore delays the ring by
 
 Edges with ``ring_load`` high must be at least 49 RCLK cycles apart (48
 shifts and the load). The core completes every access well within that
-spacing, and accesses are performed in frame order. ``ring_load`` is ignored
-while the ring clock domain is in reset.
+spacing, and accesses are performed in frame order. While the ring clock
+domain is in reset, ``sr`` holds zero, so ``ring_out`` is low, and
+``ring_in`` and ``ring_load`` are ignored.
 
 4.2 Responses
 -------------
@@ -943,7 +952,8 @@ While the datapath reset is held, ``tx_data`` and ``tx_frame`` are 0 and the
 memory accesses are refused. After its release the sample count n restarts
 at 0, so the delay line gives zeros for the first D samples, the tap line is
 zero, and φ is 0. ``tx_frame`` resumes at its former phase, because the
-sample stream from the link keeps its phase.
+sample stream from the link keeps its phase, with three or four zero frames
+ahead of output sample 0 (section 7). Which of the two is free.
 
 No interface accepts a transfer while the logic behind it is in reset. An
 access in the first cycle after a reset ends is served normally.
@@ -1006,12 +1016,15 @@ that the order is free, is given below.
      - The datapath enters reset in the next core cycle. The output sample in flight is
        lost and ``tx_data`` and ``tx_frame`` go to 0.
    * - Write of RELEASE_OFFSET while locked
-     - The new R is used at once. A different value fails a locked check
-       within 256 core cycles, which sets LOSS_OF_LOCK, and the link then
-       locks at the new R if every marker is in its window. A change of
-       R[2:0] moves the phase of the sample stream, so one interval between
-       samples differs from 8 cycles and the output samples next to it are
-       not defined. Write R before RUN is set.
+     - The new R is used at once. A change of less than 8 either way
+       (modulo 256) is free to keep the lock, with the reads moved to the
+       new R, or to fail a locked check. Any other different value fails a
+       locked check within 256 core cycles. A failed check sets
+       LOSS_OF_LOCK, and the link then locks at the new R if every marker
+       is in its window. A change of R[2:0] moves the phase of the sample
+       stream, so one interval between samples differs from 8 cycles and
+       the output samples next to it are not defined. Write R before RUN is
+       set.
    * - Write of PROFILE_RANGE
      - Used at the next step. The profile in use is not changed. In release
        2.3 the next step gives FIRST (section 8.2).
@@ -1021,6 +1034,12 @@ that the order is free, is given below.
      - The bit stays set.
    * - Retrain write while the lane's retrain is running
      - Ignored.
+
+The first output sample that uses a write of RUN, RANGE_DELAY, OUTPUT_SHIFT,
+PROFILE or PROFILE_RANGE has its word 0 at the transmit pins 29 to 44 core
+cycles after the ``ring_clk`` edge that loads the write, counted to the
+launching edge of section 3.9. For PROFILE_RANGE this holds when a step
+request is pending at the boundary that uses the new range.
 
 
 11 Speed Grades
