@@ -257,6 +257,7 @@ Errors are detected on both sides:
 
 With every marker in the window (section 3.5) and the pin timing of
 sections 1.2 and 3.9, no BUFFER_ERROR occurs, also while the link hunts.
+The exception is a write of RELEASE_OFFSET while locked (section 10).
 
 A lane whose buffer has overflowed must be retrained (section 3.8) before
 the link is locked and used again. Without the retrain the link gives no
@@ -1023,8 +1024,10 @@ that the order is free, is given below.
        LOSS_OF_LOCK, and the link then locks at the new R if every marker
        is in its window. A change of R[2:0] moves the phase of the sample
        stream, so one interval between samples differs from 8 cycles and
-       the output samples next to it are not defined. Write R before RUN is
-       set.
+       the output samples next to it are not defined. A lane whose marker
+       lies at d = 3 to 10 or d = 35 to 42 (section 3.5) for the old R can
+       then report BUFFER_ERROR, and must then be retrained (section 3.8).
+       Write R before RUN is set.
    * - Write of PROFILE_RANGE
      - Used at the next step. The profile in use is not changed. In release
        2.3 the next step gives FIRST (section 8.2).

@@ -176,6 +176,9 @@ Records:
   commit, which reproduced R40's layout and figures, failed the release bar
   on the same open limit, rebuilt releases 1.0 to 2.3 with their hashes and
   wrote the hand-off views.
+* ``r42_release_offset_write.rst``: a sweep of release offset writes while
+  the link is locked, the lanes that then report a buffer error, and the
+  Interface's exception for them.
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine
