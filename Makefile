@@ -278,12 +278,13 @@ retrain-long:
 # coverage and mutants where the RTL is not another part's), the flow
 # through placement, equivalence of the placed netlist, early sign-off and
 # the floorplan check with the grade's bad cases, the change on release
-# 2.2's layout with the equivalence of its netlist, and the layouts of
-# releases 1.0, 1.1, 2.0 and 2.1, whose final DEFs must keep the hashes that
-# their sign-off runs passed. These groups run side by side, the layouts of
-# releases 2.0 and 2.1 in clones of their own. Then the grade's outline
-# against release 2.2's final DEF, both profile-step rules on both RTLs, the
-# coefficient copy simulations and the own checks with their self-tests.
+# 2.2's layout with the equivalence of its netlist, the four-engine part's
+# final DEF, which the ECO starts from, and the layouts of releases 1.0, 1.1,
+# 2.0 and 2.1, whose final DEFs must keep the hashes that their sign-off runs
+# passed. These groups run side by side, the layouts of releases 1.0 to 2.1
+# in clones of their own. Then the grade's outline against release 2.2's
+# final DEF, both profile-step rules on both RTLs, the coefficient copy
+# simulations and the own checks with their self-tests.
 # Every step runs, and any failure fails the whole.
 ci:
 	status=0
@@ -300,7 +301,7 @@ ci:
 	    $(MAKE) place equiv early check-floorplan PART=$$part || layout_status=1
 	  done
 	  $(MAKE) final equiv PART=cocoon_rts40-eco || layout_status=1
-	  $(MAKE) release-1.0-layout release-1.0-hash-case release-1.1-layout || layout_status=1
+	  $(MAKE) eco-start release-1.0-layout release-1.0-hash-case release-1.1-layout || layout_status=1
 	  exit $$layout_status ) > build/ci/layout.log 2>&1 & layouts=$$!
 	$(MAKE) release-2.0-layout release-2.1-layout > build/ci/releases.log 2>&1 & releases=$$!
 	signoff run signoff/cocoon_rts40-100.toml --only lock,design,bench -j 4 --out build/ci/signoff_cocoon_rts40-100 \
@@ -353,18 +354,20 @@ slack-table:
 # ------------------------------------------------------------------------------
 # Reset release window
 # ------------------------------------------------------------------------------
-# Recovery and removal at the core reset synchronizer of a released layout,
-# with rst_n released 5.0 ns to 9.0 ns after the CORE_CLK edge as the 100 MHz
-# grade's board does, at the part's own period, or of the grade's own layout.
-# The target reads files only, so it never rebuilds a stage, and a released
-# part's final DEF must hold the release's hash. Sign-off's parasitics of that DEF are made in the target's own folder
-# when they are missing or belong to another layout.
+# Recovery and removal at the core reset synchronizer of the four-engine
+# part's signed-off layout or of release 2.2's, with rst_n released 5.0 ns to
+# 9.0 ns after the CORE_CLK edge as the 100 MHz grade's board does, at the
+# part's own period, or of the grade's own layout. The target reads files
+# only, so it never rebuilds a stage, and the final DEF of the four-engine
+# part or of release 2.2 must hold its signed-off hash. Sign-off's parasitics
+# of that DEF are made in the target's own folder when they are missing or
+# belong to another layout.
 RESET_WINDOW  := $(BUILD)/reset_window
-RESET_RELEASE := $(if $(filter cocoon_rts,$(PART)),eco/release-1.0.sha256,$(if $(filter cocoon_rts40,$(PART)),eco/release-2.2.sha256))
+RESET_RELEASE := $(if $(filter cocoon_rts,$(PART)),eco/start.sha256,$(if $(filter cocoon_rts40,$(PART)),eco/release-2.2.sha256))
 
 reset-window: PNR_THREADS := 4
 reset-window: scripts/reset_window.tcl $(FLOW_SDC_FILE)
-	test -n "$(RESET_RELEASE)$(filter cocoon_rts40-100,$(PART))" || { echo "reset-window: no released layout of $(PART)"; exit 1; }
+	test -n "$(RESET_RELEASE)$(filter cocoon_rts40-100,$(PART))" || { echo "reset-window: no signed-off layout of $(PART)"; exit 1; }
 	test -s $(FINAL_DEF) || { echo "reset-window: no final DEF $(FINAL_DEF), run make final first"; exit 1; }
 	$(if $(RESET_RELEASE),sha256sum --check $(RESET_RELEASE))
 	mkdir -p $(RESET_WINDOW)
@@ -400,9 +403,9 @@ checks-layout: final
 	SIGNOFF_OUT=$(SIGNOFF_DIR) bash scripts/run_checks.sh --layout $(CHECK_SPARES)
 
 # Rebuilds every stage that changed, then runs sign-off in full and the own
-# checks on the part's layout. For the four-engine part that is the layout of
-# release 1.0, whose Gray bus table stays in the build folder, since the
-# hand-off table is the ECO's (make eco-signoff). The five-engine part's
+# checks on the part's layout. For the four-engine part that is the layout
+# that the ECO starts from, whose Gray bus table stays in the build folder,
+# since the hand-off table is the ECO's (make eco-signoff). The five-engine part's
 # checks also read the router's report of the reset nets that neighbours could
 # flip, and its Gray bus table is its hand-off table.
 # SIGNOFF_FLAGS adds options of the sign-off command, such as --record for a
@@ -412,7 +415,7 @@ SIGNOFF_FLAGS ?=
 ifeq ($(PART),cocoon_rts)
 SIGNOFF_NOISE       :=
 SIGNOFF_GRAY        := $(BUILD)/reports/gray_skew_report.rst
-SIGNOFF_GRAY_LAYOUT := release 1.0 layout
+SIGNOFF_GRAY_LAYOUT := four-engine layout before the ECO
 else
 SIGNOFF_NOISE       := $(BUILD)/final/noise.rpt
 SIGNOFF_GRAY        := doc/gray_skew_report_$(PART).rst
@@ -719,11 +722,12 @@ endif
 .PHONY: speed-trial
 
 # ==============================================================================
-# Metal-only ECO, release 1.1
+# Metal-only ECO of the four-engine part
 # ==============================================================================
-# The ECO starts from the routed and filled database of release 1.0, which the
-# stages above rebuild unchanged, and keeps its own database, GDS, reports and
-# hand-off views in build/eco_metal. Only wires and vias change.
+# The ECO of release 1.1 starts from the routed and filled database that the
+# stages above build, release 1.0's with the TopMetal2 sides of the core ring
+# 5 um apart, and keeps its own database, GDS, reports and hand-off views in
+# build/eco_metal. Only wires and vias change.
 ECO_DIR      := $(BUILD)/eco_metal
 ECO_DEF      := $(ECO_DIR)/final/$(TOP).def
 ECO_GDS      := $(ECO_DIR)/final/$(TOP).gds
@@ -764,10 +768,10 @@ $(ECO_DIR)/noise.rpt: $(ECO_DEF) $(PNR_NOISE_REPORT) eco/layout.tcl
 $(ECO_GDS): $(ECO_DEF) flow/gds.py flow/settings.tcl
 	$(call gds_run,$(ECO_DEF),$@)
 
-# The release 1.0 layout that the ECO starts from must be the one that its
-# sign-off passed, so its final DEF is held to the recorded hash.
+# The layout that the ECO starts from must be the one whose sign-off passed,
+# so its final DEF is held to the recorded hash.
 eco-start: $(FINAL_DEF)
-	sha256sum --check eco/release-1.0.sha256
+	sha256sum --check eco/start.sha256
 
 eco-layout: eco-start $(ECO_GDS) $(ECO_DIR)/noise.rpt
 	python3 scripts/check_reset_noise.py $(ECO_DIR)/start/noise.rpt || true
@@ -824,15 +828,24 @@ clean-eco:
 # ------------------------------------------------------------------------------
 # Released layouts of the four-engine part
 # ------------------------------------------------------------------------------
-# Release 1.0's synthesized netlist and final DEF, rebuilt by the unchanged
-# four-engine flow, against the hashes of the layout that its sign-off passed
-release-1.0-layout: $(FINAL_DEF)
-	sha256sum --check eco/release-1.0-netlist.sha256 eco/release-1.0.sha256
+# Releases 1.0 and 1.1 have the TopMetal2 sides of the core ring 4 um apart,
+# which later commits widen to 5 um, so both are built in a fresh clone of
+# release 1.1's commit 65a4fce. That commit builds release 1.0's layout and
+# runs its ECO on it. Release 1.0's synthesized netlist and final DEF and
+# release 1.1's final DEF are held to the hashes that their sign-off passed.
+RELEASE_1_CLONE := build/release-1.x
 
-# Release 1.1's final DEF, the metal-only ECO on that layout, against the
-# hash of R15's
-release-1.1-layout: $(ECO_DEF)
-	sha256sum --check eco/release-1.1.sha256
+release-1.0-layout:
+	rm -rf $(RELEASE_1_CLONE)
+	git clone --quiet --no-checkout $(CURDIR) $(RELEASE_1_CLONE)
+	git -C $(RELEASE_1_CLONE) checkout --quiet 65a4fce
+	$(MAKE) -C $(RELEASE_1_CLONE) final > $(RELEASE_1_CLONE).log 2>&1 || { tail -20 $(RELEASE_1_CLONE).log; exit 1; }
+	(cd $(RELEASE_1_CLONE) && sha256sum --check $(CURDIR)/eco/release-1.0-netlist.sha256 $(CURDIR)/eco/release-1.0.sha256)
+
+release-1.1-layout: release-1.0-layout
+	$(MAKE) -C $(RELEASE_1_CLONE) build/eco_metal/final/$(TOP).def >> $(RELEASE_1_CLONE).log 2>&1 || { tail -20 $(RELEASE_1_CLONE).log; exit 1; }
+	(cd $(RELEASE_1_CLONE) && sha256sum --check $(CURDIR)/eco/release-1.1.sha256)
+	rm -rf $(RELEASE_1_CLONE)/build/{cts,detail_route,eco,global_route,repair}
 
 # Releases 2.0 to 2.3, each built from its own commit in a fresh clone
 # against the hash of its record run's final DEF (R20, R26, R30, R34). Later
@@ -853,11 +866,12 @@ $(eval $(call release_layout,2.1,60d2f5b,cocoon_rts40))
 $(eval $(call release_layout,2.2,f17302b,cocoon_rts40))
 $(eval $(call release_layout,2.3,d16e4b7,cocoon_rts40-eco))
 
-# The hash step must fail on a changed DEF: a copy with one line added
-release-1.0-hash-case: $(FINAL_DEF)
+# The hash step must fail on a changed DEF: a copy of release 1.0's with one
+# line added
+release-1.0-hash-case: release-1.0-layout
 	case=build/hash_case
 	rm -rf $$case && mkdir -p $$case/build/final
-	{ echo "# changed"; cat $(FINAL_DEF); } > $$case/build/final/$(TOP).def
+	{ echo "# changed"; cat $(RELEASE_1_CLONE)/build/final/$(TOP).def; } > $$case/build/final/$(TOP).def
 	if (cd $$case && sha256sum --check --quiet $(CURDIR)/eco/release-1.0.sha256) > $$case/check.log 2>&1; then
 	  echo "FAIL release 1.0 hash case: a changed DEF passed"; exit 1
 	fi

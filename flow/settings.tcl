@@ -73,7 +73,11 @@ set output_region_min_width 180.0
 # Power grid
 # ------------------------------------------------------------------------------
 set ring_width              10.0
-set ring_spacing            4.0
+# Gap between the VDD and VSS rings on TopMetal1, then TopMetal2. The kit
+# asks 5 um beside a TopMetal2 line wider than 5 um over a run of more than
+# 50 um (rule TM2.bR), and TopMetal1 has no such rule, so only the
+# TopMetal2 sides move and the ring's via stacks to Metal1 stay in place.
+set ring_spacing            {4.0 5.0}
 set ring_offset             6.0
 set rail_width              0.44
 set top1_width              4.0

@@ -348,6 +348,7 @@ self_test() {
     python3 scripts/antenna_strict.py judge tests/cases/antenna_strict_marker.lyrdb
   expect_fail antenna_no_rule "^FAIL antenna_strict: .* lacks the rules Ant.b_Metal1" \
     python3 scripts/antenna_strict.py judge tests/cases/antenna_strict_no_rule.lyrdb
+  expect_pass topmetal2_wide python3 tests/cases/topmetal2_wide_case.py "$checks/selftest/topmetal2_wide"
   expect_pass em_good em_case tests/cases/checks_em_good/VDD.current.csv
   expect_fail em_over "^FAIL check_em: VDD has 2 items over the limit" em_case tests/cases/checks_em_over/VDD.current.csv
   expect_fail em_stray "^FAIL check_em: VDD has 1 segments on no shape" em_case tests/cases/checks_em_stray/VDD.current.csv

@@ -11,16 +11,25 @@ def   = "build/eco_metal/final/cocoon_rts.def"
 gds   = "build/eco_metal/final/cocoon_rts.gds"
 
 # ------------------------------------------------------------------------------
+# Own rule decks
+# ------------------------------------------------------------------------------
+# The kit's recommended rule TM2.bR, which sign-off's run of the kit's deck
+# leaves out
+[decks]
+own = ["signoff/rules/topmetal2_wide.drc"]
+
+# ------------------------------------------------------------------------------
 # Frozen release database
 # ------------------------------------------------------------------------------
-# The ECO starts from the routed and filled database of release 1.0, which
-# make rebuilds unchanged. Only wires and vias of Metal1 to Metal5 may change,
-# so the cells, their places, the fill cells and the top metals stay.
+# The ECO starts from the routed and filled database of the four-engine part,
+# release 1.0's with the TopMetal2 sides of the core ring 5 um apart. Only
+# wires and vias of Metal1 to Metal5 may change, so the cells, their places,
+# the fill cells and the top metals stay.
 [frozen]
 start  = "build/final/cocoon_rts.def"
 keep   = ["netlist", "clock_tree", "base_layers", "pins", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only ECO of release 1.1 on the routed database of release 1.0"
+reason = "metal-only ECO of release 1.1 on the routed database that it starts from"
 
 # ------------------------------------------------------------------------------
 # Targets of the ECO
