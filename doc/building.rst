@@ -31,8 +31,9 @@ The main targets are listed below.
        part and of release 2.3, and for both parts the flow through
        placement, equivalence of the placed netlist, early sign-off and the
        floorplan check, then release 2.3's change on release 2.2's layout
-       with the equivalence of its netlist, with the layouts of releases
-       1.0 to 2.1 against their signed-off hashes, and the 100 MHz grade's
+       with the equivalence of its netlist, with the four-engine part's
+       final DEF and the layouts of releases 1.0 to 2.1 against their
+       signed-off hashes, and the 100 MHz grade's
        bench at 10 ns, flow through placement, equivalence, early sign-off,
        floorplan check and its bad cases. Then the grade's outline against
        release 2.2's final DEF, both profile-step rules on both RTLs, the
@@ -52,7 +53,9 @@ The main targets are listed below.
        its layout, with its Gray bus table. ``SIGNOFF_FLAGS=--record``
        writes the figures to ``runs/signoff.csv``, and
        ``SIGNOFF_FLAGS=--release`` runs a release against them. For
-       ``cocoon_rts`` this is release 1.0
+       ``cocoon_rts`` this is the layout that the ECO of release 1.1 starts
+       from, release 1.0's with the TopMetal2 sides of the core ring 5 um
+       apart
    * - ``make power-table``
      - Core power by class and by unit from the last sign-off run's power
        check
@@ -64,8 +67,9 @@ The main targets are listed below.
      - Hand-off views of the part in ``$(BUILD)/views``, named after the
        part, after ``make signoff``
    * - ``make eco-signoff``
-     - Release 1.1: the layout of release 1.0 checked against its
-       signed-off DEF, the metal-only ECO (``eco/``), its GDS, sign-off of
+     - The ECO of release 1.1 on the four-engine part's layout: that
+       layout checked against its signed-off DEF (``eco/start.sha256``),
+       the metal-only ECO (``eco/``), its GDS, sign-off of
        ``signoff/cocoon_rts-eco.toml``, the own checks on the ECO's layout
        and its Gray bus report
    * - ``make signoff PART=cocoon_rts40-eco``
@@ -85,8 +89,9 @@ The main targets are listed below.
        repair (``build/cocoon_rts40-100/trial``)
    * - ``make reset-window``, with ``PART=cocoon_rts40``
      - The ``rst_n`` release window (5 to 9 ns after the core clock edge) at
-       the core reset synchronizer of release 1.0 or 2.2, from their
-       sign-off parasitics at both corners
+       the core reset synchronizer of the four-engine part's signed-off
+       layout or of release 2.2, from their sign-off parasitics at both
+       corners
    * - ``make check-floorplan-grade-cases check-outline-reference
        PART=cocoon_rts40-100``
      - The grade's floorplan check on a copy at 57.5% and on one with the
@@ -97,18 +102,18 @@ The main targets are listed below.
        rules on the RTL of releases 2.2 and 2.3, and the locked bench on
        2.3's RTL
    * - ``make eco-views``
-     - Hand-off views of release 1.1 in ``build/eco_metal/views``, after
-       ``make eco-signoff``
+     - Hand-off views of the four-engine part's ECO layout in
+       ``build/eco_metal/views``, after ``make eco-signoff``
    * - ``make release-1.0-layout release-1.1-layout release-2.0-layout
        release-2.1-layout release-2.2-layout release-2.3-layout``
-     - The layouts of releases 1.0 and 1.1 from this checkout, and of
-       releases 2.0 to 2.3 each from its own commit in a fresh clone, held
-       to the hashes in ``eco/``
+     - The layouts of releases 1.0 and 1.1 from commit 65a4fce, and of
+       releases 2.0 to 2.3 each from its own commit, each in a fresh clone,
+       held to the hashes in ``eco/``
    * - ``make noise-report``
      - The router's list of reset nets that neighbours could flip, on the
        part's final layout
    * - ``make antenna-strict``, ``make eco-antenna-strict``
-     - The stricter antenna deck on the part's GDS, or on release 1.1's
+     - The stricter antenna deck on the part's GDS, or on the ECO's
        (over 20 minutes)
    * - ``make retrain-long``
      - 16,000 link retrains over 16 seeds, outside CI (about 4 minutes)
@@ -143,7 +148,7 @@ installed on the build machine.
   signed them off.
 * ``doc/gray_skew_report_cocoon_rts40.rst`` and
   ``doc/gray_skew_report.rst``: every Gray pointer bus at both corners, on
-  the five-engine part's layout and on release 1.1's.
+  the five-engine part's layout and on the four-engine part's ECO layout.
 * ``doc/design_review.rst``: findings against the plans, their fixes and
   the runs that cover them.
 * ``tb/README.rst``: the testbench's runs.

@@ -27,13 +27,20 @@ Releases.
 
 Release 1.0 is the layout of run R12, made at commit ceb8e35 by
 ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone, and reproduced by
-the release run R13 on commit 2c63a9b. ``make signoff`` still builds and
-signs off that layout, and ``make eco-start`` checks its final DEF against
-the hash that R12 signed off. Since the five-engine part's changes to the
-RTL and the flow, CI and the release run R21 rebuild the same netlist and
-final DEF. R15 rebuilt it with that hash before the ECO ran, and R17, ``make
-signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit cf6882b, built
-and signed it off again with R12's figures.
+the release run R13 on commit 2c63a9b. R15 rebuilt it with R12's hash
+before the ECO ran, and R17, ``make signoff SIGNOFF_FLAGS=--release`` on a
+fresh clone of commit cf6882b, built and signed it off again with R12's
+figures.
+
+Releases 1.0 and 1.1 have the TopMetal2 sides of the core ring 4 um apart,
+which breaks the kit's rule TM2.bR (section 8). From commit 5ccc0e0 on,
+``make signoff`` builds release 1.0's layout with 5 um there, and ``make
+eco-signoff`` runs the same ECO on it. The cells, signal wires and vias are
+those of releases 1.0 and 1.1. R43 and R44, the two commands with
+``--record`` on a fresh clone of commit 5ccc0e0, signed off these layouts
+with SIGNOFF PASS and recorded the same figures as R12 and R15. ``make
+release-1.0-layout release-1.1-layout`` builds releases 1.0 and 1.1 from
+commit 65a4fce with their signed-off hashes, and CI runs it.
 
 Release 2.0 adds the five-engine part ``cocoon_rts40``, built from the same
 RTL, constraints and flow with ``make ... PART=cocoon_rts40``. Sections 1 to
@@ -442,10 +449,10 @@ slow or the fast corner.
 8 GDS
 =====
 
-The GDS of release 1.1 is ``build/eco_metal/final/cocoon_rts.gds``, written
-by ``make eco-signoff`` (through ``make eco-layout``) from the ECO's DEF
-with the same merge, seal ring and fill as the GDS of release 1.0,
-``build/final/cocoon_rts.gds`` (``make gds``). Its one top cell is
+The GDS of the ECO layout is ``build/eco_metal/final/cocoon_rts.gds``,
+written by ``make eco-signoff`` (through ``make eco-layout``) from the ECO's
+DEF with the same merge, seal ring and fill as the GDS of the layout before
+the ECO, ``build/final/cocoon_rts.gds`` (``make gds``). Its one top cell is
 ``cocoon_rts``, with a database unit of 1 nm. The die measures 2,480 um by
 2,192 um with its origin at the lower-left corner, and the seal ring's
 boundary lies on the die outline. Signals are routed on Metal2 to Metal5,
@@ -463,11 +470,13 @@ Metal5 is the same. The layers above Metal5 are used as listed below.
    * - TopMetal1
      - Vertical power grid stripes, 4 um wide at a pitch of 75.6 um, the
        vertical sides of the core ring, 10 um wide with 4 um spacing, the
-       bond pads and the seal ring. Fill of 6 um squares, 18,317 in R12.
+       bond pads and the seal ring. Fill of 6 um squares, 18,317 in R12 and
+       R43.
    * - TopMetal2
      - Horizontal power grid stripes, 4 um wide at a pitch of 75.6 um, the
-       horizontal sides of the core ring, the bond pads with the supply
-       terminals and the seal ring. Fill of 6 um squares, 17,650 in R12.
+       horizontal sides of the core ring, 10 um wide with 5 um spacing (4 um
+       in releases 1.0 and 1.1), the bond pads with the supply terminals and
+       the seal ring. Fill of 6 um squares, 17,650 in R12 and R43.
    * - TopVia1, TopVia2
      - Power grid, core ring, bond pads and seal ring
    * - Passiv
@@ -487,12 +496,21 @@ stricter copy of the kit's antenna deck (``make eco-antenna-strict``, and
 only from the metal layer that joins it, found no marker over its 31 rules in
 the GDS of R12 nor in that of the ECO's final DEF of R15.
 
+The kit's deck runs its rule TM2.bR, but marks no gap between two TopMetal2
+lines that are both wider than 5 um. The south and north sides of the core
+ring in releases 1.0 and 1.1 are such gaps, 4 um wide over 1,772 um.
+Sign-off's ``drc`` check therefore also runs the rule as an own deck,
+``signoff/rules/topmetal2_wide.drc``, which marks those two gaps in the GDS
+of release 1.0. The GDS of R43 and R44, with 5 um there, passed ``drc``
+with 4 of 4 items, the own deck among them. Their Metal1 to Metal5 are those
+of R12 and R15, and the stricter antenna deck was not run on them.
+
 
 9 Hand-Off Views
 ================
 
 ``make eco-views``, run after ``make eco-signoff``, writes the views of
-release 1.1 below into ``build/eco_metal/views/`` together with
+the ECO layout below into ``build/eco_metal/views/`` together with
 ``MANIFEST``, which holds the hash of the final DEF, the sign-off verdict and
 a hash of every view. It fails when sign-off's parasitics or report are
 missing, or when the report is of another final DEF. The views of release
@@ -658,9 +676,16 @@ checks passed on every run.
 12 Known Limits
 ===============
 
-The open weaknesses of release 1.1 are listed below. None of them fails a
-sign-off check, and the first is an open own check.
+The open weaknesses of release 1.1 are listed below. The first fails the
+own deck that sign-off's ``drc`` check runs from commit 5ccc0e0 on (section
+8), the second is an open own check, and none of the others fails a
+sign-off check.
 
+* Releases 1.0 and 1.1 as released break the kit's rule TM2.bR on the
+  south and north sides of the core ring, 4 um apart where 5 um is asked
+  (``cocoon_rts:drc:rule/TM2.bR``, 2 markers, at (1240.08, 352.44) and
+  (1240.08, 1839.96)). The layouts from commit 5ccc0e0 on have 5 um there
+  (section 8).
 * The router flags the port nets ``rst_n`` and ``test_mode`` at 0.72 of the
   supply as nets ahead of reset pins that switching neighbours could flip.
   Its figure comes from the bond pads alone: the nets have no routed wire,
@@ -869,6 +894,11 @@ core clock's skew, which is 0.396 ns. The router still flags the port nets
 ``rst_n`` and ``test_mode`` from their bond pads, and no branch of the reset
 trees. The hold slack at the fast corner, +0.036 ns at bank 0's address
 input, is half the four-engine part's and rests on the SRAMs' -55 C view.
+The core ring keeps its 4 um gap on TopMetal2 in every release of the
+five-engine part, so the first limit of section 12 holds for it too, at
+(1240.08, 352.44) and (1240.08, 2017.62) on its die
+(``cocoon_rts40:drc:rule/TM2.bR``). Its sign-off configurations do not run
+the own deck, and none of its layouts was checked against the rule.
 
 
 14 Power Revision

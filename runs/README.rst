@@ -68,6 +68,8 @@ R38     5      sign-off, stop   0 latch   0         +0.001     --          --   
 R39     5      sign-off, FAIL   0 latch   0         +0.088     none        0      41,189 cells
 R40     5      sign-off, OPEN   0 latch   0         +0.044     none        0      41,609 cells
 R41     5      release, FAIL    0 latch   0         +0.044     none        0      41,609 cells
+R43     4      sign-off, PASS   +0.742    0         +0.074     --          0      32,783 cells
+R44     4      ECO, PASS        +0.742    0         +0.074     --          0      32,783 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -179,6 +181,10 @@ Records:
 * ``r42_release_offset_write.rst``: a sweep of release offset writes while
   the link is locked, the lanes that then report a buffer error, and the
   Interface's exception for them.
+* ``r43_topmetal2_ring.rst``: the core ring's TopMetal2 sides 5 um apart
+  for the kit's rule TM2.bR, the rule as an own deck of sign-off's drc
+  check, and the four-engine layout and its ECO signed off again (R43,
+  R44).
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine

@@ -13,8 +13,8 @@ gds   = "build/eco_metal/final/cocoon_rts.gds"
 # ------------------------------------------------------------------------------
 # Own rule decks
 # ------------------------------------------------------------------------------
-# The kit's recommended rule TM2.bR, which sign-off's run of the kit's deck
-# leaves out
+# The kit's rule TM2.bR, which the kit's deck does not mark between two wide
+# lines
 [decks]
 own = ["signoff/rules/topmetal2_wide.drc"]
 

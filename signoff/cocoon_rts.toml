@@ -13,7 +13,7 @@ gds   = "build/final/cocoon_rts.gds"
 # ------------------------------------------------------------------------------
 # Own rule decks
 # ------------------------------------------------------------------------------
-# The kit's recommended rule TM2.bR, which sign-off's run of the kit's deck
-# leaves out
+# The kit's rule TM2.bR, which the kit's deck does not mark between two wide
+# lines
 [decks]
 own = ["signoff/rules/topmetal2_wide.drc"]

@@ -2,9 +2,10 @@
 # topmetal2_wide.drc : TopMetal2 space beside wide lines
 # ==============================================================================
 # The kit's rule TM2.bR asks 5.0 um of space beside a TopMetal2 line wider
-# than 5.0 um where the two run side by side for more than 50.0 um. It is one
-# of the kit's recommended rules, which sign-off's run of the kit's deck
-# leaves out.
+# than 5.0 um where the two run side by side for more than 50.0 um. The kit's
+# deck measures it as a separation between the layer and its wide part, which
+# marks no gap between two wide lines, so it is measured here as a space of
+# the layer.
 
 source($input, $top_cell)
 report("TopMetal2 space beside wide lines", $report)

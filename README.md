@@ -76,6 +76,20 @@ the release bar on the same open limit alone (29 checks passed), rebuilt
 releases 1.0 to 2.3 with their hashes and wrote the hand-off views, which
 are released from this layout.
 
+The four-engine part is now built with the TopMetal2 sides of its core ring
+5 um apart. Releases 1.0 and 1.1 have 4 um there, which breaks the kit's
+rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over a run of
+more than 50 um). The kit's deck, as sign-off runs it, marks no gap between
+two wide lines, so sign-off's drc check also runs the rule as an own deck
+(`signoff/rules/topmetal2_wide.drc`) for this part. The layout differs from
+releases 1.0 and 1.1 only in the power nets' TopMetal1 and TopMetal2
+shapes. R43 and R44, `make signoff` and `make eco-signoff` with `--record`
+on a fresh clone of commit 5ccc0e0 with an empty HOME, ended in **SIGNOFF
+PASS** with every own check passing but `reset_noise`, and recorded the
+figures of R12 and R15. This layout is not a release. `make
+release-1.0-layout release-1.1-layout` builds releases 1.0 and 1.1 from
+commit 65a4fce with their signed-off hashes.
+
 ## Targets of release 3.0
 
 The table gives each target of the specification with the figure of
@@ -150,6 +164,19 @@ layout.
 
 ## Open
 
+* Releases 1.0 and 1.1 as released break the kit's rule TM2.bR on the
+  south and north sides of the core ring, 4 um apart where 5 um is asked
+  (`cocoon_rts:drc:rule/TM2.bR`, 2 markers, at (1240.08, 352.44) and
+  (1240.08, 1839.96)). The four-engine layout from commit 5ccc0e0 on has
+  5 um there (R43, R44).
+* The five-engine part keeps that ring, 4 um apart on TopMetal2, to hold
+  release 2.2's layout, so releases 2.0 to 2.3 and 3.0 break TM2.bR in the
+  same way (`cocoon_rts40:drc:rule/TM2.bR`,
+  `cocoon_rts40-eco:drc:rule/TM2.bR`, `cocoon_rts40-100:drc:rule/TM2.bR`),
+  over 1,772 um on each side. The grade's power grid stage, built at commit
+  5ccc0e0, has that gap at y = 352.44 um and 2,017.62 um. No layout of the
+  part was checked against the rule, and its sign-off configurations do not
+  run the own deck.
 * Release 3.0: the locked limit on the longest `set_max_delay` (8.0 ns)
   counts the grade's bound on the paths from `rst_n` to the lane and ring
   reset synchronizers, 17.0 ns from the core clock edge, since `rst_n` is
