@@ -38,7 +38,8 @@ def fail(message):
 def main():
     if len(sys.argv) != 2:
         fail("usage: topmetal2_wide_case.py OUT_DIR")
-    out_dir = sys.argv[1]
+    # KLayout takes a relative report path from the layout's folder
+    out_dir = os.path.abspath(sys.argv[1])
     os.makedirs(out_dir, exist_ok=True)
     gds = os.path.join(out_dir, "topmetal2_wide.gds")
     report = os.path.join(out_dir, "topmetal2_wide.lyrdb")
