@@ -35,8 +35,8 @@ figures.
 Releases 1.0 and 1.1 have the TopMetal2 sides of the core ring 4 um apart,
 which breaks the kit's rule TM2.bR (section 8). From commit 5ccc0e0 on,
 ``make signoff`` builds release 1.0's layout with 5 um there, and ``make
-eco-signoff`` runs the same ECO on it. The cells, signal wires and vias are
-those of releases 1.0 and 1.1. R43 and R44, the two commands with
+eco-signoff`` runs the same ECO on it. The cells, signal wires and signal
+vias are those of releases 1.0 and 1.1. R43 and R44, the two commands with
 ``--record`` on a fresh clone of commit 5ccc0e0, signed off these layouts
 with SIGNOFF PASS and recorded the same figures as R12 and R15. ``make
 release-1.0-layout release-1.1-layout`` builds releases 1.0 and 1.1 from

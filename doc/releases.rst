@@ -128,16 +128,16 @@ run check. ``make release-2.3-layout`` clones commit d16e4b7 into
 ``build/release-2.3`` and checks release 2.3's final DEF against R34's hash
 (``eco/release-2.3.sha256``).
 
-Releases 1.0 and 1.1 have the TopMetal2 sides of the core ring 4 um
-apart, which breaks the kit's rule TM2.bR. From commit 5ccc0e0 on, the
-four-engine part is built with 5 um there, so its final DEF differs from
-release 1.0's only in the TopMetal1 and TopMetal2 shapes of the power nets.
-``make signoff`` and ``make eco-signoff`` build and sign off that layout
-and its ECO, which are not a release (R43 and R44, SIGNOFF PASS on commit
-5ccc0e0). ``make eco-start`` holds the layout
-that the ECO starts from to ``eco/start.sha256``. ``make
-release-1.0-layout release-1.1-layout`` builds releases 1.0 and 1.1 in a
-fresh clone of commit 65a4fce and checks release 1.0's netlist and final
-DEF and release 1.1's final DEF against ``eco/release-1.0-netlist.sha256``,
-``eco/release-1.0.sha256`` (R12) and ``eco/release-1.1.sha256`` (R15). CI
-runs both. The records of the runs are in ``runs/``.
+Releases 1.0 and 1.1 have the TopMetal2 sides of the core ring 4 um apart,
+which breaks the kit's rule TM2.bR. From commit 5ccc0e0 on, the four-engine
+part is built with 5 um there, so its final DEF differs from release 1.0's
+only in the power nets' shapes on TopMetal1, TopVia2 and TopMetal2. ``make
+signoff`` and ``make eco-signoff`` build and sign off that layout and its
+ECO, which are not a release (R43 and R44, SIGNOFF PASS on commit 5ccc0e0).
+``make eco-start`` holds the layout that the ECO starts from to
+``eco/start.sha256``. ``make release-1.0-layout release-1.1-layout`` builds
+releases 1.0 and 1.1 in a fresh clone of commit 65a4fce and checks release
+1.0's netlist and final DEF and release 1.1's final DEF against
+``eco/release-1.0-netlist.sha256``, ``eco/release-1.0.sha256`` (R12) and
+``eco/release-1.1.sha256`` (R15). CI runs both. The records of the runs are
+in ``runs/``.

@@ -82,8 +82,8 @@ rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over a run of
 more than 50 um). The kit's deck, as sign-off runs it, marks no gap between
 two wide lines, so sign-off's drc check also runs the rule as an own deck
 (`signoff/rules/topmetal2_wide.drc`) for this part. The layout differs from
-releases 1.0 and 1.1 only in the power nets' TopMetal1 and TopMetal2
-shapes. R43 and R44, `make signoff` and `make eco-signoff` with `--record`
+releases 1.0 and 1.1 only in the power nets' shapes on TopMetal1, TopVia2
+and TopMetal2. R43 and R44, `make signoff` and `make eco-signoff` with `--record`
 on a fresh clone of commit 5ccc0e0 with an empty HOME, ended in **SIGNOFF
 PASS** with every own check passing but `reset_noise`, and recorded the
 figures of R12 and R15. This layout is not a release. `make
