@@ -16,6 +16,14 @@ def   = "$layout/final/cocoon_rts.def"
 gds   = "$layout/final/cocoon_rts.gds"
 
 # ------------------------------------------------------------------------------
+# Own rule decks
+# ------------------------------------------------------------------------------
+# The kit's rule TM2.bR, which the kit's deck does not mark between two wide
+# lines
+[decks]
+own = ["signoff/rules/topmetal2_wide.drc"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 [[mode]]

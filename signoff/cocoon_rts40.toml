@@ -11,6 +11,14 @@ def   = "build/cocoon_rts40/final/cocoon_rts.def"
 gds   = "build/cocoon_rts40/final/cocoon_rts.gds"
 
 # ------------------------------------------------------------------------------
+# Own rule decks
+# ------------------------------------------------------------------------------
+# The kit's rule TM2.bR, which the kit's deck does not mark between two wide
+# lines
+[decks]
+own = ["signoff/rules/topmetal2_wide.drc"]
+
+# ------------------------------------------------------------------------------
 # Coefficient copies
 # ------------------------------------------------------------------------------
 [[allow]]
