@@ -11,9 +11,10 @@ SHELL := /bin/bash
 # ------------------------------------------------------------------------------
 # PART selects the part that is built: cocoon_rts, the four-engine part of
 # releases 1.0 and 1.1, cocoon_rts40, the five-engine part of releases 2.0
-# to 2.2, cocoon_rts40-eco, release 2.3, a metal-only change of release
-# 2.2's layout, or cocoon_rts40-100, release 3.0, the five-engine part's
-# 100 MHz speed grade. Each has its own design description, sign-off
+# to 2.2, cocoon_rts40-eco, the metal-only change of release 2.3 on that
+# part's layout, or cocoon_rts40-100, the five-engine part's 100 MHz speed
+# grade of release 3.0. Releases 1.0 to 3.0 as released have the TopMetal2
+# sides of the core ring 4 um apart, and these parts 5 um. Each has its own design description, sign-off
 # configuration and build folder. The derivative's layout settings follow
 # the shared ones, its ECO keeps them, and the speed grade's own follow both.
 PART ?= cocoon_rts
@@ -183,9 +184,10 @@ check-floorplan-part-case:
 
 # The 100 MHz grade keeps release 2.2's die, core, macro places and pad order,
 # so its floorplan check also compares them (rule outline) with the outline
-# of 2.2's final DEF that scripts/outline_reference.py wrote into
-# designs/cocoon_rts40_outline.txt. check-outline-reference writes it again
-# from that DEF, held to R30's hash, and must find the committed one. The
+# of the five-engine part's final DEF, which has them, that
+# scripts/outline_reference.py wrote into designs/cocoon_rts40_outline.txt.
+# check-outline-reference writes it again from that DEF, held to its
+# signed-off hash, and must find the committed one. The
 # grade's bad cases are copies of the five-engine part's placed layout, made
 # in the build folder by scripts/floorplan_grade_cases.py, since no small DEF
 # carries the cells of a 57.5% placement: the copy must pass, the copy at
@@ -200,7 +202,7 @@ ifeq ($(PART),cocoon_rts40-100)
 FLOORPLAN_CHECK += --outline $(OUTLINE_REFERENCE)
 
 check-outline-reference: $(OUTLINE_DEF) $(OUTLINE_REFERENCE) scripts/outline_reference.py scripts/check_floorplan.py
-	sha256sum --check eco/release-2.2.sha256
+	sha256sum --check eco/start_cocoon_rts40.sha256
 	mkdir -p $(BUILD)/outline
 	python3 scripts/outline_reference.py $(OUTLINE_DEF) $(OUTLINE_LEFS) --out $(BUILD)/outline/$(notdir $(OUTLINE_REFERENCE))
 	diff $(OUTLINE_REFERENCE) $(BUILD)/outline/$(notdir $(OUTLINE_REFERENCE)) \
@@ -277,13 +279,13 @@ retrain-long:
 # the sign-off checks that need only sources (lock, design, bench, with
 # coverage and mutants where the RTL is not another part's), the flow
 # through placement, equivalence of the placed netlist, early sign-off and
-# the floorplan check with the grade's bad cases, the change on release
-# 2.2's layout with the equivalence of its netlist, the four-engine part's
-# final DEF, which the ECO starts from, and the layouts of releases 1.0, 1.1,
+# the floorplan check with the grade's bad cases, the change of release 2.3
+# on the five-engine part's layout with the equivalence of its netlist, the
+# final DEFs that the two ECOs start from, and the layouts of releases 1.0, 1.1,
 # 2.0 and 2.1, whose final DEFs must keep the hashes that their sign-off runs
 # passed. These groups run side by side, the layouts of releases 1.0 to 2.1
-# in clones of their own. Then the grade's outline against release 2.2's
-# final DEF, both profile-step rules on both RTLs, the coefficient copy
+# in clones of their own. Then the grade's outline against the five-engine
+# part's final DEF, both profile-step rules on both RTLs, the coefficient copy
 # simulations and the own checks with their self-tests.
 # Every step runs, and any failure fails the whole.
 ci:
@@ -354,16 +356,16 @@ slack-table:
 # ------------------------------------------------------------------------------
 # Reset release window
 # ------------------------------------------------------------------------------
-# Recovery and removal at the core reset synchronizer of the four-engine
-# part's signed-off layout or of release 2.2's, with rst_n released 5.0 ns to
-# 9.0 ns after the CORE_CLK edge as the 100 MHz grade's board does, at the
-# part's own period, or of the grade's own layout. The target reads files
-# only, so it never rebuilds a stage, and the final DEF of the four-engine
-# part or of release 2.2 must hold its signed-off hash. Sign-off's parasitics
+# Recovery and removal at the core reset synchronizer of the four-engine or
+# five-engine part's signed-off layout, with rst_n released 5.0 ns to 9.0 ns
+# after the CORE_CLK edge as the 100 MHz grade's board does, at the part's
+# own period, or of the grade's own layout. The target reads files only, so
+# it never rebuilds a stage, and the final DEF of the four-engine or
+# five-engine part must hold its signed-off hash. Sign-off's parasitics
 # of that DEF are made in the target's own folder when they are missing or
 # belong to another layout.
 RESET_WINDOW  := $(BUILD)/reset_window
-RESET_RELEASE := $(if $(filter cocoon_rts,$(PART)),eco/start.sha256,$(if $(filter cocoon_rts40,$(PART)),eco/release-2.2.sha256))
+RESET_RELEASE := $(if $(filter cocoon_rts,$(PART)),eco/start.sha256,$(if $(filter cocoon_rts40,$(PART)),eco/start_cocoon_rts40.sha256))
 
 reset-window: PNR_THREADS := 4
 reset-window: scripts/reset_window.tcl $(FLOW_SDC_FILE)
@@ -692,13 +694,15 @@ spare-trial: $(FINAL_DEF) eco/spare_trial.tcl eco/spare_trial_rtl.patch eco/spar
 # Sign-off times release 2.2's routed layout, held to R30's hash, against the
 # grade's limits. The failing endpoints are then sorted into classes at each
 # corner, and a setup repair at 10 ns is estimated on the layout in memory.
-# The trial is expected to fail, so sign-off's verdict stops nothing.
+# The trial is expected to fail, so sign-off's verdict stops nothing. Release
+# 2.2's layout is the one that make release-2.2-layout builds in its clone.
 ifeq ($(PART),cocoon_rts40-100)
-SPEED_TRIAL_LAYOUT := build/cocoon_rts40
+SPEED_TRIAL_LAYOUT := build/release-2.2/build/cocoon_rts40
 SPEED_TRIAL_DIR    := $(BUILD)/trial
 
-speed-trial: $(SPEED_TRIAL_LAYOUT)/final/$(TOP).def $(SPEED_TRIAL_LAYOUT)/final/$(TOP).odb scripts/speed_trial.tcl
-	sha256sum --check eco/release-2.2.sha256
+speed-trial: scripts/speed_trial.tcl
+	test -s $(SPEED_TRIAL_LAYOUT)/final/$(TOP).odb || $(MAKE) release-2.2-layout
+	(cd build/release-2.2 && sha256sum --check $(CURDIR)/eco/release-2.2.sha256)
 	mkdir -p $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(SPEED_TRIAL_LAYOUT) -j 8 --out $(SPEED_TRIAL_DIR) \
 	  --only slack,clocks,sdc,constrained,exceptions,parasitics,corners,electrical > $(BUILD)/speed_trial.log 2>&1 || true
@@ -882,8 +886,9 @@ release-1.0-hash-case: release-1.0-layout
 # Metal-only ECO of the five-engine part, release 2.3
 # ==============================================================================
 # PART=cocoon_rts40-eco. The range-write rule of the profile sequencer is made
-# in metal alone on the spare cells of release 2.2's routed database, which
-# the five-engine part's own stages rebuild unchanged. Its RTL, bench, model
+# in metal alone on the spare cells of the five-engine part's routed
+# database, release 2.2's with the TopMetal2 sides of the core ring 5 um
+# apart. Its RTL, bench, model
 # and four-state bench are a copy of the released sources with
 # eco/range_write.patch applied, and its design description names that copy.
 ifeq ($(PART),cocoon_rts40-eco)
@@ -918,11 +923,11 @@ signoff: $(ECO_SOURCE)/patched $(SYNTH_NETLIST)
 
 eco-source: $(ECO_SOURCE)/patched
 
-# The layout of release 2.2 must be the one that its sign-off passed before
-# the first edit, so its final DEF is held to R30's hash.
+# The five-engine part's layout must be the one that its sign-off passed
+# before the first edit, so its final DEF is held to the recorded hash.
 eco-base:
 	$(MAKE) final PART=$(BASE_PART)
-	sha256sum --check eco/release-2.2.sha256
+	sha256sum --check eco/start_cocoon_rts40.sha256
 
 $(BUILD)/eco/inputs.sha: eco-base FORCE
 	$(call stamp,$(BASE_ODB) eco/range_write.tcl eco/layout.tcl $(PNR_ECO_HOOK) $(FLOW_COMMON),$(TOP))

@@ -17,14 +17,6 @@ set core_hold               {1740.0 1629.18}
 set scan_storage_latches    {*.u_coef_copy.*}
 
 # ------------------------------------------------------------------------------
-# Power grid
-# ------------------------------------------------------------------------------
-# Release 2.2's ring, 4 um apart on both layers, which release 2.3's change
-# starts from and the grade holds. Its TopMetal2 sides break the kit's rule
-# TM2.bR, a known issue of this part.
-set ring_spacing            4.0
-
-# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 set cts_skew_aim            0.5

@@ -6,7 +6,7 @@ include = ["signoff/cocoon_rts40-100.limits.toml", "signoff/cocoon_rts.common.to
 design  = "designs/cocoon_rts40-100.json"
 
 # The trial times release 2.2's layout against the grade's limits with
-# -D layout=build/cocoon_rts40.
+# -D layout=build/release-2.2/build/cocoon_rts40.
 [vars]
 layout = "build/cocoon_rts40-100"
 

@@ -34,10 +34,11 @@ reason = "each coefficient bank's copy of one profile is a latch array, eight 28
 # ------------------------------------------------------------------------------
 # Frozen release database
 # ------------------------------------------------------------------------------
-# The change starts from the routed and filled database of release 2.2,
-# which make rebuilds unchanged. It wires spare cells with Metal1 to Metal5
-# alone, so every cell, its place, the fill cells, the pins, the outline and
-# the top metals of the supply grid stay.
+# The change starts from the routed and filled database of the five-engine
+# part, release 2.2's with the TopMetal2 sides of the core ring 5 um apart.
+# It wires spare cells with Metal1 to Metal5 alone, so every cell, its place,
+# the fill cells, the pins, the outline and the top metals of the supply grid
+# stay.
 [frozen]
 start  = "build/cocoon_rts40/final/cocoon_rts.def"
 keep   = ["base_layers", "clock_tree", "pins", "outline"]
