@@ -53,7 +53,7 @@ export SYNTH_SDC := $(FLOW_SDC_FILE)
 export BUILD
 
 .PHONY: all synth floorplan scan pdn global_place detail_place place picture check-floorplan check-floorplan-cases equiv early model test ci clean FORCE
-.PHONY: range-rule-tests checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report slack-table release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout release-2.1-layout release-2.2-layout release-2.3-layout power-table copy-tests
+.PHONY: range-rule-tests checks checks-selftest checks-layout signoff gray-report antenna-strict retrain-long check-floorplan-part-case noise-report slack-table release-1.0-layout release-1.0-hash-case release-1.1-layout release-2.0-layout release-2.1-layout release-2.2-layout release-2.3-layout release-3.0-layout power-table copy-tests
 all: place
 
 # ------------------------------------------------------------------------------
@@ -851,10 +851,11 @@ release-1.1-layout: release-1.0-layout
 	(cd $(RELEASE_1_CLONE) && sha256sum --check $(CURDIR)/eco/release-1.1.sha256)
 	rm -rf $(RELEASE_1_CLONE)/build/{cts,detail_route,eco,global_route,repair}
 
-# Releases 2.0 to 2.3, each built from its own commit in a fresh clone
-# against the hash of its record run's final DEF (R20, R26, R30, R34). Later
-# revisions of the five-engine part change its sources and flow, so these
-# releases cannot be rebuilt from this checkout.
+# Releases 2.0 to 2.3 and 3.0, each built from its own commit in a fresh
+# clone against the hash of its record run's final DEF (R20, R26, R30, R34,
+# R40). Later revisions of the five-engine part change its sources and flow,
+# and its core ring now has the TopMetal2 sides 5 um apart where these
+# releases have 4 um, so they cannot be rebuilt from this checkout.
 # release_layout: $(1) release, $(2) commit, $(3) part
 define release_layout
 release-$(1)-layout:
@@ -863,12 +864,13 @@ release-$(1)-layout:
 	git -C build/release-$(1) checkout --quiet $(2)
 	$$(MAKE) -C build/release-$(1) final PART=$(3) > build/release-$(1).log 2>&1 || { tail -20 build/release-$(1).log; exit 1; }
 	(cd build/release-$(1) && sha256sum --check $$(CURDIR)/eco/release-$(1).sha256)
-	rm -rf build/release-$(1)/build/cocoon_rts40/{cts,detail_route,eco,global_route,repair}
+	rm -rf build/release-$(1)/build/{cocoon_rts40,$(3)}/{cts,detail_route,eco,global_route,repair}
 endef
 $(eval $(call release_layout,2.0,58a9997,cocoon_rts40))
 $(eval $(call release_layout,2.1,60d2f5b,cocoon_rts40))
 $(eval $(call release_layout,2.2,f17302b,cocoon_rts40))
 $(eval $(call release_layout,2.3,d16e4b7,cocoon_rts40-eco))
+$(eval $(call release_layout,3.0,cb6d233,cocoon_rts40-100))
 
 # The hash step must fail on a changed DEF: a copy of release 1.0's with one
 # line added
