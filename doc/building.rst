@@ -30,13 +30,13 @@ The main targets are listed below.
        source checks (lock, design, bench, coverage and mutants) of each
        part and of release 2.3, and for both parts the flow through
        placement, equivalence of the placed netlist, early sign-off and the
-       floorplan check, then release 2.3's change on release 2.2's layout
-       with the equivalence of its netlist, with the four-engine part's
-       final DEF and the layouts of releases 1.0 to 2.1 against their
-       signed-off hashes, and the 100 MHz grade's
+       floorplan check, then release 2.3's change on the five-engine
+       part's layout with the equivalence of its netlist, with the final
+       DEFs that the two ECOs start from and the layouts of releases 1.0 to
+       2.1 against their signed-off hashes, and the 100 MHz grade's
        bench at 10 ns, flow through placement, equivalence, early sign-off,
        floorplan check and its bad cases. Then the grade's outline against
-       release 2.2's final DEF, both profile-step rules on both RTLs, the
+       the five-engine part's final DEF, both profile-step rules on both RTLs, the
        floorplan check failing on the four-engine layout with the
        five-engine part selected, the coefficient copy simulations, and the
        own checks' self-tests and simulations of each part
@@ -55,7 +55,8 @@ The main targets are listed below.
        ``SIGNOFF_FLAGS=--release`` runs a release against them. For
        ``cocoon_rts`` this is the layout that the ECO of release 1.1 starts
        from, release 1.0's with the TopMetal2 sides of the core ring 5 um
-       apart
+       apart, and for ``cocoon_rts40`` the one that the change of release
+       2.3 starts from, release 2.2's with the same ring
    * - ``make power-table``
      - Core power by class and by unit from the last sign-off run's power
        check
@@ -73,7 +74,8 @@ The main targets are listed below.
        ``signoff/cocoon_rts-eco.toml``, the own checks on the ECO's layout
        and its Gray bus report
    * - ``make signoff PART=cocoon_rts40-eco``
-     - Release 2.3: release 2.2's layout checked against R30's hash, the
+     - Release 2.3: the five-engine part's layout checked against its
+       signed-off DEF (``eco/start_cocoon_rts40.sha256``), the
        patched copy of the sources (``eco/range_write.patch``) and its
        synthesis, the change on the spares (``eco/range_write.tcl``), its
        GDS, sign-off of ``signoff/cocoon_rts40-eco.toml``, the own checks,
@@ -82,21 +84,21 @@ The main targets are listed below.
    * - ``make signoff PART=cocoon_rts40-100``
      - Release 3.0: the grade's whole flow at 10 ns, sign-off of
        ``signoff/cocoon_rts40-100.toml``, the own checks with the outline
-       against release 2.2's, and its Gray bus table
+       against the five-engine part's, and its Gray bus table
    * - ``make speed-trial PART=cocoon_rts40-100``
-     - Release 2.2's routed layout timed against the grade's limits, its
-       failing endpoints in classes, its transmit window and the area of a
-       repair (``build/cocoon_rts40-100/trial``)
+     - Release 2.2's routed layout, from ``make release-2.2-layout``,
+       timed against the grade's limits, its failing endpoints in classes,
+       its transmit window and the area of a repair
+       (``build/cocoon_rts40-100/trial``)
    * - ``make reset-window``, with ``PART=cocoon_rts40``
      - The ``rst_n`` release window (5 to 9 ns after the core clock edge) at
-       the core reset synchronizer of the four-engine part's signed-off
-       layout or of release 2.2, from their sign-off parasitics at both
-       corners
+       the core reset synchronizer of the four-engine or five-engine part's
+       signed-off layout, from their sign-off parasitics at both corners
    * - ``make check-floorplan-grade-cases check-outline-reference
        PART=cocoon_rts40-100``
      - The grade's floorplan check on a copy at 57.5% and on one with the
        die a row north, each of which must fail, and the committed outline
-       written again from release 2.2's final DEF
+       written again from the five-engine part's final DEF
    * - ``make range-rule-tests``
      - The patched model's tests, the patched bench at both profile-step
        rules on the RTL of releases 2.2 and 2.3, and the locked bench on

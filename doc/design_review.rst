@@ -368,10 +368,12 @@ record run R40, after the failed record runs R38 and R39.
        patched by ``eco/range_write.patch`` (no define enters the released
        sources), its own sign-off configuration with the part's locked
        limits, and its frozen start at 2.2's final DEF.
-     - Closed. The ECO's make target checks 2.2's final DEF against R30's
-       hash before its first edit, sign-off's frozen check passed in R34,
-       and R36 rebuilt release 2.2 from a fresh clone of f17302b with that
-       hash
+     - Closed. The ECO's make target checks the final DEF that it starts
+       from against its signed-off hash before its first edit (R30's at
+       release 2.3, ``eco/start_cocoon_rts40.sha256`` from commit ec972ff
+       on), sign-off's frozen check passed in R34 and R46, and ``make
+       release-2.2-layout`` rebuilds release 2.2 from a fresh clone of
+       f17302b with R30's hash
    * - S4
      - The locked bench's profile run sets the range 1 to 3 and PROFILE to
        63 and expects two steps to give 0 and then 1. The 2.3 rule gives
@@ -470,6 +472,7 @@ record run R40, after the failed record runs R38 and R39.
        difference.
      - The check passes on R40's layout and fails on a copy with the die one
        row north (``make check-floorplan-grade-cases``, in CI). ``make
-       check-outline-reference`` writes the outline again from 2.2's final
-       DEF and finds the committed one (CI)
+       check-outline-reference`` writes the outline again from the
+       five-engine part's final DEF, which keeps 2.2's outline, and finds
+       the committed one (CI)
 

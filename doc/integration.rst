@@ -45,7 +45,10 @@ commit 65a4fce with their signed-off hashes, and CI runs it.
 Release 2.0 adds the five-engine part ``cocoon_rts40``, built from the same
 RTL, constraints and flow with ``make ... PART=cocoon_rts40``. Sections 1 to
 12 describe release 1.1, and section 13 gives what differs for the
-five-engine part, with the figures of its closing run R20.
+five-engine part, with the figures of its closing run R20. Releases 2.0 to
+2.3 and 3.0 have the same 4 um gap on TopMetal2, and from commit ec972ff on
+the five-engine part, its change and its grade are built with 5 um there
+(section 13.7).
 
 Figures named R12 below are those of release 1.0. The ECO changes no cell,
 and R15 gave the same figures, to the digits given, except where a section
@@ -894,11 +897,14 @@ core clock's skew, which is 0.396 ns. The router still flags the port nets
 ``rst_n`` and ``test_mode`` from their bond pads, and no branch of the reset
 trees. The hold slack at the fast corner, +0.036 ns at bank 0's address
 input, is half the four-engine part's and rests on the SRAMs' -55 C view.
-The core ring keeps its 4 um gap on TopMetal2 in every release of the
-five-engine part, so the first limit of section 12 holds for it too, at
-(1240.08, 352.44) and (1240.08, 2017.62) on its die
-(``cocoon_rts40:drc:rule/TM2.bR``). Its sign-off configurations do not run
-the own deck, and none of its layouts was checked against the rule.
+Releases 2.0 to 2.3 and R40's layout of release 3.0 have the core ring's
+TopMetal2 sides 4 um apart, so the first limit of section 12 holds for them
+too, at (1240.08, 352.44) and (1240.08, 2017.62) on their die. The own deck
+marks these two gaps in the GDS of releases 2.2 and 2.3 and of R40's layout
+(``cocoon_rts40:drc:rule/TM2.bR``, ``cocoon_rts40-eco:drc:rule/TM2.bR``,
+``cocoon_rts40-100:drc:rule/TM2.bR``, in R45's record). From commit
+ec972ff on, the configurations of all three run the own deck, and their
+layouts have 5 um there (R45 to R47). Those layouts are not a release.
 
 
 14 Power Revision
@@ -1204,7 +1210,7 @@ The change follows the rules of section 15.2 with one difference: the
 changed RTL, bench and model are a patch (``eco/range_write.patch``) that
 make applies to a copy of the released sources, and the change's own design
 description names that copy, so no define of the change enters the
-released sources and release 2.2 still builds with its hash. It takes the
+released sources and their synthesis stays release 2.2's. It takes the
 cells below from cluster c01, which lies beside the profile sequencer's
 step logic above the south macro row.
 

@@ -109,35 +109,48 @@ checks its final DEF against R26's hash (``eco/release-2.1.sha256``), as
 ``make release-2.0-layout`` does for release 2.0. CI runs both.
 
 Release 2.3 is built and signed off by ``make signoff
-PART=cocoon_rts40-eco`` under ``signoff/cocoon_rts40-eco.toml``. It
-rebuilds release 2.2's layout with ``make final PART=cocoon_rts40``, checks
-its final DEF against R30's hash (``eco/release-2.2.sha256``) before the
-first edit, and makes the change on that database in
-``build/cocoon_rts40-eco``. The released sources stay as they are, so the
+PART=cocoon_rts40-eco`` under ``signoff/cocoon_rts40-eco.toml`` at its
+commit d16e4b7. There it rebuilds release 2.2's layout with ``make final
+PART=cocoon_rts40``, checks its final DEF against R30's hash
+(``eco/release-2.2.sha256``) before the first edit, and makes the change on
+that database in ``build/cocoon_rts40-eco``. The released sources stay as they are, so the
 releases before keep their hashes: ``make release-2.2-layout`` also clones
 commit f17302b into ``build/release-2.2`` and checks its final DEF against
 the same hash. Release 2.2's netlist steps the profile by the released
 rule, and release 2.3's by the range-write rule (Interface, section 8).
 
 Release 3.0 is built and signed off by ``make signoff
-PART=cocoon_rts40-100`` under ``signoff/cocoon_rts40-100.toml``, in its own
-build folder. Its RTL is release 2.2's, and its constraints, layout settings
-and sign-off configuration are its own or selected by its settings, so the
+PART=cocoon_rts40-100`` under ``signoff/cocoon_rts40-100.toml`` at its
+commit cb6d233, in its own build folder. Its RTL is release 2.2's, and its
+constraints, layout settings and sign-off configuration are its own or
+selected by its settings, so the
 four-engine part and release 2.2 keep their hashes, which CI and the release
 run check. ``make release-2.3-layout`` clones commit d16e4b7 into
 ``build/release-2.3`` and checks release 2.3's final DEF against R34's hash
 (``eco/release-2.3.sha256``).
 
-Releases 1.0 and 1.1 have the TopMetal2 sides of the core ring 4 um apart,
+Releases 1.0 to 3.0 have the TopMetal2 sides of the core ring 4 um apart,
 which breaks the kit's rule TM2.bR. From commit 5ccc0e0 on, the four-engine
-part is built with 5 um there, so its final DEF differs from release 1.0's
-only in the power nets' shapes on TopMetal1, TopVia2 and TopMetal2. ``make
-signoff`` and ``make eco-signoff`` build and sign off that layout and its
-ECO, which are not a release (R43 and R44, SIGNOFF PASS on commit 5ccc0e0).
-``make eco-start`` holds the layout that the ECO starts from to
-``eco/start.sha256``. ``make release-1.0-layout release-1.1-layout`` builds
-releases 1.0 and 1.1 in a fresh clone of commit 65a4fce and checks release
-1.0's netlist and final DEF and release 1.1's final DEF against
-``eco/release-1.0-netlist.sha256``, ``eco/release-1.0.sha256`` (R12) and
-``eco/release-1.1.sha256`` (R15). CI runs both. The records of the runs are
-in ``runs/``.
+part is built with 5 um there, and from commit ec972ff on the five-engine
+part, its change and its grade are too. Each final DEF then differs from the
+release's in the power nets' shapes on TopMetal1, TopVia2 and TopMetal2, and
+those of the five-engine part and its change also in two buffers of one lane
+clock tree (R45, R46).
+``make signoff`` and ``make eco-signoff`` build and sign off the four-engine
+layout and its ECO (R43 and R44), and ``make signoff`` with
+``PART=cocoon_rts40``, ``cocoon_rts40-eco`` and ``cocoon_rts40-100`` the
+five-engine layouts (R45 to R47). None of these layouts is a release.
+``make eco-start`` holds the layout that the four-engine ECO starts from to
+``eco/start.sha256``, and every build of ``cocoon_rts40-eco`` holds the
+five-engine layout to ``eco/start_cocoon_rts40.sha256``.
+
+The released layouts are built in fresh clones of their commits and checked
+against the hashes that their sign-off runs passed. ``make
+release-1.0-layout release-1.1-layout`` builds releases 1.0 and 1.1 in one
+clone of commit 65a4fce and checks release 1.0's netlist and final DEF and
+release 1.1's final DEF against ``eco/release-1.0-netlist.sha256``,
+``eco/release-1.0.sha256`` (R12) and ``eco/release-1.1.sha256`` (R15).
+``make release-2.0-layout`` to ``release-2.3-layout`` and
+``release-3.0-layout`` build each later release from its own commit and
+check it against R20's, R26's, R30's, R34's and R40's hash. CI runs the
+builds of releases 1.0 to 2.1. The records of the runs are in ``runs/``.

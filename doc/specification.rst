@@ -1399,7 +1399,8 @@ own aim of release 2.2 are kept.
 ------------
 
 The released RTL, testbench, model and scripts stay as they are, so make
-rebuilds release 2.2's final DEF with the hash that R30 signed off. The
+rebuilds the five-engine part's layout without the change (release 2.2's,
+with the core ring's TopMetal2 sides 5 um apart from commit ec972ff on). The
 change is the patch ``eco/range_write.patch``, which make applies to a copy
 of the RTL, the testbench, the model and the four-state bench in
 ``build/cocoon_rts40-eco/source`` (``make eco-source
@@ -1456,12 +1457,13 @@ keeps to Metal2 to Metal5 and mends antennas with metal alone.
 15.3 Proof
 ----------
 
-``make signoff PART=cocoon_rts40-eco`` rebuilds release 2.2's layout,
-checks its final DEF against R30's hash before the first edit, makes the
+``make signoff PART=cocoon_rts40-eco`` rebuilds the five-engine part's
+layout, checks its final DEF against its signed-off hash
+(``eco/start_cocoon_rts40.sha256``) before the first edit, makes the
 change, writes the GDS with seal ring, fill and bond pads, and signs off
 with ``signoff/cocoon_rts40-eco.toml``. That configuration includes the
-part's locked limits and adds a frozen table (start at release 2.2's final
-DEF, base layers, clock tree, pins and outline kept, the spare flop as the
+part's locked limits and adds a frozen table (start at that final DEF, base
+layers, clock tree, pins and outline kept, the spare flop as the
 clock tree's one exception, TopVia1 to TopMetal2 frozen) and goals of zero
 cells added, removed, resized and moved, with core power at 35.9 mW or
 less. Equivalence compares the final netlist with the synthesis of the
@@ -1641,9 +1643,9 @@ The die, core and macro places are held for the board, so the repair at
 utilization is 50% to 57% (the other parts 50% to 55%), with routability
 shown by the global route's overflow. The floorplan check also compares the
 die, core, every macro's box and orientation and the pad order on each edge
-with the outline of release 2.2's final DEF
-(``designs/cocoon_rts40_outline.txt``, written by
-``scripts/outline_reference.py``), and fails on any difference.
+with release 2.2's outline (``designs/cocoon_rts40_outline.txt``, written
+by ``scripts/outline_reference.py`` from the five-engine part's final DEF,
+which keeps it), and fails on any difference.
 
 The 40 spare clusters are placed by the rules of release 2.2. A grid point
 that only a unit cluster crowds moves to the nearest clear place until the

@@ -20,7 +20,8 @@ timed at 10 ns: R37 is release 2.2's layout against the grade's limits,
 and R38 stopped before sign-off, with the figures of the same layout's
 partial runs. Their worst setup slack at an output is +0.217 ns in R40
 and R41. R41 fails only on the limit that R40 keeps open, since a release
-allows no open item.
+allows no open item. R45 to R47 are the five-engine part, release 2.3's
+change and the grade again, with the core ring's TopMetal2 sides 5 um apart.
 Overflow "none" means that every gcell edge over its adjusted capacity in
 the global route still had free tracks.
 
@@ -70,6 +71,9 @@ R40     5      sign-off, OPEN   0 latch   0         +0.044     none        0    
 R41     5      release, FAIL    0 latch   0         +0.044     none        0      41,609 cells
 R43     4      sign-off, PASS   +0.742    0         +0.074     --          0      32,783 cells
 R44     4      ECO, PASS        +0.742    0         +0.074     --          0      32,783 cells
+R45     5      sign-off, PASS   0 latch   0         +0.046     --          0      41,435 cells
+R46     5      sign-off, PASS   0 latch   0         +0.056     --          0      41,435 cells
+R47     5      sign-off, OPEN   0 latch   0         +0.044     none        0      41,609 cells
 ======  =====  ===============  ========  ========  =========  ==========  =====  ===============
 
 Records:
@@ -185,16 +189,20 @@ Records:
   for the kit's rule TM2.bR, the rule as an own deck of sign-off's drc
   check, and the four-engine layout and its ECO signed off again (R43,
   R44).
+* ``r45_five_engine_topmetal2_ring.rst``: the own TopMetal2 deck failing on
+  the layouts of releases 2.2, 2.3 and 3.0, the five-engine core ring's
+  TopMetal2 sides 5 um apart, and the part, its change and its grade signed
+  off again (R45 to R47).
 
 The layout picture ``layout.png`` is drawn from the ECO's layout by ``make
 eco-pictures``, which also draws ``r14_branches.png``. The five-engine
 part's picture ``layout_cocoon_rts40.png`` is drawn from its routed layout by
-``make readme-picture PART=cocoon_rts40``, and ``spares_cocoon_rts40.png``
-marks its spare clusters by ``make spare-picture PART=cocoon_rts40``, both
-last from R30's layout. Release 2.3's ``layout_cocoon_rts40-eco.png`` comes
-from ``make readme-picture PART=cocoon_rts40-eco``, and
-``change_cocoon_rts40-eco.png``, the changed nets over the south macro row
-around cluster c01, from ``make eco-picture PART=cocoon_rts40-eco``, both
-from R34's layout. The 100 MHz grade's ``layout_cocoon_rts40-100.png``, the
-README's picture, comes from ``make readme-picture PART=cocoon_rts40-100``
-on R40's layout.
+``make readme-picture PART=cocoon_rts40``, last from R45's layout, and
+``spares_cocoon_rts40.png`` marks its spare clusters by ``make spare-picture
+PART=cocoon_rts40``, last from R30's layout, whose clusters R45 keeps.
+Release 2.3's ``layout_cocoon_rts40-eco.png`` comes from ``make
+readme-picture PART=cocoon_rts40-eco``, and ``change_cocoon_rts40-eco.png``,
+the changed nets over the south macro row around cluster c01, from ``make
+eco-picture PART=cocoon_rts40-eco``, both from R46's layout. The 100 MHz
+grade's ``layout_cocoon_rts40-100.png``, the README's picture, comes from
+``make readme-picture PART=cocoon_rts40-100`` on R47's layout.

@@ -42,9 +42,9 @@ cocoon_rts40,bench_echo_end_ns,714116
 cocoon_rts40,bench_echo_start_ns,443960
 cocoon_rts40,bench_latency_spread_cycles,0
 cocoon_rts40,bench_pad_to_pad_cycles,115
-cocoon_rts40,cell_area_um2,696831
+cocoon_rts40,cell_area_um2,696846
 cocoon_rts40,core_area_um2,2.83477e+06
-cocoon_rts40,core_power_mw,30.4845
+cocoon_rts40,core_power_mw,30.4851
 cocoon_rts40,die_area_um2,5.8776e+06
 cocoon_rts40,excepted_endpoints,542
 cocoon_rts40,exceptions,36
@@ -52,11 +52,11 @@ cocoon_rts40,hold_slack_ns,0.045724
 cocoon_rts40,max_delays_ns,8
 cocoon_rts40,multicycles,3
 cocoon_rts40,period_ns,11.4286
-cocoon_rts40,power_mw,52.4339
+cocoon_rts40,power_mw,52.4346
 cocoon_rts40,setup_slack_ns,0
 cocoon_rts40,synth_cells,35364
 cocoon_rts40,timed_endpoints,18741
-cocoon_rts40,wire_length_um,2.79531e+06
+cocoon_rts40,wire_length_um,2.79532e+06
 cocoon_rts40-100,bench_cycles_per_sample,8
 cocoon_rts40-100,bench_echo_end_ns,769930
 cocoon_rts40-100,bench_echo_start_ns,429500
@@ -82,9 +82,9 @@ cocoon_rts40-eco,bench_echo_end_ns,714116
 cocoon_rts40-eco,bench_echo_start_ns,443960
 cocoon_rts40-eco,bench_latency_spread_cycles,0
 cocoon_rts40-eco,bench_pad_to_pad_cycles,115
-cocoon_rts40-eco,cell_area_um2,696831
+cocoon_rts40-eco,cell_area_um2,696846
 cocoon_rts40-eco,core_area_um2,2.83477e+06
-cocoon_rts40-eco,core_power_mw,30.4891
+cocoon_rts40-eco,core_power_mw,30.4897
 cocoon_rts40-eco,die_area_um2,5.8776e+06
 cocoon_rts40-eco,excepted_endpoints,542
 cocoon_rts40-eco,exceptions,36
@@ -92,8 +92,8 @@ cocoon_rts40-eco,hold_slack_ns,0.056009
 cocoon_rts40-eco,max_delays_ns,8
 cocoon_rts40-eco,multicycles,3
 cocoon_rts40-eco,period_ns,11.4286
-cocoon_rts40-eco,power_mw,52.4385
+cocoon_rts40-eco,power_mw,52.4392
 cocoon_rts40-eco,setup_slack_ns,0
 cocoon_rts40-eco,synth_cells,35354
 cocoon_rts40-eco,timed_endpoints,18745
-cocoon_rts40-eco,wire_length_um,2.7945e+06
+cocoon_rts40-eco,wire_length_um,2.79451e+06

@@ -10,7 +10,7 @@ sample every 8 cycles of the 87.5 MHz core clock, or of the 100 MHz clock
 of the five-engine part's faster grade. Registers and coefficients load over
 a serial register ring. The link has deterministic latency across retrains.
 
-<img src="runs/layout_cocoon_rts40-100.png" width="420" alt="Routed layout of cocoon_rts40-100, release 3.0">
+<img src="runs/layout_cocoon_rts40-100.png" width="420" alt="Routed layout of cocoon_rts40-100, the 100 MHz grade">
 
 ## Parts and releases
 
@@ -38,7 +38,7 @@ cluster c01, and adds, removes, resizes or moves no cell
 (`runs/change_cocoon_rts40-eco.png`). The released RTL, bench and scripts
 stay as they are: the RTL, bench and model of 2.3 are a copy patched by
 `eco/range_write.patch`, and `make signoff PART=cocoon_rts40-eco` rebuilds
-release 2.2's layout, checks its hash and makes the change on it
+the five-engine part's layout, checks its hash and makes the change on it
 (`eco/range_write.tcl`).
 
 The record run R34, `make signoff PART=cocoon_rts40-eco
@@ -47,10 +47,7 @@ HOME, ended in **SIGNOFF PASS** with the frozen check, zero cells changed
 and the core power goal met, and every own check on its layout passed but
 the open ones listed below. The release run R36, with `--release` on a
 fresh clone of d16e4b7, passed with R34's layout and figures and wrote the
-hand-off views. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 still build with their
-signed-off hashes (R36) (`make release-2.2-layout` and the
-other release targets; every build of the change checks release 2.2's).
-`doc/releases.rst` lists every release.
+hand-off views. `doc/releases.rst` lists every release.
 
 Release 3.0 is release 2.2's function, pins, pads, die, core and macro
 places at a core clock of 100 MHz (12.5 MS/s, lane clocks of 12.5 MHz),
@@ -76,19 +73,30 @@ the release bar on the same open limit alone (29 checks passed), rebuilt
 releases 1.0 to 2.3 with their hashes and wrote the hand-off views, which
 are released from this layout.
 
-The four-engine part is now built with the TopMetal2 sides of its core ring
-5 um apart. Releases 1.0 and 1.1 have 4 um there, which breaks the kit's
-rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over a run of
-more than 50 um). The kit's deck, as sign-off runs it, marks no gap between
-two wide lines, so sign-off's drc check also runs the rule as an own deck
-(`signoff/rules/topmetal2_wide.drc`) for this part. The layout differs from
-releases 1.0 and 1.1 only in the power nets' shapes on TopMetal1, TopVia2
-and TopMetal2. R43 and R44, `make signoff` and `make eco-signoff` with `--record`
-on a fresh clone of commit 5ccc0e0 with an empty HOME, ended in **SIGNOFF
-PASS** with every own check passing but `reset_noise`, and recorded the
-figures of R12 and R15. This layout is not a release. `make
-release-1.0-layout release-1.1-layout` builds releases 1.0 and 1.1 from
-commit 65a4fce with their signed-off hashes.
+Every part is now built with the TopMetal2 sides of its core ring 5 um
+apart, the four-engine part from commit 5ccc0e0 on and the five-engine
+part, its change and its grade from commit ec972ff on. Releases 1.0 to 3.0
+have 4 um there, which breaks the kit's rule TM2.bR (5 um beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um). The kit's
+deck, as sign-off runs it, marks no gap between two wide lines, so
+sign-off's drc check of every configuration also runs the rule as an own
+deck (`signoff/rules/topmetal2_wide.drc`). The layouts differ from the
+releases' only in the power nets' shapes on TopMetal1, TopVia2 and
+TopMetal2, and those of the five-engine part and its change also in two
+buffers of the RXCLK2 tree that the flow's ECO stage sizes one step larger,
+with that tree's nets.
+R43 and R44 (`make signoff` and `make eco-signoff`) and R45 to R47 (`make
+signoff` with `PART=cocoon_rts40`, `cocoon_rts40-eco` and
+`cocoon_rts40-100`), each with `--record` on a fresh clone with an empty
+HOME, ended as the runs of the releases did: SIGNOFF PASS for the
+four-engine layout, its ECO, the five-engine layout and its change, and
+SIGNOFF OPEN for the grade on the locked maximum-delay limit alone, the own
+deck marking nothing. Their figures are those of R12, R15, R30, R34 and R40,
+but for the five-engine part's RXCLK2 tree and lane 2's Gray buses (within
+0.012 ns) and 15 um2 of cells (`runs/r45_five_engine_topmetal2_ring.rst`).
+These layouts are not a release. `make release-1.0-layout` to
+`release-3.0-layout` build the released layouts from their commits with
+their signed-off hashes.
 
 ## Targets of release 3.0
 
@@ -157,7 +165,7 @@ layout.
 | Scan chains | 4 of 1,250 flops or fewer | 1,237, 1,236, 1,236, 1,234; the flag flop in chain 0 shows its bit in the shift simulation | 4 of 1,236 at most | own, `scripts/scan_shift.sh` |
 | Spare cells (own target of 2.2) | used ones wired in, the rest intact | 5 used in c01, 39 clusters intact; 91 intact gates and 7 flops within 150 um of `profile_seq` | 40 clusters intact | own, `scripts/check_spares.py` |
 | Placed cells | under 74,324 | 41,435 | 41,435 | sign-off placement |
-| DRC and LVS | clean | clean | clean | sign-off drc, lvs |
+| DRC and LVS | clean | clean but TM2.bR, 2 markers on the core ring | the same | sign-off drc, lvs, with the own deck from commit 5a09de2 on |
 | Antennas, stricter deck (own) | no marker | 0 markers over 31 rules (same final DEF as R34, GDS of R32) | 0 markers | `make antenna-strict` |
 | Coverage and mutants | 90% lines and branches, mutant bars | 99.68% and 99.29%, 26 of 30 and 16 of 20 caught | 99.68% and 99.28%, 26 of 30 and 15 of 20 | sign-off coverage, mutants |
 | Reset nets on the router's crosstalk list | none (own target) | 2 port nets, `rst_n` and `test_mode` (open); no tree branch | the same | own, `scripts/check_reset_noise.py` |
@@ -169,14 +177,12 @@ layout.
   (`cocoon_rts:drc:rule/TM2.bR`, 2 markers, at (1240.08, 352.44) and
   (1240.08, 1839.96)). The four-engine layout from commit 5ccc0e0 on has
   5 um there (R43, R44).
-* The five-engine part keeps that ring, 4 um apart on TopMetal2, to hold
-  release 2.2's layout, so releases 2.0 to 2.3 and 3.0 break TM2.bR in the
-  same way (`cocoon_rts40:drc:rule/TM2.bR`,
-  `cocoon_rts40-eco:drc:rule/TM2.bR`, `cocoon_rts40-100:drc:rule/TM2.bR`),
-  over 1,772 um on each side. The grade's power grid stage, built at commit
-  5ccc0e0, has that gap at y = 352.44 um and 2,017.62 um. No layout of the
-  part was checked against the rule, and its sign-off configurations do not
-  run the own deck.
+* Releases 2.0 to 2.3 and R40's layout of release 3.0 as released break
+  TM2.bR in the same way, at (1240.08, 352.44) and (1240.08, 2017.62)
+  (`cocoon_rts40:drc:rule/TM2.bR`, `cocoon_rts40-eco:drc:rule/TM2.bR`,
+  `cocoon_rts40-100:drc:rule/TM2.bR`, seen on the GDS of releases 2.2, 2.3
+  and 3.0). The five-engine layouts from commit ec972ff on have 5 um there
+  (R45 to R47).
 * Release 3.0: the locked limit on the longest `set_max_delay` (8.0 ns)
   counts the grade's bound on the paths from `rst_n` to the lane and ring
   reset synchronizers, 17.0 ns from the core clock edge, since `rst_n` is
