@@ -197,7 +197,7 @@ layout.
 * The router flags the port nets `rst_n` and `test_mode` at 0.72 of the
   supply from their bond pads alone, with no routed wire and no coupling
   (`reset_noise`, a 'tool:' row in `signoff/pending`; `reset_noise_uncoupled`
-  stands in). Tried again in R29 to R36 with the same result.
+  stands in). Tried again in R29 to R36, R44 and R45 to R47 with the same result.
 * The locked bench's `workload +seed=3`, which is not one of its runs, misses
   its own minimum of nonzero samples in the four-engine part, a fault of the
   bench (`tests/bench_patches/workload_seed3.patch`, row in
